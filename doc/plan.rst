@@ -1,0 +1,933 @@
+=================
+Mammatus-DDP plan
+=================
+
+Mammatus-DDP places received TCP payload straight into host pages. Two 400GbE
+parsers hand it header-split segment descriptors. For each segment the block
+finds the flow, offsets the sequence number into the flow's 32 KB receive
+window, maps the window offset through the flow's page table to host
+addresses, and issues one placement command for each 4 KB page that the
+segment touches. It keeps a list of the received intervals of every flow,
+joins them as segments arrive, and releases completions in sequence order. The
+block is built in ASAP7 at 1.2 GHz as a top level with five hardened
+partitions. What is seen at its ports and registers is specified in the
+Mammatus-DDP interface document.
+
+Levels
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 40 12 20
+
+   * - Level
+     - Instances
+     - Contents
+     - Cells (estimate)
+     - SRAMs
+   * - ``ddp_slice``
+     - ``u_slice0`` to ``u_slice3``
+     - 128 resident flows, window offset, page mapping and split, interval
+       merge, context load and evict
+     - 21,000
+     - 4 x ``fakeram_256x64`` (page table), 4 x ``fakeram7_128x64``
+       (3 interval list, 1 context)
+   * - ``ddp_cmpl``
+     - ``u_cmpl``
+     - command arbitration onto ``dma_``, completion hold, coalescing and
+       release
+     - 18,500
+     - 4 x ``fakeram_256x64`` (completion queues)
+   * - ``ddp_top``
+     - top
+     - descriptor and context ports, holding registers, transport registers,
+       context hub, APB3 bridge and registers, reset synchronizers
+     - 14,000
+     - none
+
+The four slices are one hardened block placed four times. The whole design
+holds about 117,000 cells and 36 SRAMs. The number of intervals kept per flow
+is the parameter ``HOLES`` of ``ddp_slice``, 4 by default and from 3 to 5. It
+is set after the first synthesis to the value that brings the design nearest
+to 117,000 cells.
+
+Bits 8:7 of a flow handle give the slice and bits 6:0 the flow index in the
+slice. Shared wrappers hold every SRAM (``ddp_sram_256x64``,
+``ddp_sram_128x64``), clock gate (``ddp_clock_gate``), synchronizer
+(``ddp_sync``) and reset synchronizer (``ddp_reset_sync``), and the SEC-DED
+encoder and decoder (``ddp_secded_enc``, ``ddp_secded_dec``).
+
+Partition buses
+---------------
+
+Every partition port is registered next to its pin, with outputs from flops
+and inputs into flops, except ``clk``, ``rst_n``, scan and static inputs and
+the ready that a sender receives. The buses between levels (``req_``,
+``cmd_``, ``rsp_``) follow the valid and ready rule of the top's ports. The
+receiver drives ready from a flop, so it decides one cycle ahead and keeps
+one spare place for a word that may be accepted in that cycle. The sender
+loads or holds its output register directly from the ready it receives,
+because the rule needs each transfer to be known in its own cycle. A
+transport register on ``cmd_``, which runs at full rate, is a two-entry skid
+buffer so that its own ready is a flop. On ``req_`` and ``rsp_``, which carry
+at most one word every two cycles, it is a single entry that takes a word
+only when it is empty. The single-cycle pulses (``exc_valid``, ``ecc_fix``,
+``ecc_err``, ``evt_valid``, ``inj_arm``) have no ready.
+
+``dma_ready`` and ``cpl_ready`` load the ``dma_`` and ``cpl_`` port registers
+in ``u_cmpl`` in the same way. The 388 ps that remain after the 420 ps
+external delay and the uncertainty are enough for the enable of one register
+bank.
+
+.. list-table:: ``ddp_slice`` ports
+   :header-rows: 1
+   :widths: 36 14 14 36
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clock, core reset from the top (synchronized again inside)
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - test control
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains (``scan_out`` tied 0 in RTL, stitched by the flow)
+   * - ``req_valid``, ``req_ready``, ``req_data``
+     - in, out, in
+     - 1, 1, 128
+     - segments and context words from the top
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data``
+     - out, in, out
+     - 1, 1, 128
+     - command bus to ``u_cmpl``
+   * - ``rsp_valid``, ``rsp_ready``, ``rsp_data``
+     - out, in, out
+     - 1, 1, 64
+     - context responses to the top
+   * - ``exc_valid``, ``exc_code``
+     - out
+     - 1, 3
+     - one pulse per exception
+   * - ``ecc_fix``
+     - out
+     - 1
+     - one pulse per corrected word
+   * - ``inj_arm``, ``inj_group``, ``inj_double``
+     - in
+     - 1, 2, 1
+     - error injection (``inj_arm`` is a pulse)
+
+``req_data`` carries the context request words of the interface unchanged.
+Type 2'b00 marks a segment, with the descriptor fields in bits 86:0 and bits
+125:87 zero. ``rsp_data`` has the sequence number in bits 31:0, the flow index
+in 38:32, the status in 41:40 and the op in 63:62, with the meanings of the
+context response.
+
+.. list-table:: ``cmd_data``, type in bits 127:126, unused bits 0
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Type
+     - Word
+     - Fields
+   * - 2'b00
+     - placement command
+     - [63:0] host address, [95:64] packet-buffer address, [108:96] length,
+       [115:109] flow index
+   * - 2'b01
+     - completion update
+     - [31:0] new in-order sequence number, [38:32] flow index
+   * - 2'b10
+     - exception record
+     - [31:0] segment sequence number, [63:32] packet-buffer address,
+       [77:64] length, [84:78] flow index, [87:85] exception code
+   * - 2'b11
+     - evict marker
+     - [38:32] flow index
+
+.. list-table:: ``ddp_cmpl`` ports
+   :header-rows: 1
+   :widths: 40 14 14 32
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - as in the slice
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains
+   * - ``cmd0_valid`` to ``cmd3_valid``, ``cmd0_data`` to ``cmd3_data``
+     - in
+     - 1, 128
+     - command buses of the four slices
+   * - ``cmd0_ready`` to ``cmd3_ready``
+     - out
+     - 1
+     - room in each input FIFO
+   * - ``dma_valid``, ``dma_ready``, ``dma_data``
+     - out, in, out
+     - 1, 1, 128
+     - the top's ``dma_`` pins
+   * - ``cpl_valid``, ``cpl_ready``, ``cpl_data``
+     - out, in, out
+     - 1, 1, 64
+     - the top's ``cpl_`` pins
+   * - ``evt_valid``, ``evt_handle``
+     - out
+     - 1, 9
+     - pulse when an evict marker has passed
+   * - ``ecc_fix``, ``ecc_err``
+     - out
+     - 1, 1
+     - pulses per corrected and per lost queue word
+   * - ``inj_arm``, ``inj_slice``, ``inj_double``
+     - in
+     - 1, 2, 1
+     - error injection into one completion queue
+
+Slice
+=====
+
+Pipeline
+--------
+
+Every SRAM is single-port, and every segment reads and rewrites its flow's
+interval list. The slice therefore works on a two-cycle slot. The interval and
+context SRAMs are read in slot cycle 0 and written in slot cycle 1, so a slice
+takes one segment every two cycles, which is also the rate of one port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Stage
+     - Slot cycle
+     - Work
+   * - S0
+     - any
+     - ``req_`` input register, waits for slot cycle 0
+   * - S1
+     - 0
+     - residency and error flops, context and interval SRAM reads
+   * - S2
+     - 1
+     - SEC-DED correction of the context word and the three interval words
+   * - S3
+     - 0
+     - window offset, range check, page index, forwarding select,
+       packet-buffer base (address minus first offset)
+   * - S4
+     - 1
+     - merge, page-table read (page p in bank p mod 4 at address
+       ``{flow, p[2]}``)
+   * - S5
+     - 0
+     - page SEC-DED, interval encode, written in the next slot cycle 1
+   * - S6
+     - any
+     - split, one ``cmd_`` word per cycle
+
+A segment's interval read is issued three cycles before its merge, and its
+write-back lands two cycles after it. The merge itself takes one cycle beside
+the interval SRAMs. One read of each page-table bank returns the four pages
+from the segment's first page on, which covers every segment of up to 9,216
+bytes. The merge passes the placement interval to S6, and S6 selects among the
+four page entries and gives each command the packet-buffer base plus the
+command's first offset.
+
+S1 to S5 never stall. A segment enters S1 only when the four-entry buffer
+between S5 and S6 has room for it and for every segment already in S1 to S5
+(at most three at a slot every two cycles). S6 holds a segment for as many
+cycles as it has ``cmd_`` words, so a segment that spans four pages and moves
+``rcv_nxt`` takes five cycles. An empty buffer passes a segment to S6 in the
+cycle it leaves S5.
+
+Forwarding
+----------
+
+A segment that merges in cycle m read its interval list in cycle m - 3. The
+merge of cycle m - k writes back in cycle m - k + 2, and the read sees it only
+if that write came first, which needs k of 6 or more. Merges come at most once
+per slot, so k is even, and the reads of a flow miss exactly the merges of
+cycles m - 2 and m - 4. The slice therefore keeps the results of the last two
+slots as forwarding entries. Each holds the flow index, the merged interval
+list, the error bit and a valid bit. The merge takes the younger entry of its
+own flow, else the older one, else its own read.
+
+Entries age with the slot. A slot without a segment shifts in an empty entry,
+so an entry never outlives the two slots in which it is needed, and the
+pipeline holds none once it has drained for a context request. A segment that
+ends in an exception in checks 1 to 5 leaves an entry with the list that it
+found, unchanged, and with the error bit set when it has just set the flow's
+error bit.
+
+An uncorrectable page entry is found in S5, one cycle after the merge. It
+cancels the segment's write-back, its completion update and its forwarding
+entry. A cancelled entry is skipped, and the next segment of the flow takes the
+youngest remaining valid entry of its flow, and its own read only if there is
+none. In the sequence Z, A, B of one flow, with A's page entry bad, B therefore
+merges with Z's result and not with a read made before Z's write. The cancel
+arrives only one cycle before the next merge, so the merge input selects late
+between the candidates that S3 has already lined up.
+
+Exceptions
+----------
+
+The checks and their priority are those of the interface. Checks 1 and 3 are
+prepared in S3, check 2 is completed when the merge input is chosen, and
+checks 4 and 5 come from the merge, so the code is settled in S4 by the
+priority order. Check 6 follows in S5. Every exception sends an exception
+record through S6 and pulses ``exc_valid`` with its code. An uncorrectable
+context word or interval list does not write back, so the word stays
+detectable, and it sets the flow's error bit. Residency and error bits are
+128-bit flop vectors beside the context SRAM, which a core reset clears.
+
+Context requests
+----------------
+
+A load header stops the slice taking segments. The pipeline drains, and the
+four page words follow on ``req_``, since the top keeps the slice's input for
+the whole load. The slice writes the context word, the eight page entries (two
+banks for each page word) and an empty interval list. After the last write it
+sets the residency bit, clears the error bit and answers on ``rsp_``. An evict
+drains the pipeline, reads the flow's context and interval words, clears the
+residency and error bits, and puts an evict marker into the S5 to S6 buffer,
+so that it follows every earlier ``cmd_`` word. It then answers on ``rsp_``.
+The marker is sent in every case, also for a flow that is not resident.
+
+Completion partition
+====================
+
+``u_cmpl`` has one input FIFO for each slice. A placement command at a FIFO
+head is arbitrated round-robin among the slices onto ``dma_``, one per cycle,
+and the slice number is put into bits 117:116. A completion update, exception
+record or evict marker at a FIFO head leaves the FIFO at once, without taking
+a ``dma_`` cycle, into a short hold FIFO. There it waits until every command of
+its slice that was granted before it has been accepted on ``dma_``. Only the
+``dma_`` port register lies between a grant and its acceptance, so a word in
+the hold waits at most for the command in that register, and no tag is kept
+once it leaves the hold. Nothing can wrap however long ``cpl_ready`` stays
+low.
+
+From the hold FIFO a word enters its slice's coalescer and completion queue, a
+circular queue in one 256x64 SRAM. The coalescer keeps for each flow the queue
+slot of the flow's open release record. An update of a flow with an open
+record overwrites that record's sequence number in place, and otherwise it
+appends a release record and opens it. A record is closed when it is read for
+sending, or when an exception record (two queue words) or an evict marker of
+its flow is queued. When a read for sending and an update of the same record
+fall in one cycle, the read goes first and the update appends a new record.
+
+The queues are read round-robin among the slices onto ``cpl_``, one word per
+cycle and each queue in order. The two words of an exception are read back to
+back. An evict marker takes no queue word. ``u_cmpl`` notes the queue position
+behind the flow's records, and once every record ahead of it has been accepted
+on ``cpl_``, it pulses ``evt_valid`` with the flow handle. A full queue holds
+back its hold FIFO, then its input FIFO, then lowers ``cmd_ready``.
+
+Top
+===
+
+Ingress hub
+-----------
+
+Each descriptor port is captured in the cycle of its transfer into its own
+holding register for the target slice, or into the port's overflow register
+when that holding register is occupied. The port's ready is a flop that is low
+while the overflow register is occupied. The overflow register moves into its
+holding register as soon as that one is free. With one holding register per
+port and slice, a descriptor waiting for a busy slice does not block the next
+descriptor for another slice.
+
+Each slice's input is arbitrated round-robin among port 0's holding register,
+port 1's holding register and the context hub, at most one request every two
+cycles. A grant to the context hub for a load is kept until the load's last
+word. ``u_slice2`` and ``u_slice3`` are reached through one transport register
+each way (``req_`` to the slice, ``cmd_`` to ``u_cmpl`` and ``rsp_`` to the
+hub) where placement needs it.
+
+Context hub
+-----------
+
+The context port is registered at the north pins. The hub handles one request
+at a time. It collects a whole message (one word for an evict, five for a
+load) before it offers it to the slice, and keeps ``ctx_req_ready`` low from
+the end of a message until its response has been accepted. Bad requests are
+answered by the hub itself. An evict is answered only when both the slice's
+response and ``u_cmpl``'s ``evt_valid`` for that handle have arrived.
+
+APB bridge and registers
+------------------------
+
+The bridge runs on ``pclk`` and carries each access into the ``clk`` domain
+with a four-phase request and acknowledge, each through a ``ddp_sync``. The
+address, write data and direction are held in bridge registers from the request
+until the acknowledge, and the read data in ``clk`` registers from the
+acknowledge until the request falls, so these buses cross without synchronizers.
+The bridge's address, data and direction registers have no reset. A request cut
+short by ``presetn`` still carries its own address and data if the ``clk``
+side has seen it, so the access is performed in full or not at all. The ``clk``
+side takes a request only after it has seen the request low, both after its
+own reset and after each access, and the bridge raises a new request only when
+the acknowledge is low.
+
+The registers, exception counters and status bits live in the ``clk`` domain
+next to the context hub. The counters add the ``exc_`` pulses of the four
+slices in each cycle, up to four for one code. ECC_INJECT drives ``inj_arm``
+of the chosen slice or of ``u_cmpl``.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 56
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 0.833 ns (1.2 GHz)
+     - 10 ns
+     - everything but the APB bridge
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB bridge, asynchronous to ``clk``
+
+Uncertainty is 25 ps for setup and 10 ps for hold in every mode. The modes are
+``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode`` are 1 and
+both clocks run at 100 MHz. The two clocks are asynchronous groups. The bridge
+crossings are the request and the acknowledge through ``ddp_sync``, the core
+reset state into ``pclk``, and the held address, write data and read data
+buses. The held buses are bounded to one ``clk`` period (0.833 ns) of delay,
+so that they settle before the synchronized request or acknowledge that
+qualifies them.
+
+``rst_n`` and ``presetn`` each pass through a ``ddp_reset_sync`` in their own
+domain. Its first two flops assert asynchronously and release on the clock,
+and two plain flops follow, so the synchronous logic behind it sees the
+assertion on a clock edge as well as the release. Without the plain flops an
+assertion just before an edge could reset part of a register bank and not the
+rest, for example a bridge request without its address. Each partition passes
+the top's synchronized ``rst_n`` through its own ``ddp_reset_sync``. The core
+reset state is carried into ``pclk`` by the same structure. In ``test_mode``
+the synchronizers pass the raw input.
+
+The top holds its port readies low for four cycles after its own reset ends,
+which covers the partitions' second synchronizer, so no port accepts a
+transfer while the logic behind it is in reset. All functional flops use a
+synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
+Only the first two flops of each ``ddp_reset_sync`` reset asynchronously.
+
+Scan and clock gating
+=====================
+
+The design is fully scanned except for the first two flops of each reset
+synchronizer. Each scan chain stays in one clock domain, so no lockup latches
+are needed. The slice and ``u_cmpl`` have eight chains each. The flow stitches
+these 40 chains and the top's ``clk`` flops into top chains 0 to 14, balanced
+by length and joining chains of neighbouring partitions. Chain 15 holds the
+``pclk`` flops alone. ``scan_out`` is tied to 0 in RTL until the flow stitches
+the chains.
+
+Clock gates are ``ICGx1`` cells behind ``ddp_clock_gate``, with ``SE`` driven
+by ``scan_en``. They gate pipeline stages and register banks by their load
+enables. A bank that must be reset keeps its gate open during reset (enable is
+load or reset), for example the residency and error vectors.
+
+SRAMs and ECC
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - SRAM
+     - Macro
+     - Count
+     - Word
+   * - page table
+     - 256x64
+     - 4 per slice
+     - frame of page p of flow f (52 bits), in bank p mod 4 at ``{f, p[2]}``
+   * - interval list
+     - 128x64
+     - 3 per slice
+     - ``rcv_nxt`` (16 bits) and ``HOLES`` slots of valid, ``first`` and
+       ``last`` (31 bits each), spread over three words
+   * - context
+     - 128x64
+     - 1 per slice
+     - window base (32 bits) and page valid mask (8 bits)
+   * - completion queue
+     - 256x64
+     - 4 in ``u_cmpl``
+     - one record word
+
+Every word is a (64,57) SEC-DED code with data in bits 56:0 and check bits in
+63:57. With ``HOLES`` at 5 the interval list takes 16 + 5 + 150 = 171 bits,
+exactly three 57-bit words. A queue word stores no kind field. Code 0 marks a
+release, and one bit marks the second word of an exception, so the first word
+of an exception (32 + 7 + 3 + 14 + 1 bits) fills the 57 bits exactly. The kit's
+SRAM model gives read data only in the cycle after a read, and it is used only
+then. ``fakeram7_128x64`` has no model in the kit, and the project's own model
+behaves like ``fakeram_256x64``.
+
+Latency
+=======
+
+A descriptor enters its holding register directly at the edge of its
+transfer, or the port's overflow register when the holding register is taken.
+Without contention it goes straight into the holding register, and the
+registers that it passes on its way to ``dma_`` are counted below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Register
+     - ``u_slice0``, ``u_slice1``
+     - ``u_slice2``, ``u_slice3``
+   * - holding register, at the acceptance edge
+     - 1
+     - 1
+   * - ``req_`` transport register
+     -
+     - 2
+   * - slice S0
+     - 2
+     - 3
+   * - wait in S0 for slot cycle 0 (at most)
+     - 3
+     - 4
+   * - S1 to S5
+     - 4 to 8
+     - 5 to 9
+   * - S6, first ``cmd_`` word
+     - 9
+     - 10
+   * - ``cmd_`` transport register
+     -
+     - 11
+   * - ``u_cmpl`` input register
+     - 10
+     - 12
+   * - ``dma_`` port register
+     - 11
+     - 13
+
+The worst case is 13 cycles against the bound of 14, which leaves one cycle.
+The budget holds only if an empty S5 to S6 buffer and an empty ``u_cmpl``
+input FIFO each pass a word on in the cycle it arrives, and if the round-robin
+arbiters grant a lone request at once. The slot wait is the only variable part
+without contention.
+
+A repeated wire costs about 0.7 ps/um at the slow corner, so a registered hop
+of 350 um takes about 245 ps of the 833 ps cycle. The farthest hop, from the
+ingress hub to the pins of ``u_slice3``, is about 340 um in the floorplan
+below, so one transport register each way is the most that placement can
+need.
+
+Throughput
+==========
+
+A 400 Gb/s port carries at most 400 Gb/s / (84 bytes x 8) = 595.2 Mpps of
+minimum frames (64 bytes and 20 bytes of preamble and gap). One segment every
+two cycles at 0.833 ns is 600.2 Mpps, 0.8% above that. A minimum frame
+carries 6 bytes of TCP payload, which crosses a page boundary in 5 of 4,096
+cases (0.12%).
+
+The ``dma_`` port takes one command per cycle, 1,200.5 M/s. Both ports at the
+minimum frame rate need 2 x 595.2 x 1.0012 = 1,191.9 M commands/s, which is
+99.3% of the port. Completion updates and exception records take no ``dma_``
+cycle. The margin is 0.7%, so the port rate is kept only while ``dma_ready``
+is high in at least 99.3% of the cycles.
+
+One slice alone at the port rate sends a command and an update for every
+in-order segment, which is 2.0012 x 595.2 = 1,191.2 M words/s on its ``cmd_``
+bus, again 99.2% of one word per cycle. The 0.8% of slots without a segment
+drain the extra words of segments that cross a page, through the four-entry
+S5 to S6 buffer. With handles spread over four slices each slice carries a
+quarter of the traffic of both ports, and the round-robin input and the two
+holding registers per slice absorb the bursts in which several descriptors
+name one slice.
+
+A completion queue does one access per cycle. A slice writes at most one
+record word per slot for releases, which leaves half its cycles for reads.
+Exceptions take two queue words each, so a slice that produces only exceptions
+at the full rate fills its queue and is slowed by ``cmd_ready``.
+
+Floorplan
+=========
+
+Partition sizes
+---------------
+
+Sizes follow from the cell estimates at about 0.14 um2 a cell and a
+utilization of 53%, with the SRAMs counted in the utilization. The SRAM
+outlines are 16.72 x 42.0 um (702.2 um2) for a 256x64 and 16.72 x 21.6 um
+(361.2 um2) for a 128x64.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 20 16 18
+
+   * - Level
+     - Cells
+     - SRAMs
+     - Area at 53%
+     - Outline
+     - Utilization
+   * - ``ddp_slice``
+     - 21,000 x 0.14 = 2,940 um2
+     - 4 x 702.2 + 4 x 361.2 = 4,254 um2
+     - 7,194 / 0.53 = 13,574 um2
+     - 80 x 170 um
+     - 52.9%
+   * - ``ddp_cmpl``
+     - 18,500 x 0.14 = 2,590 um2
+     - 4 x 702.2 = 2,809 um2
+     - 5,399 / 0.53 = 10,187 um2
+     - 80 x 128 um
+     - 52.7%
+
+The slice is 170 um tall so that its four page-table SRAMs fit in one column
+of 4 x 42.0 = 168 um. The cell areas rest on the estimates, so the outlines
+are estimates until the first synthesis.
+
+Outline and placement
+---------------------
+
+The top is an L with a bounding box of 360 x 420 um. The northeast part
+(x from 180 to 360, y from 212 to 420, 180 x 208 um) is cut out for the
+packet-buffer controller. The L covers 151,200 - 37,440 = 113,760 um2, of which
+the partitions take 64,640 um2. Coordinates below are in um from the southwest
+corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Block
+     - x, y
+     - Contents and pins
+   * - north band
+     - 0 to 180, 380 to 420
+     - context and APB port registers at the north pins, APB bridge
+   * - ``u_slice0``
+     - 5 to 85, 210 to 380
+     - pin edge south
+   * - ``u_slice1``
+     - 95 to 175, 210 to 380
+     - pin edge south
+   * - ``u_cmpl``
+     - 95 to 175, 72 to 200
+     - at the inner corner, under ``u_slice1``
+   * - hub region
+     - 0 to 95, 0 to 210
+     - ingress hub at the descriptor pins, context hub, registers
+   * - under ``u_cmpl``
+     - 95 to 175, 0 to 72
+     - ``dma_`` and ``cpl_`` pins and their wires
+   * - ``u_slice2``
+     - 185 to 265, 40 to 210
+     - pin edge south
+   * - ``u_slice3``
+     - 275 to 355, 40 to 210
+     - pin edge south
+   * - south strip
+     - 180 to 360, 0 to 40
+     - transport registers and every net of ``u_slice2`` and ``u_slice3``
+
+The channels between ``u_slice0`` and ``u_slice1``, between ``u_slice1`` and
+``u_cmpl``, between ``u_cmpl`` and ``u_slice2``, and between ``u_slice2`` and
+``u_slice3`` are each 10 um wide, under the limit of 12 um. They hold no top
+cells, which keeps the top's cells in the band, the hub region, the strip and
+under ``u_cmpl``. All four command buses converge on ``u_cmpl`` at the inner
+corner. ``u_slice1`` comes from the north across one channel, ``u_slice0``
+through the hub region, and ``u_slice2`` and ``u_slice3`` along the south
+strip. The registered context and APB wires run from the north band down the
+channel between ``u_slice0`` and ``u_slice1`` and on M7 over the slices. The
+north band is the 40 um left above the slices (420 - 380). Its cells, about
+340 port registers and the bridge, need far less, and the rest of the band
+gathers the wires of the north pins toward that channel.
+
+``clk`` enters at the inner corner of the L, nearest the middle of the
+partitions. Port budgets count from the mean clock arrival at the port
+registers, so the tree's insertion delay does not use them up. The port
+registers of all three edges are balanced to within the kit's skew bound of
+that mean.
+
+.. list-table:: Top pins
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Edge
+     - Pins
+   * - west
+     - ``dsc0_``, ``dsc1_`` beside the hub region, ``scan_*``, ``test_mode``
+   * - north
+     - ``ctx_req_``, ``ctx_rsp_``, ``apb_*``, ``pclk``, ``presetn``,
+       ``rst_n``
+   * - south
+     - ``dma_``, ``cpl_`` under ``u_cmpl``
+   * - inner corner
+     - ``clk``
+
+Inside a slice the four page-table SRAMs stand in a column along the west
+edge (x 0 to 16.72, y 1 to 169), mirrored (``MY``) so that their pins face
+east. The three interval SRAMs and the context SRAM stand along the east edge
+at the south end (y 1 to 87.4) in ``R0``, with their pins facing west. The
+merge logic sits between them and the logic column, near the interval SRAMs.
+The slice's pins use the south edge between the two SRAM columns. In
+``u_cmpl`` the four queue SRAMs stand in two stacks of two at the north end
+(y 44 to 128), the west stack in ``MY`` and the east stack in ``R0``, so that
+both face the logic between them. ``cmd1_`` enters on the north edge between
+the stacks, ``cmd0_`` on the west edge below them, and ``cmd2_``, ``cmd3_``,
+``dma_`` and ``cpl_`` on the south edge.
+
+Routing layers and the south strip
+----------------------------------
+
+Partitions route on M2 to M6, with their supply pins on M6. The top routes on
+M2 to M7. Over a partition the top has only M7, which is vertical, so every
+net between ``u_slice2`` or ``u_slice3`` and the rest of the design runs west
+through the south strip. At the west end of ``u_slice2`` the strip carries the
+nets of both slices. Each slice has 348 of its own (``req_`` 130, ``cmd_``
+130, ``rsp_`` 66, ``exc_`` 4, ``ecc_fix``, ``inj_arm`` and 16 scan), and six
+are shared (``rst_n``, ``scan_en``, ``test_mode``, ``inj_group``,
+``inj_double``), which makes 702 nets.
+
+These run on the horizontal layers M4 (48 nm pitch, 20.8 tracks per um) and M6
+(64 nm pitch, 15.6 tracks per um). M2 is left to the cell rails and pin
+access. The top's M6 supply straps, a pair of 0.288 um straps 0.096 um apart
+every 5.4 um, take 15% of the M6 tracks with their spacing, which leaves 13.3
+tracks per um. At a routable two thirds the strip offers
+(20.8 + 13.3) x 2/3 = 22.8 tracks per um, so 702 nets need 31 um. The strip is
+40 um, which leaves 9 um for the pin access of the transport registers and
+repeaters that stand in it. A strip of 20 um would offer only 455 tracks.
+
+Power grid and IR drop
+======================
+
+Static IR drop must stay within 3% of the supply on each rail. Because the
+drops of the levels add, the budget is shared as 1% inside each partition and
+2% at the top (7 mV and 14 mV of a 0.7 V supply). SRAMs are taken at 2.0 mW
+for each 256x64 and 1.2 mW for each 128x64. Cell power below is an estimate of
+about 1 uW a cell at 1.2 GHz until the workload run gives the activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 22 22
+
+   * - Level
+     - Share
+     - Power (estimate)
+     - Current at 0.7 V
+     - Drop (estimate)
+   * - ``ddp_slice``
+     - 1%
+     - 4 x 2.0 + 4 x 1.2 + 21 = 33.8 mW
+     - 48 mA
+     - about 1 mV
+   * - ``ddp_cmpl``
+     - 1%
+     - 4 x 2.0 + 18.5 = 26.5 mW
+     - 38 mA
+     - about 1 mV
+   * - ``ddp_top``
+     - 2%
+     - 14 mW of its own, 161.7 mW passed to the partitions
+     - 251 mA
+     - about 1.5 mV
+
+A partition has M1 and M2 rails on every row (0.54 um pitch for each net),
+vertical M5 straps of 0.12 um every 5.4 um, and horizontal M6 straps of 0.288
+um every 5.4 um, which are its supply pins. SRAM supply pins on M4 are joined
+to the M5 straps that cross them. The top has the same rails and straps in its
+own cell regions and vertical M7 straps of 0.576 um every 10.8 um over the
+whole L. They land on the partitions' M6 pins and are the top's supply pins,
+fed by the chip's upper layers.
+
+The estimates in the table come from the following arithmetic, at a slice
+current density of 3.55 uA/um2. A rail segment of 5.4 um between M5 straps
+drops 0.2 mV. An M5 strap between M6 straps drops 0.3 mV. A single-cut via
+stack from M2 to M5 (about 46 ohm) drops 0.5 mV. At the top, an M6 pin between
+two M7 straps drops 0.4 mV, and the 217 crossings of M7 and M6 over a slice,
+four cuts of about 8 ohm each, add 0.4 mV. Both shares keep a wide margin,
+which the sign-off IR check confirms with the workload's activity.
+
+Spare cells
+===========
+
+Spare cells take 2% of each level's cell area. A spare set holds one each of
+``NAND2xp5``, ``NOR2xp33``, ``INVx1``, ``AO22x1`` (the kit has no two-input
+multiplexer, so it serves as one), ``XOR2xp5`` and ``SDFHx1`` clocked by
+``clk``, 0.787 um2 in all and about 3 um long in one row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 26 14 44
+
+   * - Level
+     - 2% of cell area (estimate)
+     - Sets
+     - Placement
+   * - ``ddp_slice``
+     - 0.02 x 2,940 = 58.8 um2
+     - 74
+     - three sets at each of about 20 lattice points, the rest beside the
+       merge logic
+   * - ``ddp_cmpl``
+     - 0.02 x 2,590 = 51.8 um2
+     - 65
+     - three sets at each of about 16 lattice points, the rest beside the
+       coalescer
+   * - ``ddp_top``
+     - 0.02 x 1,960 = 39.2 um2
+     - 49
+     - one set at each of about 36 lattice points, the rest beside the
+       registers
+
+Sets stand on a lattice whose rows are 18 um apart, with points 36 um apart
+along a row and every other row shifted by 18 um. Every point of the plane then
+lies within 18 um of a lattice point in Manhattan distance, and the set's own
+length adds at most 1.5 um, so every cell lies within 20 um of each spare
+type. A lattice point covers 648 um2. A slice has about 8,840 um2 of cell area
+outside its SRAMs and their halos, and ``u_cmpl`` about 7,100 um2. The top's
+lattice covers only the regions that hold its cells. The inputs of spare gates
+and the data inputs of spare flops are tied low through tie cells. The spare
+flops are stitched into the scan chains in A0, so that a flop taken in A1 is
+already scanned. The counts are recomputed
+from the synthesized cell areas.
+
+Respin readiness
+================
+
+A0 tapes out without the two A1 changes. A1 is a metal-only change. Cells,
+placement and the clock tree stay, and spare cells take the new logic. Each
+change is a script on the routed A0 database, proved equivalent to the patched
+RTL and signed off with A0's limits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Change
+     - Function in A1
+     - What A0 provides
+   * - Overlap trim
+     - A segment that starts inside received data loses the received bytes,
+       and the rest is placed. About 25 gates in the merge cycle.
+     - The merge passes the placement interval to S6, and S3 forms the
+       packet-buffer base, so only S4 changes. Spare sets beside the merge
+       logic. S4 paths keep 80 ps of setup slack at the slow corner for one
+       AO22 level and the wires to the spares (estimate).
+   * - Hole-overflow bit
+     - STATUS bit 3 is set, sticky and W1C, when any slice reports code 4.
+     - The bit reads 0 in A0. A spare ``SDFHx1`` and spare gates beside the
+       registers take the decode of ``exc_code``, the clear and the read
+       multiplexer.
+
+The release is done when both revisions pass sign-off and a layout XOR shows
+A1 differing from A0 only at M1 and above.
+
+Sign-off targets
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target
+     - Value
+   * - Setup and hold, every level and flat
+     - met at SS, 0.63 V, 100 C with 5% OCV, and hold also at FF, in
+       ``func`` and ``shift``
+   * - Clock uncertainty
+     - 25 ps setup, 10 ps hold
+   * - Port budgets
+     - descriptors 330 ps, ``dma_`` and ``cpl_`` 420 ps, context 375 ps,
+       APB 4.5 ns
+   * - Partition utilization
+     - 53%, fixed at RTL freeze
+   * - SLVT cells
+     - at most 25% of the cells of each level
+   * - Latency without contention
+     - at most 14 cycles (bench figure ``latency_cycles``)
+   * - Port rate
+     - at least 595 Mpps on each port (bench figure ``port_mpps``)
+   * - Static IR drop
+     - 3% per rail, 1% in each partition and 2% at the top
+   * - Spare cells
+     - 2% of each level's cell area, every cell within 20 um of each type
+   * - Routing layers
+     - M2 to M6 in partitions, M2 to M7 at the top
+   * - Channels
+     - under 12 um
+   * - DRC and LVS
+     - no class of error beyond a stock ASAP7 block's
+   * - A1
+     - A0's limits, equivalence to the patched RTL, XOR only at M1 and above
+
+Verification
+============
+
+The reference model and the top-level testbench are written from this
+specification by someone other than the RTL's author. The bench runs are the
+following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Covers
+   * - workload
+     - both ports at one segment every two cycles, random handles over all
+       four slices, in-order and out-of-order segments, prints
+       ``FIGURE port_mpps`` for the lower port
+   * - latency
+     - no contention, prints ``FIGURE latency_cycles``, the longest time from
+       acceptance to the first ``dma_valid``
+   * - one_slice
+     - all traffic of one port on one slice, in-order minimum segments, at
+       595 Mpps
+   * - stalls
+     - random traffic with ``dma_ready`` and ``cpl_ready`` stalls, no record
+       before its commands, coalescing
+   * - core_reset
+     - ``rst_n`` alone in mid-traffic, a descriptor of a formerly resident
+       flow in the first cycle after, APB accesses during and right after the
+       reset
+   * - apb_reset
+     - ``presetn`` alone in mid-traffic and mid-access, registers and traffic
+       untouched, an access in the first cycle after
+   * - evict
+     - evict with ``dma_ready`` low and a record waiting, then reload of the
+       handle, load words against segments, a context request against a
+       segment of its flow
+   * - ecc
+     - single and double errors in each SRAM group with a second segment of
+       the flow two cycles behind, and the cancelled forwarding entry (Z, A, B
+       with a page error on A)
+   * - exceptions
+     - every exception code, the contents of exception records, interval list
+       full, overlap
+   * - tag_wrap
+     - more than 16,384 commands of one slice granted while ``cpl_ready`` is
+       low, then every record leaves
