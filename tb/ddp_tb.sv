@@ -1,0 +1,2218 @@
+// Top-level testbench
+
+`timescale 1ns/1ps
+
+module ddp_tb;
+
+  import ddp_ref::*;
+  import ddp_scoreboard::*;
+
+  // Outputs may still move for this many cycles after rst_n falls, while the
+  // synchronizers of the top and of each partition take the reset.
+  localparam int RESET_SETTLE = 12;
+  localparam int ERROR_LIMIT = 20;
+  localparam int APB_TIMEOUT = 200;
+  localparam real PORT_MPPS_MIN = 595.0;
+  localparam int LATENCY_MAX = 14;
+
+  localparam bit [1:0] REQUEST_LOAD = 2'd0;
+  localparam bit [1:0] REQUEST_EVICT = 2'd1;
+  localparam bit [1:0] REQUEST_RAW = 2'd2;
+
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_BURSTS = 2;
+  localparam int READY_LOW = 3;
+
+  localparam int READY_DMA = 0;
+  localparam int READY_CPL = 1;
+  localparam int READY_RSP = 2;
+
+  typedef struct packed {
+    bit [127:0] data;
+    bit [31:0] spacing;
+    bit forwarded;
+    bit [63:0] not_before;
+  } item_t;
+
+  typedef struct packed {
+    bit [1:0] kind;
+    bit [8:0] handle;
+    bit [31:0] base;
+    bit [7:0] mask;
+    bit [7:0][51:0] frame;
+    bit [2:0] words;
+    bit [4:0][127:0] word;
+    bit [7:0] gap;
+    bit [63:0] not_before;
+  } request_t;
+
+  // Generator plan of one flow
+  typedef struct packed {
+    bit active;
+    bit spent;
+    bit [31:0] base;
+    bit [15:0] cursor;
+    bit [1:0] gaps;
+    bit [1:0][15:0] gap_first;
+    bit [1:0][15:0] gap_last;
+    bit placed_before;
+    bit [15:0] placed_first;
+  } plan_t;
+
+  // Run options
+  string test_name;
+  int seed;
+  real period_ns;
+  int holes;
+
+  // Clocks, resets and ports
+  logic clk;
+  logic pclk;
+  logic rst_n;
+  logic presetn;
+
+  logic [1:0] dsc_valid;
+  wire [1:0] dsc_ready;
+  logic [127:0] dsc_data [2];
+
+  wire dma_valid;
+  logic dma_ready;
+  wire [127:0] dma_data;
+
+  wire cpl_valid;
+  logic cpl_ready;
+  wire [63:0] cpl_data;
+
+  logic ctx_req_valid;
+  wire ctx_req_ready;
+  logic [127:0] ctx_req_data;
+
+  wire ctx_rsp_valid;
+  logic ctx_rsp_ready;
+  wire [127:0] ctx_rsp_data;
+
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [11:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  wire [31:0] apb_prdata;
+  wire apb_pready;
+  wire apb_pslverr;
+
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  wire [15:0] scan_out;
+
+  ddp_top dut (
+    .clk(clk),
+    .pclk(pclk),
+    .rst_n(rst_n),
+    .presetn(presetn),
+    .dsc0_valid(dsc_valid[0]),
+    .dsc0_ready(dsc_ready[0]),
+    .dsc0_data(dsc_data[0]),
+    .dsc1_valid(dsc_valid[1]),
+    .dsc1_ready(dsc_ready[1]),
+    .dsc1_data(dsc_data[1]),
+    .dma_valid(dma_valid),
+    .dma_ready(dma_ready),
+    .dma_data(dma_data),
+    .cpl_valid(cpl_valid),
+    .cpl_ready(cpl_ready),
+    .cpl_data(cpl_data),
+    .ctx_req_valid(ctx_req_valid),
+    .ctx_req_ready(ctx_req_ready),
+    .ctx_req_data(ctx_req_data),
+    .ctx_rsp_valid(ctx_rsp_valid),
+    .ctx_rsp_ready(ctx_rsp_ready),
+    .ctx_rsp_data(ctx_rsp_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Bench state
+  longint cycle;
+  int errors;
+  model reference;
+  flow_book book [FLOWS];
+  bit [FLOWS-1:0] busy;
+  bit [31:0] flow_base [FLOWS];
+  plan_t plan [FLOWS];
+  bit [8:0] traffic [2][$];
+  bit [127:0] expected_responses [$];
+  int responses_seen;
+  bit [31:0] inject_register;
+  int lost_flow [4];
+  int lost_seen [4];
+  int exceptions_seen [6];
+  longint commands_of_slice [4];
+  longint commands_total;
+  longint records_total;
+
+  bit clk_reset;
+  longint reset_since;
+  bit hold_dma;
+  bit hold_cpl;
+  bit hold_rsp;
+  bit [127:0] held_dma_data;
+  bit [63:0] held_cpl_data;
+  bit [127:0] held_rsp_data;
+  bit exception_open;
+  bit [63:0] exception_first;
+
+  // Descriptor drivers
+  item_t dsc_items [2][$];
+  item_t dsc_current [2];
+  bit [1:0] presented;
+  longint last_accept [2];
+  longint accepted [2];
+  bit [1:0] generate_on;
+  int generate_spacing;
+  bit schedule;
+  longint generate_due [2];
+  longint backlog_most [2];
+  int idle_permille;
+  longint generate_limit [2];
+  int exception_permille;
+  int skip_permille;
+  int fill_permille;
+  bit short_segments;
+
+  // Context request driver
+  request_t requests [$];
+  request_t request_now;
+  bit request_active;
+  int request_word;
+  longint request_next;
+  bit request_waiting;
+
+  // Ready patterns
+  int ready_mode [3];
+  int ready_percent [3];
+  int ready_run [3];
+  bit ready_level [3];
+
+  // Rate and latency measurement
+  bit measuring;
+  longint measure_skip;
+  longint measure_first [2];
+  longint measure_last [2];
+  longint measure_count [2];
+  longint stall_cycles [2];
+  bit latency_armed;
+  longint latency_start;
+  int latency_last;
+
+  bit [63:0] random_state;
+
+  // Draw random numbers
+  function automatic bit [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 7);
+    random_state = random_state ^ (random_state << 17);
+    return random_state[31:0] ^ random_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  function automatic bit [51:0] random_frame();
+    bit [31:0] high;
+    high = random_word();
+    return {high[19:0], random_word()};
+  endfunction
+
+  // Report errors and progress
+  function automatic void error(string text);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, text);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic void flow_error(bit [8:0] handle, string text);
+    if (text != "")
+      error($sformatf("flow %0d.%0d: %s", handle[8:7], handle[6:0], text));
+  endfunction
+
+  // Generate clk from the period
+  initial begin
+    int high_ps;
+    int total_ps;
+    clk = 0;
+    wait (period_ns > 0.0);
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    high_ps = total_ps / 2;
+    forever begin
+      #(real'(total_ps - high_ps) / 1000.0);
+      clk = 1;
+      #(real'(high_ps) / 1000.0);
+      clk = 0;
+    end
+  end
+
+  // Start pclk off the edges of clk
+  initial begin
+    pclk = 0;
+    #3.7ns;
+    forever begin
+      #5ns;
+      pclk = ~pclk;
+    end
+  end
+
+  // Book stimulus and take outputs
+  function automatic void book_segment(int port, item_t item);
+    segment_t s;
+    outcome_t result;
+    s = fields(item.data);
+    accepted[port]++;
+    if (measuring) begin
+      if (accepted[port] > measure_skip) begin
+        if (measure_count[port] == 0)
+          measure_first[port] = cycle;
+        measure_last[port] = cycle;
+        measure_count[port]++;
+      end
+    end
+    if (latency_armed && latency_start < 0)
+      latency_start = cycle;
+    if (book[s.handle].held)
+      return;
+    result = reference.segment(item.data, item.forwarded);
+    book[s.handle].expect_outcome(s, result);
+  endfunction
+
+  function automatic void book_request(request_t request);
+    case (request.kind)
+      REQUEST_LOAD: begin
+        if (!book[request.handle].held)
+          expected_responses.push_back(reference.load(request.handle, request.base, request.mask, request.frame));
+      end
+      REQUEST_EVICT: begin
+        if (!book[request.handle].held) begin
+          expected_responses.push_back(reference.evict(request.handle));
+          book[request.handle].expect_marker();
+        end
+      end
+      default: begin
+        expected_responses.push_back(reference.bad_request());
+      end
+    endcase
+  endfunction
+
+  function automatic void take_command(bit [127:0] data);
+    bit [8:0] handle;
+    handle = data[117:109];
+    commands_total++;
+    commands_of_slice[handle[8:7]]++;
+    if (data[127:118] != 0)
+      error($sformatf("command %h has bits 127:118 set", data));
+    if (book[handle].held)
+      book[handle].sightings.push_back({SEEN_COMMAND, data, 64'(cycle)});
+    else
+      flow_error(handle, book[handle].take_command(data));
+  endfunction
+
+  function automatic void take_record(bit [2:0] kind, bit [63:0] first_word, bit [63:0] second_word);
+    bit [8:0] handle;
+    handle = first_word[40:32];
+    records_total++;
+    if (book[handle].held) begin
+      book[handle].sightings.push_back({kind, second_word, first_word, 64'(cycle)});
+      return;
+    end
+    if (kind == SEEN_RELEASE) begin
+      flow_error(handle, book[handle].take_release(first_word[31:0]));
+    end else begin
+      string text;
+      text = book[handle].take_exception(first_word, second_word);
+      if (text == "")
+        exceptions_seen[first_word[43:41]]++;
+      flow_error(handle, text);
+    end
+  endfunction
+
+  function automatic void take_completion(bit [63:0] word);
+    bit [1:0] kind;
+    int slice;
+    kind = word[63:62];
+    if (exception_open) begin
+      exception_open = 0;
+      if (kind != KIND_EXCEPTION_PB || word[40:32] != exception_first[40:32])
+        error($sformatf("exception word %h is not followed by its second word (got %h)", exception_first, word));
+      else
+        take_record(SEEN_EXCEPTION, exception_first, word);
+      return;
+    end
+    case (kind)
+      KIND_RELEASE: begin
+        if (word[43:41] != 0)
+          error($sformatf("release word %h has a code", word));
+        take_record(SEEN_RELEASE, word, 64'd0);
+      end
+      KIND_EXCEPTION: begin
+        exception_open = 1;
+        exception_first = word;
+      end
+      KIND_EXCEPTION_PB: begin
+        error($sformatf("second exception word %h without a first", word));
+      end
+      default: begin
+        slice = word[40:39];
+        if (word[43:41] != CODE_ECC || word[38:32] != 0)
+          error($sformatf("lost record word %h is malformed", word));
+        if (lost_flow[slice] < 0) begin
+          error($sformatf("lost record %h from slice %0d", word, slice));
+        end else begin
+          lost_seen[slice]++;
+          flow_error(9'(lost_flow[slice]), book[lost_flow[slice]].take_lost());
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic void take_response(bit [127:0] word);
+    bit [8:0] handle;
+    bit [127:0] expected;
+    handle = word[8:0];
+    responses_seen++;
+    if (book[handle].held && expected_responses.size() == 0) begin
+      book[handle].sightings.push_back({SEEN_RESPONSE, word, 64'(cycle)});
+      return;
+    end
+    if (expected_responses.size() == 0) begin
+      error($sformatf("context response %h with none expected", word));
+      return;
+    end
+    expected = expected_responses.pop_front();
+    if (word != expected) begin
+      error($sformatf("context response %h, expected %h", word, expected));
+      return;
+    end
+    if (word[127:126] == OP_EVICT)
+      flow_error(handle, book[handle].take_evict_response());
+    if (word[127:126] != OP_BAD)
+      busy[handle] = 0;
+  endfunction
+
+  // Generate random segments
+  function automatic bit [127:0] plan_segment(bit [8:0] handle, int offset, int length);
+    segment_t s;
+    s.seq = plan[handle].base + 32'(offset);
+    s.pb = random_word();
+    s.length = 14'(length);
+    s.handle = handle;
+    return descriptor(s);
+  endfunction
+
+  function automatic int plan_length();
+    int pick;
+    if (short_segments)
+      return 6;
+    pick = random_below(100);
+    if (pick < 70)
+      return random_range(1, 256);
+    if (pick < 95)
+      return random_range(257, 2000);
+    return random_range(2001, MAX_LENGTH);
+  endfunction
+
+  function automatic bit generate_segment(int port, output item_t item);
+    bit [8:0] handle;
+    int pick;
+    int length;
+    int gap;
+    int offset;
+    bit found;
+    segment_t s;
+    found = 0;
+    item = '0;
+    if (traffic[port].size() == 0)
+      return 0;
+    for (int attempt = 0; attempt < 8 && !found; attempt++) begin
+      handle = traffic[port][random_below(traffic[port].size())];
+      if (plan[handle].active && !plan[handle].spent && !busy[handle] && !book[handle].held)
+        found = 1;
+    end
+    if (!found)
+      return 0;
+    item.spacing = 32'(generate_spacing);
+    pick = random_below(1000);
+    length = plan_length();
+    if (int'(plan[handle].cursor) + MAX_LENGTH + 200 > WINDOW_BYTES && !short_segments) begin
+      plan[handle].spent = 1;
+      return 0;
+    end
+    if (int'(plan[handle].cursor) + 400 > WINDOW_BYTES) begin
+      plan[handle].spent = 1;
+      return 0;
+    end
+
+    // make an exception
+    if (pick < exception_permille) begin
+      case (random_below(5))
+        0: begin
+          if (plan[handle].placed_before)
+            item.data = plan_segment(handle, int'(plan[handle].placed_first), random_range(1, 100));
+          else
+            item.data = plan_segment(handle, WINDOW_BYTES + random_below(5000), 10);
+        end
+        1: item.data = plan_segment(handle, WINDOW_BYTES + random_below(5000), random_range(1, 100));
+        2: item.data = plan_segment(handle, -1 - random_below(1000), 10);
+        3: item.data = plan_segment(handle, int'(plan[handle].cursor), 0);
+        default: begin
+          s.seq = random_word();
+          s.pb = random_word();
+          s.length = 14'(random_range(1, 1500));
+          s.handle = {handle[8:7], 6'd63, 1'(port)};
+          item.data = descriptor(s);
+        end
+      endcase
+      return 1;
+    end
+
+    // fill a gap
+    if (pick < exception_permille + fill_permille && plan[handle].gaps > 0) begin
+      int which;
+      which = random_below(int'(plan[handle].gaps));
+      offset = int'(plan[handle].gap_first[which]);
+      length = int'(plan[handle].gap_last[which]) - offset + 1;
+      if (which == 0 && plan[handle].gaps == 2) begin
+        plan[handle].gap_first[0] = plan[handle].gap_first[1];
+        plan[handle].gap_last[0] = plan[handle].gap_last[1];
+      end
+      plan[handle].gaps--;
+      item.data = plan_segment(handle, offset, length);
+      return 1;
+    end
+
+    // skip ahead, leaving a gap
+    offset = int'(plan[handle].cursor);
+    if (pick < exception_permille + fill_permille + skip_permille && plan[handle].gaps < 2) begin
+      gap = random_range(1, 64);
+      plan[handle].gap_first[plan[handle].gaps] = 16'(offset);
+      plan[handle].gap_last[plan[handle].gaps] = 16'(offset + gap - 1);
+      plan[handle].gaps++;
+      offset = offset + gap;
+    end
+
+    // continue from the cursor
+    plan[handle].cursor = 16'(offset + length);
+    plan[handle].placed_before = 1;
+    plan[handle].placed_first = 16'(offset);
+    item.data = plan_segment(handle, offset, length);
+    return 1;
+  endfunction
+
+  // Pick the next ready level
+  function automatic bit ready_next(int which);
+    case (ready_mode[which])
+      READY_ALWAYS: return 1;
+      READY_LOW: return 0;
+      READY_RANDOM: return random_below(100) < ready_percent[which];
+      default: begin
+        if (ready_run[which] <= 0) begin
+          ready_level[which] = !ready_level[which];
+          if (ready_level[which])
+            ready_run[which] = random_range(1, ready_percent[which]);
+          else
+            ready_run[which] = random_range(1, 100 - ready_percent[which]);
+        end
+        ready_run[which]--;
+        return ready_level[which];
+      end
+    endcase
+  endfunction
+
+  // Check quiet ports during core reset
+  function automatic void check_reset_quiet();
+    if (dsc_ready != 0 || ctx_req_ready)
+      error($sformatf("ready high during core reset (dsc %b, ctx_req %b)", dsc_ready, ctx_req_ready));
+    if (dma_valid || cpl_valid || ctx_rsp_valid)
+      error($sformatf("valid high during core reset (dma %b, cpl %b, ctx_rsp %b)", dma_valid, cpl_valid, ctx_rsp_valid));
+  endfunction
+
+  // Check the sender rule on outputs
+  function automatic void check_senders();
+    if (hold_dma && (!dma_valid || dma_data != held_dma_data))
+      error($sformatf("dma_ word lost or changed before its transfer (was %h)", held_dma_data));
+    if (hold_cpl && (!cpl_valid || cpl_data != held_cpl_data))
+      error($sformatf("cpl_ word lost or changed before its transfer (was %h)", held_cpl_data));
+    if (hold_rsp && (!ctx_rsp_valid || ctx_rsp_data != held_rsp_data))
+      error($sformatf("ctx_rsp_ word lost or changed before its transfer (was %h)", held_rsp_data));
+    hold_dma = dma_valid && !dma_ready;
+    hold_cpl = cpl_valid && !cpl_ready;
+    hold_rsp = ctx_rsp_valid && !ctx_rsp_ready;
+    held_dma_data = dma_data;
+    held_cpl_data = cpl_data;
+    held_rsp_data = ctx_rsp_data;
+  endfunction
+
+  // Handle transfers, drivers and responders
+  always @(posedge clk) begin
+    bit [1:0] dsc_fire;
+    bit dma_fire;
+    bit cpl_fire;
+    bit rsp_fire;
+    bit request_fire;
+    item_t item;
+    cycle = cycle + 1;
+    dsc_fire = dsc_valid & dsc_ready;
+    dma_fire = dma_valid && dma_ready;
+    cpl_fire = cpl_valid && cpl_ready;
+    rsp_fire = ctx_rsp_valid && ctx_rsp_ready;
+    request_fire = ctx_req_valid && ctx_req_ready;
+
+    if (clk_reset) begin
+      if (cycle >= reset_since + RESET_SETTLE)
+        check_reset_quiet();
+      dsc_valid <= 0;
+      ctx_req_valid <= 0;
+      presented = 0;
+      request_active = 0;
+      request_waiting = 0;
+      hold_dma = 0;
+      hold_cpl = 0;
+      hold_rsp = 0;
+    end else begin
+      // The hub takes no word between a whole message and its response.
+      if (request_waiting && ctx_req_ready)
+        error("ctx_req_ready high while a context request waits for its response");
+      if (rsp_fire)
+        request_waiting = 0;
+
+      // take outputs
+      if (latency_armed && latency_start >= 0 && dma_valid) begin
+        latency_last = int'(cycle - latency_start);
+        latency_armed = 0;
+      end
+      if (dma_fire)
+        take_command(dma_data);
+      if (cpl_fire)
+        take_completion(cpl_data);
+      if (rsp_fire)
+        take_response(ctx_rsp_data);
+      check_senders();
+
+      // accept and present descriptors
+      for (int port = 0; port < 2; port++) begin
+        if (measuring && dsc_valid[port] && !dsc_ready[port])
+          stall_cycles[port]++;
+        if (dsc_fire[port]) begin
+          last_accept[port] = cycle;
+          presented[port] = 0;
+          book_segment(port, dsc_current[port]);
+          if (schedule && generate_on[port]) begin
+            if ((cycle - generate_due[port]) / generate_spacing > backlog_most[port])
+              backlog_most[port] = (cycle - generate_due[port]) / generate_spacing;
+            generate_due[port] += generate_spacing;
+          end
+        end
+        if (dsc_fire[port] || !dsc_valid[port]) begin
+          bit ready_to_send;
+          ready_to_send = 0;
+          if (dsc_items[port].size() > 0) begin
+            if (cycle + 1 >= last_accept[port] + longint'(dsc_items[port][0].spacing) &&
+                cycle >= longint'(dsc_items[port][0].not_before)) begin
+              item = dsc_items[port].pop_front();
+              ready_to_send = 1;
+            end
+          end else if (generate_on[port] && accepted[port] < generate_limit[port] &&
+                       cycle + 1 >= (schedule ? generate_due[port] : last_accept[port] + generate_spacing) &&
+                       random_below(1000) >= idle_permille) begin
+            ready_to_send = generate_segment(port, item);
+          end
+          if (ready_to_send) begin
+            dsc_current[port] = item;
+            presented[port] = 1;
+            dsc_valid[port] <= 1;
+            dsc_data[port] <= item.data;
+          end else begin
+            dsc_valid[port] <= 0;
+          end
+        end
+      end
+
+      // accept and present request words
+      if (request_fire) begin
+        if (request_word == int'(request_now.words) - 1) begin
+          request_active = 0;
+          request_waiting = 1;
+          book_request(request_now);
+        end else begin
+          request_word++;
+          request_next = cycle + 1 + longint'(request_now.gap);
+        end
+      end
+      if (!request_active && requests.size() > 0 && cycle + 1 >= longint'(requests[0].not_before)) begin
+        request_now = requests.pop_front();
+        request_active = 1;
+        request_word = 0;
+        request_next = cycle;
+      end
+      if (request_active && cycle + 1 >= request_next) begin
+        ctx_req_valid <= 1;
+        ctx_req_data <= request_now.word[request_word];
+      end else begin
+        ctx_req_valid <= 0;
+      end
+    end
+
+    dma_ready <= ready_next(READY_DMA);
+    cpl_ready <= ready_next(READY_CPL);
+    ctx_rsp_ready <= ready_next(READY_RSP);
+  end
+
+  // Wait for cycles and idle ports
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_idle();
+    return dsc_items[0].size() == 0 && dsc_items[1].size() == 0 && presented == 0 &&
+           requests.size() == 0 && !request_active && generate_on == 0;
+  endfunction
+
+  function automatic int busy_book();
+    for (int h = 0; h < FLOWS; h++) begin
+      if (!book[h].idle())
+        return h;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit all_idle();
+    return drivers_idle() && expected_responses.size() == 0 && !exception_open && busy_book() < 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 30000);
+    longint start;
+    int calm;
+    int handle;
+    start = cycle;
+    calm = 0;
+    while (calm < 20) begin
+      @(posedge clk);
+      if (all_idle())
+        calm++;
+      else
+        calm = 0;
+      if (cycle - start > limit) begin
+        handle = busy_book();
+        if (handle >= 0)
+          flow_error(9'(handle), {"still waiting: ", book[handle].pending()});
+        error($sformatf("no idle after %0d cycles (drivers %b, responses %0d)", limit, drivers_idle(),
+                        expected_responses.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_sent(int port);
+    while (dsc_items[port].size() != 0 || presented[port])
+      @(posedge clk);
+  endtask
+
+  task automatic wait_free(bit [8:0] handle, int limit = 20000);
+    longint start;
+    start = cycle;
+    while (busy[handle]) begin
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        flow_error(handle, "no context response");
+        return;
+      end
+    end
+  endtask
+
+  // Queue stimulus
+  task automatic send(int port, bit [127:0] data, int spacing = 1, bit forwarded = 0);
+    item_t item;
+    item.data = data;
+    item.spacing = 32'(spacing);
+    item.forwarded = forwarded;
+    item.not_before = 0;
+    dsc_items[port].push_back(item);
+  endtask
+
+  function automatic bit [127:0] segment_at(bit [8:0] handle, int offset, int length);
+    segment_t s;
+    s.seq = flow_base[handle] + 32'(offset);
+    s.pb = random_word();
+    s.length = 14'(length);
+    s.handle = handle;
+    return descriptor(s);
+  endfunction
+
+  function automatic request_t load_request(bit [8:0] handle, bit [31:0] base, bit [7:0] mask);
+    request_t request;
+    request = '0;
+    request.kind = REQUEST_LOAD;
+    request.handle = handle;
+    request.base = base;
+    request.mask = mask;
+    for (int p = 0; p < PAGES; p++)
+      request.frame[p] = random_frame();
+    request.words = 5;
+    request.word[0] = header_word(handle, base, mask);
+    for (int k = 0; k < 4; k++)
+      request.word[k + 1] = pages_word(request.frame[2 * k], request.frame[2 * k + 1]);
+    return request;
+  endfunction
+
+  task automatic push_request(request_t request);
+    if (request.kind != REQUEST_RAW)
+      busy[request.handle] = 1;
+    if (request.kind == REQUEST_LOAD)
+      flow_base[request.handle] = request.base;
+    requests.push_back(request);
+  endtask
+
+  task automatic load_flow(bit [8:0] handle, bit [31:0] base, bit [7:0] mask = 8'hFF);
+    push_request(load_request(handle, base, mask));
+    wait_free(handle);
+    plan[handle] = '0;
+    plan[handle].active = 1;
+    plan[handle].base = base;
+  endtask
+
+  task automatic evict_flow(bit [8:0] handle, bit wait_answer = 1);
+    request_t request;
+    request = '0;
+    request.kind = REQUEST_EVICT;
+    request.handle = handle;
+    request.words = 1;
+    request.word[0] = evict_word(handle);
+    push_request(request);
+    plan[handle].active = 0;
+    if (wait_answer)
+      wait_free(handle);
+  endtask
+
+  function automatic bit [31:0] random_base();
+    // let some windows cross the top of the sequence space
+    if (random_below(4) == 0)
+      return 32'hFFFF_FFFF - 32'(random_below(40000));
+    return random_word();
+  endfunction
+
+  function automatic bit [8:0] handle_of(int slice, int index);
+    return {2'(slice), 7'(index)};
+  endfunction
+
+  // Load generator flows, index 2j + port in every slice
+  task automatic load_traffic(int per_slice_port);
+    bit [8:0] handle;
+    traffic[0].delete();
+    traffic[1].delete();
+    for (int j = 0; j < per_slice_port; j++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int port = 0; port < 2; port++) begin
+          handle = handle_of(slice, 2 * j + port);
+          load_flow(handle, random_base());
+          traffic[port].push_back(handle);
+        end
+      end
+    end
+    note($sformatf("%0d flows loaded", 8 * per_slice_port));
+  endtask
+
+  task automatic set_ready(int which, int mode, int percent = 50);
+    ready_mode[which] = mode;
+    ready_percent[which] = percent;
+    ready_run[which] = 0;
+  endtask
+
+  task automatic start_traffic(int spacing, longint count);
+    generate_spacing = spacing;
+    generate_due = '{cycle + 1, cycle + 1};
+    backlog_most = '{0, 0};
+    generate_limit[0] = accepted[0] + count;
+    generate_limit[1] = accepted[1] + count;
+    generate_on = 2'b11;
+  endtask
+
+  task automatic finish_traffic();
+    longint start;
+    start = cycle;
+    while (accepted[0] < generate_limit[0] || accepted[1] < generate_limit[1]) begin
+      @(posedge clk);
+      if ((cycle - start) % 4000 == 0)
+        note($sformatf("accepted %0d + %0d", accepted[0], accepted[1]));
+      if (cycle - start > 100000) begin
+        error("traffic stopped before its end");
+        break;
+      end
+    end
+    generate_on = 0;
+    wait_sent(0);
+    wait_sent(1);
+  endtask
+
+  // Recycle exhausted windows during traffic
+  bit recycle_on;
+  bit recycle_busy;
+
+  task automatic recycle_flows(int evict_permille);
+    bit [8:0] handle;
+    segment_t current;
+    bit [31:0] base;
+    while (recycle_on) begin
+      wait_cycles(40);
+      for (int port = 0; port < 2 && recycle_on; port++) begin
+        foreach (traffic[port][i]) begin
+          handle = traffic[port][i];
+          current = fields(dsc_current[port].data);
+          if (recycle_on && plan[handle].active && book[handle].quiet() && !busy[handle] &&
+              !(presented[port] && current.handle == handle) &&
+              (plan[handle].spent || random_below(1000) < evict_permille)) begin
+            base = plan[handle].base + 32'(plan[handle].cursor) + 32'(random_below(1000));
+            recycle_busy = 1;
+            busy[handle] = 1;
+            evict_flow(handle);
+            load_flow(handle, base);
+            recycle_busy = 0;
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic start_recycling(int evict_permille);
+    recycle_on = 1;
+    fork
+      recycle_flows(evict_permille);
+    join_none
+  endtask
+
+  task automatic stop_recycling();
+    recycle_on = 0;
+    while (recycle_busy)
+      @(posedge clk);
+  endtask
+
+  // APB master. Inputs change 1 ns after a pclk edge, away from the
+  // design's sampling edge.
+  task automatic apb_idle();
+    #1ns;
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] value,
+                            output bit [31:0] data, output bit failed, output bit aborted,
+                            output int waits);
+    data = 0;
+    failed = 0;
+    aborted = 0;
+    waits = 0;
+    @(posedge pclk);
+    #1ns;
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = value;
+    @(posedge pclk);
+    if (!presetn) begin
+      aborted = 1;
+      apb_idle();
+      return;
+    end
+    #1ns;
+    apb_penable = 1;
+    forever begin
+      @(posedge pclk);
+      if (!presetn) begin
+        aborted = 1;
+        apb_idle();
+        return;
+      end
+      waits++;
+      if (apb_pready)
+        break;
+      if (waits > APB_TIMEOUT) begin
+        error($sformatf("APB access to %h never completed", address));
+        apb_idle();
+        return;
+      end
+    end
+    data = apb_prdata;
+    failed = apb_pslverr;
+    apb_idle();
+  endtask
+
+  function automatic void register_written(bit [11:0] address, bit [31:0] value);
+    if (address == REG_CONTROL && value[0])
+      reference.clear_exceptions();
+    if (address == REG_ECC_INJECT) begin
+      inject_register = value & 32'h1F;
+      if (value[8] && value[1:0] != 2'(GROUP_QUEUE))
+        reference.arm(int'(value[1:0]), int'(value[3:2]), value[4]);
+    end
+    if (address == REG_STATUS)
+      reference.clear_status(value[0], value[1]);
+  endfunction
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] data;
+    bit failed;
+    bit aborted;
+    int waits;
+    apb_access(1, address, value, data, failed, aborted, waits);
+    if (failed)
+      error($sformatf("APB write of %h to %h ended with pslverr", value, address));
+    else
+      register_written(address, value);
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    bit failed;
+    bit aborted;
+    int waits;
+    apb_access(0, address, 0, data, failed, aborted, waits);
+    if (failed)
+      error($sformatf("APB read of %h ended with pslverr", address));
+  endtask
+
+  task automatic reg_expect(bit [11:0] address, bit [31:0] expected);
+    bit [31:0] data;
+    reg_read(address, data);
+    if (data != expected)
+      error($sformatf("register %h reads %h, expected %h", address, data, expected));
+  endtask
+
+  task automatic check_status();
+    bit [31:0] data;
+    string text;
+    reg_read(REG_STATUS, data);
+    text = reference.status_mismatch(data);
+    if (text != "")
+      error(text);
+  endtask
+
+  task automatic clear_status();
+    reg_write(REG_STATUS, 32'h3);
+  endtask
+
+  // Compare registers with the model when idle
+  task automatic check_registers();
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_ECC_INJECT, inject_register);
+    check_status();
+    for (int code = 1; code <= 5; code++)
+      reg_expect(REG_EXC_COUNT1 + 12'(4 * (code - 1)), reference.exceptions[code]);
+    note($sformatf("registers checked, exceptions %0d %0d %0d %0d %0d", reference.exceptions[1],
+                   reference.exceptions[2], reference.exceptions[3], reference.exceptions[4],
+                   reference.exceptions[5]));
+  endtask
+
+  // Counters read while traffic runs must lie between what has left on cpl_
+  // and what the model has decided.
+  task automatic check_counters_live();
+    bit [31:0] data;
+    int low;
+    bit [31:0] high;
+    for (int code = 1; code <= 5; code++) begin
+      low = exceptions_seen[code];
+      reg_read(REG_EXC_COUNT1 + 12'(4 * (code - 1)), data);
+      high = reference.exceptions[code];
+      if (data < 32'(low) || data > high)
+        error($sformatf("EXC_COUNT%0d reads %0d during traffic, outside %0d..%0d", code, data, low, high));
+    end
+  endtask
+
+  function automatic void forget_all();
+    foreach (book[h])
+      book[h] = new();
+    expected_responses.delete();
+    busy = 0;
+    foreach (lost_flow[i])
+      lost_flow[i] = -1;
+    exception_open = 0;
+    foreach (plan[h])
+      plan[h].active = 0;
+  endfunction
+
+  // Hold a flow while a context request races its own segments, then take
+  // the first order that explains every output, because the specification
+  // leaves that order free.
+  task automatic hold_flow(bit [8:0] handle);
+    book[handle].held = 1;
+    book[handle].sightings.delete();
+  endtask
+
+  task automatic settle_held(bit [8:0] handle);
+    longint start;
+    int last_size;
+    longint last_change;
+    start = cycle;
+    last_size = -1;
+    last_change = cycle;
+    forever begin
+      @(posedge clk);
+      if (book[handle].sightings.size() != last_size) begin
+        last_size = book[handle].sightings.size();
+        last_change = cycle;
+      end
+      if (drivers_idle() && cycle - last_change > 200)
+        break;
+      if (cycle - start > 20000) begin
+        flow_error(handle, "held flow never settled");
+        break;
+      end
+    end
+  endtask
+
+  task automatic resolve_flow(bit [8:0] handle, bit [127:0] segments [$], request_t request, output int position);
+    model trial;
+    flow_book trial_book;
+    bit [127:0] answer;
+    string text;
+    string reasons;
+    position = -1;
+    reasons = "";
+    for (int split = 0; split <= segments.size(); split++) begin
+      trial = reference.copy();
+      trial_book = book[handle].copy();
+      for (int i = 0; i < segments.size(); i++) begin
+        if (i == split) begin
+          if (request.kind == REQUEST_LOAD) begin
+            answer = trial.load(request.handle, request.base, request.mask, request.frame);
+          end else begin
+            answer = trial.evict(request.handle);
+            trial_book.expect_marker();
+          end
+        end
+        trial_book.expect_outcome(fields(segments[i]), trial.segment(segments[i]));
+      end
+      if (split == segments.size()) begin
+        if (request.kind == REQUEST_LOAD) begin
+          answer = trial.load(request.handle, request.base, request.mask, request.frame);
+        end else begin
+          answer = trial.evict(request.handle);
+          trial_book.expect_marker();
+        end
+      end
+      text = trial_book.replay(book[handle].sightings, answer);
+      if (text == "") begin
+        position = split;
+        foreach (book[handle].sightings[i]) begin
+          if (book[handle].sightings[i].kind == SEEN_EXCEPTION)
+            exceptions_seen[book[handle].sightings[i].data[43:41]]++;
+        end
+        reference = trial;
+        book[handle] = trial_book;
+        busy[handle] = 0;
+        return;
+      end
+      reasons = {reasons, $sformatf(" [request after %0d segments: %s]", split, text)};
+    end
+    flow_error(handle, {"no order of request and segments explains the outputs:", reasons});
+    book[handle] = new();
+    busy[handle] = 0;
+  endtask
+
+  // Start and end a core reset
+  task automatic core_reset_start();
+    rst_n = 0;
+    clk_reset = 1;
+    reset_since = cycle;
+    dsc_items[0].delete();
+    dsc_items[1].delete();
+    requests.delete();
+    generate_on = 0;
+    forget_all();
+    reference.core_reset();
+    inject_register = 0;
+  endtask
+
+  task automatic core_reset_end();
+    rst_n = 1;
+    clk_reset = 0;
+  endtask
+
+  // Finish the run
+  task automatic finish_run();
+    wait_idle();
+    check_registers();
+    note($sformatf("segments %0d + %0d, commands %0d, records %0d", accepted[0], accepted[1], commands_total,
+                   records_total));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic real rate_mpps(int port);
+    if (measure_count[port] < 2)
+      return 0.0;
+    return real'(measure_count[port] - 1) / real'(measure_last[port] - measure_first[port]) * 1000.0 / period_ns;
+  endfunction
+
+  task automatic start_measure(longint skip);
+    measure_skip = skip;
+    measure_count[0] = 0;
+    measure_count[1] = 0;
+    stall_cycles = '{0, 0};
+    measuring = 1;
+  endtask
+
+  // Run both ports at one segment per two cycles
+  task automatic run_workload();
+    real rate [2];
+    real lower;
+    load_traffic(8);
+    wait_idle();
+    short_segments = 1;
+    exception_permille = 20;
+    fill_permille = 60;
+    skip_permille = 60;
+    idle_permille = 0;
+    start_measure(accepted[0] + 200);
+    note("workload started");
+    schedule = 1;
+    start_traffic(2, 9000);
+    while (generate_on != 0) begin
+      wait_cycles(2000);
+      note($sformatf("accepted %0d + %0d", accepted[0], accepted[1]));
+      if (accepted[0] >= generate_limit[0] && accepted[1] >= generate_limit[1])
+        generate_on = 0;
+    end
+    measuring = 0;
+    schedule = 0;
+    rate[0] = rate_mpps(0);
+    rate[1] = rate_mpps(1);
+    lower = rate[0] < rate[1] ? rate[0] : rate[1];
+    note($sformatf("port 0 %0.1f Mpps, port 1 %0.1f Mpps over %0d and %0d segments, %0d and %0d cycles stalled",
+                   rate[0], rate[1], measure_count[0], measure_count[1], stall_cycles[0], stall_cycles[1]));
+    note($sformatf("a descriptor waited at most %0d and %0d slots behind its schedule", backlog_most[0],
+                   backlog_most[1]));
+    $display("FIGURE port_mpps %0.1f", lower);
+    if (lower < PORT_MPPS_MIN)
+      error($sformatf("port rate %0.1f Mpps is below %0.1f", lower, PORT_MPPS_MIN));
+  endtask
+
+  // Measure the latency without contention
+  task automatic run_latency();
+    bit [8:0] handle;
+    int worst;
+    int offset;
+    int length;
+    int per_slice [4];
+    load_traffic(2);
+    wait_idle();
+    worst = 0;
+    per_slice = '{default: 0};
+    for (int trial = 0; trial < 64; trial++) begin
+      int port;
+      int slice;
+      port = trial % 2;
+      slice = (trial / 2) % 4;
+      handle = handle_of(slice, 2 * ((trial / 8) % 2) + port);
+      offset = int'(plan[handle].cursor);
+      length = random_range(1, 2500);
+      if (trial % 5 == 4)
+        offset = offset + random_range(1, 50);
+      plan[handle].cursor = 16'(offset + length);
+      wait_cycles(random_range(0, 3));
+      latency_start = -1;
+      latency_armed = 1;
+      send(port, segment_at(handle, offset, length));
+      wait_idle();
+      if (latency_armed) begin
+        error("no placement command seen for a latency trial");
+        latency_armed = 0;
+      end else begin
+        if (latency_last > worst)
+          worst = latency_last;
+        if (latency_last > per_slice[slice])
+          per_slice[slice] = latency_last;
+      end
+    end
+    note($sformatf("longest latency per slice: %0d %0d %0d %0d cycles", per_slice[0], per_slice[1], per_slice[2],
+                   per_slice[3]));
+    $display("FIGURE latency_cycles %0d", worst);
+    if (worst > LATENCY_MAX)
+      error($sformatf("latency %0d cycles is above %0d", worst, LATENCY_MAX));
+  endtask
+
+  // Run one port into one slice
+  task automatic run_one_slice();
+    bit [8:0] handle;
+    int offset [8];
+    real rate;
+    real lowest;
+    for (int j = 0; j < 8; j++) begin
+      load_flow(handle_of(0, 2 * j), random_base());
+      offset[j] = 0;
+    end
+    wait_idle();
+    lowest = 1.0e9;
+    for (int phase = 0; phase < 2; phase++) begin
+      start_measure(accepted[0] + 20);
+      for (int i = 0; i < 1500; i++) begin
+        int j;
+        j = phase == 0 ? 0 : i % 8;
+        handle = handle_of(0, 2 * j);
+        send(0, segment_at(handle, offset[j], 6), 2);
+        offset[j] += 6;
+      end
+      wait_sent(0);
+      measuring = 0;
+      rate = rate_mpps(0);
+      note($sformatf("%s: %0.1f Mpps over %0d segments", phase == 0 ? "one flow" : "eight flows", rate,
+                     measure_count[0]));
+      if (rate < lowest)
+        lowest = rate;
+      wait_idle();
+    end
+    note($sformatf("one slice sustains %0.1f Mpps", lowest));
+    if (lowest < PORT_MPPS_MIN)
+      error($sformatf("one slice sustains %0.1f Mpps, below %0.1f", lowest, PORT_MPPS_MIN));
+  endtask
+
+  // Run random traffic against stalled responders
+  task automatic run_stalls();
+    bit [8:0] handle;
+    bit [31:0] clear_high [6];
+    bit [31:0] clear_low [6];
+    bit [31:0] data;
+    bit failed;
+    bit aborted;
+    int waits;
+    load_traffic(8);
+    wait_idle();
+    short_segments = 0;
+    exception_permille = 30;
+    fill_permille = 100;
+    skip_permille = 80;
+    idle_permille = 300;
+    set_ready(READY_DMA, READY_BURSTS, 70);
+    set_ready(READY_CPL, READY_BURSTS, 30);
+    set_ready(READY_RSP, READY_RANDOM, 50);
+    start_recycling(2);
+    note("stalled traffic started");
+    start_traffic(1, 3000);
+    wait_cycles(3000);
+
+    // Clear the counters in mid-traffic. Afterwards each counter must hold
+    // at least the exceptions decided after the clear ended and at most those
+    // decided after it began.
+    for (int code = 1; code <= 5; code++)
+      clear_high[code] = reference.exceptions[code];
+    apb_access(1, REG_CONTROL, 32'h1, data, failed, aborted, waits);
+    if (failed)
+      error("counter clear ended with pslverr");
+    for (int code = 1; code <= 5; code++)
+      clear_low[code] = reference.exceptions[code];
+    note("counters cleared in mid-traffic");
+
+    while (!(accepted[0] >= generate_limit[0] && accepted[1] >= generate_limit[1])) begin
+      wait_cycles(2000);
+      note($sformatf("accepted %0d + %0d, commands %0d, records %0d", accepted[0], accepted[1], commands_total,
+                     records_total));
+    end
+    generate_on = 0;
+    stop_recycling();
+    wait_cycles(200);
+    wait_idle(60000);
+    set_ready(READY_DMA, READY_ALWAYS);
+    set_ready(READY_CPL, READY_ALWAYS);
+    set_ready(READY_RSP, READY_ALWAYS);
+    wait_idle();
+    for (int code = 1; code <= 5; code++) begin
+      reg_read(REG_EXC_COUNT1 + 12'(4 * (code - 1)), data);
+      if (data < reference.exceptions[code] - clear_low[code] || data > reference.exceptions[code] - clear_high[code])
+        error($sformatf("EXC_COUNT%0d reads %0d after a clear in mid-traffic, outside %0d..%0d", code, data,
+                        reference.exceptions[code] - clear_low[code], reference.exceptions[code] - clear_high[code]));
+      reference.exceptions[code] = data;
+    end
+    begin
+      int updates;
+      int releases;
+      updates = 0;
+      releases = 0;
+      foreach (book[h]) begin
+        updates += book[h].updates;
+        releases += book[h].releases;
+      end
+      note($sformatf("%0d updates left in %0d release records", updates, releases));
+    end
+
+    // Coalescing while cpl_ready is low. The read-ahead of the completion
+    // queue may close a few records, but once it is full every further
+    // update must merge into the flow's one open record.
+    handle = traffic[0][0];
+    evict_flow(handle);
+    load_flow(handle, random_base());
+    book[handle].released.delete();
+    set_ready(READY_CPL, READY_LOW);
+    for (int i = 0; i < 40; i++)
+      send(0, plan_segment(handle, 40 * i, 40), 20);
+    wait_sent(0);
+    wait_cycles(100);
+    set_ready(READY_CPL, READY_ALWAYS);
+    wait_idle();
+    begin
+      int late;
+      late = 0;
+      foreach (book[handle].released[i]) begin
+        if (book[handle].released[i] - plan[handle].base > 32'(40 * 20))
+          late++;
+      end
+      note($sformatf("40 updates behind a stalled cpl_ left %0d records, %0d of them from the last 20",
+                     book[handle].released.size(), late));
+      if (late > 1)
+        error("updates behind a stalled cpl_ were not merged into one record");
+    end
+    plan[handle].cursor = 1600;
+  endtask
+
+  // Reset the clk domain in mid-traffic
+  task automatic run_core_reset();
+    bit [8:0] victim;
+    bit [8:0] evicted;
+    bit [31:0] data;
+    bit failed;
+    bit aborted;
+    int waits;
+    bit first_failed;
+    load_traffic(4);
+    wait_idle();
+    short_segments = 0;
+    exception_permille = 30;
+    fill_permille = 80;
+    skip_permille = 80;
+    idle_permille = 100;
+    set_ready(READY_DMA, READY_RANDOM, 90);
+    victim = traffic[0][1];
+    evicted = traffic[1][2];
+    start_traffic(1, 100000);
+    start_recycling(5);
+    wait_cycles(1500);
+    stop_recycling();
+    wait_cycles(random_range(1, 50));
+    note("core reset asserted in mid-traffic");
+    #0.3ns;
+    core_reset_start();
+
+    // Accesses during the reset end at once with pslverr and do nothing.
+    repeat (8) @(posedge pclk);
+    apb_access(1, REG_ECC_INJECT, 32'h1D, data, failed, aborted, waits);
+    if (!failed || waits > 2)
+      error($sformatf("APB write during core reset: pslverr %b after %0d wait cycles", failed, waits));
+    apb_access(1, REG_CONTROL, 32'h1, data, failed, aborted, waits);
+    if (!failed || waits > 2)
+      error($sformatf("APB write during core reset: pslverr %b after %0d wait cycles", failed, waits));
+    apb_access(0, REG_ID, 0, data, failed, aborted, waits);
+    if (!failed || waits > 2)
+      error($sformatf("APB read during core reset: pslverr %b after %0d wait cycles", failed, waits));
+    repeat (3) @(posedge pclk);
+    #1.1ns;
+
+    // Release the reset and use every port at once
+    core_reset_end();
+    note("core reset released");
+    send(0, plan_segment(victim, int'(plan[victim].cursor), 64));
+    begin
+      request_t request;
+      request = '0;
+      request.kind = REQUEST_EVICT;
+      request.handle = evicted;
+      request.words = 1;
+      request.word[0] = evict_word(evicted);
+      push_request(request);
+    end
+    apb_access(1, REG_ECC_INJECT, 32'h0A, data, first_failed, aborted, waits);
+    note($sformatf("APB write in the first pclk cycle after core reset: pslverr %b", first_failed));
+    if (!first_failed)
+      register_written(REG_ECC_INJECT, 32'h0A);
+    wait_idle();
+    check_registers();
+    reg_write(REG_ECC_INJECT, 0);
+
+    // Run traffic again
+    note("traffic after core reset");
+    load_traffic(4);
+    start_traffic(1, 1500);
+    start_recycling(5);
+    finish_traffic();
+    stop_recycling();
+  endtask
+
+  // Reset the APB bridge in mid-traffic
+  task automatic pulse_apb_reset(bit during_access);
+    if (during_access)
+      wait (apb_psel && apb_penable);
+    #2.3ns;
+    presetn = 0;
+    #34.1ns;
+    presetn = 1;
+  endtask
+
+  task automatic run_apb_reset();
+    bit [31:0] data;
+    bit [31:0] counts [6];
+    bit failed;
+    bit aborted;
+    int waits;
+    bit cleared;
+    load_traffic(4);
+    wait_idle();
+    short_segments = 0;
+    exception_permille = 60;
+    fill_permille = 80;
+    skip_permille = 80;
+    idle_permille = 100;
+    set_ready(READY_DMA, READY_RANDOM, 90);
+    start_traffic(1, 100000);
+    start_recycling(5);
+    wait_cycles(500);
+
+    // cut a write
+    note("presetn during a write");
+    fork
+      pulse_apb_reset(1);
+    join_none
+    apb_access(1, REG_ECC_INJECT, 32'h0E, data, failed, aborted, waits);
+    if (!aborted)
+      error("the write was not cut by presetn");
+    @(posedge presetn);
+    apb_access(0, REG_ID, 0, data, failed, aborted, waits);
+    if (failed || data != ID_VALUE)
+      error($sformatf("read in the first pclk cycle after presetn: pslverr %b data %h", failed, data));
+    reg_read(REG_ECC_INJECT, data);
+    if (data != 0 && data != 32'h0E)
+      error($sformatf("ECC_INJECT reads %h after a write cut by presetn", data));
+    inject_register = data;
+    check_counters_live();
+
+    // cut a read
+    note("presetn during a read");
+    fork
+      pulse_apb_reset(1);
+    join_none
+    apb_access(0, REG_EXC_COUNT1, 0, data, failed, aborted, waits);
+    @(posedge presetn);
+    apb_access(1, REG_ECC_INJECT, 32'h05, data, failed, aborted, waits);
+    if (failed)
+      error("write in the first pclk cycle after presetn ended with pslverr");
+    else
+      register_written(REG_ECC_INJECT, 32'h05);
+    reg_expect(REG_ECC_INJECT, 32'h05);
+
+    // reset the idle bridge
+    note("presetn with the bridge idle");
+    repeat (3) @(posedge pclk);
+    pulse_apb_reset(0);
+    reg_expect(REG_ECC_INJECT, 32'h05);
+    check_counters_live();
+
+    generate_on = 0;
+    stop_recycling();
+    wait_sent(0);
+    wait_sent(1);
+    wait_idle();
+    check_registers();
+
+    // A counter clear cut by presetn clears all counters or none.
+    note("presetn during a counter clear");
+    for (int code = 1; code <= 5; code++)
+      counts[code] = reference.exceptions[code];
+    fork
+      pulse_apb_reset(1);
+    join_none
+    apb_access(1, REG_CONTROL, 32'h1, data, failed, aborted, waits);
+    @(posedge presetn);
+    reg_read(REG_EXC_COUNT1 + 12'h4, data);
+    cleared = data == 0 && counts[2] != 0;
+    if (cleared)
+      reference.clear_exceptions();
+    note($sformatf("counter clear %s", cleared ? "performed" : "dropped"));
+    check_registers();
+
+    // carry on with traffic
+    start_traffic(1, 1000);
+    start_recycling(5);
+    finish_traffic();
+    stop_recycling();
+  endtask
+
+  // Evict against waiting outputs
+  task automatic evict_waiting(bit dma_low, bit cpl_low, bit [8:0] handle);
+    if (dma_low)
+      set_ready(READY_DMA, READY_LOW);
+    if (cpl_low)
+      set_ready(READY_CPL, READY_LOW);
+    send(0, plan_segment(handle, int'(plan[handle].cursor), 9000));
+    send(0, plan_segment(handle, int'(plan[handle].cursor) + 9000, 100), 2);
+    plan[handle].cursor += 9100;
+    wait_sent(0);
+    wait_cycles(60);
+    evict_flow(handle, 0);
+    wait_cycles(300);
+    if (!busy[handle])
+      error("evict answered while the flow's commands or records waited");
+    set_ready(READY_DMA, READY_ALWAYS);
+    set_ready(READY_CPL, READY_ALWAYS);
+    wait_free(handle);
+    load_flow(handle, random_base());
+    send(0, plan_segment(handle, 0, 500));
+    send(0, plan_segment(handle, 500, 500), 2);
+    plan[handle].cursor = 1000;
+    wait_idle();
+  endtask
+
+  // A positive lead sends the request that many cycles before the first
+  // segment, a negative one after it.
+  task automatic race_request(bit [8:0] handle, request_t request, bit [127:0] segments [$], int lead, int spacing);
+    int position;
+    hold_flow(handle);
+    request.not_before = 64'(cycle + 2 + (lead < 0 ? -lead : 0));
+    push_request(request);
+    wait_cycles(lead > 0 ? lead : 0);
+    foreach (segments[i])
+      send(0, segments[i], spacing);
+    wait_sent(0);
+    settle_held(handle);
+    resolve_flow(handle, segments, request, position);
+    if (request.kind == REQUEST_LOAD)
+      note($sformatf("load after %0d of %0d segments", position, segments.size()));
+    else
+      note($sformatf("evict after %0d of %0d segments", position, segments.size()));
+  endtask
+
+  task automatic run_evict();
+    bit [8:0] handle;
+    bit [8:0] other;
+    bit [127:0] segments [$];
+    request_t request;
+    int lead [6];
+    int near [8];
+    for (int slice = 0; slice < 4; slice++) begin
+      load_flow(handle_of(slice, 4), random_base());
+      load_flow(handle_of(slice, 6), random_base());
+    end
+    wait_idle();
+
+    // evict with outputs waiting, then reload
+    note("evict with dma_ready low");
+    evict_waiting(1, 0, handle_of(1, 4));
+    note("evict with cpl_ready low");
+    evict_waiting(0, 1, handle_of(2, 4));
+    note("evict with both low and another flow's record ahead");
+    other = handle_of(3, 6);
+    send(0, plan_segment(other, 0, 300));
+    plan[other].cursor = 300;
+    set_ready(READY_CPL, READY_LOW);
+    wait_sent(0);
+    evict_waiting(1, 1, handle_of(3, 4));
+
+    // race loads against the flow's segments
+    lead = '{-12, -6, -2, 0, 4, 10};
+    for (int round = 0; round < 6; round++) begin
+      handle = handle_of(round % 4, 4);
+      note($sformatf("load of flow %0d.%0d against its own segments, round %0d", handle[8:7], handle[6:0], round));
+      send(0, segment_at(handle, 0, 600));
+      wait_idle();
+      request = load_request(handle, flow_base[handle], 8'hFF);
+      request.gap = 8'(round % 3 + 1);
+      segments.delete();
+      segments.push_back(segment_at(handle, 20000, 100));
+      segments.push_back(segment_at(handle, 0, 50));
+      segments.push_back(segment_at(handle, 50, 50));
+      segments.push_back(segment_at(handle, 20100, 100));
+      segments.push_back(segment_at(handle, 600, 100));
+      segments.push_back(segment_at(handle, 30000, 10));
+      segments.push_back(segment_at(handle, 100, 4000));
+      segments.push_back(segment_at(handle, 20200, 9000));
+      race_request(handle, request, segments, lead[round], 2);
+      plan[handle].active = 1;
+
+      // empty the window for the next round
+      evict_flow(handle);
+      load_flow(handle, random_base());
+      wait_idle();
+    end
+
+    // race evicts against the flow's segments
+    near = '{-6, -4, -3, -2, -1, 0, 1, 3};
+    for (int round = 0; round < 8; round++) begin
+      handle = handle_of(round % 4, 6);
+      note($sformatf("evict of flow %0d.%0d against its own segment, round %0d", handle[8:7], handle[6:0], round));
+      send(0, segment_at(handle, 0, 300));
+      wait_idle();
+      request = '0;
+      request.kind = REQUEST_EVICT;
+      request.handle = handle;
+      request.words = 1;
+      request.word[0] = evict_word(handle);
+      segments.delete();
+      segments.push_back(segment_at(handle, 300, 200));
+      segments.push_back(segment_at(handle, 500, 200));
+      race_request(handle, request, segments, near[round], 1);
+      load_flow(handle, random_base());
+      wait_idle();
+    end
+
+    // load beside another flow's segments
+    note("load with another flow's segments in the same slice");
+    handle = handle_of(0, 4);
+    other = handle_of(0, 7);
+    load_flow(other, random_base());
+    request = load_request(handle, random_base(), 8'hFF);
+    request.gap = 2;
+    push_request(request);
+    for (int i = 0; i < 10; i++)
+      send(1, segment_at(other, 100 * i, 100), 2);
+    wait_free(handle);
+    wait_idle();
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+  endtask
+
+  // Arm an injected error
+  task automatic arm(int group, int slice, bit double_error);
+    bit [31:0] value;
+    value = 32'(group) | (32'(slice) << 2) | (32'(double_error) << 4);
+    reg_write(REG_ECC_INJECT, value | 32'h100);
+    reg_expect(REG_ECC_INJECT, value);
+  endtask
+
+  task automatic status_round(string text);
+    wait_idle();
+    check_status();
+    reg_write(REG_STATUS, 32'h1);
+    check_status();
+    reg_write(REG_STATUS, 32'h2);
+    check_status();
+    note(text);
+  endtask
+
+  task automatic run_ecc();
+    bit [8:0] handle;
+    bit [127:0] segment;
+    for (int slice = 0; slice < 4; slice++)
+      load_flow(handle_of(slice, 0), random_base());
+    wait_idle();
+    for (int slice = 0; slice < 4; slice++)
+      send(0, segment_at(handle_of(slice, 0), 0, 100), 2);
+    wait_idle();
+    check_registers();
+
+    // inject a page table single error
+    arm(GROUP_PAGE, 0, 0);
+    handle = handle_of(0, 2);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 4000), 2);
+    status_round("page table single error");
+
+    // Inject a page table double error. The segment on a bad page is
+    // cancelled, and the one behind it takes its own read.
+    arm(GROUP_PAGE, 1, 1);
+    handle = handle_of(1, 2);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 9000, 100), 2);
+    wait_cycles(40);
+    send(0, segment_at(handle, 0, 50));
+    wait_cycles(40);
+    send(0, segment_at(handle, 9100, 50));
+    wait_idle();
+    evict_flow(handle);
+    status_round("page table double error");
+
+    // Cancel a forwarding entry. Z is placed on a good page, A touches bad
+    // page 1 and is cancelled, and B must merge with the result of Z.
+    arm(GROUP_PAGE, 1, 1);
+    handle = handle_of(1, 4);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 10000, 100));
+    send(0, segment_at(handle, 8000, 2000));
+    send(0, segment_at(handle, 9900, 100));
+    wait_cycles(40);
+    send(0, segment_at(handle, 10050, 11));
+    wait_cycles(40);
+    send(0, segment_at(handle, 10100, 100));
+    wait_cycles(40);
+    send(0, segment_at(handle, 9899, 1));
+    wait_idle();
+    evict_flow(handle);
+    status_round("cancelled forwarding entry");
+
+    // inject an interval single error
+    handle = handle_of(1, 6);
+    load_flow(handle, random_base());
+    arm(GROUP_INTERVAL, 1, 0);
+    send(0, segment_at(handle, 0, 100));
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(handle, 200, 100), 2, 1);
+    status_round("interval list single error");
+
+    // overwrite an interval double error
+    handle = handle_of(2, 2);
+    load_flow(handle, random_base());
+    arm(GROUP_INTERVAL, 2, 1);
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 100), 2, 1);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 200, 100));
+    wait_idle();
+
+    // read an interval double error
+    arm(GROUP_INTERVAL, 2, 1);
+    send(0, segment_at(handle, 300, 100));
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 400, 100));
+    send(0, segment_at(handle, 500, 100), 2, 1);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 400, 100));
+    wait_idle();
+    evict_flow(handle);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    status_round("interval list double error");
+
+    // inject a context single error
+    arm(GROUP_CONTEXT, 2, 0);
+    handle = handle_of(2, 4);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 100), 2);
+    wait_idle();
+    evict_flow(handle);
+    status_round("context word single error");
+
+    // inject a context double error
+    arm(GROUP_CONTEXT, 3, 1);
+    handle = handle_of(3, 2);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 100), 2);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 200, 100));
+    wait_idle();
+    evict_flow(handle);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    status_round("context word double error");
+
+    // inject a queue single error
+    handle = handle_of(3, 4);
+    load_flow(handle, random_base());
+    arm(GROUP_QUEUE, 3, 0);
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+    reference.fixed_must = 1;
+    reference.fixed_may = 1;
+    arm(GROUP_QUEUE, 3, 0);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(handle, 200, 100), 2);
+    wait_idle();
+    reference.fixed_may = 1;
+    status_round("completion queue single error");
+
+    // lose a record to a queue double error
+    handle = handle_of(0, 4);
+    load_flow(handle, random_base());
+    lost_flow[0] = handle;
+    arm(GROUP_QUEUE, 0, 1);
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+    if (lost_seen[0] != 1)
+      error($sformatf("%0d lost records after a double error in a completion queue word", lost_seen[0]));
+    reference.failed_must = 1;
+    reference.failed_may = 1;
+    arm(GROUP_QUEUE, 0, 1);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(handle, 200, 100), 2);
+    wait_idle();
+    note($sformatf("second queue double error: %0d lost records", lost_seen[0] - 1));
+    if (lost_seen[0] > 2)
+      error("more than one record lost from one injected error");
+    lost_flow[0] = -1;
+    evict_flow(handle);
+    status_round("completion queue double error");
+    reg_write(REG_ECC_INJECT, 0);
+  endtask
+
+  task automatic run_exceptions();
+    bit [8:0] plain;
+    bit [8:0] ordered;
+    bit [8:0] masked;
+    bit [8:0] full;
+    bit [8:0] absent;
+    bit [8:0] paged;
+    bit [8:0] broken;
+    bit [31:0] data;
+    bit failed;
+    bit aborted;
+    int waits;
+    bit [11:0] unmapped [5];
+    bit [63:0] cases [256];
+    request_t request;
+    unmapped = '{12'h024, 12'h100, 12'hFFC, 12'h006, 12'h011};
+    plain = handle_of(0, 2);
+    ordered = handle_of(1, 4);
+    masked = handle_of(2, 6);
+    full = handle_of(3, 8);
+    absent = handle_of(1, 100);
+    paged = handle_of(0, 10);
+    broken = handle_of(3, 12);
+    load_flow(plain, random_base());
+    load_flow(ordered, random_base());
+    load_flow(masked, random_base(), 8'b1011_1101);
+    load_flow(full, random_base());
+    wait_idle();
+
+    // send the directed segments
+    cases = '{default: 64'hFE00_0000_0000_0000};
+    $readmemh("tests/cases/exception_segments.hex", cases);
+    for (int i = 0; i < 256 && cases[i][63:56] != 8'hFE; i++) begin
+      bit [8:0] target;
+      int offset;
+      case (cases[i][63:56])
+        8'h00: target = plain;
+        8'h01: target = masked;
+        8'h02: target = ordered;
+        8'h03: target = absent;
+        default: target = 0;
+      endcase
+      offset = int'({{8{cases[i][47]}}, cases[i][47:24]});
+      if (cases[i][63:56] == 8'hFF)
+        wait_idle();
+      else
+        send(0, segment_at(target, offset, int'(cases[i][23:0])), int'(cases[i][55:48]));
+    end
+    note($sformatf("directed segments done, exceptions %0d %0d %0d", reference.exceptions[1],
+                   reference.exceptions[2], reference.exceptions[3]));
+
+    note("interval list full");
+    for (int i = 0; i < reference.holes; i++)
+      send(0, segment_at(full, 1000 + 2000 * i, 10));
+    send(0, segment_at(full, 20000, 10));
+    send(0, segment_at(full, 1005, 10));
+    send(0, segment_at(full, 1010, 10));
+    send(0, segment_at(full, 21000, 10));
+    send(0, segment_at(full, 3010, 1990));
+    send(0, segment_at(full, 21000, 10));
+    send(0, segment_at(full, 23000, 10));
+    send(0, segment_at(full, 1000, 5));
+    send(0, segment_at(full, 0, 4000));
+    send(0, segment_at(full, 23000, 10));
+    send(0, segment_at(full, 4000, 2000));
+    send(0, segment_at(full, 8000, 9000));
+    send(0, segment_at(full, 6000, 2000));
+    send(0, segment_at(full, 5010, 990));
+    send(0, segment_at(full, 17000, 4000));
+    wait_idle();
+
+    note("uncorrectable page entries");
+    arm(GROUP_PAGE, 0, 1);
+    load_flow(paged, random_base());
+    send(0, segment_at(paged, 100, 10));
+    for (int i = 0; i < reference.holes; i++)
+      send(0, segment_at(paged, 9000 + 2000 * i, 10));
+    send(0, segment_at(paged, 5000, 10));
+    send(0, segment_at(paged, 9010, 10));
+    send(0, segment_at(paged, 8000, 1000));
+    send(0, segment_at(paged, 8192, 808));
+    wait_idle();
+    evict_flow(paged);
+
+    note("flow in error");
+    arm(GROUP_CONTEXT, 3, 1);
+    load_flow(broken, random_base());
+    send(0, segment_at(broken, 0, 0));
+    send(0, segment_at(broken, 0, 100));
+    wait_idle();
+    evict_flow(broken);
+    send(0, segment_at(broken, 0, 100));
+    evict_flow(broken);
+    wait_idle();
+    check_registers();
+
+    note("counter clear");
+    reg_write(REG_CONTROL, 32'h1);
+    reg_expect(REG_CONTROL, 0);
+    check_registers();
+    send(0, segment_at(absent, 0, 100));
+    wait_idle();
+    check_registers();
+
+    note("register map");
+    reg_write(REG_ID, 32'h1234_5678);
+    reg_write(REG_EXC_COUNT1, 32'h55);
+    reg_write(REG_EXC_COUNT1 + 12'h10, 32'h55);
+    reg_write(REG_STATUS, 0);
+    reg_write(REG_ECC_INJECT, 32'hFFFF_FE13);
+    reg_expect(REG_ECC_INJECT, 32'h13);
+    reg_write(REG_ECC_INJECT, 32'h0C);
+    check_registers();
+    foreach (unmapped[i]) begin
+      bit [11:0] address;
+      address = unmapped[i];
+      apb_access(0, address, 0, data, failed, aborted, waits);
+      if (!failed || data != 0)
+        error($sformatf("read of unmapped %h: pslverr %b data %h", address, failed, data));
+      apb_access(1, address, 32'hFFFF_FFFF, data, failed, aborted, waits);
+      if (!failed)
+        error($sformatf("write of unmapped %h without pslverr", address));
+    end
+    check_registers();
+
+    note("context requests");
+    request = '0;
+    request.kind = REQUEST_RAW;
+    request.words = 1;
+    request.word[0] = '0;
+    request.word[0][100:90] = 11'h5A5;
+    push_request(request);
+    request.word[0] = pages_word(52'h1, 52'h2);
+    request.word[0][8:0] = 0;
+    push_request(request);
+    evict_flow(absent);
+    request = load_request(plain, random_base(), 8'hFF);
+    request.word[1][127:126] = WORD_SEGMENT;
+    request.word[2][127:126] = WORD_EVICT;
+    request.word[3][127:126] = WORD_HEADER;
+    push_request(request);
+    wait_free(plain);
+    send(0, segment_at(plain, 0, 5000));
+    wait_idle();
+
+    note("context hub busy");
+    set_ready(READY_RSP, READY_LOW);
+    evict_flow(absent, 0);
+    data = 0;
+    for (int i = 0; i < 20 && !data[2]; i++)
+      reg_read(REG_STATUS, data);
+    if (!data[2])
+      error("STATUS bit 2 clear while a context response waits");
+    if (!busy[absent])
+      error("context response left while ctx_rsp_ready was low");
+    set_ready(READY_RSP, READY_ALWAYS);
+    wait_free(absent);
+    wait_idle();
+    check_registers();
+    clear_status();
+    check_status();
+  endtask
+
+  // Pass 16,384 commands of one slice while a record waits
+  task automatic run_tag_wrap();
+    bit [8:0] waiting;
+    bit [8:0] handle;
+    longint start;
+    int count;
+    waiting = handle_of(2, 0);
+    handle = handle_of(2, 2);
+    load_flow(waiting, random_base());
+    load_flow(handle, random_base());
+    wait_idle();
+    set_ready(READY_CPL, READY_LOW);
+    send(0, segment_at(waiting, 0, 100));
+    wait_sent(0);
+    wait_cycles(50);
+    start = commands_of_slice[2];
+    count = 16500;
+    note($sformatf("%0d one-byte segments of one slice with cpl_ready low", count));
+    for (int i = 0; i < count; i++)
+      send(0, segment_at(handle, i, 1), 2);
+    while (dsc_items[0].size() > 0) begin
+      wait_cycles(4000);
+      note($sformatf("%0d commands of slice 2 accepted", commands_of_slice[2] - start));
+    end
+    wait_sent(0);
+    while (book[handle].commands.size() != 0)
+      @(posedge clk);
+    note($sformatf("%0d commands of slice 2 accepted with cpl_ready low", commands_of_slice[2] - start));
+    if (commands_of_slice[2] - start <= 16384)
+      error("not enough commands accepted");
+    set_ready(READY_CPL, READY_ALWAYS);
+    wait_idle();
+    note($sformatf("%0d updates left in %0d records", book[handle].updates, book[handle].releases));
+    evict_flow(handle);
+    evict_flow(waiting);
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.833;
+    if (!$value$plusargs("holes=%d", holes))
+      holes = 4;
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
+    for (int i = 0; i < 8; i++)
+      void'(random_word());
+
+    cycle = 0;
+    errors = 0;
+    reference = new(holes);
+    foreach (book[h])
+      book[h] = new();
+    foreach (flow_base[h])
+      flow_base[h] = 0;
+    foreach (plan[h])
+      plan[h] = '0;
+    busy = 0;
+    responses_seen = 0;
+    inject_register = 0;
+    foreach (lost_flow[i]) begin
+      lost_flow[i] = -1;
+      lost_seen[i] = 0;
+      commands_of_slice[i] = 0;
+    end
+    foreach (exceptions_seen[i])
+      exceptions_seen[i] = 0;
+    commands_total = 0;
+    records_total = 0;
+    hold_dma = 0;
+    hold_cpl = 0;
+    hold_rsp = 0;
+    held_dma_data = 0;
+    held_cpl_data = 0;
+    held_rsp_data = 0;
+    exception_open = 0;
+    exception_first = 0;
+    presented = 0;
+    accepted = '{0, 0};
+    last_accept = '{-10, -10};
+    generate_on = 0;
+    generate_spacing = 2;
+    schedule = 0;
+    generate_due = '{0, 0};
+    backlog_most = '{0, 0};
+    idle_permille = 0;
+    generate_limit = '{0, 0};
+    exception_permille = 0;
+    skip_permille = 0;
+    fill_permille = 0;
+    short_segments = 0;
+    request_active = 0;
+    request_waiting = 0;
+    request_word = 0;
+    request_next = 0;
+    request_now = '0;
+    recycle_on = 0;
+    recycle_busy = 0;
+    stall_cycles = '{0, 0};
+    foreach (ready_mode[i]) begin
+      ready_mode[i] = READY_ALWAYS;
+      ready_percent[i] = 50;
+      ready_run[i] = 0;
+      ready_level[i] = 1;
+    end
+    measuring = 0;
+    measure_skip = 0;
+    measure_first = '{0, 0};
+    measure_last = '{0, 0};
+    measure_count = '{0, 0};
+    latency_armed = 0;
+    latency_start = -1;
+    latency_last = 0;
+
+    // drive every input from time zero
+    dsc_valid = 0;
+    dsc_data[0] = 0;
+    dsc_data[1] = 0;
+    dma_ready = 1;
+    cpl_ready = 1;
+    ctx_req_valid = 0;
+    ctx_req_data = 0;
+    ctx_rsp_ready = 1;
+    apb_psel = 0;
+    apb_penable = 0;
+    apb_pwrite = 0;
+    apb_paddr = 0;
+    apb_pwdata = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    rst_n = 0;
+    presetn = 0;
+    clk_reset = 1;
+    reset_since = 0;
+    note($sformatf("test %s, seed %0d, clock period %0.3f ns, %0d holes", test_name, seed, period_ns, holes));
+
+    // reset both domains at power-up
+    repeat (40) @(posedge clk);
+    #0.2ns;
+    rst_n = 1;
+    clk_reset = 0;
+    repeat (3) @(posedge pclk);
+    #1.3ns;
+    presetn = 1;
+    repeat (4) @(posedge pclk);
+    wait_cycles(20);
+
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "one_slice": run_one_slice();
+      "stalls": run_stalls();
+      "core_reset": run_core_reset();
+      "apb_reset": run_apb_reset();
+      "evict": run_evict();
+      "ecc": run_ecc();
+      "exceptions": run_exceptions();
+      "tag_wrap": run_tag_wrap();
+      default: error({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  // Stop a hung run
+  initial begin
+    longint limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit))
+      limit = 400000;
+    wait (period_ns > 0.0);
+    forever begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        $display("ERROR watchdog: run still going after %0d cycles", limit);
+        $display("BENCH FAIL: watchdog");
+        $finish;
+      end
+    end
+  end
+
+endmodule
