@@ -1,6 +1,6 @@
 // Slice partition
 module ddp_slice #(
-  parameter HOLES = 4
+  parameter HOLES = 5
 ) (
   input              clk,
   input              rst_n,

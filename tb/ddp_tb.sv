@@ -24,6 +24,14 @@ module ddp_tb;
   localparam int READY_BURSTS = 2;
   localparam int READY_LOW = 3;
 
+  // Generator flows use indices below these. A full flow keeps every slot
+  // used, a broken flow has an uncorrectable context word, and the last two
+  // indices are never loaded.
+  localparam int TRAFFIC_INDICES = 122;
+  localparam int BROKEN_INDEX = 122;
+  localparam int FULL_INDEX = 124;
+  localparam int ABSENT_INDEX = 126;
+
   localparam int READY_DMA = 0;
   localparam int READY_CPL = 1;
   localparam int READY_RSP = 2;
@@ -162,6 +170,11 @@ module ddp_tb;
   longint commands_total;
   longint records_total;
 
+  bit sweeping;
+  int sweep_count [4];
+  int sweep_index [FLOWS];
+  bit [31:0] sweep_seq [FLOWS];
+
   bit clk_reset;
   longint reset_since;
   bit hold_dma;
@@ -187,6 +200,10 @@ module ddp_tb;
   int idle_permille;
   longint generate_limit [2];
   int exception_permille;
+  int hot_size;
+  int hot_step;
+  int hot_start [2];
+  int hot_count [2];
   int skip_permille;
   int fill_permille;
   bit short_segments;
@@ -347,6 +364,11 @@ module ddp_tb;
       return;
     end
     if (kind == SEEN_RELEASE) begin
+      if (sweeping && sweep_index[handle] < 0) begin
+        sweep_index[handle] = sweep_count[handle[8:7]];
+        sweep_seq[handle] = first_word[31:0];
+        sweep_count[handle[8:7]]++;
+      end
       flow_error(handle, book[handle].take_release(first_word[31:0]));
     end else begin
       string text;
@@ -455,12 +477,22 @@ module ddp_tb;
     if (traffic[port].size() == 0)
       return 0;
     for (int attempt = 0; attempt < 8 && !found; attempt++) begin
-      handle = traffic[port][random_below(traffic[port].size())];
+      if (hot_size > 0)
+        handle = traffic[port][(hot_start[port] + random_below(hot_size)) % traffic[port].size()];
+      else
+        handle = traffic[port][random_below(traffic[port].size())];
       if (plan[handle].active && !plan[handle].spent && !busy[handle] && !book[handle].held)
         found = 1;
     end
     if (!found)
       return 0;
+
+    // slide the hot window through the flows
+    hot_count[port]++;
+    if (hot_count[port] >= hot_step) begin
+      hot_count[port] = 0;
+      hot_start[port]++;
+    end
     item.spacing = 32'(generate_spacing);
     pick = random_below(1000);
     length = plan_length();
@@ -475,7 +507,7 @@ module ddp_tb;
 
     // make an exception
     if (pick < exception_permille) begin
-      case (random_below(5))
+      case (random_below(7))
         0: begin
           if (plan[handle].placed_before)
             item.data = plan_segment(handle, int'(plan[handle].placed_first), random_range(1, 100));
@@ -485,11 +517,14 @@ module ddp_tb;
         1: item.data = plan_segment(handle, WINDOW_BYTES + random_below(5000), random_range(1, 100));
         2: item.data = plan_segment(handle, -1 - random_below(1000), 10);
         3: item.data = plan_segment(handle, int'(plan[handle].cursor), 0);
+        4: item.data = plan_segment(handle_of(handle[8:7], FULL_INDEX + port), 21000 + random_below(900),
+                                    random_range(1, 50));
+        5: item.data = plan_segment(handle_of(handle[8:7], BROKEN_INDEX + port), random_below(30000), 100);
         default: begin
           s.seq = random_word();
           s.pb = random_word();
           s.length = 14'(random_range(1, 1500));
-          s.handle = {handle[8:7], 6'd63, 1'(port)};
+          s.handle = handle_of(handle[8:7], ABSENT_INDEX + port);
           item.data = descriptor(s);
         end
       endcase
@@ -830,7 +865,9 @@ module ddp_tb;
     bit [8:0] handle;
     traffic[0].delete();
     traffic[1].delete();
-    for (int j = 0; j < per_slice_port; j++) begin
+    hot_start = '{0, 0};
+    hot_count = '{0, 0};
+    for (int j = 0; j < per_slice_port && 2 * j < TRAFFIC_INDICES; j++) begin
       for (int slice = 0; slice < 4; slice++) begin
         for (int port = 0; port < 2; port++) begin
           handle = handle_of(slice, 2 * j + port);
@@ -839,7 +876,18 @@ module ddp_tb;
         end
       end
     end
-    note($sformatf("%0d flows loaded", 8 * per_slice_port));
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int port = 0; port < 2; port++) begin
+        handle = handle_of(slice, FULL_INDEX + port);
+        load_flow(handle, random_base());
+        for (int i = 0; i < reference.holes; i++)
+          send(port, plan_segment(handle, 20000 + 2000 * i, 10));
+        arm(GROUP_CONTEXT, slice, 1);
+        load_flow(handle_of(slice, BROKEN_INDEX + port), random_base());
+      end
+    end
+    wait_idle();
+    note($sformatf("%0d flows loaded", traffic[0].size() + traffic[1].size()));
   endtask
 
   task automatic set_ready(int which, int mode, int percent = 50);
@@ -1184,13 +1232,43 @@ module ddp_tb;
     measuring = 1;
   endtask
 
+  // Fill the overflow register of a port with a descriptor for a slow slice
+  // while the holding register of another slice drains.
+  task automatic ingress_patterns();
+    bit [8:0] slow;
+    bit [8:0] other;
+    for (int port = 0; port < 2; port++) begin
+      for (int target = 0; target < 4; target++) begin
+        for (int side = 0; side < 4; side++) begin
+          if (side == target)
+            continue;
+          slow = traffic[port][target];
+          other = traffic[port][side];
+          send(port, plan_segment(other, int'(plan[other].cursor), 6));
+          for (int i = 0; i < 3; i++) begin
+            send(port, plan_segment(slow, int'(plan[slow].cursor) + 8000 * i + 4090, 8000));
+          end
+          send(port, plan_segment(other, int'(plan[other].cursor) + 6, 6));
+          plan[other].cursor += 12;
+          wait_idle();
+          evict_flow(slow);
+          load_flow(slow, random_base());
+        end
+      end
+    end
+    note("holding and overflow registers exercised");
+  endtask
+
   // Run both ports at one segment per two cycles
   task automatic run_workload();
     real rate [2];
     real lower;
-    load_traffic(8);
+    load_traffic(16);
     wait_idle();
+    ingress_patterns();
     short_segments = 1;
+    hot_size = 16;
+    hot_step = 140;
     exception_permille = 20;
     fill_permille = 60;
     skip_permille = 60;
@@ -1287,8 +1365,10 @@ module ddp_tb;
       wait_sent(0);
       measuring = 0;
       rate = rate_mpps(0);
-      note($sformatf("%s: %0.1f Mpps over %0d segments", phase == 0 ? "one flow" : "eight flows", rate,
-                     measure_count[0]));
+      if (phase == 0)
+        note($sformatf("one flow: %0.1f Mpps over %0d segments", rate, measure_count[0]));
+      else
+        note($sformatf("eight flows: %0.1f Mpps over %0d segments", rate, measure_count[0]));
       if (rate < lowest)
         lowest = rate;
       wait_idle();
@@ -1296,6 +1376,49 @@ module ddp_tb;
     note($sformatf("one slice sustains %0.1f Mpps", lowest));
     if (lowest < PORT_MPPS_MIN)
       error($sformatf("one slice sustains %0.1f Mpps, below %0.1f", lowest, PORT_MPPS_MIN));
+  endtask
+
+  // Give every flow a record behind a stalled cpl_, then a second update.
+  // Only the records that the queue has already read ahead may stay apart,
+  // and a flow whose record lies deeper than that must show one release.
+  task automatic sweep_records(int read_ahead);
+    bit [8:0] handle;
+    int split;
+    sweeping = 1;
+    sweep_count = '{0, 0, 0, 0};
+    foreach (sweep_index[h])
+      sweep_index[h] = -1;
+    set_ready(READY_CPL, READY_LOW);
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 2; port++) begin
+        foreach (traffic[port][i]) begin
+          handle = traffic[port][i];
+          send(port, plan_segment(handle, 10 * round, 10), 2);
+        end
+      end
+      wait_sent(0);
+      wait_sent(1);
+      wait_cycles(100);
+    end
+    set_ready(READY_CPL, READY_ALWAYS);
+    wait_idle();
+    split = 0;
+    for (int port = 0; port < 2; port++) begin
+      foreach (traffic[port][i]) begin
+        handle = traffic[port][i];
+        plan[handle].cursor = 20;
+        if (sweep_index[handle] < 0) begin
+          flow_error(handle, "no release in the record sweep");
+        end else if (book[handle].released.size() > 1) begin
+          split++;
+          if (sweep_index[handle] >= read_ahead)
+            flow_error(handle, $sformatf("record %0d of its slice behind a stalled cpl_ took no second update",
+                                         sweep_index[handle]));
+        end
+      end
+    end
+    sweeping = 0;
+    note($sformatf("record sweep: %0d of %0d flows left two records", split, traffic[0].size() + traffic[1].size()));
   endtask
 
   // Run random traffic against stalled responders
@@ -1307,9 +1430,12 @@ module ddp_tb;
     bit failed;
     bit aborted;
     int waits;
-    load_traffic(8);
+    load_traffic(61);
     wait_idle();
+    sweep_records(16);
     short_segments = 0;
+    hot_size = 8;
+    hot_step = 12;
     exception_permille = 30;
     fill_permille = 100;
     skip_permille = 80;
@@ -1334,11 +1460,39 @@ module ddp_tb;
       clear_low[code] = reference.exceptions[code];
     note("counters cleared in mid-traffic");
 
+    // toggle cpl_ready every few cycles in the second half
+    while (accepted[0] < generate_limit[0] - 1500 || accepted[1] < generate_limit[1] - 1500)
+      wait_cycles(100);
+    set_ready(READY_DMA, READY_RANDOM, 85);
+    set_ready(READY_CPL, READY_RANDOM, 50);
+    note("cpl_ready toggles");
+
     while (!(accepted[0] >= generate_limit[0] && accepted[1] >= generate_limit[1])) begin
       wait_cycles(2000);
       note($sformatf("accepted %0d + %0d, commands %0d, records %0d", accepted[0], accepted[1], commands_total,
                      records_total));
     end
+
+    // back-to-back updates of two hot flows per port while records are read
+    short_segments = 1;
+    idle_permille = 0;
+    hot_size = 2;
+    hot_step = 150;
+    hot_start = '{0, 0};
+    hot_count = '{0, 0};
+    set_ready(READY_DMA, READY_RANDOM, 90);
+    note("hot flows with cpl_ready toggling");
+    start_traffic(1, 600);
+    finish_traffic();
+
+    // updates queue behind their commands while dma_ready trickles
+    hot_size = 4;
+    set_ready(READY_DMA, READY_RANDOM, 15);
+    set_ready(READY_CPL, READY_ALWAYS);
+    note("dma_ready trickles");
+    start_traffic(1, 600);
+    finish_traffic();
+
     generate_on = 0;
     stop_recycling();
     wait_cycles(200);
@@ -1468,12 +1622,12 @@ module ddp_tb;
   endtask
 
   // Reset the APB bridge in mid-traffic
-  task automatic pulse_apb_reset(bit during_access);
+  task automatic pulse_apb_reset(bit during_access, real length = 34.1);
     if (during_access)
       wait (apb_psel && apb_penable);
     #2.3ns;
     presetn = 0;
-    #34.1ns;
+    #(length);
     presetn = 1;
   endtask
 
@@ -1527,6 +1681,22 @@ module ddp_tb;
     else
       register_written(REG_ECC_INJECT, 32'h05);
     reg_expect(REG_ECC_INJECT, 32'h05);
+
+    // cut a write with a long reset that outlasts the clk side's answer
+    note("long presetn during a write");
+    fork
+      pulse_apb_reset(1, 157.3);
+    join_none
+    apb_access(1, REG_ECC_INJECT, 32'h16, data, failed, aborted, waits);
+    @(posedge presetn);
+    apb_access(0, REG_ID, 0, data, failed, aborted, waits);
+    if (failed || data != ID_VALUE)
+      error($sformatf("read in the first pclk cycle after presetn: pslverr %b data %h", failed, data));
+    reg_read(REG_ECC_INJECT, data);
+    if (data != 32'h05 && data != 32'h16)
+      error($sformatf("ECC_INJECT reads %h after a write cut by presetn", data));
+    inject_register = data;
+    reg_write(REG_ECC_INJECT, 32'h05);
 
     // reset the idle bridge
     note("presetn with the bridge idle");
@@ -1718,7 +1888,7 @@ module ddp_tb;
 
   task automatic run_ecc();
     bit [8:0] handle;
-    bit [127:0] segment;
+    int next;
     for (int slice = 0; slice < 4; slice++)
       load_flow(handle_of(slice, 0), random_base());
     wait_idle();
@@ -1727,146 +1897,181 @@ module ddp_tb;
     wait_idle();
     check_registers();
 
-    // inject a page table single error
-    arm(GROUP_PAGE, 0, 0);
-    handle = handle_of(0, 2);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 0, 100));
-    send(0, segment_at(handle, 100, 4000), 2);
-    status_round("page table single error");
+    for (int slice = 0; slice < 4; slice++) begin
+      next = (slice + 1) % 4;
+      note($sformatf("errors injected in slice %0d", slice));
 
-    // Inject a page table double error. The segment on a bad page is
-    // cancelled, and the one behind it takes its own read.
-    arm(GROUP_PAGE, 1, 1);
-    handle = handle_of(1, 2);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 0, 100));
-    send(0, segment_at(handle, 9000, 100), 2);
-    wait_cycles(40);
-    send(0, segment_at(handle, 0, 50));
-    wait_cycles(40);
-    send(0, segment_at(handle, 9100, 50));
-    wait_idle();
-    evict_flow(handle);
-    status_round("page table double error");
+      // inject a page table single error
+      arm(GROUP_PAGE, slice, 0);
+      handle = handle_of(slice, 2);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      send(0, segment_at(handle, 100, 4000), 2);
+      status_round("page table single error");
 
-    // Cancel a forwarding entry. Z is placed on a good page, A touches bad
-    // page 1 and is cancelled, and B must merge with the result of Z.
-    arm(GROUP_PAGE, 1, 1);
-    handle = handle_of(1, 4);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 10000, 100));
-    send(0, segment_at(handle, 8000, 2000));
-    send(0, segment_at(handle, 9900, 100));
-    wait_cycles(40);
-    send(0, segment_at(handle, 10050, 11));
-    wait_cycles(40);
-    send(0, segment_at(handle, 10100, 100));
-    wait_cycles(40);
-    send(0, segment_at(handle, 9899, 1));
-    wait_idle();
-    evict_flow(handle);
-    status_round("cancelled forwarding entry");
+      // Inject a page table double error. The segment on a bad page is
+      // cancelled, and the one behind it takes its own read.
+      arm(GROUP_PAGE, slice, 1);
+      handle = handle_of(slice, 4);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      send(0, segment_at(handle, 9000, 100), 2);
+      wait_cycles(40);
+      send(0, segment_at(handle, 0, 50));
+      wait_cycles(40);
+      send(0, segment_at(handle, 9100, 50));
+      wait_idle();
+      evict_flow(handle);
+      status_round("page table double error");
 
-    // inject an interval single error
-    handle = handle_of(1, 6);
-    load_flow(handle, random_base());
-    arm(GROUP_INTERVAL, 1, 0);
-    send(0, segment_at(handle, 0, 100));
-    wait_sent(0);
-    wait_cycles(40);
-    send(0, segment_at(handle, 100, 100));
-    send(0, segment_at(handle, 200, 100), 2, 1);
-    status_round("interval list single error");
+      // Cancel a forwarding entry. Z is placed on a good page, A touches bad
+      // page 1 and is cancelled, and B must merge with the result of Z.
+      arm(GROUP_PAGE, slice, 1);
+      handle = handle_of(slice, 6);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 10000, 100));
+      send(0, segment_at(handle, 8000, 2000));
+      send(0, segment_at(handle, 9900, 100));
+      wait_cycles(40);
+      send(0, segment_at(handle, 10050, 11));
+      wait_cycles(40);
+      send(0, segment_at(handle, 10100, 100));
+      wait_cycles(40);
+      send(0, segment_at(handle, 9899, 1));
+      wait_idle();
+      evict_flow(handle);
+      status_round("cancelled forwarding entry");
 
-    // overwrite an interval double error
-    handle = handle_of(2, 2);
-    load_flow(handle, random_base());
-    arm(GROUP_INTERVAL, 2, 1);
-    send(0, segment_at(handle, 0, 100));
-    send(0, segment_at(handle, 100, 100), 2, 1);
-    wait_sent(0);
-    wait_cycles(40);
-    send(0, segment_at(handle, 200, 100));
-    wait_idle();
+      // Cancel a forwarding entry that is two merges old. Another flow's
+      // segment sits between A and C, and C must take its own read.
+      arm(GROUP_PAGE, slice, 1);
+      handle = handle_of(slice, 22);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 10000, 100));
+      send(0, segment_at(handle, 8000, 2000));
+      send(0, segment_at(handle_of(slice, 0), 100 + 100 * slice, 100));
+      send(0, segment_at(handle, 9900, 100));
+      wait_cycles(40);
+      send(0, segment_at(handle, 10050, 11));
+      wait_idle();
+      evict_flow(handle);
+      status_round("cancelled forwarding entry, two merges old");
 
-    // read an interval double error
-    arm(GROUP_INTERVAL, 2, 1);
-    send(0, segment_at(handle, 300, 100));
-    wait_sent(0);
-    wait_cycles(40);
-    send(0, segment_at(handle, 400, 100));
-    send(0, segment_at(handle, 500, 100), 2, 1);
-    wait_sent(0);
-    wait_cycles(40);
-    send(0, segment_at(handle, 400, 100));
-    wait_idle();
-    evict_flow(handle);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 0, 100));
-    status_round("interval list double error");
+      // inject an interval single error
+      handle = handle_of(slice, 8);
+      load_flow(handle, random_base());
+      arm(GROUP_INTERVAL, slice, 0);
+      send(0, segment_at(handle, 0, 100));
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 100, 100));
+      send(0, segment_at(handle, 200, 100), 2, 1);
+      status_round("interval list single error");
 
-    // inject a context single error
-    arm(GROUP_CONTEXT, 2, 0);
-    handle = handle_of(2, 4);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 0, 100));
-    send(0, segment_at(handle, 100, 100), 2);
-    wait_idle();
-    evict_flow(handle);
-    status_round("context word single error");
+      // overwrite an interval double error
+      handle = handle_of(slice, 10);
+      load_flow(handle, random_base());
+      arm(GROUP_INTERVAL, slice, 1);
+      send(0, segment_at(handle, 0, 100));
+      send(0, segment_at(handle, 100, 100), 2, 1);
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 200, 100));
+      wait_idle();
 
-    // inject a context double error
-    arm(GROUP_CONTEXT, 3, 1);
-    handle = handle_of(3, 2);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 0, 100));
-    send(0, segment_at(handle, 100, 100), 2);
-    wait_sent(0);
-    wait_cycles(40);
-    send(0, segment_at(handle, 200, 100));
-    wait_idle();
-    evict_flow(handle);
-    load_flow(handle, random_base());
-    send(0, segment_at(handle, 0, 100));
-    status_round("context word double error");
+      // read an interval double error
+      arm(GROUP_INTERVAL, slice, 1);
+      send(0, segment_at(handle, 300, 100));
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 400, 100));
+      send(0, segment_at(handle, 500, 100), 2, 1);
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 400, 100));
+      wait_idle();
+      evict_flow(handle);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      status_round("interval list double error");
 
-    // inject a queue single error
-    handle = handle_of(3, 4);
-    load_flow(handle, random_base());
-    arm(GROUP_QUEUE, 3, 0);
-    send(0, segment_at(handle, 0, 100));
-    wait_idle();
-    reference.fixed_must = 1;
-    reference.fixed_may = 1;
-    arm(GROUP_QUEUE, 3, 0);
-    send(0, segment_at(handle, 100, 100));
-    send(0, segment_at(handle, 200, 100), 2);
-    wait_idle();
-    reference.fixed_may = 1;
-    status_round("completion queue single error");
+      // inject a context single error
+      arm(GROUP_CONTEXT, slice, 0);
+      handle = handle_of(slice, 12);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      send(0, segment_at(handle, 100, 100), 2);
+      wait_idle();
+      evict_flow(handle);
+      status_round("context word single error");
 
-    // lose a record to a queue double error
-    handle = handle_of(0, 4);
-    load_flow(handle, random_base());
-    lost_flow[0] = handle;
-    arm(GROUP_QUEUE, 0, 1);
-    send(0, segment_at(handle, 0, 100));
-    wait_idle();
-    if (lost_seen[0] != 1)
-      error($sformatf("%0d lost records after a double error in a completion queue word", lost_seen[0]));
-    reference.failed_must = 1;
-    reference.failed_may = 1;
-    arm(GROUP_QUEUE, 0, 1);
-    send(0, segment_at(handle, 100, 100));
-    send(0, segment_at(handle, 200, 100), 2);
-    wait_idle();
-    note($sformatf("second queue double error: %0d lost records", lost_seen[0] - 1));
-    if (lost_seen[0] > 2)
-      error("more than one record lost from one injected error");
-    lost_flow[0] = -1;
-    evict_flow(handle);
-    status_round("completion queue double error");
+      // inject a context double error
+      arm(GROUP_CONTEXT, slice, 1);
+      handle = handle_of(slice, 14);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      send(0, segment_at(handle, 100, 100), 2);
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 200, 100));
+      wait_idle();
+      evict_flow(handle);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      status_round("context word double error");
+
+      // inject a queue single error
+      handle = handle_of(slice, 16);
+      load_flow(handle, random_base());
+      arm(GROUP_QUEUE, slice, 0);
+      send(0, segment_at(handle, 0, 100));
+      wait_idle();
+      reference.fixed_must = 1;
+      reference.fixed_may = 1;
+      arm(GROUP_QUEUE, slice, 0);
+      send(0, segment_at(handle, 100, 100));
+      send(0, segment_at(handle, 200, 100), 2);
+      wait_idle();
+      reference.fixed_may = 1;
+      status_round("completion queue single error");
+
+      // lose a record to a queue double error
+      handle = handle_of(slice, 18);
+      load_flow(handle, random_base());
+      lost_seen[slice] = 0;
+      lost_flow[slice] = handle;
+      arm(GROUP_QUEUE, slice, 1);
+      send(0, segment_at(handle, 0, 100));
+      wait_idle();
+      if (lost_seen[slice] != 1)
+        error($sformatf("%0d lost records after a double error in a completion queue word", lost_seen[slice]));
+      reference.failed_must = 1;
+      reference.failed_may = 1;
+      arm(GROUP_QUEUE, slice, 1);
+      send(0, segment_at(handle, 100, 100));
+      send(0, segment_at(handle, 200, 100), 2);
+      wait_idle();
+      note($sformatf("queue double error with a second update behind: %0d lost records", lost_seen[slice] - 1));
+      if (lost_seen[slice] > 2)
+        error("more than one record lost from one injected error");
+      lost_flow[slice] = -1;
+      evict_flow(handle);
+      status_round("completion queue double error");
+
+      // An armed error keeps its group and kind when the fields change.
+      arm(GROUP_PAGE, slice, 1);
+      reg_write(REG_ECC_INJECT, 32'(GROUP_CONTEXT) | (32'(next) << 2));
+      handle = handle_of(next, 20);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 0, 100));
+      handle = handle_of(slice, 20);
+      load_flow(handle, random_base());
+      send(0, segment_at(handle, 9000, 100));
+      send(0, segment_at(handle, 0, 100), 2);
+      wait_idle();
+      evict_flow(handle);
+      status_round("fields changed after arming");
+    end
     reg_write(REG_ECC_INJECT, 0);
   endtask
 
@@ -2078,7 +2283,7 @@ module ddp_tb;
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 0.833;
     if (!$value$plusargs("holes=%d", holes))
-      holes = 4;
+      holes = 5;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) << 17) ^ 64'(seed);
     for (int i = 0; i < 8; i++)
       void'(random_word());
@@ -2123,6 +2328,10 @@ module ddp_tb;
     idle_permille = 0;
     generate_limit = '{0, 0};
     exception_permille = 0;
+    hot_size = 0;
+    hot_step = 1;
+    hot_start = '{0, 0};
+    hot_count = '{0, 0};
     skip_permille = 0;
     fill_permille = 0;
     short_segments = 0;
@@ -2133,6 +2342,7 @@ module ddp_tb;
     request_now = '0;
     recycle_on = 0;
     recycle_busy = 0;
+    sweeping = 0;
     stall_cycles = '{0, 0};
     foreach (ready_mode[i]) begin
       ready_mode[i] = READY_ALWAYS;
