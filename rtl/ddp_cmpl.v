@@ -267,7 +267,6 @@ module ddp_cmpl (
   assign cpl_data = {cpl_port_data[59:58], 4'd0, cpl_port_data[57:0]};
 
   // Evict marker report
-  wire [3:0] evt_arbiter_grant;
   wire [1:0] evt_grant_index;
   wire [6:0] evt_flow;
 
@@ -275,11 +274,10 @@ module ddp_cmpl (
     .clk         (clk),
     .rst_n       (core_rst_n),
     .request     (evt_request),
-    .grant       (evt_arbiter_grant),
+    .grant       (evt_grant),
     .grant_index (evt_grant_index)
   );
 
-  assign evt_grant = evt_arbiter_grant;
   assign evt_flow = ({7{evt_grant[0]}} & evt_flow_flat[6:0])
                   | ({7{evt_grant[1]}} & evt_flow_flat[13:7])
                   | ({7{evt_grant[2]}} & evt_flow_flat[20:14])

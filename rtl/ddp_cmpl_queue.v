@@ -67,7 +67,7 @@ module ddp_cmpl_queue (
   assign is_marker = exec_type == TYPE_MARKER;
 
   // The open slot is still unread when it lies less than 256 words ahead of
-  // the read pointer. Slots that were read sit at most 130 words behind it,
+  // the read pointer. Slots that were read sit fewer than 140 words behind it,
   // because a sweep closes them once the read pointer leaves their quarter.
   assign slot_read = exec_slot[8] ^ read_pointer[8] ^ (exec_slot[7:0] < read_pointer[7:0]);
   assign exec_hit = is_update & exec_open & ~slot_read;
@@ -92,6 +92,7 @@ module ddp_cmpl_queue (
   reg        table_clear;
   reg  [6:0] table_flow;
   reg  [8:0] table_slot_next;
+  reg  [8:0] pending_slot;
 
   // Write the table one cycle late, so that its 128 entries do not load the
   // execute decision, and forward the pending write to the lookup.
@@ -105,9 +106,12 @@ module ddp_cmpl_queue (
     end
   end
 
+  // The pending slot is held twice, because the table copy drives every
+  // entry and would slow the forwarding path.
   always @(posedge clk) begin
     table_flow <= exec_flow;
     table_slot_next <= write_pointer;
+    pending_slot <= write_slot;
   end
 
   ddp_cmpl_table u_table (
@@ -128,7 +132,7 @@ module ddp_cmpl_queue (
   assign forward = exec_complete & (exec_flow == op_word[84:78]);
   assign forward_pending = (table_set | table_clear) & (table_flow == op_word[84:78]);
   assign lookup_open = forward ? is_update : (forward_pending ? table_set : table_open);
-  assign lookup_slot = forward ? write_slot : (forward_pending ? table_slot_next : table_slot);
+  assign lookup_slot = forward ? write_slot : (forward_pending ? pending_slot : table_slot);
 
   ddp_clock_gate u_exec_gate (
     .clk       (clk),
@@ -176,7 +180,7 @@ module ddp_cmpl_queue (
   assign evt_flow = marker_flow;
 
   // Form the queue word
-  wire        first_word;
+  reg         first_word;
   wire        second_word;
   wire [56:0] queue_data;
   wire [63:0] queue_code;
@@ -184,8 +188,16 @@ module ddp_cmpl_queue (
   reg         inject_double;
   wire [63:0] write_code;
 
-  assign first_word = is_exception & ~exec_phase;
-  assign second_word = is_exception & exec_phase;
+  // Keep the first-word flag in its own flop, so the word selects of the
+  // encoder input come straight from flops.
+  always @(posedge clk) begin
+    if (op_take)
+      first_word <= op_word[89:88] == TYPE_EXCEPTION;
+    else if (exec_valid & exception_write)
+      first_word <= 1'b0;
+  end
+
+  assign second_word = exec_phase;
   assign queue_data[56] = first_word;
   assign queue_data[55] = first_word ? exec_word[77] : second_word;
   assign queue_data[54:42] = first_word ? exec_word[76:64] : 13'd0;
@@ -313,7 +325,8 @@ module ddp_cmpl_queue (
     .pop          (word_pop)
   );
 
-  // An exception's first word waits until its second word is buffered
-  assign word_valid = word_present & (~(word[57] & ~word[56]) | second_present);
+  // An exception's first word waits until its second word is buffered or
+  // is written into the buffer at the end of this cycle
+  assign word_valid = word_present & (~(word[57] & ~word[56]) | second_present | raw_valid);
 
 endmodule
