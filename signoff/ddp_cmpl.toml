@@ -3,7 +3,7 @@ include = "signoff/ddp_cmpl.limits.toml"
 design = "designs/ddp_cmpl.json"
 
 [files]
-synth = "build/ddp_cmpl/results/1_synth.v"
+synth = "build/ddp_cmpl/1_2_yosys.v"
 odb = "build/ddp_cmpl/results/6_final.odb"
 gds = "build/ddp_cmpl/results/6_final.gds"
 

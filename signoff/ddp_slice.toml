@@ -3,7 +3,7 @@ include = "signoff/ddp_slice.limits.toml"
 design = "designs/ddp_slice.json"
 
 [files]
-synth = "build/ddp_slice/results/1_synth.v"
+synth = "build/ddp_slice/1_2_yosys.v"
 odb = "build/ddp_slice/results/6_final.odb"
 gds = "build/ddp_slice/results/6_final.gds"
 

@@ -3,7 +3,7 @@ include = "signoff/ddp_top.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/ddp_top/results/1_synth.v"
+synth = "build/ddp_top/1_2_yosys.v"
 odb = "build/ddp_top/results/6_final.odb"
 gds = "build/ddp_top/results/6_final.gds"
 

@@ -1,0 +1,8 @@
+# Completion partition scan shift mode
+
+# Shift runs with scan enable and test mode held high at 100 MHz.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+set clk_period 10000
+source [file join [file dirname [info script]] ddp_cmpl.sdc]

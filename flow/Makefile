@@ -1,0 +1,85 @@
+# Hardened levels through placement
+
+PROJECT_DIR := $(abspath $(CURDIR)/..)
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+override BUILD_DIR := $(abspath $(BUILD_DIR))
+LEVELS      := ddp_slice ddp_cmpl
+STAGES      := synth floorplan place
+
+# ORFS steps and kept results of each stage
+synth_steps       := do-yosys-canonicalize do-yosys do-1_synth
+synth_results     := 1_2_yosys.v 1_synth.odb 1_synth.sdc
+floorplan_steps   := do-floorplan
+floorplan_results := 2_floorplan.odb 2_floorplan.sdc
+place_steps       := do-place
+place_results     := 3_place.odb 3_place.sdc
+floorplan_after   := synth
+place_after       := floorplan
+
+# Settings of our own that ORFS does not list, by the stage that reads them
+synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+floorplan_variables := $(synth_variables) SCAN_EXCLUDE SRAM_KEEPOUTS
+place_variables     := $(synth_variables)
+
+# RTL_DIR may point synthesis at other sources while the flow is developed
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
+  $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
+
+.PHONY: all
+all: $(addsuffix -place,$(LEVELS))
+
+# A stage runs again only when the stamp of its inputs changes. The stamp
+# hashes the settings ORFS reads in that stage, the content of every file
+# they name and the stamp of the stage before, so dates never matter. A lock
+# keeps two makes from building one level at once.
+define stage_rule
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
+	@mkdir -p $(BUILD_DIR)/$(1)/stamps
+	@exec 9> $(BUILD_DIR)/$(1)/stamps/lock && flock 9 && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(2) \
+	  STAMP_STAGE=$(2) STAMP_VARIABLES="$($(2)_variables)" \
+	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/$(2).next \
+	  STAMP_PREVIOUS=$(if $($(2)_after),$(BUILD_DIR)/$(1)/stamps/$($(2)_after).key) > /dev/null && \
+	if cmp -s $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
+	    cd $(BUILD_DIR)/$(1) && ls $($(2)_results) > /dev/null 2>&1; then \
+	  echo "$(1) $(2): inputs unchanged, keeping $(BUILD_DIR)/$(1)"; \
+	else \
+	  echo "$(1) $(2): running" && \
+	  rm -f $(BUILD_DIR)/$(1)/stamps/$(2).key && \
+	  $(call orfs,$(1)) $($(2)_steps) && \
+	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/base && cp $($(2)_results) $(BUILD_DIR)/$(1)/ && \
+	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
+	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next.inputs $(BUILD_DIR)/$(1)/stamps/$(2).key.inputs && \
+	  echo "$(1) $(2): done"; \
+	fi
+endef
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
+
+# Floorplan and scan targets on the placed database
+.PHONY: $(addsuffix -check,$(LEVELS))
+$(addsuffix -check,$(LEVELS)): %-check: %-place
+	$(call orfs,$*) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan \
+	  CHECK_DATABASE=$(BUILD_DIR)/$*/3_place.odb
+
+# The floorplan check must reject the placed slice once an SRAM is turned
+.PHONY: check-floorplan-case
+check-floorplan-case: ddp_slice-place
+	$(call orfs,ddp_slice) run RUN_SCRIPT=$(PROJECT_DIR)/tests/cases/turned_sram.tcl RUN_LOG_NAME_STEM=turned_sram \
+	  CHECK_SOURCE=$(BUILD_DIR)/ddp_slice/3_place.odb CHECK_DATABASE=$(BUILD_DIR)/ddp_slice/turned_sram.odb
+	@if $(call orfs,ddp_slice) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_turned_sram \
+	    CHECK_DATABASE=$(BUILD_DIR)/ddp_slice/turned_sram.odb; then \
+	  echo "check_floorplan passed a turned SRAM"; exit 1; \
+	else \
+	  echo "check_floorplan rejected the turned SRAM, as it must"; \
+	fi
+
+# What CI runs on every landing
+.PHONY: ci
+ci: ddp_slice-check check-floorplan-case
+
+.PHONY: clean
+clean:
+	rm -rf $(addprefix $(BUILD_DIR)/,$(LEVELS))

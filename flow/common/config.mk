@@ -1,0 +1,45 @@
+# Shared flow settings
+
+export FLOW_DIR    := $(abspath $(dir $(DESIGN_CONFIG))/..)
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+RTL_DIR ?= $(PROJECT_DIR)/rtl
+
+# Kit and corners
+export PLATFORM     = asap7
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export NUM_CORES    = 4
+
+# Synthesis maps every flop to DFFHQx4, which has no scan twin. Barring it
+# leaves DFFHQN, which the floorplan swaps for SDFH. The platform assigns this
+# list outright, so only an override survives its config.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7*
+
+# SRAMs
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Synthesis
+export VERILOG_FILES          = $(sort $(wildcard $(RTL_DIR)/*.v))
+export ABC_CLOCK_PERIOD_IN_PS = 833
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export POST_SYNTH_TCL         = $(FLOW_DIR)/common/check_constraints.tcl
+
+# Floorplan
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/common/check_macros.tcl
+export PDN_TCL              = $(FLOW_DIR)/common/pdn.tcl
+export POST_PDN_TCL         = $(FLOW_DIR)/common/check_grid.tcl
+
+# Synchronizer stages keep their plain flops
+export SCAN_EXCLUDE = sync[^.]*\.(a?sync_)?stage[12]\$$
+
+# Placement
+export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/check_place.tcl

@@ -1,0 +1,7 @@
+# Setup repair before legalization
+
+# Repair setup on the global placement and leave the legalization of the
+# resized and new cells to detailed placement. Hold waits for the clock tree.
+set_dont_use $::env(DONT_USE_CELLS)
+estimate_parasitics -placement
+repair_timing_helper -setup

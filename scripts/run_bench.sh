@@ -1,0 +1,42 @@
+#!/bin/bash
+# Local build and run of the top-level testbench
+#
+# Usage: CELL_MODELS="path/to/icg.v" scripts/run_bench.sh [test ...]
+# CELL_MODELS names Verilog models of the kit cells that the RTL instantiates
+# (the ICGx1_ASAP7_75t_R clock gate). Sign-off supplies its own.
+set -euo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/bench_local
+mkdir -p "$out"
+
+# The kit's 256x64 model ORs each write into the stored word, so build a
+# plain-write copy of it for simulation.
+sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
+  "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v" > "$out/fakeram_256x64.v"
+
+echo "building the bench"
+verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+  --top-module ddp_tb -Mdir "$out/obj" -o ddp_tb \
+  tb/ddp_ref.sv tb/ddp_scoreboard.sv tb/ddp_tb.sv \
+  rtl/*.v tb/models/fakeram7_128x64.v "$out/fakeram_256x64.v" ${CELL_MODELS:?} \
+  > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
+
+tests=("$@")
+if [ ${#tests[@]} -eq 0 ]; then
+  tests=(workload latency one_slice stalls core_reset apb_reset evict ecc exceptions tag_wrap)
+fi
+
+status=0
+for test in "${tests[@]}"; do
+  start=$(date +%s.%N)
+  "$out/obj/ddp_tb" +test="$test" +period_ns=0.833 > "$out/$test.log" 2>&1 || true
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  result=$(grep -v '^- ' "$out/$test.log" | tail -1)
+  printf '%-12s %6.2f s  %s\n' "$test" "$seconds" "$result"
+  grep -h '^FIGURE' "$out/$test.log" || true
+  if [ "$result" != "BENCH PASS" ] || grep -q 'BENCH FAIL\|%Error' "$out/$test.log"; then
+    status=1
+  fi
+done
+exit $status
