@@ -26,8 +26,8 @@ are settled in the same way.
        freed. After power-up about half of the random words decode as
        resident.
      - Residency and error bits are 128-bit flop vectors in each slice,
-       cleared by the core reset, with their clock gates held open during
-       reset.
+       cleared by the core reset. They have no clock gate, so the reset
+       always reaches them.
      - core_reset
    * - R2
      - high
@@ -178,3 +178,8 @@ are settled in the same way.
        the slice's input until the last word. The slice takes no segment
        after the header and sets residency only after its last write.
      - evict
+
+Two changes followed the first synthesis and have not been reviewed in this
+way yet. ``HOLES`` was set to 5, and the completion partition came out at
+31,787 cells against 18,500, so its outline and the top floorplan around it
+change.

@@ -227,13 +227,13 @@ For every flow the slice keeps:
 - the interval list, which holds ``rcv_nxt`` and ``HOLES`` slots
 
 ``rcv_nxt`` is the window offset of the first byte not yet received in order,
-from 0 to 32,768. Each slot has a valid bit and the offsets ``first`` and
-``last`` (inclusive) of a received interval above ``rcv_nxt``. Valid slots
-never overlap or touch each other or ``rcv_nxt``, and the slots are not kept
-in order. ``HOLES`` is a parameter of the slice, 4 by default and from 3 to 5.
-A load sets the window base and clears the interval list. The window does not
-slide. Once ``rcv_nxt`` reaches 32,768 every further segment of the flow is out
-of window until you load the flow again with a new base.
+from 0 to 32,768. The slice keeps five slots for each flow (``HOLES`` = 5).
+Each slot has a valid bit and the offsets ``first`` and ``last`` (inclusive) of
+a received interval above ``rcv_nxt``. Valid slots never overlap or touch each
+other or ``rcv_nxt``, and the slots are not kept in order. A load sets the
+window base and clears the interval list. The window does not slide. Once
+``rcv_nxt`` reaches 32,768 every further segment of the flow is out of window
+until you load the flow again with a new base.
 
 Checks
 ------
@@ -386,10 +386,12 @@ A record never leaves before its commands. Every release or exception record
 leaves on ``cpl_`` only after every placement command that its slice produced
 before it has been accepted on ``dma_``.
 
-A lost record word takes the place of exactly one queued word, so an exception
-whose word was lost still fills two consecutive transfers. A lost release is
-made good by the flow's next release, if there is one, because it carries a
-later sequence number.
+A lost record word takes the place of exactly one queued word. When the second
+word of an exception is lost, the lost word still follows the first word
+directly. When the first word is lost, the second word still leaves, but words
+of other slices may come between the lost word and it. A lost release also
+loses every release that was merged into it. It is made good by the flow's
+next release, if there is one, because that carries a later sequence number.
 
 Context load and evict
 ======================
@@ -440,7 +442,7 @@ Context response
    * - Bits
      - Field
    * - 8:0
-     - flow handle (for a bad request, bits 8:0 of the refused word)
+     - flow handle (0 for a bad request)
    * - 63:32
      - load: the window base. Evict with status 0: the in-order sequence
        number ``base + rcv_nxt``. Otherwise 0.
@@ -493,12 +495,12 @@ response gives one of three outcomes.
      - 0
 
 Status 1 takes precedence over status 2. In every case the evict is ordered
-behind the slice's earlier traffic. Its response leaves only after every placement
-command and every completion record that the slice produced before the evict
-has been accepted on ``dma_`` and ``cpl_``. The evict also closes the flow's
-open release record, so no record mixes releases from before and after it. An
-evict therefore waits for as long as ``dma_ready`` or ``cpl_ready`` holds back
-that traffic.
+behind the slice's earlier traffic. Its response leaves only after every
+placement command and every completion record that the slice produced before
+the evict has been accepted on ``dma_`` and ``cpl_``. The evict also closes the
+flow's open release record, so no record mixes releases from before and after
+it. An evict therefore waits for as long as ``dma_ready`` or ``cpl_ready``
+holds back that traffic.
 
 Registers
 =========
@@ -583,13 +585,16 @@ Unlisted bits read 0. The reset values are taken at a core reset. A reset of
 Status and counters
 -------------------
 
-STATUS bit 0 is set by every ECC error that is corrected, in any SRAM and
-including the read made by an evict. Bit 1 is set by every exception of code 5
-and by every lost record word. Note that this includes segments of a flow that
-is already in error. An evict that finds an uncorrectable word reports it in
-its response only. You clear bit 0 or bit 1 by writing 1 to it. Bit 2 is 1
-from the first word of a context request until its response has been
-accepted. Bit 3 is kept for a later status bit and reads 0.
+STATUS bit 0 is set by every corrected word that the block uses. These are a
+context or interval word read for a segment or an evict of a resident flow, a
+page entry of a page touched by a segment that passes checks 1 to 5, and a
+completion queue word. A corrected word read for a flow that is not resident is
+not reported, because its contents are not used. Bit 1 is set by every
+exception of code 5 and by every lost record word. Note that this includes
+segments of a flow that is already in error. An evict that finds an
+uncorrectable word reports it in its response only. You clear bit 0 or bit 1 by
+writing 1 to it. Bit 2 is 1 from the first word of a context request until its
+response has been accepted. Bit 3 is kept for a later status bit and reads 0.
 
 Each EXC_COUNT register counts the exceptions of its code over all four slices
 and wraps at 2\ :sup:`32`. Lost record words are not counted. An exception is
@@ -600,14 +605,14 @@ record therefore includes it.
 ECC error injection
 -------------------
 
-A write to ECC_INJECT with bit 8 set stores bits 4:0 and arms one injection
-with them. The group selects the SRAMs: 0 page table, 1 interval list,
-2 context, 3 completion queue. The slice field selects the slice, or for group
-3 the slice's completion queue. The next write cycle of that group after the
-arm stores every word that it writes with code bit 0 inverted, or with bits 0
-and 1 inverted when bit 4 is set. The injection is then spent. Each slice and
-each completion queue holds one armed injection, and arming it again before it
-is spent replaces it.
+Every write to ECC_INJECT stores bits 4:0, and a write with bit 8 set also arms
+one injection with the bits of that write. The group selects the SRAMs: 0 page
+table, 1 interval list, 2 context, 3 completion queue. The slice field selects
+the slice, or for group 3 the slice's completion queue. The next write cycle of
+that group after the arm stores every word that it writes with code bit 0
+inverted, or with bits 0 and 1 inverted when bit 4 is set. The injection is
+then spent. Each slice and each completion queue holds one armed injection, and
+arming it again before it is spent replaces it.
 
 Every SRAM word is a (64,57) SEC-DED code word, with data in bits 56:0 and
 check bits in bits 63:57. A single inverted bit is corrected when the word is
@@ -652,13 +657,18 @@ own domain. After power-up you must apply both.
 Core reset
 ----------
 
-While the core is in reset, no port accepts a transfer and no output is valid.
-``dsc0_ready``, ``dsc1_ready`` and ``ctx_req_ready`` are low, and
-``dma_valid``, ``cpl_valid`` and ``ctx_rsp_valid`` are low. A core reset
-discards every descriptor, command, record and context request in the block.
-A context request in progress gets no response. Every flow becomes not
-resident and not in error. The SRAMs keep their contents, but nothing stored
-in them is used until the flow is loaded again. The registers take their
+``rst_n`` reaches the logic through the top's synchronizer and then through a
+second one in each partition, so the block enters reset in two steps. The
+descriptor and context ports can still take a transfer at the first three
+rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and ``cpl_`` at the
+first five. From then on, while the core is in reset, no port accepts a
+transfer and no output is valid. ``dsc0_ready``, ``dsc1_ready`` and
+``ctx_req_ready`` are low, and ``dma_valid``, ``cpl_valid`` and
+``ctx_rsp_valid`` are low. A core reset discards every descriptor, command,
+record and context request in the block, including those taken at the first
+edges above. A context request in progress gets no response. Every flow becomes
+not resident and not in error. The SRAMs keep their contents, but nothing
+stored in them is used until the flow is loaded again. The registers take their
 reset values.
 
 After ``rst_n`` is released, ``dsc0_ready``, ``dsc1_ready`` and
@@ -670,25 +680,36 @@ a segment of a flow that was resident before the reset ends in code 1.
 The bridge sees the core reset through a synchronizer in ``pclk``. While it
 sees the core in reset, every access ends within two ``pclk`` cycles of the
 start of its access phase with ``apb_pslverr``, read data 0 and no effect.
-An access that is waiting when the core enters reset ends the same way. An
-access whose setup phase falls within two ``pclk`` cycles after ``rst_n``
-rises still ends with ``apb_pslverr``. One that starts eight or more ``pclk``
-cycles after ``rst_n`` rises is performed. Between the two, either can occur.
-A request left over from before the reset is never performed after it.
+An access that is waiting when the core enters reset ends the same way, unless
+the ``clk`` side performed it just before its own reset. That access ends
+normally, and the reset then undoes a write.
+
+The bridge sees the end of a core reset about four ``clk`` cycles and four
+``pclk`` cycles after ``rst_n`` rises. An access whose setup phase ends at one
+of the first four rising ``pclk`` edges after ``rst_n`` rises ends with
+``apb_pslverr``. One whose setup phase ends at the seventh edge or later is
+performed. At the fifth and sixth edges either can occur. A request left over
+from before the reset is never performed after it.
 
 APB reset
 ---------
 
 A reset of ``pclk`` alone returns the bridge to idle. The registers and all
-traffic on the ``clk`` ports are untouched. An access in progress when
-``presetn`` falls gets no response, and the ``clk`` side performs it either in
-full or not at all. The bridge leaves reset four ``pclk`` cycles after
-``presetn`` rises. An access that starts before then waits with
-``apb_pready`` low and is then performed. If ``apb_psel`` and ``apb_penable``
-are still high when the bridge leaves reset, the bridge takes them as a new
-access. The bridge starts a request only once the ``clk`` side has finished
-the previous one, so no access is lost or performed twice by the bridge
-itself.
+traffic on the ``clk`` ports are untouched. The bridge works normally up to
+the second rising ``pclk`` edge after ``presetn`` falls and is held in reset
+from the third. It leaves reset at the fourth edge after ``presetn`` rises and
+can start an access from the fifth.
+
+An access that ends by the second edge after ``presetn`` falls ends normally.
+The bridge starts an access at the end of its setup phase, or up to two
+``pclk`` cycles later when the access directly follows another. An access that
+it has started but not ended when it enters reset gets no response, and the
+``clk`` side performs it in full. An access that it has not started waits with
+``apb_pready`` low. If ``apb_psel`` is still high when the bridge leaves reset,
+the bridge takes the access as a new one and performs it, also when it was
+already performed before the reset. Every request that the bridge starts is
+performed exactly once, because the bridge starts a request only once the
+``clk`` side has finished the previous one.
 
 Test mode
 ---------
@@ -752,8 +773,8 @@ and a checker must accept either and follow the order that the outputs show.
      - The read returns the value before or after the update, so the order
        is free.
    * - Core reset and an APB access
-     - The access ends with ``apb_pslverr``. Any write performed just before
-       the reset is undone by the reset.
+     - The access ends with ``apb_pslverr``, or normally if the ``clk`` side
+       performed it just before the reset. The reset undoes any such write.
 
 Latency and rate
 ================

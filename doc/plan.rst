@@ -18,18 +18,20 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 40 12 20
+   :widths: 12 14 34 10 14 16
 
    * - Level
      - Instances
      - Contents
-     - Cells (estimate)
+     - Cells, planned
+     - Cells, first synthesis
      - SRAMs
    * - ``ddp_slice``
      - ``u_slice0`` to ``u_slice3``
      - 128 resident flows, window offset, page mapping and split, interval
        merge, context load and evict
      - 21,000
+     - 16,181 at ``HOLES`` 4, about 17,400 at ``HOLES`` 5
      - 4 x ``fakeram_256x64`` (page table), 4 x ``fakeram7_128x64``
        (3 interval list, 1 context)
    * - ``ddp_cmpl``
@@ -37,19 +39,29 @@ Levels
      - command arbitration onto ``dma_``, completion hold, coalescing and
        release
      - 18,500
+     - 31,787
      - 4 x ``fakeram_256x64`` (completion queues)
    * - ``ddp_top``
      - top
      - descriptor and context ports, holding registers, transport registers,
        context hub, APB3 bridge and registers, reset synchronizers
      - 14,000
+     - 7,818
      - none
 
-The four slices are one hardened block placed four times. The whole design
-holds about 117,000 cells and 36 SRAMs. The number of intervals kept per flow
-is the parameter ``HOLES`` of ``ddp_slice``, 4 by default and from 3 to 5. It
-is set after the first synthesis to the value that brings the design nearest
-to 117,000 cells.
+The four slices are one hardened block placed four times. The design was
+planned at about 117,000 cells and 36 SRAMs. The number of intervals kept per
+flow is the parameter ``HOLES`` of ``ddp_slice``, which the RTL accepts from 3
+to 5. It was set after the first synthesis to the value that brings the design
+nearest to 117,000 cells. At ``HOLES`` 4 the design came to about 104,300
+cells, and ``HOLES`` 5 adds about 1,250 cells to each slice, which gives about
+109,000. ``HOLES`` is therefore 5.
+
+The slices came out below their estimate and the top well below it. The
+completion partition came out at 31,787 cells against 18,500, because its
+open-record tables (128 flows of a 9-bit slot and an open bit, for each of
+the four queues, with their read multiplexers) take about 17,000 cells. Its
+outline grows to keep 53% utilization (see Partition sizes).
 
 Bits 8:7 of a flow handle give the slice and bits 6:0 the flow index in the
 slice. Shared wrappers hold every SRAM (``ddp_sram_256x64``,
@@ -75,9 +87,10 @@ only when it is empty. The single-cycle pulses (``exc_valid``, ``ecc_fix``,
 ``ecc_err``, ``evt_valid``, ``inj_arm``) have no ready.
 
 ``dma_ready`` and ``cpl_ready`` load the ``dma_`` and ``cpl_`` port registers
-in ``u_cmpl`` in the same way. The 388 ps that remain after the 420 ps
-external delay and the uncertainty are enough for the enable of one register
-bank.
+in ``u_cmpl`` in the same way. Each of these registers has a skid entry, so the
+late ready only selects the next state of the register and of its skid entry.
+The 388 ps that remain after the 420 ps external delay and the uncertainty are
+enough for the enable of one register bank.
 
 .. list-table:: ``ddp_slice`` ports
    :header-rows: 1
@@ -118,7 +131,7 @@ bank.
    * - ``ecc_fix``
      - out
      - 1
-     - one pulse per corrected word
+     - one pulse in each cycle with a corrected word
    * - ``inj_arm``, ``inj_group``, ``inj_double``
      - in
      - 1, 2, 1
@@ -191,7 +204,7 @@ context response.
    * - ``ecc_fix``, ``ecc_err``
      - out
      - 1, 1
-     - pulses per corrected and per lost queue word
+     - one pulse in each cycle with a corrected or a lost queue word
    * - ``inj_arm``, ``inj_slice``, ``inj_double``
      - in
      - 1, 2, 1
@@ -204,9 +217,12 @@ Pipeline
 --------
 
 Every SRAM is single-port, and every segment reads and rewrites its flow's
-interval list. The slice therefore works on a two-cycle slot. The interval and
-context SRAMs are read in slot cycle 0 and written in slot cycle 1, so a slice
-takes one segment every two cycles, which is also the rate of one port.
+interval list. The slice therefore works on a two-cycle slot. The interval
+SRAMs are read in slot cycle 0 and written in slot cycle 1, so a slice takes
+one segment every two cycles, which is also the rate of one port. A segment or
+evict leaves S0 in slot cycle 1, so that S1 falls on a read cycle. In the
+table an SRAM read is placed in the stage that presents its address, and the
+word arrives in the next stage.
 
 .. list-table::
    :header-rows: 1
@@ -217,30 +233,40 @@ takes one segment every two cycles, which is also the rate of one port.
      - Work
    * - S0
      - any
-     - ``req_`` input register, waits for slot cycle 0
+     - ``req_`` input register, context SRAM read in the cycle of admission
    * - S1
      - 0
-     - residency and error flops, context and interval SRAM reads
+     - residency and error flops, interval SRAM reads
    * - S2
      - 1
-     - SEC-DED correction of the context word and the three interval words
+     - SEC-DED correction of the context word, length check, sums of the
+       sequence number and the length
    * - S3
      - 0
-     - window offset, range check, page index, forwarding select,
-       packet-buffer base (address minus first offset)
+     - SEC-DED correction of the three interval words, window offset, range
+       check, page index, older forwarding entry or own read, packet-buffer
+       base (address minus first offset), page-table read (page p in bank
+       p mod 4 at address ``{flow, p[2]}``)
    * - S4
      - 1
-     - merge, page-table read (page p in bank p mod 4 at address
-       ``{flow, p[2]}``)
+     - younger forwarding entry, merge, page valid mask, exception code, raw
+       page words held in flops
    * - S5
      - 0
-     - page SEC-DED, interval encode, written in the next slot cycle 1
+     - page SEC-DED, check 6, entry into the S5 to S6 buffer
    * - S6
      - any
      - split, one ``cmd_`` word per cycle
 
+Only a load writes the context word, so its read needs no slot cycle and is
+made in the cycle of admission. Every decoder works on a word that is held in
+flops, which keeps the SRAM output delay off the correction paths. The page
+table is not read for an evict or for a flow that is not resident.
+
 A segment's interval read is issued three cycles before its merge, and its
-write-back lands two cycles after it. The merge itself takes one cycle beside
+write-back lands two cycles after it, in the slot cycle 1 that follows S5. The
+code word of the write-back is formed in that cycle from the forwarding
+register that holds the merge result. The merge itself takes one cycle beside
 the interval SRAMs. One read of each page-table bank returns the four pages
 from the segment's first page on, which covers every segment of up to 9,216
 bytes. The merge passes the placement interval to S6, and S6 selects among the
@@ -249,10 +275,17 @@ command's first offset.
 
 S1 to S5 never stall. A segment enters S1 only when the four-entry buffer
 between S5 and S6 has room for it and for every segment already in S1 to S5
-(at most three at a slot every two cycles). S6 holds a segment for as many
-cycles as it has ``cmd_`` words, so a segment that spans four pages and moves
-``rcv_nxt`` takes five cycles. An empty buffer passes a segment to S6 in the
-cycle it leaves S5.
+(at most three at a slot every two cycles). A credit is taken at admission and
+returned when the segment's entry has left the buffer. The buffer is written at
+the end of S5, and S6 starts on the entry in the next cycle. S6 holds a
+segment for as many cycles as it has ``cmd_`` words, so a segment that spans
+four pages and moves ``rcv_nxt`` takes five cycles.
+
+``ecc_fix`` pulses once in every cycle in which at least one word is
+corrected, and only for a resident flow. The context word counts in S2 and the
+interval words in S3, for segments and evicts. A page entry counts in S5, only
+for a segment that passes checks 1 to 5 and only in the banks of the pages
+that it touches.
 
 Forwarding
 ----------
@@ -264,14 +297,18 @@ per slot, so k is even, and the reads of a flow miss exactly the merges of
 cycles m - 2 and m - 4. The slice therefore keeps the results of the last two
 slots as forwarding entries. Each holds the flow index, the merged interval
 list, the error bit and a valid bit. The merge takes the younger entry of its
-own flow, else the older one, else its own read.
+own flow, else the older one, else its own read. The older entry and the own
+read are chosen between in S3, and the younger entry is chosen in S4.
 
 Entries age with the slot. A slot without a segment shifts in an empty entry,
 so an entry never outlives the two slots in which it is needed, and the
-pipeline holds none once it has drained for a context request. A segment that
-ends in an exception in checks 1 to 5 leaves an entry with the list that it
-found, unchanged, and with the error bit set when it has just set the flow's
-error bit.
+pipeline holds none once it has drained for a context request. An entry is
+kept for a placed segment, and for a segment that ends in code 5 in check 2,
+whose entry carries the error bit. The error then reaches the next two
+segments of the flow before the flow's error bit does. A segment refused with
+codes 1 to 4 leaves an empty entry. That gives the same result as an entry with
+the unchanged list, because a later segment then takes the same list from the
+older entry or from its own read.
 
 An uncorrectable page entry is found in S5, one cycle after the merge. It
 cancels the segment's write-back, its completion update and its forwarding
@@ -279,63 +316,142 @@ entry. A cancelled entry is skipped, and the next segment of the flow takes the
 youngest remaining valid entry of its flow, and its own read only if there is
 none. In the sequence Z, A, B of one flow, with A's page entry bad, B therefore
 merges with Z's result and not with a read made before Z's write. The cancel
-arrives only one cycle before the next merge, so the merge input selects late
-between the candidates that S3 has already lined up.
+arrives in a flop at the start of the next merge cycle, so the merge compares
+the segment against both candidate lists and selects the results late.
 
 Exceptions
 ----------
 
-The checks and their priority are those of the interface. Checks 1 and 3 are
-prepared in S3, check 2 is completed when the merge input is chosen, and
-checks 4 and 5 come from the merge, so the code is settled in S4 by the
-priority order. Check 6 follows in S5. Every exception sends an exception
-record through S6 and pulses ``exc_valid`` with its code. An uncorrectable
-context word or interval list does not write back, so the word stays
-detectable, and it sets the flow's error bit. Residency and error bits are
-128-bit flop vectors beside the context SRAM, which a core reset clears.
+The checks and their priority are those of the interface. Check 1 uses the
+residency flop read in S1. Check 3 takes the length in S2, the window range in
+S3 and the page valid mask in S4. Check 2 is completed when the merge input is
+chosen, and checks 4 and 5 come from the merge, so the code is settled in S4 by
+the priority order. Check 6 follows in S5. Every exception sends an exception
+record through S6, and ``exc_valid`` pulses with its code in the cycle after
+S5, before the record leaves on ``cmd_``. An uncorrectable context word or
+interval list does not write back, so the word stays detectable, and it sets
+the flow's error bit. Residency and error bits are 128-bit flop vectors beside
+the context SRAM, without a clock gate, which a core reset clears.
 
 Context requests
 ----------------
 
-A load header stops the slice taking segments. The pipeline drains, and the
+A load header stops the slice taking segments. Once the pipeline has drained,
+the slice writes the context word and an empty interval list in one cycle. The
 four page words follow on ``req_``, since the top keeps the slice's input for
-the whole load. The slice writes the context word, the eight page entries (two
-banks for each page word) and an empty interval list. After the last write it
-sets the residency bit, clears the error bit and answers on ``rsp_``. An evict
-drains the pipeline, reads the flow's context and interval words, clears the
-residency and error bits, and puts an evict marker into the S5 to S6 buffer,
-so that it follows every earlier ``cmd_`` word. It then answers on ``rsp_``.
-The marker is sent in every case, also for a flow that is not resident.
+the whole load, and each is written into two page-table banks. The empty list
+is the all-zero code word, so the load clears the encoder output rather than
+the wide list in front of it. After the last write the slice sets the
+residency bit, clears the error bit and answers on ``rsp_``. A page word that
+arrives outside a load is taken and dropped, although the top never sends one.
+
+An evict waits until the pipeline has drained and passes through S1 to S5 like
+a segment. It reads the flow's context and interval words, clears the
+residency and error bits in S5, and puts an evict marker into the S5 to S6
+buffer, so that it follows every earlier ``cmd_`` word. It then answers on
+``rsp_``. The marker is sent in every case, also for a flow that is not
+resident.
 
 Completion partition
 ====================
 
-``u_cmpl`` has one input FIFO for each slice. A placement command at a FIFO
-head is arbitrated round-robin among the slices onto ``dma_``, one per cycle,
-and the slice number is put into bits 117:116. A completion update, exception
-record or evict marker at a FIFO head leaves the FIFO at once, without taking
-a ``dma_`` cycle, into a short hold FIFO. There it waits until every command of
-its slice that was granted before it has been accepted on ``dma_``. Only the
-``dma_`` port register lies between a grant and its acceptance, so a word in
-the hold waits at most for the command in that register, and no tag is kept
-once it leaves the hold. Nothing can wrap however long ``cpl_ready`` stays
-low.
+``u_cmpl`` has one path for each slice and three round-robin arbiters over the
+four paths, one onto ``dma_``, one onto ``cpl_`` and one for evict reports.
 
-From the hold FIFO a word enters its slice's coalescer and completion queue, a
-circular queue in one 256x64 SRAM. The coalescer keeps for each flow the queue
-slot of the flow's open release record. An update of a flow with an open
-record overwrites that record's sequence number in place, and otherwise it
-appends a release record and opens it. A record is closed when it is read for
-sending, or when an exception record (two queue words) or an evict marker of
-its flow is queued. When a read for sending and an update of the same record
-fall in one cycle, the read goes first and the update appends a new record.
+Command path
+------------
 
-The queues are read round-robin among the slices onto ``cpl_``, one word per
-cycle and each queue in order. The two words of an exception are read back to
-back. An evict marker takes no queue word. ``u_cmpl`` notes the queue position
-behind the flow's records, and once every record ahead of it has been accepted
-on ``cpl_``, it pulses ``evt_valid`` with the flow handle. A full queue holds
-back its hold FIFO, then its input FIFO, then lowers ``cmd_ready``.
+Each slice's ``cmd_`` bus ends in an input register and a two-entry FIFO. While
+the FIFO is empty the input register is its head, which keeps the path from
+the pins to ``dma_`` at two cycles. ``cmd_ready`` is a flop that assumes a
+transfer in every cycle in which it is high. A placement command at the head
+is arbitrated onto ``dma_``, one per cycle, and the slice number is put into
+bits 117:116. A grant needs a free skid entry at the ``dma_`` port register.
+
+A completion update, exception record or evict marker at the head leaves the
+FIFO at once, without taking a ``dma_`` cycle, into a hold FIFO of three
+entries. Each entry notes how many commands of its slice were granted and not
+yet seen accepted on ``dma_`` when it entered. That is at most three (the port
+register, its skid entry and one accepted command that is counted a cycle
+late). The count falls with each accepted command of the slice, and the head
+leaves the hold FIFO when its count is 0. No tag is kept after that, so
+nothing can wrap however long ``cpl_ready`` stays low.
+
+Coalescer and queue
+-------------------
+
+From the hold FIFO a word enters an execute stage in front of the slice's
+completion queue, a circular queue in one 256x64 SRAM. An open-record table
+holds for each of the 128 flows an open bit and the 9-bit queue slot of the
+flow's open release record (the SRAM address and a lap bit). The table is
+written one cycle late, and its pending write is forwarded to the next lookup.
+An update of a flow whose open record has not been read yet overwrites that
+record's sequence number in place. Otherwise it appends a release record and
+opens it. An exception appends its two words and closes the flow's record. An
+evict marker closes it without taking a queue word. A write to the SRAM goes
+ahead of a read.
+
+Reads move the queue in order into a four-word prefetch buffer, through a read
+cycle and a register that holds the raw word for correction. A record counts
+as read, and is closed, once its read has been issued, which can be up to about
+six words before it leaves on ``cpl_``. When a read and an update of the same
+record fall in one cycle, the read goes first and the update appends a new
+record. The slot of an open record is compared with the read pointer through
+the lap bit. To keep that comparison in range, every open record in a quarter
+of the queue (128 slots) is closed when the read pointer leaves that quarter.
+
+.. list-table:: Completion queue word (data bits 56:0)
+   :header-rows: 1
+   :widths: 22 8 8 12 10 12 28
+
+   * - Word
+     - [56]
+     - [55]
+     - [54:42]
+     - [41:39]
+     - [38:32]
+     - [31:0]
+   * - release
+     - 0
+     - 0
+     - 0
+     - 0
+     - flow index
+     - new in-order sequence number
+   * - exception, first word
+     - 1
+     - length bit 13
+     - length bits 12:0
+     - code
+     - flow index
+     - segment sequence number
+   * - exception, second word
+     - 0
+     - 1
+     - 0
+     - 0
+     - flow index
+     - packet-buffer address
+
+Sending and evict reports
+-------------------------
+
+The prefetch heads are arbitrated onto ``cpl_``, one word per cycle. The slice
+number is inserted into bits 40:39 and the kind into bits 63:62. The first
+word of an exception is offered only once its second word is buffered, and the
+arbiter then stays on that slice for the second word. A word read with an
+uncorrectable error leaves as a lost record word. If it was the first word of
+an exception, the second word follows on its own, without that lock.
+``ecc_fix`` and ``ecc_err`` are the OR over the four queues, so each pulses
+once in a cycle with one or more such words.
+
+Each slice has one marker register. An executed evict marker stores the flow
+index and the queue position behind the flow's records. Once the number of the
+slice's words accepted on ``cpl_`` reaches that position, the slice requests a
+report, and ``evt_valid`` pulses with the flow handle. A second marker of the
+same slice waits in the execute stage until the first has been reported. A
+full queue holds back the execute stage, then the hold FIFO and the input
+FIFO, and finally ``cmd_ready`` falls.
 
 Top
 ===
@@ -353,19 +469,20 @@ descriptor for another slice.
 
 Each slice's input is arbitrated round-robin among port 0's holding register,
 port 1's holding register and the context hub, at most one request every two
-cycles. A grant to the context hub for a load is kept until the load's last
-word. ``u_slice2`` and ``u_slice3`` are reached through one transport register
-each way (``req_`` to the slice, ``cmd_`` to ``u_cmpl`` and ``rsp_`` to the
-hub) where placement needs it.
+cycles. This also spaces the words of a load two cycles apart. A grant to the
+context hub for a load is kept until the load's last word. ``u_slice2`` and
+``u_slice3`` are reached through one transport register each way (``req_`` to
+the slice, ``cmd_`` to ``u_cmpl`` and ``rsp_`` to the hub) where placement
+needs it.
 
 Context hub
 -----------
 
 The context port is registered at the north pins. The hub handles one request
-at a time. It collects a whole message (one word for an evict, five for a
-load) before it offers it to the slice, and keeps ``ctx_req_ready`` low from
-the end of a message until its response has been accepted. Bad requests are
-answered by the hub itself. An evict is answered only when both the slice's
+at a time. It collects a whole message (one word for an evict, five for a load)
+before it offers it to the slice, and keeps ``ctx_req_ready`` low from the end
+of a message until its response has been accepted. Bad requests are answered by
+the hub itself, with handle 0. An evict is answered only when both the slice's
 response and ``u_cmpl``'s ``evt_valid`` for that handle have arrived.
 
 APB bridge and registers
@@ -375,18 +492,23 @@ The bridge runs on ``pclk`` and carries each access into the ``clk`` domain
 with a four-phase request and acknowledge, each through a ``ddp_sync``. The
 address, write data and direction are held in bridge registers from the request
 until the acknowledge, and the read data in ``clk`` registers from the
-acknowledge until the request falls, so these buses cross without synchronizers.
-The bridge's address, data and direction registers have no reset. A request cut
-short by ``presetn`` still carries its own address and data if the ``clk``
-side has seen it, so the access is performed in full or not at all. The ``clk``
-side takes a request only after it has seen the request low, both after its
-own reset and after each access, and the bridge raises a new request only when
-the acknowledge is low.
+acknowledge until the request falls, so these buses cross without
+synchronizers. The bridge's address, data and direction registers have no
+reset. A request that the bridge has raised stays high for at least one
+``pclk`` cycle, which is twelve ``clk`` cycles, so the ``clk`` side always sees
+it, even when ``presetn`` cuts it short. Such an access is therefore performed
+in full with its own address and data. The ``clk`` side takes a request only
+after it has seen the request low, both after its own reset and after each
+access, and the bridge raises a new request only when the acknowledge is low.
+While the bridge sees the core in reset, it raises no request and ends every
+access at once with an error.
 
 The registers, exception counters and status bits live in the ``clk`` domain
 next to the context hub. The counters add the ``exc_`` pulses of the four
-slices in each cycle, up to four for one code. ECC_INJECT drives ``inj_arm``
-of the chosen slice or of ``u_cmpl``.
+slices in each cycle, up to four for one code. STATUS bit 0 takes the
+``ecc_fix`` pulses of the slices and of ``u_cmpl``, and bit 1 takes
+``u_cmpl``'s ``ecc_err`` and every code-5 exception. ECC_INJECT drives
+``inj_arm`` of the chosen slice or of ``u_cmpl``.
 
 Clocks, resets and modes
 ========================
@@ -427,6 +549,14 @@ the top's synchronized ``rst_n`` through its own ``ddp_reset_sync``. The core
 reset state is carried into ``pclk`` by the same structure. In ``test_mode``
 the synchronizers pass the raw input.
 
+A ``ddp_reset_sync`` lowers its output two clock edges after its input falls
+and raises it four edges after its input rises. The top therefore enters reset
+two ``clk`` cycles after ``rst_n`` falls and the partitions two cycles after
+that, and they leave it four and eight cycles after ``rst_n`` rises. A
+partition keeps its ports active for three cycles after its own ``rst_n``
+falls, and ``u_cmpl`` raises ``cmd_ready`` four cycles after its ``rst_n``
+rises.
+
 The top holds its port readies low for four cycles after its own reset ends,
 which covers the partitions' second synchronizer, so no port accepts a
 transfer while the logic behind it is in reset. All functional flops use a
@@ -441,13 +571,15 @@ synchronizer. Each scan chain stays in one clock domain, so no lockup latches
 are needed. The slice and ``u_cmpl`` have eight chains each. The flow stitches
 these 40 chains and the top's ``clk`` flops into top chains 0 to 14, balanced
 by length and joining chains of neighbouring partitions. Chain 15 holds the
-``pclk`` flops alone. ``scan_out`` is tied to 0 in RTL until the flow stitches
-the chains.
+``pclk`` flops alone. Until the flow stitches the chains, ``scan_out`` is tied
+to 0 in RTL, the top's ``scan_in`` is unused and the partitions' ``scan_in``
+is tied to 0.
 
 Clock gates are ``ICGx1`` cells behind ``ddp_clock_gate``, with ``SE`` driven
 by ``scan_en``. They gate pipeline stages and register banks by their load
 enables. A bank that must be reset keeps its gate open during reset (enable is
-load or reset), for example the residency and error vectors.
+load or reset), for example the exception counters. The residency and error
+vectors have no clock gate.
 
 SRAMs and ECC
 =============
@@ -479,12 +611,12 @@ SRAMs and ECC
      - one record word
 
 Every word is a (64,57) SEC-DED code with data in bits 56:0 and check bits in
-63:57. With ``HOLES`` at 5 the interval list takes 16 + 5 + 150 = 171 bits,
-exactly three 57-bit words. A queue word stores no kind field. Code 0 marks a
-release, and one bit marks the second word of an exception, so the first word
-of an exception (32 + 7 + 3 + 14 + 1 bits) fills the 57 bits exactly. The kit's
-SRAM model gives read data only in the cycle after a read, and it is used only
-then. ``fakeram7_128x64`` has no model in the kit, and the project's own model
+63:57. With ``HOLES`` at 5 the interval list takes 16 + 5 x 31 = 171 bits,
+exactly three 57-bit words. At 3 or 4 the unused bits of the three words are 0.
+A queue word stores no kind field, and the first word of an exception fills the
+57 bits exactly (table under Coalescer and queue). The kit's SRAM model gives
+read data only in the cycle after a read, and it is used only then.
+``fakeram7_128x64`` has no model in the kit, and the project's own model
 behaves like ``fakeram_256x64``.
 
 Latency
@@ -511,30 +643,34 @@ registers that it passes on its way to ``dma_`` are counted below.
    * - slice S0
      - 2
      - 3
-   * - wait in S0 for slot cycle 0 (at most)
+   * - wait in S0 for slot cycle 1 (at most)
      - 3
      - 4
    * - S1 to S5
      - 4 to 8
      - 5 to 9
-   * - S6, first ``cmd_`` word
+   * - S5 to S6 buffer entry
      - 9
      - 10
+   * - S6, first word in the ``cmd_`` output register
+     - 10
+     - 11
    * - ``cmd_`` transport register
      -
-     - 11
-   * - ``u_cmpl`` input register
-     - 10
      - 12
-   * - ``dma_`` port register
+   * - ``u_cmpl`` input register
      - 11
      - 13
+   * - ``dma_`` port register
+     - 12
+     - 14
 
-The worst case is 13 cycles against the bound of 14, which leaves one cycle.
-The budget holds only if an empty S5 to S6 buffer and an empty ``u_cmpl``
-input FIFO each pass a word on in the cycle it arrives, and if the round-robin
-arbiters grant a lone request at once. The slot wait is the only variable part
-without contention.
+The worst case is 14 cycles for ``u_slice2`` and ``u_slice3``, which meets the
+bound of 14 with no cycle left, and the latency run measures 14. The
+``u_cmpl`` input register passes a command straight to the ``dma_`` arbiter
+while its FIFO is empty, and the arbiters grant a lone request at once. The S5
+to S6 buffer has no such bypass, and that costs the cycle that would otherwise
+be left as margin. The slot wait is the only variable part without contention.
 
 A repeated wire costs about 0.7 ps/um at the slow corner, so a registered hop
 of 350 um takes about 245 ps of the 833 ps cycle. The farthest hop, from the
@@ -577,14 +713,15 @@ Floorplan
 Partition sizes
 ---------------
 
-Sizes follow from the cell estimates at about 0.14 um2 a cell and a
-utilization of 53%, with the SRAMs counted in the utilization. The SRAM
-outlines are 16.72 x 42.0 um (702.2 um2) for a 256x64 and 16.72 x 21.6 um
-(361.2 um2) for a 128x64.
+Sizes follow from the cell counts at about 0.14 um2 a cell and a utilization
+of 53%, with the SRAMs counted in the utilization. The SRAM outlines are
+16.72 x 42.0 um (702.2 um2) for a 256x64 and 16.72 x 21.6 um (361.2 um2) for a
+128x64. The rows marked planned use the cell estimates, and the others the
+first synthesis.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 16 20 16 18
+   :widths: 18 18 16 18 14 16
 
    * - Level
      - Cells
@@ -592,22 +729,38 @@ outlines are 16.72 x 42.0 um (702.2 um2) for a 256x64 and 16.72 x 21.6 um
      - Area at 53%
      - Outline
      - Utilization
-   * - ``ddp_slice``
+   * - ``ddp_slice``, planned
      - 21,000 x 0.14 = 2,940 um2
      - 4 x 702.2 + 4 x 361.2 = 4,254 um2
      - 7,194 / 0.53 = 13,574 um2
      - 80 x 170 um
      - 52.9%
-   * - ``ddp_cmpl``
+   * - ``ddp_slice``
+     - 17,400 x 0.14 = 2,436 um2
+     - 4,254 um2
+     - 6,690 / 0.53 = 12,623 um2
+     - 80 x 170 um
+     - 49.2%
+   * - ``ddp_cmpl``, planned
      - 18,500 x 0.14 = 2,590 um2
      - 4 x 702.2 = 2,809 um2
      - 5,399 / 0.53 = 10,187 um2
      - 80 x 128 um
      - 52.7%
+   * - ``ddp_cmpl``
+     - 31,787 cells
+     - 2,809 um2
+     - being re-derived
+     - being re-derived
+     - 53%
 
 The slice is 170 um tall so that its four page-table SRAMs fit in one column
-of 4 x 42.0 = 168 um. The cell areas rest on the estimates, so the outlines
-are estimates until the first synthesis.
+of 4 x 42.0 = 168 um. At the first synthesis it fills about 49% of its
+outline. Its height is fixed by that column, and a width of about 74 um would
+restore 53%. The completion partition grew to 31,787 cells, so its outline
+grows to keep 53% utilization. The outline is being re-derived from the
+synthesized cell area, and the placement below still shows the planned
+80 x 128 um.
 
 Outline and placement
 ---------------------
@@ -728,7 +881,11 @@ Static IR drop must stay within 3% of the supply on each rail. Because the
 drops of the levels add, the budget is shared as 1% inside each partition and
 2% at the top (7 mV and 14 mV of a 0.7 V supply). SRAMs are taken at 2.0 mW
 for each 256x64 and 1.2 mW for each 128x64. Cell power below is an estimate of
-about 1 uW a cell at 1.2 GHz until the workload run gives the activity.
+about 1 uW a cell at 1.2 GHz until the workload run gives the activity, and it
+uses the planned cell counts. At the first synthesis the completion
+partition's cells come to about 32 mW, which raises its current to about
+57 mA over its larger outline. The power that the top passes to the
+partitions stays near 161 mW, because the slices came out smaller.
 
 .. list-table::
    :header-rows: 1
@@ -812,8 +969,8 @@ outside its SRAMs and their halos, and ``u_cmpl`` about 7,100 um2. The top's
 lattice covers only the regions that hold its cells. The inputs of spare gates
 and the data inputs of spare flops are tied low through tie cells. The spare
 flops are stitched into the scan chains in A0, so that a flop taken in A1 is
-already scanned. The counts are recomputed
-from the synthesized cell areas.
+already scanned. The table uses the planned cell areas, and the counts are
+recomputed from the synthesized ones with the new outline of ``u_cmpl``.
 
 Respin readiness
 ================
