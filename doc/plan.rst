@@ -210,6 +210,263 @@ context response.
      - 1, 2, 1
      - error injection into one completion queue
 
+Port budgets
+------------
+
+A path that crosses a partition port is shared between the partition and the
+top. It has 808 ps, which is the 833 ps period less the 25 ps of setup
+uncertainty, counted from the mean clock arrival at the port registers. The
+partition keeps its own share of that time, from its clock to its pin or from
+its pin to the capturing register, setup included. The port delay in the
+partition's constraints is 808 ps less that share, and the top has the rest
+for its own registers, logic and wires. Where a path runs from one partition
+to another, the two shares and the top wire between them must together fit in
+808 ps.
+
+Each share follows the logic behind the pin. Data that goes straight into a
+port register, and outputs from port registers, keep 150 ps, which covers the
+port buffer, the wire to the register, setup and the port register skew.
+Valids that pass a gate or two, and readies whose flop also drives the
+partition's own logic, keep 250 ps. The slice's ``cmd_ready`` steps its
+command buffer through about seven gates in the same cycle and keeps 350 ps.
+The ``evt_`` outputs of ``u_cmpl`` keep 200 ps, and its ``dma_`` and ``cpl_``
+ports keep what the south pins and the wire to them leave.
+The top's side is estimated from the figures below and the distances of the
+floorplan.
+
+.. list-table:: Figures for the top's side (SS, 5% OCV)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Flop clock to output
+     - 60 ps
+   * - One gate level, with its share of buffering
+     - 40 ps
+   * - Flop setup
+     - 30 ps
+   * - Clock-gate enable setup
+     - 40 ps
+   * - Repeated wire
+     - 0.7 ps/um
+   * - Hub region to the pins of ``u_slice0`` and ``u_slice1`` (200 um)
+     - 140 ps
+   * - Command pins of ``u_slice0`` to the west pins of ``u_cmpl`` (140 um)
+     - 100 ps
+   * - Either side of a transport register of ``u_slice2`` or ``u_slice3``
+       (250 um)
+     - 175 ps
+   * - Registers beside the context hub to the farthest slice (350 um)
+     - 245 ps
+   * - West pins of ``u_cmpl`` to the context hub and registers (150 um)
+     - 105 ps
+   * - South edge of ``u_cmpl`` to the south pins, with pin buffers
+     - 100 ps
+
+.. list-table:: ``ddp_slice`` port budgets (ps)
+   :header-rows: 1
+   :widths: 16 18 8 8 36 8 6
+
+   * - Group
+     - Partition side
+     - Share
+     - Delay
+     - Top side, worst case
+     - Top needs
+     - Margin
+   * - ``req_data``
+     - S0 register
+     - 150
+     - 658
+     - arbiter flop, grant (5 gates), fan-out (2), select (1), hub wire
+     - 520
+     - 138
+   * - ``req_valid``
+     - two gates to ``s0_valid`` and ``req_ready``
+     - 250
+     - 558
+     - arbiter flop, 7 gates, hub wire
+     - 480
+     - 78
+   * - ``req_ready``
+     - flop that also drives S0
+     - 250
+     - 558
+     - hub wire, arbiter and ingress port (7 gates) to the ready and
+       overflow flops
+     - 450
+     - 108
+   * - ``cmd_valid``, ``cmd_data``
+     - output register
+     - 150
+     - 658
+     - wire to ``u_cmpl`` and its ``cmd*_valid`` share (250)
+     - 350
+     - 308
+   * - ``cmd_ready``
+     - send and command buffer, about 7 gates
+     - 350
+     - 458
+     - ``cmd*_ready`` share of ``u_cmpl`` (250) and wire
+     - 350
+     - 108
+   * - ``rsp_valid``, ``rsp_data``
+     - response register
+     - 150
+     - 658
+     - hub wire, response take and done (6 gates) to the hub flops
+     - 410
+     - 248
+   * - ``rsp_ready``
+     - two gates to ``rsp_valid``
+     - 250
+     - 558
+     - hub flops, two gates and hub wire
+     - 280
+     - 278
+   * - ``exc_valid``, ``exc_code``, ``ecc_fix``
+     - flops
+     - 150
+     - 658
+     - wire to the registers, setup
+     - 275
+     - 383
+   * - ``inj_arm``, ``inj_group``, ``inj_double``
+     - flops
+     - 150
+     - 658
+     - register flop and wire
+     - 305
+     - 353
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - reset bypass, scan enable tree
+     - 508
+     - 300
+     - reset synchronizer flop and wire
+     - 300
+     - 0
+
+.. list-table:: ``ddp_cmpl`` port budgets (ps)
+   :header-rows: 1
+   :widths: 16 18 8 8 36 8 6
+
+   * - Group
+     - Partition side
+     - Share
+     - Delay
+     - Top side, worst case
+     - Top needs
+     - Margin
+   * - ``cmd*_data``
+     - input register
+     - 150
+     - 658
+     - ``cmd_data`` share of the slice (150) and wire
+     - 250
+     - 408
+   * - ``cmd*_valid``
+     - clock-gate enable of the input register
+     - 250
+     - 558
+     - ``cmd_valid`` share of the slice (150) and wire
+     - 250
+     - 308
+   * - ``cmd*_ready``
+     - flop that also drives the FIFO
+     - 250
+     - 558
+     - wire and the slice's ``cmd_ready`` share (350)
+     - 450
+     - 108
+   * - ``dma_*``, ``cpl_*``
+     - port register and its ready select
+     - 288
+     - 520
+     - wire and pin buffers to the south pins, then their 420 ps
+     - 520
+     - 0
+   * - ``evt_valid``, ``evt_handle``
+     - flops
+     - 200
+     - 608
+     - wire to the context hub, handle compare and done (6 gates), setup
+     - 375
+     - 233
+   * - ``ecc_fix``, ``ecc_err``
+     - flops
+     - 150
+     - 658
+     - wire to the registers, setup
+     - 135
+     - 523
+   * - ``inj_arm``, ``inj_slice``, ``inj_double``
+     - flops
+     - 150
+     - 658
+     - register flop and wire
+     - 165
+     - 493
+   * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - reset bypass, scan enable tree
+     - 508
+     - 300
+     - reset synchronizer flop and wire
+     - 300
+     - 0
+
+``u_slice2`` and ``u_slice3`` meet a transport register of the top on each of
+``req_``, ``cmd_`` and ``rsp_``, so each side of their paths is a path between
+a partition and the top, and the tables hold their worst case. The paths
+between ``u_slice0`` or ``u_slice1`` and ``u_cmpl`` run without a top register
+and are checked below.
+
+.. list-table:: Paths between partitions (ps)
+   :header-rows: 1
+   :widths: 40 14 12 14 10 10
+
+   * - Path
+     - Sender share
+     - Top wire
+     - Receiver share
+     - Sum
+     - Margin
+   * - ``cmd_valid``, ``cmd_data`` of ``u_slice0`` into ``u_cmpl``
+     - 150
+     - 100
+     - 250
+     - 500
+     - 308
+   * - ``cmd0_ready`` of ``u_cmpl`` into ``u_slice0``
+     - 250
+     - 100
+     - 350
+     - 700
+     - 108
+   * - ``cmd1_ready`` of ``u_cmpl`` into ``u_slice1``, across one channel
+     - 250
+     - 35
+     - 350
+     - 635
+     - 173
+
+The reset and test ports have no port register. In the flow, where
+``scan_en`` and ``test_mode`` are free, they reach every register through the
+reset bypass and the scan enable tree, so the partition keeps 508 ps for those
+trees. ``scan_en`` and ``test_mode`` are constant in both modes at sign-off,
+and the scan ports count only in shift mode, where the budget is far from
+binding. The top's synchronized ``rst_n`` must reach every partition within
+300 ps, which is 340 um of repeated wire after the synchronizer's last flop.
+Place that flop near the inner corner, about 305 um from the farthest pin of
+``u_slice3``, or give the far partitions their own copy of it.
+
+The ``dma_`` and ``cpl_`` ports of ``u_cmpl`` take the 420 ps of the south
+pins and 100 ps for the top's wire and pin buffers below ``u_cmpl``, so that
+path has no margin left. If you move a partition, a transport register or the
+context hub away from these distances, check the top's column again. The
+``cmd_ready`` rows are the tightest, and a shorter path behind that pin in the
+slice is the way to widen them.
+
 Slice
 =====
 
@@ -735,32 +992,32 @@ first synthesis.
      - 7,194 / 0.53 = 13,574 um2
      - 80 x 170 um
      - 52.9%
-   * - ``ddp_slice``
-     - 17,400 x 0.14 = 2,436 um2
+   * - ``ddp_slice``, placed
+     - 3,001 um2 placed (17,561 cells)
      - 4,254 um2
-     - 6,690 / 0.53 = 12,623 um2
+     - 7,255 / 0.53 = 13,689 um2
      - 80 x 170 um
-     - 49.2%
+     - 54.4%
    * - ``ddp_cmpl``, planned
      - 18,500 x 0.14 = 2,590 um2
      - 4 x 702.2 = 2,809 um2
      - 5,399 / 0.53 = 10,187 um2
      - 80 x 128 um
      - 52.7%
-   * - ``ddp_cmpl``
-     - 31,787 cells
+   * - ``ddp_cmpl``, placed
+     - 6,091 um2 placed (31,787 cells)
      - 2,809 um2
-     - being re-derived
-     - being re-derived
-     - 53%
+     - 8,900 / 0.53 = 16,792 um2
+     - 105 x 160 um
+     - 53.8%
 
 The slice is 170 um tall so that its four page-table SRAMs fit in one column
-of 4 x 42.0 = 168 um. At the first synthesis it fills about 49% of its
-outline. Its height is fixed by that column, and a width of about 74 um would
-restore 53%. The completion partition grew to 31,787 cells, so its outline
-grows to keep 53% utilization. The outline is being re-derived from the
-synthesized cell area, and the placement below still shows the planned
-80 x 128 um.
+of 4 x 42.0 = 168 um. Placed at ``HOLES`` 5, with scan flops, taps and the
+placement repair, it fills 54.4% of its 80 x 170 um outline. The completion
+partition grew to 31,787 cells, so its outline grew to 105.03 x 160.11 um,
+which it fills to 53.8% when placed. At about 110 um of width, the most that
+the southwest quarter allows beside the ingress hub, 53% needs 160 um of
+height. The placement of the top below still shows the planned 80 x 128 um.
 
 Outline and placement
 ---------------------

@@ -76,6 +76,16 @@ check-floorplan-case: ddp_slice-place
 	  echo "check_floorplan rejected the turned SRAM, as it must"; \
 	fi
 
+# Layout picture of the placed level. The drawing is cut to 16 colors to
+# keep the file small.
+.PHONY: $(addsuffix -image,$(LEVELS))
+$(addsuffix -image,$(LEVELS)): %-image: %-place
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/common/image.tcl RUN_LOG_NAME_STEM=image \
+	  IMAGE_DATABASE=$(BUILD_DIR)/$*/3_place.odb IMAGE_FILE=$(BUILD_DIR)/$*/layout_full.png
+	convert $(BUILD_DIR)/$*/layout_full.png -colors 16 -strip $(BUILD_DIR)/$*/layout.png
+	rm $(BUILD_DIR)/$*/layout_full.png
+	@echo "$*: wrote $(BUILD_DIR)/$*/layout.png"
+
 # What CI runs on every landing
 .PHONY: ci
 ci: ddp_slice-check check-floorplan-case

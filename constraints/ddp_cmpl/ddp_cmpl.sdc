@@ -23,53 +23,55 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
+# Each delay is the usable period less the partition's own share of it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_stage 150
-set budget [expr {$clk_period - 25 - $port_stage}]
-
-# The reset and the test controls have no port register and fan out to
-# every register, so the partition keeps the larger share for their trees.
-set control_budget 300
-
-# The dma_ and cpl_ registers drive the top's south pins over about 75 um of
-# top wiring. Outside stand the pins' own 420 ps and 100 ps for that wire.
-set south_budget 520
+set usable [expr {$clk_period - 25}]
 
 # Commands from the slices
-set_input_delay {*}$outside -max $budget [get_ports {cmd*_valid cmd*_data[*]}]
+# cmd*_valid enables a clock gate, and each cmd*_ready flop also drives the
+# FIFO's own logic, so both take more than the data.
+set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {cmd*_data[*]}]
+set_input_delay {*}$outside -max [expr {$usable - 250}] [get_ports {cmd*_valid}]
 set_input_delay {*}$outside -min 0 [get_ports {cmd*_valid cmd*_data[*]}]
-set_output_delay {*}$outside -max $budget [get_ports {cmd*_ready}]
+set_output_delay {*}$outside -max [expr {$usable - 250}] [get_ports {cmd*_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {cmd*_ready}]
 
 # Placement commands to the south pins
-set_output_delay {*}$outside -max $south_budget [get_ports {dma_valid dma_data[*]}]
+# The dma_ and cpl_ registers drive the top's south pins. Outside stand the
+# pins' own 420 ps and 100 ps for the top wire and pin buffers below u_cmpl.
+set_output_delay {*}$outside -max 520 [get_ports {dma_valid dma_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dma_valid dma_data[*]}]
-set_input_delay {*}$outside -max $south_budget [get_ports dma_ready]
+set_input_delay {*}$outside -max 520 [get_ports dma_ready]
 set_input_delay {*}$outside -min 0 [get_ports dma_ready]
 
 # Completions to the south pins
-set_output_delay {*}$outside -max $south_budget [get_ports {cpl_valid cpl_data[*]}]
+set_output_delay {*}$outside -max 520 [get_ports {cpl_valid cpl_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_data[*]}]
-set_input_delay {*}$outside -max $south_budget [get_ports cpl_ready]
+set_input_delay {*}$outside -max 520 [get_ports cpl_ready]
 set_input_delay {*}$outside -min 0 [get_ports cpl_ready]
 
 # Evict events to the context hub
-set_output_delay {*}$outside -max $budget [get_ports {evt_valid evt_handle[*]}]
+set_output_delay {*}$outside -max [expr {$usable - 200}] [get_ports {evt_valid evt_handle[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {evt_valid evt_handle[*]}]
 
-# ECC events and error injection
-set_output_delay {*}$outside -max $budget [get_ports {ecc_fix ecc_err}]
+# ECC events
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {ecc_fix ecc_err}]
 set_output_delay {*}$outside -min 0 [get_ports {ecc_fix ecc_err}]
-set_input_delay {*}$outside -max $budget [get_ports {inj_arm inj_slice[*] inj_double}]
+
+# Error injection
+set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {inj_arm inj_slice[*] inj_double}]
 set_input_delay {*}$outside -min 0 [get_ports {inj_arm inj_slice[*] inj_double}]
 
 # Core reset, synchronized at the top
-set_input_delay {*}$outside -max $control_budget [get_ports rst_n]
+# The reset and the test controls have no port register and reach every
+# register through the reset bypass and the scan enable tree, so the top
+# gets a fixed 300 ps and the partition keeps the rest for those trees.
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max $control_budget [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 300 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $control_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

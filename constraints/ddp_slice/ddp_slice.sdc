@@ -23,45 +23,50 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Port budgets
+# Each delay is the usable period less the partition's own share of it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set port_stage 150
-set budget [expr {$clk_period - 25 - $port_stage}]
-
-# The reset and the test controls have no port register and fan out to
-# every register, so the partition keeps the larger share for their trees.
-set control_budget 300
+set usable [expr {$clk_period - 25}]
 
 # Requests from the hubs
-set_input_delay {*}$outside -max $budget [get_ports {req_valid req_data[*]}]
+# req_valid passes two gates before its flops, so it takes more than the data.
+set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {req_data[*]}]
+set_input_delay {*}$outside -max [expr {$usable - 250}] [get_ports req_valid]
 set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
-set_output_delay {*}$outside -max $budget [get_ports req_ready]
+set_output_delay {*}$outside -max [expr {$usable - 250}] [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 
 # Commands to the completion partition
-set_output_delay {*}$outside -max $budget [get_ports {cmd_valid cmd_data[*]}]
+# cmd_ready steps the command buffer through about seven gates in its own
+# cycle, so it takes the largest share.
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {cmd_valid cmd_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cmd_valid cmd_data[*]}]
-set_input_delay {*}$outside -max $budget [get_ports cmd_ready]
+set_input_delay {*}$outside -max [expr {$usable - 350}] [get_ports cmd_ready]
 set_input_delay {*}$outside -min 0 [get_ports cmd_ready]
 
 # Responses to the context hub
-set_output_delay {*}$outside -max $budget [get_ports {rsp_valid rsp_data[*]}]
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {rsp_valid rsp_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {rsp_valid rsp_data[*]}]
-set_input_delay {*}$outside -max $budget [get_ports rsp_ready]
+set_input_delay {*}$outside -max [expr {$usable - 250}] [get_ports rsp_ready]
 set_input_delay {*}$outside -min 0 [get_ports rsp_ready]
 
-# Exceptions, ECC events and error injection
-set_output_delay {*}$outside -max $budget [get_ports {exc_valid exc_code[*] ecc_fix}]
+# Exceptions and ECC events
+set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {exc_valid exc_code[*] ecc_fix}]
 set_output_delay {*}$outside -min 0 [get_ports {exc_valid exc_code[*] ecc_fix}]
-set_input_delay {*}$outside -max $budget [get_ports {inj_arm inj_group[*] inj_double}]
+
+# Error injection
+set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {inj_arm inj_group[*] inj_double}]
 set_input_delay {*}$outside -min 0 [get_ports {inj_arm inj_group[*] inj_double}]
 
 # Core reset, synchronized at the top
-set_input_delay {*}$outside -max $control_budget [get_ports rst_n]
+# The reset and the test controls have no port register and reach every
+# register through the reset bypass and the scan enable tree, so the top
+# gets a fixed 300 ps and the partition keeps the rest for those trees.
+set_input_delay {*}$outside -max 300 [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # Scan
-set_input_delay {*}$outside -max $control_budget [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$outside -max 300 [get_ports {scan_en test_mode scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max $control_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 300 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

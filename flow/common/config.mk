@@ -31,6 +31,11 @@ export ADDER_MAP_FILE         =
 export SYNTH_ARGS             = -noabc
 export POST_SYNTH_TCL         = $(FLOW_DIR)/common/check_constraints.tcl
 
+# A partition reads its own modules and these wrappers only, so that an edit
+# elsewhere in rtl/ leaves its stamps and results alone.
+SHARED_RTL = $(sort $(wildcard $(RTL_DIR)/ddp_secded_*.v $(RTL_DIR)/ddp_sram_*.v)) \
+             $(RTL_DIR)/ddp_clock_gate.v $(RTL_DIR)/ddp_sync.v $(RTL_DIR)/ddp_reset_sync.v
+
 # Floorplan
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/common/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/common/check_macros.tcl

@@ -4,11 +4,12 @@ export DESIGN_NAME = ddp_cmpl
 include $(dir $(DESIGN_CONFIG))../common/config.mk
 
 # Synthesis
-export SDC_FILE = $(PROJECT_DIR)/constraints/ddp_cmpl/ddp_cmpl.sdc
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/ddp_cmpl*.v)) $(SHARED_RTL)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/ddp_cmpl/ddp_cmpl.sdc
 
 # Floorplan
-export DIE_AREA            = 0 0 80.028 128.25
-export CORE_AREA           = 0.54 0.54 79.488 127.71
+export DIE_AREA            = 0 0 105.03 160.11
+export CORE_AREA           = 0.54 0.54 104.49 159.57
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ddp_cmpl/floorplan.tcl

@@ -104,9 +104,10 @@ set keepout [dict get $::env(SRAM_KEEPOUTS) fakeram_256x64]
 cut_rows_under $block $west_face $column_bottom [expr {$west_face + $keepout}] $column_top
 cut_rows_under $block [expr {$east_left - $keepout}] $column_bottom $east_left $column_top
 
-# u_slice1 lies to the north: its commands enter between the columns, next
-# to the clock, which comes from the inner corner of the L to the east
-spread top $west_face $east_left [list \
+# u_slice1 lies to the north with its command pins at the east end of its
+# south edge. Its commands enter over the east half of the span between the
+# columns, next to the clock, which comes from the inner corner of the L.
+spread top [expr {($west_face + $east_left) / 2}] $east_left [list \
   [concat cmd1_valid cmd1_ready [bus cmd1_data 128]] \
   clk]
 

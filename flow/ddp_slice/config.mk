@@ -4,7 +4,8 @@ export DESIGN_NAME = ddp_slice
 include $(dir $(DESIGN_CONFIG))../common/config.mk
 
 # Synthesis
-export SDC_FILE = $(PROJECT_DIR)/constraints/ddp_slice/ddp_slice.sdc
+export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/ddp_slice*.v)) $(SHARED_RTL)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/ddp_slice/ddp_slice.sdc
 
 # Floorplan
 export DIE_AREA            = 0 0 80.028 170.1
