@@ -47,8 +47,10 @@ define ci_job
 	 else touch $(CI_DIR)/$(1).fail; echo "ci: $(1) failed"; tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 
+FUNCTION_CHECKS := lock,design,bench,mutants
+
 ci-function:
-	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only lock,design,bench,mutants -j 6 --out $(BUILD)/ci-function)
+	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci-function)
 
 ci-slice-place:
 	$(call ci_job,slice-place,$(MAKE) -C flow ddp_slice-place)

@@ -23,7 +23,7 @@ floorplan_variables := $(synth_variables) SCAN_EXCLUDE SRAM_KEEPOUTS
 place_variables     := $(synth_variables)
 
 # RTL_DIR may point synthesis at other sources while the flow is developed
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(1)/config.mk WORK_HOME=$(BUILD_DIR)/$(1) \
   $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 

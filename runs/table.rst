@@ -1,0 +1,89 @@
+Runs
+====
+
+Each row is one flow run at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
+and 25 ps of setup uncertainty, with ``NUM_CORES`` 4. Slack is in ps, area is
+the placed standard-cell area with taps. A dash is a figure that the stage
+reached does not give yet. Records of the runs that decided something are
+beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - 680aae4
+     - ``ddp_slice``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 2,451
+     - r01_first_synthesis
+   * - 1
+     - 680aae4
+     - ``ddp_cmpl``
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 5,247
+     - r01_first_synthesis
+   * - 2
+     - 62b71ea
+     - ``ddp_slice``
+     - detailed placement
+     - -106.7
+     - -2,235
+     - -
+     - -
+     - -
+     - 2,843
+     - r02_partition_placement
+   * - 2
+     - 62b71ea
+     - ``ddp_cmpl``
+     - detailed placement
+     - -11.1
+     - -36
+     - -
+     - -
+     - -
+     - 6,041
+     - r02_partition_placement
+   * - 3
+     - 9eb90aa
+     - ``ddp_slice``
+     - detailed placement
+     - +2.3
+     - 0
+     - -
+     - -
+     - -
+     - 3,001
+     - r02_partition_placement
+   * - 3
+     - 9eb90aa
+     - ``ddp_cmpl``
+     - detailed placement
+     - +1.8
+     - 0
+     - -
+     - -
+     - -
+     - 6,091
+     - r02_partition_placement
