@@ -43,7 +43,7 @@ ci:
 
 define ci_job
 	@echo "ci: $(1) started"
-	@if $(2) > $(CI_DIR)/$(1).log 2>&1; then touch $(CI_DIR)/$(1).pass; echo "ci: $(1) passed"; \
+	@if { $(2) ; } > $(CI_DIR)/$(1).log 2>&1; then touch $(CI_DIR)/$(1).pass; echo "ci: $(1) passed"; \
 	 else touch $(CI_DIR)/$(1).fail; echo "ci: $(1) failed"; tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 

@@ -1,20 +1,18 @@
 #!/bin/bash
-# Local build and run of the top-level testbench
-#
-# Usage: CELL_MODELS="path/to/icg.v" scripts/run_bench.sh [test ...]
-# CELL_MODELS names Verilog models of the kit cells that the RTL instantiates
-# (the ICGx1_ASAP7_75t_R clock gate). Sign-off supplies its own.
+# Local testbench build and run
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/bench_local
 mkdir -p "$out"
 
-# The kit's 256x64 model ORs each write into the stored word, so build a
-# plain-write copy of it for simulation.
+# Build a plain-write copy of the kit's 256x64 model, because the kit's model
+# ORs each write into the stored word.
 sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' \
   "$FLOW_HOME/platforms/asap7/verilog/fakeram_256x64.v" > "$out/fakeram_256x64.v"
 
+# Build the bench. CELL_MODELS must name Verilog models of the kit cells that
+# the RTL instantiates (the ICGx1_ASAP7_75t_R clock gate).
 echo "building the bench"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ddp_tb -Mdir "$out/obj" -o ddp_tb \
@@ -22,11 +20,11 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   rtl/*.v tb/models/fakeram7_128x64.v "$out/fakeram_256x64.v" ${CELL_MODELS:?} \
   > "$out/build.log" 2>&1 || { tail -40 "$out/build.log"; exit 1; }
 
+# Run the named tests, or all of them
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
   tests=(workload latency one_slice stalls core_reset apb_reset evict ecc exceptions tag_wrap)
 fi
-
 status=0
 for test in "${tests[@]}"; do
   start=$(date +%s.%N)

@@ -503,20 +503,6 @@ package ddp_ref;
     function bit [127:0] bad_request();
       return response(9'd0, 32'd0, STATUS_BAD_REQUEST, OP_BAD);
     endfunction
-
-    function bit [15:0] in_order(bit [8:0] handle);
-      return flow[handle].rcv_nxt;
-    endfunction
-
-    function int used_slots(bit [8:0] handle);
-      int used;
-      used = 0;
-      for (int i = 0; i < holes; i++) begin
-        if (flow[handle].slot_valid[i])
-          used++;
-      end
-      return used;
-    endfunction
   endclass
 
 endpackage

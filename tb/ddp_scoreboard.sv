@@ -11,8 +11,7 @@ package ddp_scoreboard;
   localparam bit [2:0] SEEN_COMMAND = 3'd0;
   localparam bit [2:0] SEEN_RELEASE = 3'd1;
   localparam bit [2:0] SEEN_EXCEPTION = 3'd2;
-  localparam bit [2:0] SEEN_LOST = 3'd3;
-  localparam bit [2:0] SEEN_RESPONSE = 3'd4;
+  localparam bit [2:0] SEEN_RESPONSE = 3'd3;
 
   // What a flow must still show on cpl_, in queue order
   typedef struct packed {
@@ -241,7 +240,6 @@ package ddp_scoreboard;
           SEEN_COMMAND: text = take_command(seen[i].data);
           SEEN_RELEASE: text = take_release(seen[i].data[31:0]);
           SEEN_EXCEPTION: text = take_exception(seen[i].data[63:0], seen[i].data[127:64]);
-          SEEN_LOST: text = "lost record";
           default: begin
             text = "";
             answered = 1;

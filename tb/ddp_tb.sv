@@ -161,7 +161,6 @@ module ddp_tb;
   plan_t plan [FLOWS];
   bit [8:0] traffic [2][$];
   bit [127:0] expected_responses [$];
-  int responses_seen;
   bit [31:0] inject_register;
   int lost_flow [4];
   int lost_seen [4];
@@ -173,7 +172,6 @@ module ddp_tb;
   bit sweeping;
   int sweep_count [4];
   int sweep_index [FLOWS];
-  bit [31:0] sweep_seq [FLOWS];
 
   bit clk_reset;
   longint reset_since;
@@ -366,7 +364,6 @@ module ddp_tb;
     if (kind == SEEN_RELEASE) begin
       if (sweeping && sweep_index[handle] < 0) begin
         sweep_index[handle] = sweep_count[handle[8:7]];
-        sweep_seq[handle] = first_word[31:0];
         sweep_count[handle[8:7]]++;
       end
       flow_error(handle, book[handle].take_release(first_word[31:0]));
@@ -422,7 +419,6 @@ module ddp_tb;
     bit [8:0] handle;
     bit [127:0] expected;
     handle = word[8:0];
-    responses_seen++;
     if (book[handle].held && expected_responses.size() == 0) begin
       book[handle].sightings.push_back({SEEN_RESPONSE, word, 64'(cycle)});
       return;
@@ -2171,6 +2167,42 @@ module ddp_tb;
     wait_idle();
     check_registers();
 
+    // Raise one code in several slices in the same cycle, from both ports
+    // sending back to back across the slices.
+    note("exceptions of one code from several slices at once");
+    load_traffic(1);
+    for (int port = 0; port < 2; port++) begin
+      for (int slice = 0; slice < 4; slice++)
+        send(port, plan_segment(traffic[port][slice], 0, 100));
+    end
+    wait_idle();
+    for (int code = 1; code <= 5; code++) begin
+      for (int round = 0; round < 4; round++) begin
+        for (int port = 0; port < 2; port++) begin
+          for (int k = 0; k < 4; k++) begin
+            int slice;
+            slice = (k + round + port) % 4;
+            case (code)
+              1: send(port, plan_segment(handle_of(slice, ABSENT_INDEX + port), 0, 10));
+              2: send(port, plan_segment(traffic[port][slice], 100, 0));
+              3: send(port, plan_segment(traffic[port][slice], 0, 10));
+              4: send(port, plan_segment(handle_of(slice, FULL_INDEX + port), 21000 + 10 * k, 5));
+              default: send(port, plan_segment(handle_of(slice, BROKEN_INDEX + port), 0, 10));
+            endcase
+          end
+        end
+        wait_idle();
+      end
+    end
+    check_registers();
+
+    // carry a counter past 2,048
+    note("not-resident exceptions past 2,048");
+    for (int i = 0; i < 2100; i++)
+      send(i % 2, plan_segment(handle_of((i / 2) % 4, ABSENT_INDEX + i % 2), 0, 10));
+    wait_idle();
+    check_registers();
+
     note("counter clear");
     reg_write(REG_CONTROL, 32'h1);
     reg_expect(REG_CONTROL, 0);
@@ -2298,7 +2330,6 @@ module ddp_tb;
     foreach (plan[h])
       plan[h] = '0;
     busy = 0;
-    responses_seen = 0;
     inject_register = 0;
     foreach (lost_flow[i]) begin
       lost_flow[i] = -1;
