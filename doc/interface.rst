@@ -794,3 +794,11 @@ high. Traffic of both ports on one slice shares that slice's rate of one
 segment every two cycles. A segment that touches several pages holds the slice
 for one cycle per placement command and release, so segments of one slice
 must average at most two such words each to keep the rate.
+
+The rate is that of a source that keeps a schedule of one descriptor every two
+cycles and sends back to back to catch up after ``ready`` was low, as a parser
+with its own descriptor queue does. With random handles on both ports such a
+source falls at most two slots behind its schedule. A source that drops a slot
+whenever ``ready`` is low gets between 593 and 595 Mpps, because two
+descriptors in a row from both ports to one slice wait for its holding
+registers.
