@@ -733,8 +733,10 @@ and a checker must accept either and follow the order that the outputs show.
      - Outcome
    * - Both descriptor ports, one slice
      - The slice takes one request every two cycles, chosen round-robin among
-       port 0, port 1 and the context port. The order between the ports is
-       free. A waiting request is taken after at most two others.
+       port 0, port 1 and the context port. A port whose overflow register
+       also waits for that slice may go ahead of the other port, but never
+       ahead of the context port. The order between the ports is free. A
+       waiting request is taken after at most two others.
    * - Both descriptor ports, one flow
      - As above. The slice processes the segments one after the other in the
        order that it took them, and the second sees the interval list as left
@@ -798,7 +800,8 @@ must average at most two such words each to keep the rate.
 The rate is that of a source that keeps a schedule of one descriptor every two
 cycles and sends back to back to catch up after ``ready`` was low, as a parser
 with its own descriptor queue does. With random handles on both ports such a
-source falls at most two slots behind its schedule. A source that drops a slot
+source falls at most five slots behind its schedule (seeds 1 to 12 of the
+bench's workload). A source that drops a slot
 whenever ``ready`` is low gets between 593 and 595 Mpps, because two
 descriptors in a row from both ports to one slice wait for its holding
 registers.

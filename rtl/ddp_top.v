@@ -39,6 +39,8 @@ module ddp_top (
   wire         core_rst_n;
   wire         apb_rst_n;
   wire         core_active;
+  reg  [3:0]   partition_reset_delay;
+  wire         partitions_up;
 
   wire [3:0]   hold_valid0;
   wire [3:0]   hold_waiting0;
@@ -135,11 +137,24 @@ module ddp_top (
     .rst_n_out (core_active)
   );
 
+  // Delay the port readies
+  // Each partition synchronizes core_rst_n again and leaves reset four cycles
+  // after the top, so the descriptor and context readies wait as long.
+  always @(posedge clk) begin
+    if (!core_rst_n)
+      partition_reset_delay <= 4'b0000;
+    else
+      partition_reset_delay <= {partition_reset_delay[2:0], 1'b1};
+  end
+
+  assign partitions_up = partition_reset_delay[3];
+
   // Descriptor ports
   ddp_top_ingress_port u_ingress0 (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .ready_enable (partitions_up),
     .dsc_valid    (dsc0_valid),
     .dsc_ready    (dsc0_ready),
     .dsc_data     (dsc0_data[86:0]),
@@ -153,6 +168,7 @@ module ddp_top (
     .clk          (clk),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
+    .ready_enable (partitions_up),
     .dsc_valid    (dsc1_valid),
     .dsc_ready    (dsc1_ready),
     .dsc_data     (dsc1_data[86:0]),
@@ -480,6 +496,7 @@ module ddp_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
+    .ready_enable  (partitions_up),
     .ctx_req_valid (ctx_req_valid),
     .ctx_req_ready (ctx_req_ready),
     .ctx_req_data  (ctx_req_data),

@@ -3,6 +3,7 @@ module ddp_top_ctx_port (
   input          clk,
   input          rst_n,
   input          scan_en,
+  input          ready_enable,
   input          ctx_req_valid,
   output         ctx_req_ready,
   input  [127:0] ctx_req_data,
@@ -51,7 +52,7 @@ module ddp_top_ctx_port (
       word_index_q <= 3'd0;
       rsp_valid <= 1'b0;
     end else begin
-      ready <= ~active_next | collecting_next;
+      ready <= (~active_next | collecting_next) & ready_enable;
       active <= active_next;
       collecting <= collecting_next;
       if (accept)

@@ -3,6 +3,7 @@ module ddp_top_ingress_port (
   input          clk,
   input          rst_n,
   input          scan_en,
+  input          ready_enable,
   input          dsc_valid,
   output         dsc_ready,
   input  [86:0]  dsc_data,
@@ -58,7 +59,7 @@ module ddp_top_ingress_port (
       valid <= 4'b0;
       overflow_valid <= 1'b0;
     end else begin
-      ready <= ~overflow_next;
+      ready <= ~overflow_next & ready_enable;
       valid <= capture | move | (valid & ~hold_taken);
       overflow_valid <= overflow_next;
     end

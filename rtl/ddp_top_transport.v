@@ -14,19 +14,25 @@ module ddp_top_transport #(
 );
 
   reg full;
+  reg ready;
 
   wire load;
+  wire full_next;
 
   // Take a word only when empty, which halves the rate and keeps ready a flop
-  assign load = in_valid & ~full;
+  assign load = in_valid & ready;
+  assign full_next = full ? ~out_ready : load;
 
+  // Ready is a flop that is low in reset, so that the slice can't hand over
+  // a word that the reset then drops.
   always @(posedge clk) begin
-    if (!rst_n)
+    if (!rst_n) begin
       full <= 1'b0;
-    else if (full)
-      full <= ~out_ready;
-    else
-      full <= in_valid;
+      ready <= 1'b0;
+    end else begin
+      full <= full_next;
+      ready <= ~full_next;
+    end
   end
 
   ddp_top_bank #(.WIDTH(WIDTH)) u_data (
@@ -37,7 +43,7 @@ module ddp_top_transport #(
     .data    (out_data)
   );
 
-  assign in_ready = ~full;
+  assign in_ready = ready;
   assign out_valid = full;
 
 endmodule
