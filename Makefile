@@ -33,12 +33,12 @@ check:
 	$(MAKE) -C flow ddp_slice-check ddp_cmpl-check
 
 # Continuous integration: each job records its verdict in build/ci
-CI_JOBS := function slice-place slice-check slice-early cmpl-early top-early
+CI_JOBS := function slice-place slice-check slice-early cmpl-place cmpl-early top-early
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.pass $(CI_DIR)/*.fail
-	-@$(MAKE) --no-print-directory -k -j 3 $(addprefix ci-,$(CI_JOBS))
+	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_JOBS))
 	@sh scripts/ci_summary.sh $(CI_DIR) $(CI_JOBS)
 
 define ci_job
@@ -61,10 +61,14 @@ ci-slice-check: ci-slice-place
 ci-slice-early: ci-slice-place
 	$(call ci_job,slice-early,$(SIGNOFF) run signoff/ddp_slice.toml --early $(BUILD)/ddp_slice/3_place.odb --out $(BUILD)/ci-slice-early)
 
-ci-cmpl-early:
-	$(call ci_job,cmpl-early,$(MAKE) -C flow ddp_cmpl-synth && $(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/1_2_yosys.v --out $(BUILD)/ci-cmpl-early)
+ci-cmpl-place:
+	$(call ci_job,cmpl-place,$(MAKE) -C flow ddp_cmpl-place)
 
-ci-top-early:
+ci-cmpl-early: ci-cmpl-place
+	$(call ci_job,cmpl-early,$(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/3_place.odb --out $(BUILD)/ci-cmpl-early)
+
+# The top synthesizes against abstracts of the placed partitions
+ci-top-early: ci-slice-place ci-cmpl-place
 	$(call ci_job,top-early,$(MAKE) -C flow/ddp_top synth && $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v --out $(BUILD)/ci-top-early)
 
 clean:

@@ -87,3 +87,14 @@ beside this table.
      - -
      - 6,091
      - r02_partition_placement
+   * - 4
+     - a9044b6
+     - ``ddp_top``
+     - detailed placement, global route
+     - -20.9
+     - -276
+     - -
+     - 0
+     - -
+     - 1,779
+     - r03_top_placement

@@ -1,0 +1,92 @@
+# Top level timing
+
+set_units -time ps -capacitance fF
+
+# Clocks
+if {![info exists clk_period]} {
+  set clk_period 833
+}
+create_clock -name clk -period $clk_period [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 25 [all_clocks]
+set_clock_uncertainty -hold 10 [all_clocks]
+
+# Derates
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set clk_mean [at_mean_arrival clk]
+set pclk_mean [at_mean_arrival pclk]
+
+# West edge descriptors
+set dsc_inputs [get_ports {dsc0_valid dsc0_data[*] dsc1_valid dsc1_data[*]}]
+set dsc_outputs [get_ports {dsc0_ready dsc1_ready}]
+set_input_delay {*}$clk_mean -max 330 $dsc_inputs
+set_input_delay {*}$clk_mean -min 0 $dsc_inputs
+set_output_delay {*}$clk_mean -max 330 $dsc_outputs
+set_output_delay {*}$clk_mean -min 0 $dsc_outputs
+
+# West edge test ports
+# They take the descriptor budget of their edge. The flow leaves scan_en and
+# test_mode free, so that it also repairs the shift paths.
+set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set test_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$clk_mean -max 330 $test_inputs
+set_input_delay {*}$clk_mean -min 0 $test_inputs
+set_output_delay {*}$clk_mean -max 330 $test_outputs
+set_output_delay {*}$clk_mean -min 0 $test_outputs
+
+# South edge placement commands and completions
+set south_inputs [get_ports {dma_ready cpl_ready}]
+set south_outputs [get_ports {dma_valid dma_data[*] cpl_valid cpl_data[*]}]
+set_input_delay {*}$clk_mean -max 420 $south_inputs
+set_input_delay {*}$clk_mean -min 0 $south_inputs
+set_output_delay {*}$clk_mean -max 420 $south_outputs
+set_output_delay {*}$clk_mean -min 0 $south_outputs
+
+# North edge context port
+set ctx_inputs [get_ports {ctx_req_valid ctx_req_data[*] ctx_rsp_ready}]
+set ctx_outputs [get_ports {ctx_req_ready ctx_rsp_valid ctx_rsp_data[*]}]
+set_input_delay {*}$clk_mean -max 375 $ctx_inputs
+set_input_delay {*}$clk_mean -min 0 $ctx_inputs
+set_output_delay {*}$clk_mean -max 375 $ctx_outputs
+set_output_delay {*}$clk_mean -min 0 $ctx_outputs
+
+# North edge APB3
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$pclk_mean -max 4500 $apb_inputs
+set_input_delay {*}$pclk_mean -min 0 $apb_inputs
+set_output_delay {*}$pclk_mean -max 4500 $apb_outputs
+set_output_delay {*}$pclk_mean -min 0 $apb_outputs
+
+# North edge resets
+# rst_n and presetn assert asynchronously and are released through the reset
+# synchronizers. The input delays only give each one the clock of its domain,
+# and the bound below replaces their timing.
+set_input_delay {*}$clk_mean 0 [get_ports rst_n]
+set_input_delay {*}$pclk_mean 0 [get_ports presetn]
+
+# Bound both resets to one clk period and drop their hold checks, which the
+# synchronizers make meaningless.
+set reset_inputs [get_ports {rst_n presetn}]
+set_max_delay $clk_period -ignore_clock_latency -from $reset_inputs
+set_false_path -hold -from $reset_inputs
+
+# Crossings between clk and pclk
+# The APB bridge and the registers hand over a request and an acknowledge
+# through two-flop synchronizers, with address, data and read data held
+# stable meanwhile. Bound every crossing to one clk period, which is less than
+# the two cycles that a synchronizer takes, and drop its hold check.
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -1,0 +1,126 @@
+# Top level flow through placement
+
+PROJECT_DIR := $(abspath $(CURDIR)/../..)
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD_DIR   ?= $(PROJECT_DIR)/build
+override BUILD_DIR := $(abspath $(BUILD_DIR))
+WORK        := $(BUILD_DIR)/ddp_top
+STAMPS      := $(WORK)/stamps
+RESULTS     := $(WORK)/results/asap7/ddp_top/base
+ABSTRACT_DIR := $(WORK)/abstract
+PARTITIONS  := ddp_slice ddp_cmpl
+
+# ORFS steps and kept results of each stage
+synth_steps       := do-yosys-canonicalize do-yosys do-1_synth
+synth_results     := 1_2_yosys.v 1_synth.odb 1_synth.sdc
+floorplan_steps   := do-floorplan
+floorplan_results := 2_floorplan.odb 2_floorplan.sdc
+place_steps       := do-place
+place_results     := 3_place.odb 3_place.sdc
+synth_after       := abstract
+floorplan_after   := synth
+place_after       := floorplan
+
+# Settings of our own that ORFS does not list, by the stage that reads them
+synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
+floorplan_variables := $(synth_variables) SCAN_EXCLUDE
+place_variables     := $(synth_variables)
+
+orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk \
+  WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
+
+.PHONY: all abstract synth floorplan place timing congestion image clean
+all: timing congestion image
+
+# Partition databases: the last stage that the partition flow copied out
+define latest
+$(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+endef
+ddp_slice_ODB    ?= $(call latest,ddp_slice)
+ddp_cmpl_ODB     ?= $(call latest,ddp_cmpl)
+ddp_slice_CONFIG ?= $(PROJECT_DIR)/flow/ddp_slice/config.mk
+ddp_cmpl_CONFIG  ?= $(PROJECT_DIR)/flow/ddp_cmpl/config.mk
+ddp_slice_SDC    ?= $(PROJECT_DIR)/constraints/ddp_slice/func.sdc
+ddp_cmpl_SDC     ?= $(PROJECT_DIR)/constraints/ddp_cmpl/func.sdc
+
+# Write each partition's LEF and its Liberty at each corner, each corner in a
+# session of its own. A partition's views are written again when its
+# database, constraints, libraries or this script change, and the top's
+# synthesis runs again when the LEF or the slow or fast view changes.
+VIEW_CORNERS := slow fast typical
+print = $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(1) print-$(2) | sed 's/^[A-Z_]*: //'
+
+abstract:
+	@mkdir -p $(ABSTRACT_DIR) $(STAMPS)
+	@for block in $(PARTITIONS); do \
+	  case $$block in \
+	    ddp_slice) odb="$(ddp_slice_ODB)"; config="$(ddp_slice_CONFIG)"; sdc="$(ddp_slice_SDC)";; \
+	    ddp_cmpl) odb="$(ddp_cmpl_ODB)"; config="$(ddp_cmpl_CONFIG)"; sdc="$(ddp_cmpl_SDC)";; \
+	  esac; \
+	  test -f "$$odb" || { echo "ddp_top abstract: no placed database of $$block"; exit 1; }; \
+	  slow=$$($(call print,$$config,SLOW_LIB_FILES)); \
+	  fast=$$($(call print,$$config,FAST_LIB_FILES)); \
+	  typical="$$($(call print,$$config,TC_NLDM_LIB_FILES)) $$($(call print,$$config,ADDITIONAL_LIBS))"; \
+	  key=$$(cat $$odb $$sdc $$(dirname $$sdc)/*.sdc abstract.tcl $$slow $$fast $$typical | sha256sum); \
+	  if [ "$$key" = "$$(cat $(STAMPS)/$$block.key 2>/dev/null)" ] && \
+	     ls $(foreach corner,$(VIEW_CORNERS),$(ABSTRACT_DIR)/$${block}_$(corner).lib) $(ABSTRACT_DIR)/$$block.lef > /dev/null 2>&1; then \
+	    echo "ddp_top abstract: $$block unchanged"; continue; \
+	  fi; \
+	  rm -f $(STAMPS)/$$block.key; \
+	  for corner in $(VIEW_CORNERS); do \
+	    echo "ddp_top abstract: $$block at the $$corner corner from $$odb"; \
+	    case $$corner in slow) libs="$$slow";; fast) libs="$$fast";; typical) libs="$$typical";; esac; \
+	    ABSTRACT_LIBS="$$libs" ABSTRACT_ODB=$$odb ABSTRACT_SPEF=$${odb%.odb}.spef ABSTRACT_SDC="$$sdc" ABSTRACT_CORNER=$$corner \
+	    ABSTRACT_DIR=$(ABSTRACT_DIR) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	    openroad -no_init -no_splash -threads 4 -exit abstract.tcl > $(ABSTRACT_DIR)/$${block}_$$corner.log 2>&1 || \
+	      { tail -20 $(ABSTRACT_DIR)/$${block}_$$corner.log; exit 1; }; \
+	  done; \
+	  echo "$$key" > $(STAMPS)/$$block.key; \
+	done
+	@cat $(foreach block,$(PARTITIONS),$(addprefix $(ABSTRACT_DIR)/$(block),.lef _slow.lib _fast.lib)) \
+	  | sha256sum > $(STAMPS)/abstract.key
+
+# A stage runs again only when the stamp of its inputs changes. The stamp
+# hashes the settings ORFS reads in that stage, the content of every file
+# they name and the stamp of the stage before, so dates never matter.
+define stage_rule
+.PHONY: $(1)
+$(1): $($(1)_after)
+	@mkdir -p $(STAMPS)
+	@$(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(1) \
+	  STAMP_STAGE=$(1) STAMP_VARIABLES="$($(1)_variables)" STAMP_KEY=$(STAMPS)/$(1).next \
+	  STAMP_PREVIOUS=$(STAMPS)/$($(1)_after).key > /dev/null
+	@if cmp -s $(STAMPS)/$(1).next $(STAMPS)/$(1).key && \
+	    cd $(WORK) && ls $($(1)_results) > /dev/null 2>&1; then \
+	  echo "ddp_top $(1): inputs unchanged, keeping $(WORK)"; \
+	else \
+	  echo "ddp_top $(1): running" && \
+	  rm -f $(STAMPS)/$(1).key && \
+	  $(orfs) $($(1)_steps) && \
+	  cd $(RESULTS) && cp $($(1)_results) $(WORK)/ && \
+	  mv $(STAMPS)/$(1).next $(STAMPS)/$(1).key && \
+	  mv $(STAMPS)/$(1).next.inputs $(STAMPS)/$(1).key.inputs && \
+	  echo "ddp_top $(1): done"; \
+	fi
+endef
+$(foreach stage,synth floorplan place,$(eval $(call stage_rule,$(stage))))
+
+# Setup paths of the placed design in the functional mode, at the slow corner
+timing: place
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/timing.tcl RUN_LOG_NAME_STEM=3_timing \
+	  TIMING_DATABASE=$(WORK)/3_place.odb TIMING_REPORT=$(WORK)/timing.rpt
+
+# Global route of the placed design, for congestion only
+congestion: place
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/congestion.tcl RUN_LOG_NAME_STEM=3_congestion \
+	  CONGESTION_DATABASE=$(WORK)/3_place.odb CONGESTION_REPORT=$(WORK)/congestion.rpt
+	@echo "Layer totals of the global route" >> $(WORK)/congestion.rpt
+	@sed -n '/Final congestion report/,/^Total/p' $(WORK)/logs/asap7/ddp_top/base/3_congestion.log >> $(WORK)/congestion.rpt
+
+# Layout picture
+image: place
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/image.tcl RUN_LOG_NAME_STEM=3_image \
+	  IMAGE_DATABASE=$(WORK)/3_place.odb IMAGE_FILE=$(WORK)/layout.png
+
+clean:
+	rm -rf $(WORK)
