@@ -66,7 +66,9 @@
   "model": "tb/ddp_ref.sv",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "ddp_slice",
+    "ddp_cmpl"
   ],
   "platform": "asap7",
   "flow": {
