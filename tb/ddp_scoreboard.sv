@@ -46,6 +46,7 @@ package ddp_scoreboard;
     int releases;
     bit [31:0] released [$];
     bit held;
+    bit first_lost;
     sighting_t sightings [$];
 
     function new();
@@ -57,6 +58,7 @@ package ddp_scoreboard;
       updates = 0;
       releases = 0;
       held = 0;
+      first_lost = 0;
     endfunction
 
     function flow_book copy();
@@ -207,11 +209,32 @@ package ddp_scoreboard;
       return "";
     endfunction
 
+    // Note a lost first word, whose second word follows on its own
     function string take_lost();
       pass_markers();
+      if (events.size() > 0 && events[0].kind == EVENT_EXCEPTION && !first_lost) begin
+        first_lost = 1;
+        return "";
+      end
       if (events.size() == 0 || events[0].kind != EVENT_UPDATE)
         return "lost record where no release was due";
       void'(events.pop_front());
+      return "";
+    endfunction
+
+    function string take_second_word(bit [31:0] pb);
+      event_t item;
+      if (!first_lost)
+        return $sformatf("second exception word (pb %h) without its first", pb);
+      first_lost = 0;
+      item = events[0];
+      if (pb != item.pb)
+        return $sformatf("second exception word after a lost first word has pb %h, expected %h", pb, item.pb);
+      if (item.commands > commands_seen)
+        return $sformatf("exception record after %0d of the flow's commands, %0d must be accepted first",
+                         commands_seen, item.commands);
+      void'(events.pop_front());
+      open_segments--;
       return "";
     endfunction
 
@@ -230,8 +253,8 @@ package ddp_scoreboard;
       return text;
     endfunction
 
-    // Play back what a held flow showed
-    function string replay(sighting_t seen [$], bit [127:0] answer);
+    // Play back what a held flow showed, with or without a request
+    function string replay(sighting_t seen [$], bit [127:0] answer, bit requested = 1);
       string text;
       bit answered;
       answered = 0;
@@ -243,7 +266,9 @@ package ddp_scoreboard;
           default: begin
             text = "";
             answered = 1;
-            if (seen[i].data != answer)
+            if (!requested)
+              text = $sformatf("context response %h with no request", seen[i].data);
+            else if (seen[i].data != answer)
               text = $sformatf("context response %h, expected %h", seen[i].data, answer);
             else if (answer[127:126] == OP_EVICT)
               text = take_evict_response();
@@ -252,7 +277,7 @@ package ddp_scoreboard;
         if (text != "")
           return text;
       end
-      if (!answered)
+      if (requested && !answered)
         return "no context response";
       if (!idle())
         return pending();

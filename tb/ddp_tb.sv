@@ -14,6 +14,7 @@ module ddp_tb;
   localparam int APB_TIMEOUT = 200;
   localparam real PORT_MPPS_MIN = 595.0;
   localparam int LATENCY_MAX = 14;
+  localparam int BACKLOG_MAX = 5;
 
   localparam bit [1:0] REQUEST_LOAD = 2'd0;
   localparam bit [1:0] REQUEST_EVICT = 2'd1;
@@ -168,6 +169,7 @@ module ddp_tb;
   longint commands_of_slice [4];
   longint commands_total;
   longint records_total;
+  longint queue_words [4];
 
   bit sweeping;
   int sweep_count [4];
@@ -380,6 +382,7 @@ module ddp_tb;
     bit [1:0] kind;
     int slice;
     kind = word[63:62];
+    queue_words[word[40:39]]++;
     if (exception_open) begin
       exception_open = 0;
       if (kind != KIND_EXCEPTION_PB || word[40:32] != exception_first[40:32])
@@ -399,7 +402,15 @@ module ddp_tb;
         exception_first = word;
       end
       KIND_EXCEPTION_PB: begin
-        error($sformatf("second exception word %h without a first", word));
+        bit [8:0] handle;
+        handle = word[40:32];
+        if (!book[handle].first_lost) begin
+          error($sformatf("second exception word %h without a first", word));
+        end else begin
+          if (book[handle].events.size() > 0)
+            exceptions_seen[book[handle].events[0].code]++;
+          flow_error(handle, book[handle].take_second_word(word[31:0]));
+        end
       end
       default: begin
         slice = word[40:39];
@@ -588,6 +599,27 @@ module ddp_tb;
       error($sformatf("valid high during core reset (dma %b, cpl %b, ctx_rsp %b)", dma_valid, cpl_valid, ctx_rsp_valid));
   endfunction
 
+  // Check the port readies after rst_n rises. They stay low until the
+  // partitions leave reset, eight clk edges after rst_n is first sampled
+  // high, and rise within 12 cycles.
+  int release_edges;
+  bit [2:0] ready_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges = 0;
+      ready_seen = 0;
+    end else if (release_edges < 13) begin
+      release_edges++;
+      if (release_edges <= 8 && (dsc_ready != 0 || ctx_req_ready))
+        error($sformatf("port ready high %0d clk edges after rst_n rose (dsc %b, ctx_req %b)", release_edges,
+                        dsc_ready, ctx_req_ready));
+      ready_seen |= {ctx_req_ready, dsc_ready};
+      if (release_edges == 13 && ready_seen != 3'b111)
+        error($sformatf("port readies %b not all up within 12 cycles of rst_n", ready_seen));
+    end
+  end
+
   // Check the sender rule on outputs
   function automatic void check_senders();
     if (hold_dma && (!dma_valid || dma_data != held_dma_data))
@@ -741,27 +773,45 @@ module ddp_tb;
     return drivers_idle() && expected_responses.size() == 0 && !exception_open && busy_book() < 0;
   endfunction
 
-  task automatic wait_idle(int limit = 30000);
+  // Wait for idle ports. One process does the waiting, so that its loop is
+  // compiled once.
+  bit idle_start = 0;
+  bit idle_finished = 0;
+  int idle_limit;
+
+  initial begin
     longint start;
     int calm;
     int handle;
-    start = cycle;
-    calm = 0;
-    while (calm < 20) begin
-      @(posedge clk);
-      if (all_idle())
-        calm++;
-      else
-        calm = 0;
-      if (cycle - start > limit) begin
-        handle = busy_book();
-        if (handle >= 0)
-          flow_error(9'(handle), {"still waiting: ", book[handle].pending()});
-        error($sformatf("no idle after %0d cycles (drivers %b, responses %0d)", limit, drivers_idle(),
-                        expected_responses.size()));
-        return;
+    forever begin
+      wait (idle_start);
+      idle_start = 0;
+      start = cycle;
+      calm = 0;
+      while (calm < 20) begin
+        @(posedge clk);
+        if (all_idle())
+          calm++;
+        else
+          calm = 0;
+        if (cycle - start > idle_limit) begin
+          handle = busy_book();
+          if (handle >= 0)
+            flow_error(9'(handle), {"still waiting: ", book[handle].pending()});
+          error($sformatf("no idle after %0d cycles (drivers %b, responses %0d)", idle_limit, drivers_idle(),
+                          expected_responses.size()));
+          break;
+        end
       end
+      idle_finished = 1;
     end
+  end
+
+  task automatic wait_idle(int limit = 30000);
+    idle_limit = limit;
+    idle_start = 1;
+    wait (idle_finished);
+    idle_finished = 0;
   endtask
 
   task automatic wait_sent(int port);
@@ -790,6 +840,26 @@ module ddp_tb;
     item.not_before = 0;
     dsc_items[port].push_back(item);
   endtask
+
+  task automatic send_at(int port, bit [127:0] data, longint not_before);
+    item_t item;
+    item.data = data;
+    item.spacing = 1;
+    item.forwarded = 0;
+    item.not_before = 64'(not_before);
+    dsc_items[port].push_back(item);
+  endtask
+
+  // Build a segment that ends in an exception code
+  function automatic bit [127:0] code_segment(int code, int slice, int port, int k);
+    case (code)
+      1: return plan_segment(handle_of(slice, ABSENT_INDEX + port), 0, 10);
+      2: return plan_segment(traffic[port][slice], 100, 0);
+      3: return plan_segment(traffic[port][slice], 0, 10);
+      4: return plan_segment(handle_of(slice, FULL_INDEX + port), 21000 + 10 * k, 5);
+      default: return plan_segment(handle_of(slice, BROKEN_INDEX + port), 0, 10);
+    endcase
+  endfunction
 
   function automatic bit [127:0] segment_at(bit [8:0] handle, int offset, int length);
     segment_t s;
@@ -960,55 +1030,142 @@ module ddp_tb;
       @(posedge clk);
   endtask
 
-  // APB master. Inputs change 1 ns after a pclk edge, away from the
-  // design's sampling edge.
-  task automatic apb_idle();
-    #1ns;
-    apb_psel = 0;
-    apb_penable = 0;
+  // Check apb_pready while the bridge is held in reset, from the third pclk
+  // edge after presetn falls to the fourth after it rises. The power-up reset
+  // is skipped, because the synchronizer is undefined at its first edges.
+  int preset_low_edges;
+  int preset_high_edges;
+  bit bridge_held;
+  bit bridge_watched;
+
+  always @(posedge pclk) begin
+    if (bridge_held && apb_pready)
+      error("apb_pready high while the APB bridge is held in reset");
+    if (!bridge_watched) begin
+      preset_low_edges = 0;
+      preset_high_edges = 0;
+    end else if (!presetn) begin
+      preset_low_edges++;
+      preset_high_edges = 0;
+    end else if (preset_low_edges > 0) begin
+      preset_high_edges++;
+    end
+    bridge_held = preset_low_edges >= 3 && (!presetn || preset_high_edges <= 4);
+    if (presetn && preset_high_edges > 4)
+      preset_low_edges = 0;
+  end
+
+  // APB master. One process drives the bus, so that the access sequence is
+  // compiled once rather than at every register access. Inputs change 1 ns
+  // after a pclk edge, away from the design's sampling edge. A held access
+  // keeps psel and penable high through presetn until the bridge answers.
+  bit apb_start = 0;
+  bit apb_finished = 0;
+  bit apb_held;
+  bit apb_write_asked;
+  bit [11:0] apb_address_asked;
+  bit [31:0] apb_value_asked;
+  bit [31:0] apb_data_got;
+  bit apb_failed_got;
+  bit apb_aborted_got;
+  int apb_waits_got;
+  int apb_after_reset_got;
+
+  initial begin
+    int low_edges;
+    int high_edges;
+    forever begin
+      wait (apb_start);
+      apb_start = 0;
+      apb_data_got = 0;
+      apb_failed_got = 0;
+      apb_aborted_got = 0;
+      apb_waits_got = 0;
+      apb_after_reset_got = -1;
+      low_edges = 0;
+      high_edges = 0;
+
+      // setup phase
+      @(posedge pclk);
+      #1ns;
+      apb_psel = 1;
+      apb_penable = 0;
+      apb_pwrite = apb_write_asked;
+      apb_paddr = apb_address_asked;
+      apb_pwdata = apb_value_asked;
+      @(posedge pclk);
+      if (!presetn && !apb_held) begin
+        apb_aborted_got = 1;
+      end else begin
+
+        // access phase
+        #1ns;
+        apb_penable = 1;
+        forever begin
+          @(posedge pclk);
+          if (!presetn && !apb_held) begin
+            apb_aborted_got = 1;
+            break;
+          end
+          apb_waits_got++;
+          if (!presetn) begin
+            low_edges++;
+            high_edges = 0;
+            apb_after_reset_got = -1;
+          end else if (low_edges > 0) begin
+            high_edges++;
+            if (high_edges == 4)
+              apb_after_reset_got = 0;
+            else if (apb_after_reset_got >= 0)
+              apb_after_reset_got++;
+          end
+          if (apb_pready) begin
+            apb_data_got = apb_prdata;
+            apb_failed_got = apb_pslverr;
+            break;
+          end
+          if (apb_waits_got > APB_TIMEOUT) begin
+            error($sformatf("APB access to %h never completed", apb_address_asked));
+            break;
+          end
+        end
+      end
+
+      // end the access
+      #1ns;
+      apb_psel = 0;
+      apb_penable = 0;
+      apb_finished = 1;
+    end
+  end
+
+  task automatic apb_run(bit write, bit [11:0] address, bit [31:0] value, bit held);
+    apb_write_asked = write;
+    apb_address_asked = address;
+    apb_value_asked = value;
+    apb_held = held;
+    apb_start = 1;
+    wait (apb_finished);
+    apb_finished = 0;
   endtask
 
   task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] value,
                             output bit [31:0] data, output bit failed, output bit aborted,
                             output int waits);
-    data = 0;
-    failed = 0;
-    aborted = 0;
-    waits = 0;
-    @(posedge pclk);
-    #1ns;
-    apb_psel = 1;
-    apb_penable = 0;
-    apb_pwrite = write;
-    apb_paddr = address;
-    apb_pwdata = value;
-    @(posedge pclk);
-    if (!presetn) begin
-      aborted = 1;
-      apb_idle();
-      return;
-    end
-    #1ns;
-    apb_penable = 1;
-    forever begin
-      @(posedge pclk);
-      if (!presetn) begin
-        aborted = 1;
-        apb_idle();
-        return;
-      end
-      waits++;
-      if (apb_pready)
-        break;
-      if (waits > APB_TIMEOUT) begin
-        error($sformatf("APB access to %h never completed", address));
-        apb_idle();
-        return;
-      end
-    end
-    data = apb_prdata;
-    failed = apb_pslverr;
-    apb_idle();
+    apb_run(write, address, value, 0);
+    data = apb_data_got;
+    failed = apb_failed_got;
+    aborted = apb_aborted_got;
+    waits = apb_waits_got;
+  endtask
+
+  // after_reset counts pclk edges from the bridge leaving reset, or is -1
+  task automatic apb_access_held(input bit write, input bit [11:0] address, input bit [31:0] value,
+                                 output bit [31:0] data, output bit failed, output int after_reset);
+    apb_run(write, address, value, 1);
+    data = apb_data_got;
+    failed = apb_failed_got;
+    after_reset = apb_after_reset_got;
   endtask
 
   function automatic void register_written(bit [11:0] address, bit [31:0] value);
@@ -1199,6 +1356,7 @@ module ddp_tb;
   task automatic core_reset_end();
     rst_n = 1;
     clk_reset = 0;
+    queue_words = '{0, 0, 0, 0};
   endtask
 
   // Finish the run
@@ -1226,6 +1384,113 @@ module ddp_tb;
     measure_count[1] = 0;
     stall_cycles = '{0, 0};
     measuring = 1;
+  endtask
+
+  // Match a held flow against every interleaving of the two ports
+  task automatic resolve_ports(bit [8:0] handle, bit [127:0] first [$], bit [127:0] second [$]);
+    model trial;
+    flow_book trial_book;
+    bit [127:0] order [$];
+    string text;
+    string reasons;
+    int total;
+    int taken [2];
+    total = first.size() + second.size();
+    reasons = "";
+    for (int mask = 0; mask < (1 << total); mask++) begin
+      if ($countones(mask) != second.size())
+        continue;
+      order.delete();
+      taken = '{0, 0};
+      for (int i = 0; i < total; i++) begin
+        if (mask[i]) begin
+          order.push_back(second[taken[1]]);
+          taken[1]++;
+        end else begin
+          order.push_back(first[taken[0]]);
+          taken[0]++;
+        end
+      end
+      trial = reference.copy();
+      trial_book = book[handle].copy();
+      foreach (order[i])
+        trial_book.expect_outcome(fields(order[i]), trial.segment(order[i]));
+      text = trial_book.replay(book[handle].sightings, '0, 0);
+      if (text == "") begin
+        foreach (book[handle].sightings[i]) begin
+          if (book[handle].sightings[i].kind == SEEN_EXCEPTION)
+            exceptions_seen[book[handle].sightings[i].data[43:41]]++;
+        end
+        reference = trial;
+        book[handle] = trial_book;
+        note($sformatf("flow %0d.%0d: port 1 took places %b", handle[8:7], handle[6:0], mask[3:0]));
+        return;
+      end
+      reasons = {reasons, $sformatf(" [order %b: %s]", mask[3:0], text)};
+    end
+    flow_error(handle, {"no order of the two ports' segments explains the outputs:", reasons});
+    book[handle] = new();
+  endtask
+
+  // Send one flow's segments on both ports at once
+  task automatic both_ports_one_flow();
+    bit [8:0] handle;
+    bit [127:0] lists [2][$];
+    longint start;
+    int lead;
+    generate_on = 0;
+    wait_idle();
+    for (int round = 0; round < 24; round++) begin
+      handle = traffic[round % 2][round % traffic[0].size()];
+      plan[handle].active = 0;
+      evict_flow(handle);
+      load_flow(handle, random_base());
+      plan[handle].active = 0;
+      wait_idle();
+      lists[0].delete();
+      lists[1].delete();
+      case (round % 6)
+        0: begin
+          lists[0].push_back(segment_at(handle, 0, 100));
+          lists[1].push_back(segment_at(handle, 100, 100));
+        end
+        1: begin
+          lists[0].push_back(segment_at(handle, 0, 100));
+          lists[1].push_back(segment_at(handle, 0, 100));
+        end
+        2: begin
+          lists[0].push_back(segment_at(handle, 100, 100));
+          lists[1].push_back(segment_at(handle, 0, 100));
+        end
+        3: begin
+          lists[0].push_back(segment_at(handle, 0, 50));
+          lists[0].push_back(segment_at(handle, 50, 50));
+          lists[1].push_back(segment_at(handle, 200, 100));
+          lists[1].push_back(segment_at(handle, 100, 100));
+        end
+        4: begin
+          lists[0].push_back(segment_at(handle, 0, 4196));
+          lists[1].push_back(segment_at(handle, 50, 10));
+        end
+        default: begin
+          lists[0].push_back(segment_at(handle, 10, 10));
+          lists[1].push_back(segment_at(handle, 10, 20));
+          lists[1].push_back(segment_at(handle, 0, 10));
+        end
+      endcase
+      hold_flow(handle);
+      start = cycle + 4;
+      lead = round / 6 - 1;
+      foreach (lists[0][i])
+        send_at(0, lists[0][i], start + (lead < 0 ? 1 : 0));
+      foreach (lists[1][i])
+        send_at(1, lists[1][i], start + (lead > 0 ? lead : 0));
+      wait_sent(0);
+      wait_sent(1);
+      settle_held(handle);
+      resolve_ports(handle, lists[0], lists[1]);
+    end
+    note("segments of one flow on both ports matched");
   endtask
 
   // Fill the overflow register of a port with a descriptor for a slow slice
@@ -1291,6 +1556,9 @@ module ddp_tb;
     $display("FIGURE port_mpps %0.1f", lower);
     if (lower < PORT_MPPS_MIN)
       error($sformatf("port rate %0.1f Mpps is below %0.1f", lower, PORT_MPPS_MIN));
+    if (backlog_most[0] > BACKLOG_MAX || backlog_most[1] > BACKLOG_MAX)
+      error($sformatf("a descriptor fell more than %0d slots behind its schedule", BACKLOG_MAX));
+    both_ports_one_flow();
   endtask
 
   // Measure the latency without contention
@@ -1417,6 +1685,165 @@ module ddp_tb;
     note($sformatf("record sweep: %0d of %0d flows left two records", split, traffic[0].size() + traffic[1].size()));
   endtask
 
+  // Take the next in-order segment of a flow
+  function automatic bit [127:0] next_segment(bit [8:0] handle, int length);
+    bit [127:0] word;
+    word = plan_segment(handle, int'(plan[handle].cursor), length);
+    plan[handle].cursor += 16'(length);
+    return word;
+  endfunction
+
+  function automatic bit [127:0] filler(int slice);
+    return plan_segment(handle_of(slice, ABSENT_INDEX + slice / 2), 0, 10);
+  endfunction
+
+  // Walk target records through every quarter of each completion queue. A
+  // record with more than 16 words ahead of it must take every update of
+  // its flow, and three steps later a new update must open a new record.
+  task automatic queue_quarters();
+    bit [8:0] target [4][7];
+    int need [4];
+    int position [4];
+    longint start_words [4];
+    int releases_before [4];
+    bit settled;
+    bit sending;
+    bit [8:0] handle;
+    for (int step = 0; step < 7; step++) begin
+
+      // move each write pointer 40 to 200 words before the target slot
+      settled = 0;
+      while (!settled) begin
+        wait_idle();
+        settled = 1;
+        for (int slice = 0; slice < 4; slice++) begin
+          need[slice] = ((step % 4) * 128 + 64 - int'(queue_words[slice] % 512) + 512) % 512;
+          if (need[slice] < 40 || need[slice] > 200) begin
+            settled = 0;
+            for (int i = 0; i < (need[slice] + 392) % 512 / 2; i++)
+              send(slice / 2, filler(slice));
+          end
+        end
+      end
+
+      // bury the targets behind a stalled cpl_
+      set_ready(READY_CPL, READY_LOW);
+      for (int slice = 0; slice < 4; slice++) begin
+        start_words[slice] = queue_words[slice];
+        position[slice] = 2 * (need[slice] / 2);
+        for (int i = 0; i < need[slice] / 2; i++)
+          send(slice / 2, filler(slice));
+        target[slice][step] = handle_of(slice, 2 * step + 2);
+        releases_before[slice] = book[target[slice][step]].releases;
+        send(slice / 2, next_segment(target[slice][step], 6));
+      end
+      wait_sent(0);
+      wait_sent(1);
+      wait_cycles(60);
+
+      // update the targets while cpl_ trickles
+      set_ready(READY_CPL, READY_RANDOM, 50);
+      sending = 1;
+      while (sending) begin
+        sending = 0;
+        for (int slice = 0; slice < 4; slice++) begin
+          if (position[slice] - int'(queue_words[slice] - start_words[slice]) > 24) begin
+            send(slice / 2, next_segment(target[slice][step], 6));
+            sending = 1;
+          end
+        end
+        wait_cycles(12);
+      end
+      set_ready(READY_CPL, READY_ALWAYS);
+      wait_idle();
+      for (int slice = 0; slice < 4; slice++) begin
+        handle = target[slice][step];
+        if (book[handle].releases != releases_before[slice] + 1)
+          flow_error(handle, $sformatf("%0d records for updates behind %0d queue words in quarter %0d",
+                                       book[handle].releases - releases_before[slice], position[slice], step % 4));
+      end
+
+      // update the targets of three steps ago
+      if (step >= 3) begin
+        for (int slice = 0; slice < 4; slice++) begin
+          handle = target[slice][step - 3];
+          releases_before[slice] = book[handle].releases;
+          send(slice / 2, next_segment(handle, 6));
+        end
+        wait_idle();
+        for (int slice = 0; slice < 4; slice++) begin
+          handle = target[slice][step - 3];
+          if (book[handle].releases != releases_before[slice] + 1)
+            flow_error(handle, "an update long after the flow's record was sent gave no record of its own");
+        end
+      end
+      note($sformatf("queue quarter %0d: targets %0d %0d %0d %0d words deep", step % 4, position[0], position[1],
+                     position[2], position[3]));
+    end
+  endtask
+
+  // Release bursts of updates after dma_ready stalls, so that an update
+  // meets the pending table write of the one before it
+  task automatic table_forwarding();
+    bit [8:0] flows [3];
+    int releases_before [3];
+    int expected [3];
+    bit after_exception [3];
+    int order [$];
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int pattern = 0; pattern < 5; pattern++) begin
+        wait_idle();
+        for (int k = 0; k < 3; k++) begin
+          flows[k] = handle_of(slice, 20 + 2 * k);
+          releases_before[k] = book[flows[k]].releases;
+          expected[k] = 0;
+          after_exception[k] = 1;
+        end
+
+        // bury the records below the read-ahead
+        set_ready(READY_CPL, READY_LOW);
+        for (int i = 0; i < 12; i++)
+          send(0, filler(slice));
+        wait_sent(0);
+        wait_cycles(40);
+
+        // Queue updates behind stalled commands. An entry of 10 or more is
+        // an overlap exception of flow entry - 10.
+        set_ready(READY_DMA, READY_LOW);
+        case (pattern)
+          0: order = '{0, 1, 0};
+          1: order = '{0, 0};
+          2: order = '{0, 1, 2, 0};
+          3: order = '{0, 1, 0, 1, 0};
+          default: order = '{0, 10, 1, 0};
+        endcase
+        foreach (order[i]) begin
+          if (order[i] >= 10) begin
+            send(0, plan_segment(flows[order[i] - 10], 0, 6), 2);
+            after_exception[order[i] - 10] = 1;
+          end else begin
+            send(0, next_segment(flows[order[i]], 6), 2);
+            if (after_exception[order[i]])
+              expected[order[i]]++;
+            after_exception[order[i]] = 0;
+          end
+        end
+        wait_sent(0);
+        wait_cycles(40);
+        set_ready(READY_DMA, READY_ALWAYS);
+        wait_cycles(60);
+        set_ready(READY_CPL, READY_ALWAYS);
+        wait_idle();
+        for (int k = 0; k < 3; k++) begin
+          if (book[flows[k]].releases != releases_before[k] + expected[k])
+            flow_error(flows[k], $sformatf("%0d records where %0d must hold its updates after a dma_ stall",
+                                           book[flows[k]].releases - releases_before[k], expected[k]));
+        end
+      end
+      note($sformatf("update bursts of slice %0d coalesced", slice));
+    end
+  endtask
+
   // Run random traffic against stalled responders
   task automatic run_stalls();
     bit [8:0] handle;
@@ -1429,6 +1856,8 @@ module ddp_tb;
     load_traffic(61);
     wait_idle();
     sweep_records(16);
+    queue_quarters();
+    table_forwarding();
     short_segments = 0;
     hot_size = 8;
     hot_step = 12;
@@ -1584,6 +2013,31 @@ module ddp_tb;
     apb_access(0, REG_ID, 0, data, failed, aborted, waits);
     if (!failed || waits > 2)
       error($sformatf("APB read during core reset: pslverr %b after %0d wait cycles", failed, waits));
+
+    // reset the bridge too, with psel held
+    note("presetn during core reset with psel held");
+    begin
+      int after;
+      bit pulse_done;
+      pulse_done = 0;
+      @(posedge pclk);
+      #2.3ns;
+      presetn = 0;
+      fork
+        begin
+          repeat (10) @(posedge pclk);
+          #3.3ns;
+          presetn = 1;
+          pulse_done = 1;
+        end
+      join_none
+      repeat (2) @(posedge pclk);
+      apb_access_held(1, REG_ECC_INJECT, 32'h1D, data, failed, after);
+      wait (pulse_done);
+      if (!failed || after < 0 || after > 3)
+        error($sformatf("access held through presetn in core reset: pslverr %b, ended %0d cycles after the bridge reset",
+                        failed, after));
+    end
     repeat (3) @(posedge pclk);
     #1.1ns;
 
@@ -1701,6 +2155,68 @@ module ddp_tb;
     reg_expect(REG_ECC_INJECT, 32'h05);
     check_counters_live();
 
+    // move presetn across accesses held through it
+    note("presetn across accesses held through the reset");
+    for (int trial = 0; trial < 28; trial++) begin
+      bit write;
+      bit [31:0] value;
+      int after;
+      bit pulse_done;
+      write = trial % 2 == 0;
+      value = 32'(trial % 32);
+      pulse_done = 0;
+      fork
+        begin
+          @(posedge pclk);
+          #(real'(trial / 2) * 10.0 + 2.3);
+          presetn = 0;
+          #(34.1 + real'(trial % 3) * 10.0);
+          presetn = 1;
+          pulse_done = 1;
+        end
+      join_none
+      apb_access_held(write, write ? REG_ECC_INJECT : REG_ID, value, data, failed, after);
+      wait (pulse_done);
+      if (failed)
+        error($sformatf("access held through presetn, trial %0d, ended with pslverr", trial));
+      if (after > 12)
+        error($sformatf("access held through presetn ended %0d pclk cycles after the bridge left reset", after));
+      if (write) begin
+        register_written(REG_ECC_INJECT, value);
+        repeat (5) @(posedge pclk);
+        reg_expect(REG_ECC_INJECT, value);
+      end else if (data != ID_VALUE) begin
+        error($sformatf("read held through presetn, trial %0d, returned %h", trial, data));
+      end
+    end
+
+    // start an access in bridge reset
+    note("access started while the bridge is in reset");
+    for (int trial = 0; trial < 2; trial++) begin
+      int after;
+      bit pulse_done;
+      pulse_done = 0;
+      @(posedge pclk);
+      #2.3ns;
+      presetn = 0;
+      fork
+        begin
+          repeat (9 + 3 * trial) @(posedge pclk);
+          #4.1ns;
+          presetn = 1;
+          pulse_done = 1;
+        end
+      join_none
+      repeat (3) @(posedge pclk);
+      apb_access_held(1, REG_ECC_INJECT, 32'h09 + 32'(trial), data, failed, after);
+      wait (pulse_done);
+      if (failed || after < 0 || after > 12)
+        error($sformatf("access started in bridge reset: pslverr %b, ended %0d cycles after the reset", failed, after));
+      register_written(REG_ECC_INJECT, 32'h09 + 32'(trial));
+      reg_expect(REG_ECC_INJECT, 32'h09 + 32'(trial));
+    end
+    reg_write(REG_ECC_INJECT, 32'h05);
+
     generate_on = 0;
     stop_recycling();
     wait_sent(0);
@@ -1801,6 +2317,58 @@ module ddp_tb;
     wait_sent(0);
     evict_waiting(1, 1, handle_of(3, 4));
 
+    // queue other records behind a waiting evict marker
+    note("evict with another flow's records queued behind it");
+    for (int slice = 0; slice < 4; slice++) begin
+      handle = handle_of(slice, 8);
+      other = handle_of(slice, 10);
+      load_flow(handle, random_base());
+      load_flow(other, random_base());
+      set_ready(READY_CPL, READY_LOW);
+      send(0, next_segment(handle, 100));
+      wait_sent(0);
+      wait_cycles(30);
+      evict_flow(handle, 0);
+      wait_cycles(60);
+      send(0, next_segment(other, 100));
+      send(0, plan_segment(other, 0, 10), 2);
+      send(0, next_segment(other, 100), 2);
+      wait_sent(0);
+      wait_cycles(100);
+      set_ready(READY_CPL, READY_ALWAYS);
+      wait_free(handle);
+      wait_idle();
+    end
+
+    // Evict one flow of each slice while exceptions stream through every
+    // queue. A marker waits only for the records ahead of it, and cpl_ serves
+    // the queues in turn, so each response must come while the stream runs.
+    note("evicts with records streaming behind them");
+    for (int slice = 0; slice < 4; slice++) begin
+      handle = handle_of(slice, 12);
+      load_flow(handle, random_base());
+      send(0, next_segment(handle, 100));
+    end
+    wait_idle();
+    for (int i = 0; i < 2000; i++) begin
+      for (int port = 0; port < 2; port++)
+        send(port, plan_segment(handle_of(2 * (i % 2) + port, ABSENT_INDEX), 0, 10));
+    end
+    wait_cycles(300);
+    for (int slice = 0; slice < 4; slice++) begin
+      longint start;
+      handle = handle_of(slice, 12);
+      start = cycle;
+      evict_flow(handle, 0);
+      while (busy[handle] && dsc_items[0].size() + dsc_items[1].size() > 0)
+        @(posedge clk);
+      if (busy[handle])
+        flow_error(handle, "evict waited for the records queued behind it");
+      else
+        note($sformatf("evict of flow %0d.12 answered after %0d cycles", slice, cycle - start));
+    end
+    wait_idle();
+
     // race loads against the flow's segments
     lead = '{-12, -6, -2, 0, 4, 10};
     for (int round = 0; round < 6; round++) begin
@@ -1884,6 +2452,7 @@ module ddp_tb;
 
   task automatic run_ecc();
     bit [8:0] handle;
+    bit [8:0] other;
     int next;
     for (int slice = 0; slice < 4; slice++)
       load_flow(handle_of(slice, 0), random_base());
@@ -1991,6 +2560,38 @@ module ddp_tb;
       send(0, segment_at(handle, 0, 100));
       status_round("interval list double error");
 
+      // Read an interval double error four cycles ahead of the flow's next
+      // segment, which takes the older forwarding entry and its error bit.
+      handle = handle_of(slice, 24);
+      other = handle_of(slice, 26);
+      load_flow(handle, random_base());
+      load_flow(other, random_base());
+      arm(GROUP_INTERVAL, slice, 1);
+      send(0, segment_at(handle, 0, 100));
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 100, 100));
+      send(0, segment_at(other, 0, 100), 2);
+      send(0, segment_at(handle, 200, 100), 2);
+      wait_idle();
+      evict_flow(handle);
+      status_round("interval double error, next segment four cycles behind");
+
+      // overwrite a double error from the older entry
+      handle = handle_of(slice, 28);
+      load_flow(handle, random_base());
+      arm(GROUP_INTERVAL, slice, 1);
+      send(0, segment_at(handle, 0, 100));
+      send(0, segment_at(other, 100, 100), 2);
+      send(0, segment_at(handle, 100, 100), 2, 1);
+      wait_sent(0);
+      wait_cycles(40);
+      send(0, segment_at(handle, 200, 100));
+      wait_idle();
+      evict_flow(handle);
+      evict_flow(other);
+      status_round("interval double error overwritten from the older entry");
+
       // inject a context single error
       arm(GROUP_CONTEXT, slice, 0);
       handle = handle_of(slice, 12);
@@ -2054,6 +2655,25 @@ module ddp_tb;
       evict_flow(handle);
       status_round("completion queue double error");
 
+      // lose an exception's first word
+      handle = handle_of(slice, 30);
+      load_flow(handle, random_base());
+      lost_seen[slice] = 0;
+      lost_flow[slice] = handle;
+      arm(GROUP_QUEUE, slice, 1);
+      send(0, segment_at(handle, 0, 0));
+      for (int k = 1; k < 4; k++)
+        send(1, segment_at(handle_of((slice + k) % 4, ABSENT_INDEX), 0, 10));
+      send(0, segment_at(handle, 0, 100), 2);
+      wait_idle();
+      if (lost_seen[slice] != 1)
+        error($sformatf("%0d lost records after a double error in an exception's first word", lost_seen[slice]));
+      reference.failed_must = 1;
+      reference.failed_may = 1;
+      lost_flow[slice] = -1;
+      evict_flow(handle);
+      status_round("completion queue double error in an exception's first word");
+
       // An armed error keeps its group and kind when the fields change.
       arm(GROUP_PAGE, slice, 1);
       reg_write(REG_ECC_INJECT, 32'(GROUP_CONTEXT) | (32'(next) << 2));
@@ -2068,6 +2688,28 @@ module ddp_tb;
       evict_flow(handle);
       status_round("fields changed after arming");
     end
+
+    // Clear STATUS bit 0 against corrected words. No port shows the cycle of
+    // the write, so only the bit after the stream is checked.
+    note("STATUS clears against corrected words in every slot");
+    for (int slice = 0; slice < 2; slice++) begin
+      arm(GROUP_CONTEXT, slice, 0);
+      load_flow(handle_of(slice, 32), random_base());
+    end
+    for (int trial = 0; trial < 4; trial++) begin
+      for (int i = 0; i < 150; i++) begin
+        for (int port = 0; port < 2; port++)
+          send(port, next_segment(handle_of(port, 32), 1), 2);
+      end
+      wait_cycles(60 + 20 * trial);
+      reg_write(REG_STATUS, 32'h1);
+      wait_sent(0);
+      wait_sent(1);
+      wait_idle();
+      check_status();
+    end
+    clear_status();
+    check_status();
     reg_write(REG_ECC_INJECT, 0);
   endtask
 
@@ -2179,19 +2821,69 @@ module ddp_tb;
     for (int code = 1; code <= 5; code++) begin
       for (int round = 0; round < 4; round++) begin
         for (int port = 0; port < 2; port++) begin
-          for (int k = 0; k < 4; k++) begin
-            int slice;
-            slice = (k + round + port) % 4;
-            case (code)
-              1: send(port, plan_segment(handle_of(slice, ABSENT_INDEX + port), 0, 10));
-              2: send(port, plan_segment(traffic[port][slice], 100, 0));
-              3: send(port, plan_segment(traffic[port][slice], 0, 10));
-              4: send(port, plan_segment(handle_of(slice, FULL_INDEX + port), 21000 + 10 * k, 5));
-              default: send(port, plan_segment(handle_of(slice, BROKEN_INDEX + port), 0, 10));
-            endcase
-          end
+          for (int k = 0; k < 4; k++)
+            send(port, code_segment(code, (k + round + port) % 4, port, k));
         end
         wait_idle();
+      end
+    end
+    check_registers();
+
+    // raise one code in two slices at every offset
+    note("exception pairs from two slices at every offset");
+    for (int code = 1; code <= 5; code++) begin
+      for (int first = 0; first < 4; first++) begin
+        for (int second = 0; second < 4; second++) begin
+          if (second == first)
+            continue;
+          for (int offset = 0; offset < 4; offset++) begin
+            longint start;
+            start = cycle + 12;
+            send_at(0, code_segment(code, first, 0, offset), start);
+            send_at(1, code_segment(code, second, 1, offset), start + offset);
+            wait_sent(0);
+            wait_sent(1);
+          end
+        end
+      end
+      wait_idle();
+      check_registers();
+    end
+
+    // Clear the counters against exceptions. A counter then holds at least
+    // the exceptions accepted after the access and at most those whose
+    // records had not left before it.
+    note("counter clears against exceptions in every slot");
+    for (int trial = 0; trial < 3; trial++) begin
+      int seen_before [6];
+      bit [31:0] decided_after [6];
+      bit [31:0] data;
+      bit failed;
+      bit aborted;
+      int waits;
+      for (int i = 0; i < 120; i++) begin
+        for (int port = 0; port < 2; port++)
+          send(port, code_segment(1 + (i + trial + port) % 5, 2 * port + i % 2, port, i % 4));
+      end
+      wait_cycles(40 + 30 * trial);
+      seen_before = exceptions_seen;
+      apb_access(1, REG_CONTROL, 32'h1, data, failed, aborted, waits);
+      if (failed)
+        error("counter clear against exceptions ended with pslverr");
+      decided_after = reference.exceptions;
+      wait_sent(0);
+      wait_sent(1);
+      wait_idle();
+      for (int code = 1; code <= 5; code++) begin
+        bit [31:0] low;
+        bit [31:0] high;
+        low = reference.exceptions[code] - decided_after[code];
+        high = reference.exceptions[code] - 32'(seen_before[code]);
+        reg_read(REG_EXC_COUNT1 + 12'(4 * (code - 1)), data);
+        if (data < low || data > high)
+          error($sformatf("EXC_COUNT%0d reads %0d after a clear against exceptions, outside %0d..%0d", code, data,
+                          low, high));
+        reference.exceptions[code] = data;
       end
     end
     check_registers();
@@ -2335,6 +3027,7 @@ module ddp_tb;
       lost_flow[i] = -1;
       lost_seen[i] = 0;
       commands_of_slice[i] = 0;
+      queue_words[i] = 0;
     end
     foreach (exceptions_seen[i])
       exceptions_seen[i] = 0;
@@ -2343,6 +3036,10 @@ module ddp_tb;
     hold_dma = 0;
     hold_cpl = 0;
     hold_rsp = 0;
+    bridge_watched = 0;
+    bridge_held = 0;
+    preset_low_edges = 0;
+    preset_high_edges = 0;
     held_dma_data = 0;
     held_cpl_data = 0;
     held_rsp_data = 0;
@@ -2423,6 +3120,7 @@ module ddp_tb;
     presetn = 1;
     repeat (4) @(posedge pclk);
     wait_cycles(20);
+    bridge_watched = 1;
 
     case (test_name)
       "workload": run_workload();
