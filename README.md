@@ -36,7 +36,7 @@ commit a9044b6, as runs/table.rst lists.
 | Static IR drop within 3% per rail | not run | |
 | Spare cells at 2% of cell area, 20 um to each type | not built | |
 | About 117,000 cells and 36 SRAMs | about 109,000 cells synthesized at HOLES 5, 36 SRAMs | runs/r01_first_synthesis.rst |
-| Testbench, coverage, mutants | all ten runs pass; lines 99.85%, branches 98.6%; mutants 27 of 30 and 17 of 20 | signoff run --only function checks |
+| Testbench, coverage, mutants | all ten runs pass; lines 99.85%, branches 98.6%; mutants 29 of 30 and 19 of 20 (commit 7eb4ea9) | runs/r04_bench_and_mutants.rst |
 
 ## Open items
 
@@ -65,7 +65,7 @@ package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, the slice flow through placement with its floorplan check, and `signoff run --early` on every level |
+| `make ci` | the test command: lock, design, bench and mutants through `signoff`, both partitions through placement with the slice's floorplan check, the top's synthesis against their abstracts, and `signoff run --early` on every level |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Rumur models (outside CI, about 5 minutes) |
 | `make place` | both partitions through placement |
