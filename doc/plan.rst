@@ -31,7 +31,7 @@ Levels
      - 128 resident flows, window offset, page mapping and split, interval
        merge, context load and evict
      - 21,000
-     - 16,181 at ``HOLES`` 4, about 17,400 at ``HOLES`` 5
+     - 16,181 at ``HOLES`` 4, 17,561 at ``HOLES`` 5
      - 4 x ``fakeram_256x64`` (page table), 4 x ``fakeram7_128x64``
        (3 interval list, 1 context)
    * - ``ddp_cmpl``
@@ -46,7 +46,7 @@ Levels
      - descriptor and context ports, holding registers, transport registers,
        context hub, APB3 bridge and registers, reset synchronizers
      - 14,000
-     - 7,818
+     - 7,818, then 8,311 after the arbiter and reset fixes
      - none
 
 The four slices are one hardened block placed four times. The design was
@@ -55,7 +55,8 @@ flow is the parameter ``HOLES`` of ``ddp_slice``, which the RTL accepts from 3
 to 5. It was set after the first synthesis to the value that brings the design
 nearest to 117,000 cells. At ``HOLES`` 4 the design came to about 104,300
 cells, and ``HOLES`` 5 adds about 1,250 cells to each slice, which gives about
-109,000. ``HOLES`` is therefore 5.
+109,000. ``HOLES`` is therefore 5. Synthesized at 5, with the top's later
+fixes, the design holds 4 x 17,561 + 31,787 + 8,311 = 110,342 cells.
 
 The slices came out below their estimate and the top well below it. The
 completion partition came out at 31,787 cells against 18,500, because its

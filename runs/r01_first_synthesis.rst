@@ -33,8 +33,9 @@ that every flop has a scan twin. The cell counts are those of
 The plan sets ``HOLES`` within 3 to 5 after this run so that the design comes
 nearest 117,000 cells. One more interval slot adds about 1,250 cells to a
 slice, so ``HOLES`` 5 gives about 109,000 and was chosen (commit b3211ac). The
-slice then synthesized to 17,561 cells. The design still falls about 8,000
-cells short of the plan. Nothing was added or removed to close that gap.
+slice then synthesized to 17,561 cells, and with the top at 8,311 the design
+comes to 4 x 17,561 + 31,787 + 8,311 = 110,342 cells, about 6,700 short of
+the plan. Nothing was added or removed to close that gap.
 
 The completion partition came out 72% over its estimate. Its open-record
 tables (128 flows of an open bit and a 9-bit queue slot, for each of four

@@ -35,15 +35,15 @@ commit a9044b6, as runs/table.rst lists.
 | SLVT at most 25% of cells per level | slice 19.1%, completion partition 9.5%, top 11.9% (placed) | runs/table.rst |
 | Static IR drop within 3% per rail | not run | |
 | Spare cells at 2% of cell area, 20 um to each type | not built | |
-| About 117,000 cells and 36 SRAMs | about 109,000 cells synthesized at HOLES 5, 36 SRAMs | runs/r01_first_synthesis.rst |
+| About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
 | Testbench, coverage, mutants | all ten runs pass; lines 99.85%, branches 98.6%; mutants 29 of 30 and 19 of 20 (commit 7eb4ea9) | runs/r04_bench_and_mutants.rst |
 
 ## Open items
 
 - The completion partition synthesized to 31,787 cells against an estimate
   of 18,500, and its outline grew to 105 x 160 um to stay at 53%.
-- The design comes to about 109,000 cells at the largest allowed HOLES (5),
-  short of the planned 117,000. Nothing was added to reach it.
+- The design comes to 110,342 synthesized cells at the largest allowed HOLES
+  (5), short of the planned 117,000. Nothing was added to reach it.
 - The slice's merge cycle ends at +50 ps at placement, short of the 80 ps
   that the plan keeps for the A1 overlap trim.
 - A descriptor source that drops a slot whenever ready is low gets 593 to
