@@ -38,6 +38,47 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
 
+# Clock-domain crossings of the APB bridge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.pending", "u_regs.ack_q"]
+reason = "bridge request into clk and its acknowledge into pclk, each through a two-flop ddp_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.addr", "u_apb_bridge.wdata", "u_apb_bridge.write"]
+reason = "held from the request until the acknowledge returns, and read in clk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata", "u_regs.error"]
+reason = "held in clk from the acknowledge onwards, and taken in pclk only after the synchronized acknowledge"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "asynchronous core reset into u_core_reset_sync, released on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "asynchronous APB reset into u_apb_reset_sync, released on pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.sync_stage2"]
+modes = ["func"]
+reason = "core reset state carried into pclk by u_core_state_sync, which asserts at once and releases on pclk"
+
+# Constant partition outputs
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.cmd_data[116]", "u_slice*.cmd_data[117]", "u_cmpl.dma_data[12*]", "u_cmpl.dma_data[118]", "u_cmpl.dma_data[119]", "u_cmpl.cpl_data[58]", "u_cmpl.cpl_data[59]", "u_cmpl.cpl_data[60]", "u_cmpl.cpl_data[61]"]
+reason = "tied to 0 inside the partition, so its view has no timing arc for the pin"
+
 # Clocks and resets take the drivers of the other ports
 [[timing.port]]
 name = "clk"
