@@ -601,7 +601,7 @@ module ddp_tb;
 
   // Check the port readies after rst_n rises. They stay low until the
   // partitions leave reset, eight clk edges after rst_n is first sampled
-  // high, and rise within 12 cycles.
+  // high, and rise within 12 cycles. The test-mode bypass has no such delay.
   int release_edges;
   bit [2:0] ready_seen;
 
@@ -609,6 +609,8 @@ module ddp_tb;
     if (!rst_n) begin
       release_edges = 0;
       ready_seen = 0;
+    end else if (test_mode) begin
+      release_edges = 13;
     end else if (release_edges < 13) begin
       release_edges++;
       if (release_edges <= 8 && (dsc_ready != 0 || ctx_req_ready))
@@ -934,7 +936,12 @@ module ddp_tb;
     hot_start = '{0, 0};
     hot_count = '{0, 0};
     for (int j = 0; j < per_slice_port && 2 * j < TRAFFIC_INDICES; j++) begin
+      // Loops that wait stay rolled. Verilator would otherwise copy every
+      // pass into the bench's one coroutine, which then takes many minutes
+      // to compile.
+      /*verilator unroll_disable*/
       for (int slice = 0; slice < 4; slice++) begin
+        /*verilator unroll_disable*/
         for (int port = 0; port < 2; port++) begin
           handle = handle_of(slice, 2 * j + port);
           load_flow(handle, random_base());
@@ -942,7 +949,9 @@ module ddp_tb;
         end
       end
     end
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
+      /*verilator unroll_disable*/
       for (int port = 0; port < 2; port++) begin
         handle = handle_of(slice, FULL_INDEX + port);
         load_flow(handle, random_base());
@@ -1037,10 +1046,16 @@ module ddp_tb;
   int preset_high_edges;
   bit bridge_held;
   bit bridge_watched;
+  int pclk_calm;
+  int preset_calm;
 
   always @(posedge pclk) begin
     if (bridge_held && apb_pready)
       error("apb_pready high while the APB bridge is held in reset");
+    if (preset_calm >= 6 && apb_pready && !(apb_psel && apb_penable))
+      error("apb_pready high outside an access phase");
+    pclk_calm = presetn && rst_n ? pclk_calm + 1 : 0;
+    preset_calm = presetn ? preset_calm + 1 : 0;
     if (!bridge_watched) begin
       preset_low_edges = 0;
       preset_high_edges = 0;
@@ -1074,6 +1089,7 @@ module ddp_tb;
   initial begin
     int low_edges;
     int high_edges;
+    bit timed;
     forever begin
       wait (apb_start);
       apb_start = 0;
@@ -1101,6 +1117,7 @@ module ddp_tb;
         // access phase
         #1ns;
         apb_penable = 1;
+        timed = pclk_calm >= 20;
         forever begin
           @(posedge pclk);
           if (!presetn && !apb_held) begin
@@ -1122,6 +1139,8 @@ module ddp_tb;
           if (apb_pready) begin
             apb_data_got = apb_prdata;
             apb_failed_got = apb_pslverr;
+            if (timed && pclk_calm > apb_waits_got && apb_waits_got > 12)
+              error($sformatf("APB access to %h took %0d pclk cycles", apb_address_asked, apb_waits_got));
             break;
           end
           if (apb_waits_got > APB_TIMEOUT) begin
@@ -1226,6 +1245,7 @@ module ddp_tb;
     reg_expect(REG_ID, ID_VALUE);
     reg_expect(REG_ECC_INJECT, inject_register);
     check_status();
+    /*verilator unroll_disable*/
     for (int code = 1; code <= 5; code++)
       reg_expect(REG_EXC_COUNT1 + 12'(4 * (code - 1)), reference.exceptions[code]);
     note($sformatf("registers checked, exceptions %0d %0d %0d %0d %0d", reference.exceptions[1],
@@ -1239,6 +1259,7 @@ module ddp_tb;
     bit [31:0] data;
     int low;
     bit [31:0] high;
+    /*verilator unroll_disable*/
     for (int code = 1; code <= 5; code++) begin
       low = exceptions_seen[code];
       reg_read(REG_EXC_COUNT1 + 12'(4 * (code - 1)), data);
@@ -1440,6 +1461,7 @@ module ddp_tb;
     int lead;
     generate_on = 0;
     wait_idle();
+    /*verilator unroll_disable*/
     for (int round = 0; round < 24; round++) begin
       handle = traffic[round % 2][round % traffic[0].size()];
       plan[handle].active = 0;
@@ -1498,8 +1520,11 @@ module ddp_tb;
   task automatic ingress_patterns();
     bit [8:0] slow;
     bit [8:0] other;
+    /*verilator unroll_disable*/
     for (int port = 0; port < 2; port++) begin
+      /*verilator unroll_disable*/
       for (int target = 0; target < 4; target++) begin
+        /*verilator unroll_disable*/
         for (int side = 0; side < 4; side++) begin
           if (side == target)
             continue;
@@ -1572,6 +1597,7 @@ module ddp_tb;
     wait_idle();
     worst = 0;
     per_slice = '{default: 0};
+    /*verilator unroll_disable*/
     for (int trial = 0; trial < 64; trial++) begin
       int port;
       int slice;
@@ -1611,12 +1637,14 @@ module ddp_tb;
     int offset [8];
     real rate;
     real lowest;
+    /*verilator unroll_disable*/
     for (int j = 0; j < 8; j++) begin
       load_flow(handle_of(0, 2 * j), random_base());
       offset[j] = 0;
     end
     wait_idle();
     lowest = 1.0e9;
+    /*verilator unroll_disable*/
     for (int phase = 0; phase < 2; phase++) begin
       start_measure(accepted[0] + 20);
       for (int i = 0; i < 1500; i++) begin
@@ -1653,7 +1681,9 @@ module ddp_tb;
     foreach (sweep_index[h])
       sweep_index[h] = -1;
     set_ready(READY_CPL, READY_LOW);
+    /*verilator unroll_disable*/
     for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
       for (int port = 0; port < 2; port++) begin
         foreach (traffic[port][i]) begin
           handle = traffic[port][i];
@@ -1709,6 +1739,7 @@ module ddp_tb;
     bit settled;
     bit sending;
     bit [8:0] handle;
+    /*verilator unroll_disable*/
     for (int step = 0; step < 7; step++) begin
 
       // move each write pointer 40 to 200 words before the target slot
@@ -1716,6 +1747,7 @@ module ddp_tb;
       while (!settled) begin
         wait_idle();
         settled = 1;
+        /*verilator unroll_disable*/
         for (int slice = 0; slice < 4; slice++) begin
           need[slice] = ((step % 4) * 128 + 64 - int'(queue_words[slice] % 512) + 512) % 512;
           if (need[slice] < 40 || need[slice] > 200) begin
@@ -1728,6 +1760,7 @@ module ddp_tb;
 
       // bury the targets behind a stalled cpl_
       set_ready(READY_CPL, READY_LOW);
+      /*verilator unroll_disable*/
       for (int slice = 0; slice < 4; slice++) begin
         start_words[slice] = queue_words[slice];
         position[slice] = 2 * (need[slice] / 2);
@@ -1746,6 +1779,7 @@ module ddp_tb;
       sending = 1;
       while (sending) begin
         sending = 0;
+        /*verilator unroll_disable*/
         for (int slice = 0; slice < 4; slice++) begin
           if (position[slice] - int'(queue_words[slice] - start_words[slice]) > 24) begin
             send(slice / 2, next_segment(target[slice][step], 6));
@@ -1765,6 +1799,7 @@ module ddp_tb;
 
       // update the targets of three steps ago
       if (step >= 3) begin
+        /*verilator unroll_disable*/
         for (int slice = 0; slice < 4; slice++) begin
           handle = target[slice][step - 3];
           releases_before[slice] = book[handle].releases;
@@ -1790,7 +1825,9 @@ module ddp_tb;
     int expected [3];
     bit after_exception [3];
     int order [$];
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
+      /*verilator unroll_disable*/
       for (int pattern = 0; pattern < 5; pattern++) begin
         wait_idle();
         for (int k = 0; k < 3; k++) begin
@@ -1802,6 +1839,7 @@ module ddp_tb;
 
         // bury the records below the read-ahead
         set_ready(READY_CPL, READY_LOW);
+        /*verilator unroll_disable*/
         for (int i = 0; i < 12; i++)
           send(0, filler(slice));
         wait_sent(0);
@@ -1926,6 +1964,7 @@ module ddp_tb;
     set_ready(READY_CPL, READY_ALWAYS);
     set_ready(READY_RSP, READY_ALWAYS);
     wait_idle();
+    /*verilator unroll_disable*/
     for (int code = 1; code <= 5; code++) begin
       reg_read(REG_EXC_COUNT1 + 12'(4 * (code - 1)), data);
       if (data < reference.exceptions[code] - clear_low[code] || data > reference.exceptions[code] - clear_high[code])
@@ -1953,6 +1992,7 @@ module ddp_tb;
     load_flow(handle, random_base());
     book[handle].released.delete();
     set_ready(READY_CPL, READY_LOW);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 40; i++)
       send(0, plan_segment(handle, 40 * i, 40), 20);
     wait_sent(0);
@@ -1997,6 +2037,7 @@ module ddp_tb;
     start_recycling(5);
     wait_cycles(1500);
     stop_recycling();
+    reg_expect(REG_ID, ID_VALUE);
     wait_cycles(random_range(1, 50));
     note("core reset asserted in mid-traffic");
     #0.3ns;
@@ -2011,8 +2052,8 @@ module ddp_tb;
     if (!failed || waits > 2)
       error($sformatf("APB write during core reset: pslverr %b after %0d wait cycles", failed, waits));
     apb_access(0, REG_ID, 0, data, failed, aborted, waits);
-    if (!failed || waits > 2)
-      error($sformatf("APB read during core reset: pslverr %b after %0d wait cycles", failed, waits));
+    if (!failed || waits > 2 || data != 0)
+      error($sformatf("APB read during core reset: pslverr %b data %h after %0d wait cycles", failed, data, waits));
 
     // reset the bridge too, with psel held
     note("presetn during core reset with psel held");
@@ -2069,6 +2110,70 @@ module ddp_tb;
     start_recycling(5);
     finish_traffic();
     stop_recycling();
+
+    // Reset through the test-mode bypass with commands waiting on dma_ and
+    // records on cpl_. Every output must fall within two clk edges.
+    note("core reset in test mode");
+    wait_idle();
+    set_ready(READY_DMA, READY_LOW);
+    set_ready(READY_CPL, READY_LOW);
+    for (int slice = 0; slice < 2; slice++) begin
+      send(0, plan_segment(traffic[0][slice], int'(plan[traffic[0][slice]].cursor), 100));
+      send(1, plan_segment(handle_of(slice + 2, ABSENT_INDEX), 0, 10));
+    end
+    wait_sent(0);
+    wait_sent(1);
+    wait_cycles(60);
+    if (!dma_valid || !cpl_valid)
+      error("no command or record waiting before the test-mode reset");
+    #0.3ns;
+    test_mode = 1;
+    core_reset_start();
+    repeat (2) @(posedge clk);
+    #0.1ns;
+    check_reset_quiet();
+    wait_cycles(20);
+    check_reset_quiet();
+    #0.3ns;
+    core_reset_end();
+    wait_cycles(20);
+    test_mode = 0;
+    set_ready(READY_DMA, READY_ALWAYS);
+    set_ready(READY_CPL, READY_ALWAYS);
+    wait_cycles(20);
+    check_registers();
+    load_traffic(1);
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 4; slice++)
+      send(1, plan_segment(traffic[1][slice], 0, 100));
+    wait_idle();
+
+    // Reset the core at several points of an APB write. The write ends
+    // either way, and the bridge stays quiet until the next access.
+    note("core reset during an APB write");
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 6; trial++) begin
+      bit done;
+      done = 0;
+      fork
+        begin
+          bit [31:0] ignored;
+          bit cut;
+          int count;
+          apb_access(1, REG_ECC_INJECT, 32'h0B, ignored, first_failed, cut, count);
+          done = 1;
+        end
+      join_none
+      wait (apb_psel && apb_penable);
+      #(real'(trial) * 9.7 + 1.1);
+      core_reset_start();
+      wait (done);
+      repeat (12) @(posedge pclk);
+      core_reset_end();
+      wait_cycles(40);
+      repeat (8) @(posedge pclk);
+      check_registers();
+    end
   endtask
 
   // Reset the APB bridge in mid-traffic
@@ -2157,6 +2262,7 @@ module ddp_tb;
 
     // move presetn across accesses held through it
     note("presetn across accesses held through the reset");
+    /*verilator unroll_disable*/
     for (int trial = 0; trial < 28; trial++) begin
       bit write;
       bit [31:0] value;
@@ -2192,6 +2298,7 @@ module ddp_tb;
 
     // start an access in bridge reset
     note("access started while the bridge is in reset");
+    /*verilator unroll_disable*/
     for (int trial = 0; trial < 2; trial++) begin
       int after;
       bit pulse_done;
@@ -2298,6 +2405,7 @@ module ddp_tb;
     request_t request;
     int lead [6];
     int near [8];
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
       load_flow(handle_of(slice, 4), random_base());
       load_flow(handle_of(slice, 6), random_base());
@@ -2319,6 +2427,7 @@ module ddp_tb;
 
     // queue other records behind a waiting evict marker
     note("evict with another flow's records queued behind it");
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
       handle = handle_of(slice, 8);
       other = handle_of(slice, 10);
@@ -2344,6 +2453,7 @@ module ddp_tb;
     // queue. A marker waits only for the records ahead of it, and cpl_ serves
     // the queues in turn, so each response must come while the stream runs.
     note("evicts with records streaming behind them");
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
       handle = handle_of(slice, 12);
       load_flow(handle, random_base());
@@ -2355,6 +2465,7 @@ module ddp_tb;
         send(port, plan_segment(handle_of(2 * (i % 2) + port, ABSENT_INDEX), 0, 10));
     end
     wait_cycles(300);
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
       longint start;
       handle = handle_of(slice, 12);
@@ -2371,6 +2482,7 @@ module ddp_tb;
 
     // race loads against the flow's segments
     lead = '{-12, -6, -2, 0, 4, 10};
+    /*verilator unroll_disable*/
     for (int round = 0; round < 6; round++) begin
       handle = handle_of(round % 4, 4);
       note($sformatf("load of flow %0d.%0d against its own segments, round %0d", handle[8:7], handle[6:0], round));
@@ -2398,6 +2510,7 @@ module ddp_tb;
 
     // race evicts against the flow's segments
     near = '{-6, -4, -3, -2, -1, 0, 1, 3};
+    /*verilator unroll_disable*/
     for (int round = 0; round < 8; round++) begin
       handle = handle_of(round % 4, 6);
       note($sformatf("evict of flow %0d.%0d against its own segment, round %0d", handle[8:7], handle[6:0], round));
@@ -2424,6 +2537,7 @@ module ddp_tb;
     request = load_request(handle, random_base(), 8'hFF);
     request.gap = 2;
     push_request(request);
+    /*verilator unroll_disable*/
     for (int i = 0; i < 10; i++)
       send(1, segment_at(other, 100 * i, 100), 2);
     wait_free(handle);
@@ -2454,14 +2568,17 @@ module ddp_tb;
     bit [8:0] handle;
     bit [8:0] other;
     int next;
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++)
       load_flow(handle_of(slice, 0), random_base());
     wait_idle();
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++)
       send(0, segment_at(handle_of(slice, 0), 0, 100), 2);
     wait_idle();
     check_registers();
 
+    /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
       next = (slice + 1) % 4;
       note($sformatf("errors injected in slice %0d", slice));
@@ -2662,6 +2779,7 @@ module ddp_tb;
       lost_flow[slice] = handle;
       arm(GROUP_QUEUE, slice, 1);
       send(0, segment_at(handle, 0, 0));
+      /*verilator unroll_disable*/
       for (int k = 1; k < 4; k++)
         send(1, segment_at(handle_of((slice + k) % 4, ABSENT_INDEX), 0, 10));
       send(0, segment_at(handle, 0, 100), 2);
@@ -2696,6 +2814,7 @@ module ddp_tb;
       arm(GROUP_CONTEXT, slice, 0);
       load_flow(handle_of(slice, 32), random_base());
     end
+    /*verilator unroll_disable*/
     for (int trial = 0; trial < 4; trial++) begin
       for (int i = 0; i < 150; i++) begin
         for (int port = 0; port < 2; port++)
@@ -2711,6 +2830,66 @@ module ddp_tb;
     clear_status();
     check_status();
     reg_write(REG_ECC_INJECT, 0);
+  endtask
+
+  // Place five intervals in one flow of each slice, probe both ends of every
+  // slot and fill the gaps in order. Segments are ten cycles apart, so each
+  // one reads the list from its SRAM rather than from a forwarding entry.
+  task automatic slot_edges();
+    bit [8:0] handle;
+    int first [5];
+    int last [5];
+    int order [5];
+    int cursor;
+    /*verilator unroll_disable*/
+    for (int round = 0; round < 2; round++) begin
+      /*verilator unroll_disable*/
+      for (int slice = 0; slice < 4; slice++)
+        load_flow(handle_of(slice, 40 + round), random_base());
+      /*verilator unroll_disable*/
+      for (int slice = 0; slice < 4; slice++) begin
+        handle = handle_of(slice, 40 + round);
+        for (int i = 0; i < 5; i++) begin
+          first[i] = 1000 + 6000 * i + random_below(4000);
+          last[i] = first[i] + random_range(2, 800);
+          order[i] = i;
+        end
+        order.shuffle();
+
+        // fill every slot, then ask for one more
+        foreach (order[k])
+          send(slice % 2, segment_at(handle, first[order[k]], last[order[k]] - first[order[k]] + 1), 10);
+        send(slice % 2, segment_at(handle, 31000, 10), 10);
+
+        // Probe both ends of each slot and widen it by one byte. Every
+        // widening rewrites the list, so each end is probed before and
+        // after a rewrite.
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 20; i++) begin
+          int slot;
+          slot = i / 4;
+          send(slice % 2, segment_at(handle, first[slot], 1), 10);
+          send(slice % 2, segment_at(handle, last[slot], 1), 10);
+          if (i % 4 < 2) begin
+            send(slice % 2, segment_at(handle, last[slot] + 1, 1), 10);
+            last[slot]++;
+          end else begin
+            send(slice % 2, segment_at(handle, first[slot] - 1, 1), 10);
+            first[slot]--;
+          end
+        end
+
+        // fill the gaps from rcv_nxt
+        cursor = 0;
+        /*verilator unroll_disable*/
+        for (int i = 0; i < 5; i++) begin
+          send(slice % 2, segment_at(handle, cursor, first[i] - cursor), 10);
+          cursor = last[i] + 1;
+        end
+      end
+      wait_idle();
+      note($sformatf("slot edges probed, round %0d", round));
+    end
   endtask
 
   task automatic run_exceptions();
@@ -2783,6 +2962,7 @@ module ddp_tb;
     send(0, segment_at(full, 5010, 990));
     send(0, segment_at(full, 17000, 4000));
     wait_idle();
+    slot_edges();
 
     note("uncorrectable page entries");
     arm(GROUP_PAGE, 0, 1);
@@ -2814,13 +2994,17 @@ module ddp_tb;
     note("exceptions of one code from several slices at once");
     load_traffic(1);
     for (int port = 0; port < 2; port++) begin
+      /*verilator unroll_disable*/
       for (int slice = 0; slice < 4; slice++)
         send(port, plan_segment(traffic[port][slice], 0, 100));
     end
     wait_idle();
+    /*verilator unroll_disable*/
     for (int code = 1; code <= 5; code++) begin
+      /*verilator unroll_disable*/
       for (int round = 0; round < 4; round++) begin
         for (int port = 0; port < 2; port++) begin
+          /*verilator unroll_disable*/
           for (int k = 0; k < 4; k++)
             send(port, code_segment(code, (k + round + port) % 4, port, k));
         end
@@ -2831,11 +3015,15 @@ module ddp_tb;
 
     // raise one code in two slices at every offset
     note("exception pairs from two slices at every offset");
+    /*verilator unroll_disable*/
     for (int code = 1; code <= 5; code++) begin
+      /*verilator unroll_disable*/
       for (int first = 0; first < 4; first++) begin
+        /*verilator unroll_disable*/
         for (int second = 0; second < 4; second++) begin
           if (second == first)
             continue;
+          /*verilator unroll_disable*/
           for (int offset = 0; offset < 4; offset++) begin
             longint start;
             start = cycle + 12;
@@ -2854,6 +3042,7 @@ module ddp_tb;
     // the exceptions accepted after the access and at most those whose
     // records had not left before it.
     note("counter clears against exceptions in every slot");
+    /*verilator unroll_disable*/
     for (int trial = 0; trial < 3; trial++) begin
       int seen_before [6];
       bit [31:0] decided_after [6];
@@ -2874,6 +3063,7 @@ module ddp_tb;
       wait_sent(0);
       wait_sent(1);
       wait_idle();
+      /*verilator unroll_disable*/
       for (int code = 1; code <= 5; code++) begin
         bit [31:0] low;
         bit [31:0] high;
@@ -3038,6 +3228,8 @@ module ddp_tb;
     hold_rsp = 0;
     bridge_watched = 0;
     bridge_held = 0;
+    pclk_calm = 0;
+    preset_calm = 0;
     preset_low_edges = 0;
     preset_high_edges = 0;
     held_dma_data = 0;
