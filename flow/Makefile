@@ -1,11 +1,11 @@
-# Hardened levels through placement
+# Hardened levels
 
 PROJECT_DIR := $(abspath $(CURDIR)/..)
 FLOW_HOME   ?= /opt/orfs/flow
 BUILD_DIR   ?= $(PROJECT_DIR)/build
 override BUILD_DIR := $(abspath $(BUILD_DIR))
 LEVELS      := ddp_slice ddp_cmpl
-STAGES      := synth floorplan place
+STAGES      := synth floorplan place cts route finish
 
 # ORFS steps and kept results of each stage
 synth_steps       := do-yosys-canonicalize do-yosys do-1_synth
@@ -14,13 +14,39 @@ floorplan_steps   := do-floorplan
 floorplan_results := 2_floorplan.odb 2_floorplan.sdc
 place_steps       := do-place
 place_results     := 3_place.odb 3_place.sdc
+cts_steps         := do-cts
+cts_results       := 4_cts.odb 4_cts.sdc
+route_steps       := do-route
+route_results     := 5_route.odb 5_route.sdc
+finish_steps      := do-finish do-gds
+finish_results    := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
 floorplan_after   := synth
 place_after       := floorplan
+cts_after         := place
+route_after       := cts
+finish_after      := route
+
+# Reports of our own hooks, copied beside the results
+cts_reports    := 4_clock.rpt 4_slack.rpt
+route_reports  := 5_1_slack.rpt
+finish_reports := 6_finish.rpt 6_clock.rpt 6_slack.rpt
+
+# ORFS's names for the stages, where they differ from ours
+route_orfs_stages  := grt route
+finish_orfs_stages := final
 
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 floorplan_variables := $(synth_variables) SCAN_EXCLUDE SRAM_KEEPOUTS
-place_variables     := $(synth_variables)
+place_variables     := $(synth_variables) SPARE_SETS_PER_POINT SPARE_CLUSTERS SPARE_COVER SCAN_CHAINS SCAN_CHAIN_REPORT
+cts_variables       := $(synth_variables) BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
+route_variables     := $(synth_variables) SLACK_REPORT_TCL
+finish_variables    := $(synth_variables) CLOCK_REPORT_TCL SLACK_REPORT_TCL
+
+# Repair margins after the tree. The floorplan stage reads them too, so they
+# are given here, for the later stages alone, and the placed stamps stay.
+cts_settings   := HOLD_SLACK_MARGIN=15
+route_settings := $(cts_settings)
 
 # RTL_DIR may point synthesis at other sources while the flow is developed
 orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
@@ -39,8 +65,8 @@ define stage_rule
 $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	@mkdir -p $(BUILD_DIR)/$(1)/stamps
 	@exec 9> $(BUILD_DIR)/$(1)/stamps/lock && flock 9 && \
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(2) \
-	  STAMP_STAGE=$(2) STAMP_VARIABLES="$($(2)_variables)" \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(2) $($(2)_settings) \
+	  STAMP_STAGE="$(or $($(2)_orfs_stages),$(2))" STAMP_VARIABLES="$($(2)_variables)" \
 	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/$(2).next \
 	  STAMP_PREVIOUS=$(if $($(2)_after),$(BUILD_DIR)/$(1)/stamps/$($(2)_after).key) > /dev/null && \
 	if cmp -s $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
@@ -49,8 +75,9 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 	else \
 	  echo "$(1) $(2): running" && \
 	  rm -f $(BUILD_DIR)/$(1)/stamps/$(2).key && \
-	  $(call orfs,$(1)) $($(2)_steps) && \
+	  $(call orfs,$(1)) $($(2)_steps) $($(2)_settings) && \
 	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/base && cp $($(2)_results) $(BUILD_DIR)/$(1)/ && \
+	  $(if $($(2)_reports),cd $(BUILD_DIR)/$(1)/reports/asap7/$(1)/base && cp $($(2)_reports) $(BUILD_DIR)/$(1)/ &&) \
 	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
 	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next.inputs $(BUILD_DIR)/$(1)/stamps/$(2).key.inputs && \
 	  echo "$(1) $(2): done"; \

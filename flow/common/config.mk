@@ -46,5 +46,29 @@ export POST_PDN_TCL         = $(FLOW_DIR)/common/check_grid.tcl
 export SCAN_EXCLUDE = sync[^.]*\.(a?sync_)?stage[12]\$$
 
 # Placement
+# Spares and scan chains go in after global placement, ahead of repair
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spare_cells.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/common/scan_stitch.tcl
+export SCAN_CHAIN_REPORT     = $(WORK_HOME)/scan_chains.txt
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/check_place.tcl
+
+# Clock tree
+# The hooks read the constraints again once the tree is built, when the flow
+# no longer holds SDC_FILE.
+export BLOCK_SDC              = $(SDC_FILE)
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl
+export CLOCK_REPORT_TCL       = $(FLOW_DIR)/common/clock_report.tcl
+export SLACK_REPORT_TCL       = $(FLOW_DIR)/common/slack_report.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/common/route_prepare.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_DIR)/common/check_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/common/finish_report.tcl

@@ -4,7 +4,8 @@ set stage $::env(STAMP_STAGE)
 set work [string trimright $::env(WORK_HOME) /]
 
 # Take the settings that ORFS lists for this stage or for every stage, and
-# those it knows without a stage. The caller adds settings of its own.
+# those it knows without a stage. One of our stages can cover several of
+# ORFS's (global and detailed routing). The caller adds settings of its own.
 set names $::env(STAMP_VARIABLES)
 set listed 0
 set variables [open $::env(SCRIPTS_DIR)/variables.yaml]
@@ -16,7 +17,7 @@ while {[gets $variables line] >= 0} {
     set names [lrange $names 0 end-1]
     set listed 1
   } elseif {$listed && [regexp {^    - (.+)$} $line -> used]} {
-    if {$used eq $stage || $used eq "All stages"} {
+    if {$used in $stage || $used eq "All stages"} {
       lappend names $name
     }
   } elseif {![string match "    *" $line]} {

@@ -20,6 +20,11 @@ export SRAM_KEEPOUTS       = fakeram_256x64 2.16
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Spares beside the critical logic, and eight chains
+export SPARE_SETS_PER_POINT = 2
+export SPARE_CLUSTERS       = g_slice[0].u_queue. g_slice[1].u_queue. g_slice[2].u_queue. g_slice[3].u_queue.
+export SCAN_CHAINS          = clk:0-7
+
 # Targets held by scripts/check_floorplan.tcl
 export UTILIZATION_TARGET    = 53
 export UTILIZATION_TOLERANCE = 2

@@ -83,18 +83,23 @@ set sram_width [microns [$sram_master getWidth]]
 set sram_height [microns [$sram_master getHeight]]
 
 # Hang two columns from the north edge, on an M4 track so that the SRAM
-# pins land on tracks. The south part stays free for the pins there.
+# pins land on tracks. The south part stays free for the pins there. Six M4
+# tracks separate the two SRAMs of a column. Abutted, the lowest pin of the
+# upper SRAM lies one track above the lower SRAM's M4 obstruction, and the
+# router leaves a spacing violation there.
 set track [microns [[[$db getTech] findLayer M4] getPitchY]]
-set column_bottom [expr {floor(($core_top - 2 * $sram_height) / $track) * $track}]
-set column_top [expr {$column_bottom + 2 * $sram_height}]
+set stack_gap [expr {6 * $track}]
+set column_bottom [expr {floor(($core_top - 2 * $sram_height - $stack_gap) / $track) * $track}]
+set column_top [expr {$column_bottom + 2 * $sram_height + $stack_gap}]
+set upper_bottom [expr {$column_bottom + $sram_height + $stack_gap}]
 
 # Queues of slices 0 and 1 go west, mirrored so that their pins face east.
 # Queues of slices 2 and 3 go east, facing west.
 set east_left [expr {$core_right - $sram_width}]
-foreach name [lrange $queues 0 1] y [list $column_bottom [expr {$column_bottom + $sram_height}]] {
+foreach name [lrange $queues 0 1] y [list $column_bottom $upper_bottom] {
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
 }
-foreach name [lrange $queues 2 3] y [list $column_bottom [expr {$column_bottom + $sram_height}]] {
+foreach name [lrange $queues 2 3] y [list $column_bottom $upper_bottom] {
   place_macro -macro_name $name -location [list $east_left $y] -orientation R0
 }
 

@@ -103,14 +103,19 @@ set interval_height [microns [$interval_master getHeight]]
 set track [microns [[[$db getTech] findLayer M4] getPitchY]]
 set column_bottom [expr {ceil($core_bottom / $track) * $track}]
 
+# Leave six M4 tracks between stacked SRAMs. Abutted, the lowest pin of the
+# upper SRAM lies one track above the lower SRAM's M4 obstruction, and the
+# router leaves a spacing violation at every such pin.
+set stack_gap [expr {6 * $track}]
+
 # Stack the page table along the west edge, bank 0 at the south, mirrored
 # so that its pins face east
 set y $column_bottom
 foreach name $page_banks {
   place_macro -macro_name $name -location [list $core_left $y] -orientation MY
-  set y [expr {$y + $page_height}]
+  set y [expr {$y + $page_height + $stack_gap}]
 }
-set page_top $y
+set page_top [expr {$y - $stack_gap}]
 
 # Stack the intervals and then the context along the east edge from the
 # south, next to the pins, facing west
@@ -118,9 +123,9 @@ set east_left [expr {$core_right - $interval_width}]
 set y $column_bottom
 foreach name [concat $interval_banks $context_banks] {
   place_macro -macro_name $name -location [list $east_left $y] -orientation R0
-  set y [expr {$y + $interval_height}]
+  set y [expr {$y + $interval_height + $stack_gap}]
 }
-set east_top $y
+set east_top [expr {$y - $stack_gap}]
 
 # Keep cells off the pin faces of both columns
 set page_face [expr {$core_left + $page_width}]
