@@ -1,4 +1,4 @@
-# Top level flow through placement
+# Top level flow
 
 PROJECT_DIR := $(abspath $(CURDIR)/../..)
 FLOW_HOME   ?= /opt/orfs/flow
@@ -17,20 +17,41 @@ floorplan_steps   := do-floorplan
 floorplan_results := 2_floorplan.odb 2_floorplan.sdc
 place_steps       := do-place
 place_results     := 3_place.odb 3_place.sdc
+cts_steps         := do-cts
+cts_results       := 4_cts.odb 4_cts.sdc
+route_steps       := do-route
+route_results     := 5_route.odb 5_route.sdc
+finish_steps      := do-finish do-gds
+finish_results    := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
 synth_after       := abstract
 floorplan_after   := synth
 place_after       := floorplan
+cts_after         := place
+route_after       := cts
+finish_after      := route
 
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
 floorplan_variables := $(synth_variables) SCAN_EXCLUDE
-place_variables     := $(synth_variables)
+place_variables     := $(synth_variables) HOOK_SOURCED_FILES SPARE_SETS_PER_POINT SPARE_CLUSTERS SPARE_COVER SCAN_CHAINS SCAN_SEGMENTS SCAN_CHAIN_REPORT
+cts_variables       := $(place_variables) TOP_FLOW_SDC
+route_variables     := $(place_variables)
+finish_variables    := $(place_variables)
+
+# ORFS lists the settings of the route stage under global and detailed
+# routing, and those of the finish under final
+route_listed  := grt route
+finish_listed := final
+
+# The routed partitions' layouts go into the top's GDS once they exist
+PARTITION_GDS := $(wildcard $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/6_final.gds))
 
 orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk \
-  WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
+  WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
+  $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 
-.PHONY: all abstract synth floorplan place timing congestion image clean
-all: timing congestion image
+.PHONY: all abstract synth floorplan place cts route finish timing congestion image clock_cts clock_final clean
+all: timing congestion image clock_cts clock_final
 
 # Partition databases: the last stage that the partition flow copied out
 define latest
@@ -88,7 +109,7 @@ define stage_rule
 $(1): $($(1)_after)
 	@mkdir -p $(STAMPS)
 	@$(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(1) \
-	  STAMP_STAGE=$(1) STAMP_VARIABLES="$($(1)_variables)" STAMP_KEY=$(STAMPS)/$(1).next \
+	  STAMP_STAGE="$(if $($(1)_listed),$($(1)_listed),$(1))" STAMP_VARIABLES="$($(1)_variables)" STAMP_KEY=$(STAMPS)/$(1).next \
 	  STAMP_PREVIOUS=$(STAMPS)/$($(1)_after).key > /dev/null
 	@if cmp -s $(STAMPS)/$(1).next $(STAMPS)/$(1).key && \
 	    cd $(WORK) && ls $($(1)_results) > /dev/null 2>&1; then \
@@ -103,7 +124,17 @@ $(1): $($(1)_after)
 	  echo "ddp_top $(1): done"; \
 	fi
 endef
-$(foreach stage,synth floorplan place,$(eval $(call stage_rule,$(stage))))
+$(foreach stage,synth floorplan place cts route finish,$(eval $(call stage_rule,$(stage))))
+
+# Clock arrivals at the port registers and the partitions, after the tree and
+# on the final layout with its extracted parasitics
+clock_cts: cts
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/clock_report.tcl RUN_LOG_NAME_STEM=4_clock_report \
+	  CLOCK_DATABASE=$(WORK)/4_cts.odb CLOCK_REPORT=$(WORK)/clock_cts.rpt
+
+clock_final: finish
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
+	  CLOCK_DATABASE=$(WORK)/6_final.odb CLOCK_SPEF=$(WORK)/6_final.spef CLOCK_REPORT=$(WORK)/clock_final.rpt
 
 # Setup paths of the placed design in the functional mode, at the slow corner
 timing: place

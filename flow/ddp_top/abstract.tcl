@@ -87,6 +87,15 @@ if {!$tree} {
     incr dropped
   }
   puts "abstract: dropped $dropped clock tree path arcs of the unbuffered clock"
+
+  # Give each clock pin the input capacitance of the kit's clock buffer. The
+  # unbuffered clock net loads the pin with up to 2 pF, and the top's tree
+  # builder would then delay every top register by nanoseconds to match the
+  # partitions.
+  set buffer_pin [lindex [get_lib_pins */BUFx12_ASAP7_75t_L/A] 0]
+  set buffer_capacitance [format "%.4f" [get_property $buffer_pin capacitance]]
+  set clock_pins [regsub -all {(clock : true;\s*capacitance : )[0-9.]+} $liberty "\\1$buffer_capacitance" liberty]
+  puts "abstract: gave $clock_pins clock pins $buffer_capacitance fF"
 }
 set file [open $path w]
 puts -nonewline $file $liberty

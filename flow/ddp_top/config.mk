@@ -40,5 +40,47 @@ export MACRO_ROWS_HALO_Y   = 1.08
 # Placement
 export PLACE_DENSITY         = 0.50
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/ddp_top/fixed_registers.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ddp_top/transport_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ddp_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/ddp_top/check_place.tcl
+
+# Spares where the top's cells stand, and the partitions' chains joined
+# into chains 0 to 14, with the pclk flops alone on chain 15
+export SPARE_SETS_PER_POINT = 1
+export SPARE_COVER          = cells
+export SPARE_CLUSTERS       = u_ingress0.|u_ingress1. u_ctx_port. u_cmd_transport2.|u_req_transport2.|u_rsp_transport2. u_cmd_transport3.|u_req_transport3.|u_rsp_transport3. u_regs.
+export SCAN_CHAINS          = clk:0-14 pclk:15
+export SCAN_SEGMENTS        = $(WORK_HOME)/../ddp_slice/scan_chains.txt $(WORK_HOME)/../ddp_cmpl/scan_chains.txt
+
+# Files that the hooks after synthesis source, for the stage stamps
+export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
+                            $(FLOW_DIR)/common/spare_cells.tcl \
+                            $(SCAN_SEGMENTS) \
+                            $(FLOW_DIR)/ddp_top/slack.tcl
+
+# Timing repair at both corners
+export HOLD_SLACK_MARGIN = 10
+
+# Clock tree
+# Port budgets count from the mean arrival of the built tree, so the flow's
+# repair after the tree is skipped, and clock_tree.tcl reads the constraints
+# again before it repairs. ORFS unsets SDC_FILE by then.
+export TOP_FLOW_SDC           = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/ddp_top/clock_wires.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/ddp_top/clock_tree.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ddp_top/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ddp_top/check_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/ddp_top/final_report.tcl
+
+# Layout
+# The partitions' GDS is merged once they are routed. Until then their cells
+# stay empty in the top's GDS.
+PARTITION_GDS ?=
+export ADDITIONAL_GDS = $(PARTITION_GDS)
+empty_partitions = $(foreach block,ddp_slice ddp_cmpl,$(if $(filter %/$(block)/6_final.gds,$(PARTITION_GDS)),,|$(block)))
+export GDS_ALLOW_EMPTY = fakeram.*$(empty_partitions)

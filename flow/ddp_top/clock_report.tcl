@@ -1,0 +1,223 @@
+# Clock arrivals
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CLOCK_DATABASE)
+set block [ord::get_db_block]
+
+# Take extracted parasitics where they exist, else the tree's own estimate
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(CLOCK_SPEF)]} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted"
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  set parasitics "placement estimate"
+}
+
+# Time the functional mode against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/ddp_top/func.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max
+report_worst_slack -min
+
+# Arrival of the rising clock edge at a pin, midway between its early and
+# late arrival, in ps
+proc arrival {pin clock corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock] &&
+          $path_corner eq $corner && $path_clock eq $clock} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+  return [expr {$middle * 1e12}]
+}
+
+# Read a partition view's insertion delay, midway between its minimum and
+# maximum clock tree path, in ps. A view written before the partition's tree
+# has none.
+proc view_latency {master corner} {
+  set path $::env(ABSTRACT_DIR)/${master}_$corner.lib
+  set file [open $path]
+  set liberty [read $file]
+  close $file
+  set latencies {}
+  foreach type {min_clock_tree_path max_clock_tree_path} {
+    set pattern "timing_type : $type;\\s*cell_rise\\(\[^)\]*\\) \\x7b\\s*values\\(\"(\[-0-9.e\]+)"
+    if {[regexp $pattern $liberty -> value]} {
+      lappend latencies $value
+    }
+  }
+  if {![llength $latencies]} {
+    return 0.0
+  }
+  return [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2}]
+}
+
+# Find each register's clock pin, and each partition's
+set clock_pin [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
+}
+set partitions [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    dict set partitions [$inst getName] [[$inst getMaster] getName]
+    dict set clock_pin [$inst getName] [get_pins [$inst getName]/clk]
+  }
+}
+
+# Collect the registers of a port group: those that its inputs reach first
+# and those that start the paths to its outputs. A partition counts as one
+# register, at its clock pin.
+proc port_registers {pattern} {
+  global clock_pin
+  set instances {}
+  set inputs [get_ports -quiet -filter "direction == input" $pattern]
+  set outputs [get_ports -quiet -filter "direction == output" $pattern]
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      if {![$pin is_top_level_port]} {
+        lappend instances [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      if {![$pin is_top_level_port]} {
+        lappend instances [get_full_name [get_cells -of_objects $pin]]
+      }
+    }
+  }
+  set pins {}
+  foreach name [lsort -unique $instances] {
+    if {[dict exists $clock_pin $name]} {
+      lappend pins [dict get $clock_pin $name]
+    }
+  }
+  return $pins
+}
+
+# Arrival at a register, with a partition's view latency added
+proc register_arrival {pin clock corner} {
+  global partitions
+  set time [arrival $pin $clock $corner]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {$time ne "" && [dict exists $partitions $name]} {
+    set time [expr {$time + [view_latency [dict get $partitions $name] $corner]}]
+  }
+  return $time
+}
+
+set groups [list \
+  {west "dsc0_* dsc1_*" clk} \
+  {north "ctx_*" clk} \
+  {south "dma_* cpl_*" clk} \
+  {north "apb_*" pclk}]
+set skew_bound 30.0
+
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "Clock arrivals at the rising edge, functional mode, $parasitics (ps)"
+puts $report "Each arrival is midway between early and late. A partition's arrival"
+puts $report "adds the insertion delay of its view to the arrival at its clock pin."
+foreach corner {slow fast} {
+  puts "Clock arrivals at the $corner corner"
+  puts $report ""
+  puts $report "Corner $corner"
+
+  # Measure every register of each clock for the overall mean
+  foreach clock {clk pclk} {
+    set times {}
+    dict for {name pin} $clock_pin {
+      if {[dict exists $partitions $name]} {
+        continue
+      }
+      set time [arrival $pin $clock $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    set count [llength $times]
+    puts $report [format "  %-4s all top registers: %d, mean %.1f, from %.1f to %.1f" $clock $count \
+      [expr {$count ? [tcl::mathop::+ {*}$times] / $count : 0}] \
+      [expr {$count ? [tcl::mathfunc::min {*}$times] : 0}] [expr {$count ? [tcl::mathfunc::max {*}$times] : 0}]]
+  }
+
+  # Measure the port registers of each edge against the mean of all of them
+  set arrivals [dict create]
+  foreach group $groups {
+    lassign $group edge pattern clock
+    foreach pin [port_registers $pattern] {
+      set time [register_arrival $pin $clock $corner]
+      if {$time ne ""} {
+        dict lappend arrivals "$edge $pattern" [list [get_full_name $pin] $time $clock]
+      }
+    }
+  }
+  set means [dict create]
+  foreach clock {clk pclk} {
+    set times {}
+    dict for {key rows} $arrivals {
+      foreach row $rows {
+        if {[lindex $row 2] eq $clock} {
+          lappend times [lindex $row 1]
+        }
+      }
+    }
+    dict set means $clock [expr {[llength $times] ? [tcl::mathop::+ {*}$times] / [llength $times] : 0}]
+  }
+  puts $report ""
+  puts $report [format "  %-20s %-6s %9s %8s %8s %8s %10s" "port registers" clock registers earliest latest mean "worst skew"]
+  set worst 0.0
+  foreach group $groups {
+    lassign $group edge pattern clock
+    set key "$edge $pattern"
+    if {![dict exists $arrivals $key]} {
+      puts $report [format "  %-20s %-6s %9s" "$edge $pattern" $clock none]
+      continue
+    }
+    set times {}
+    foreach row [dict get $arrivals $key] {
+      lappend times [lindex $row 1]
+    }
+    set mean [dict get $means $clock]
+    set skew 0.0
+    foreach time $times {
+      set skew [expr {max($skew, abs($time - $mean))}]
+    }
+    if {$clock eq "clk"} {
+      set worst [expr {max($worst, $skew)}]
+    }
+    puts $report [format "  %-20s %-6s %9d %8.1f %8.1f %8.1f %10.1f" "$edge $pattern" $clock [llength $times] \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $skew]
+  }
+  puts $report [format "  clk port registers: mean %.1f, worst skew %.1f against a bound of %.1f" \
+    [dict get $means clk] $worst $skew_bound]
+
+  # Measure each partition's clock pin, and its flops through the view
+  puts $report ""
+  puts $report [format "  %-10s %10s %14s %10s %12s" partition "clock pin" "view latency" "at flops" "against mean"]
+  dict for {name master} $partitions {
+    set pin [dict get $clock_pin $name]
+    set at_pin [arrival $pin clk $corner]
+    set latency [view_latency $master $corner]
+    puts $report [format "  %-10s %10.1f %14.1f %10.1f %12.1f" $name $at_pin $latency \
+      [expr {$at_pin + $latency}] [expr {$at_pin + $latency - [dict get $means clk]}]]
+  }
+}
+close $report
+puts "Wrote $::env(CLOCK_REPORT)"
+puts [exec cat $::env(CLOCK_REPORT)]
