@@ -5,7 +5,7 @@ CORES    ?= 8
 BUILD    := build
 CI_DIR   := $(BUILD)/ci
 
-.PHONY: all model bench function flow place top-place check ci clean
+.PHONY: all model bench function flow place top-place check ci clean layout signoff
 
 all: function place
 
@@ -17,9 +17,9 @@ model:
 bench:
 	$(SIGNOFF) run signoff/ddp_top.toml --only design,bench --out $(BUILD)/bench
 
-# Lock, design rules, bench and mutants
+# Lock, design rules, bench, coverage and mutants
 function:
-	$(SIGNOFF) run signoff/ddp_top.toml --only lock,design,bench,mutants -j $(CORES) --out $(BUILD)/function
+	$(SIGNOFF) run signoff/ddp_top.toml --only lock,design,bench,coverage,mutants -j $(CORES) --out $(BUILD)/function
 
 # Partitions through placement, then the top
 place:
@@ -47,7 +47,7 @@ define ci_job
 	 else touch $(CI_DIR)/$(1).fail; echo "ci: $(1) failed"; tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 
-FUNCTION_CHECKS := lock,design,bench,mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
 ci-function:
 	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci-function)
@@ -70,6 +70,73 @@ ci-cmpl-early: ci-cmpl-place
 # The top synthesizes against abstracts of the placed partitions
 ci-top-early: ci-slice-place ci-cmpl-place
 	$(call ci_job,top-early,$(MAKE) -C flow/ddp_top synth && $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v --out $(BUILD)/ci-top-early)
+
+# Every level to GDS: the partitions side by side, then the top
+layout:
+	$(MAKE) -C flow -j 2 ddp_slice-finish ddp_cmpl-finish
+	$(MAKE) -C flow/ddp_top finish
+
+# Sign-off of every level, then the own scripts. Each step records its
+# verdict in build/signoff-steps, and the run goes on past a failed step.
+SIGNOFF_DIR   := $(BUILD)/signoff-steps
+SIGNOFF_CORES ?= 6
+FINAL         := $(BUILD)/signoff/ddp_top $(BUILD)/signoff/ddp_slice $(BUILD)/signoff/ddp_cmpl
+SIGNOFF_STEPS := layout run-ddp_slice run-ddp_cmpl run-ddp_top four-state-rtl four-state-netlist \
+                 scan-ddp_slice scan-ddp_cmpl scan-ddp_top flat-timing \
+                 targets-ddp_slice targets-ddp_cmpl targets-ddp_top \
+                 spares-ddp_slice spares-ddp_cmpl spares-ddp_top spares-case verify-cases
+
+signoff:
+	@mkdir -p $(SIGNOFF_DIR)
+	@rm -f $(SIGNOFF_DIR)/*.pass $(SIGNOFF_DIR)/*.fail
+	-@$(MAKE) --no-print-directory step-layout
+	-@$(MAKE) --no-print-directory -k -j 2 step-run-ddp_slice step-run-ddp_cmpl
+	-@$(MAKE) --no-print-directory step-run-ddp_top
+	-@$(MAKE) --no-print-directory -k $(addprefix step-,$(filter-out layout run-%,$(SIGNOFF_STEPS)))
+	@sh scripts/ci_summary.sh $(SIGNOFF_DIR) $(SIGNOFF_STEPS)
+
+define signoff_step
+	@echo "signoff: $(1) started"
+	@if { $(2) ; } > $(SIGNOFF_DIR)/$(1).log 2>&1; then touch $(SIGNOFF_DIR)/$(1).pass; echo "signoff: $(1) passed"; \
+	 else touch $(SIGNOFF_DIR)/$(1).fail; echo "signoff: $(1) failed"; tail -n 20 $(SIGNOFF_DIR)/$(1).log; fi
+endef
+
+step-layout:
+	$(call signoff_step,layout,$(MAKE) layout)
+
+step-run-%:
+	$(call signoff_step,run-$*,$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/$*)
+
+step-four-state-rtl:
+	$(call signoff_step,four-state-rtl,scripts/four_state_sim.sh rtl)
+
+step-four-state-netlist:
+	$(call signoff_step,four-state-netlist,scripts/four_state_sim.sh netlist $(addsuffix /layout/final.v,$(FINAL)))
+
+step-scan-ddp_slice step-scan-ddp_cmpl: step-scan-%:
+	$(call signoff_step,scan-$*,scripts/scan_shift_sim.sh $* $(BUILD)/signoff/$*/layout/final.v)
+
+step-scan-ddp_top:
+	$(call signoff_step,scan-ddp_top,scripts/scan_shift_sim.sh ddp_top $(addsuffix /layout/final.v,$(FINAL)))
+
+step-flat-timing:
+	$(call signoff_step,flat-timing,scripts/flat_timing.sh $(FINAL))
+
+step-targets-%:
+	$(call signoff_step,targets-$*,scripts/measure_targets.sh $* $(BUILD)/$*/results/asap7/$*/base/6_final.odb $(BUILD)/signoff/$*/parasitics)
+
+step-spares-%:
+	$(call signoff_step,spares-$*,SPARE_DATABASE=$(BUILD)/$*/results/asap7/$*/base/6_final.odb SPARE_MAP=$(BUILD)/$*/spare_map.txt openroad -no_init -no_splash -threads 2 -exit scripts/spare_report.tcl)
+
+# The spare report must reject the slice with spares taken out
+step-spares-case:
+	$(call signoff_step,spares-case,CHECK_SOURCE=$(BUILD)/ddp_slice/results/asap7/ddp_slice/base/6_final.odb \
+	  CHECK_DATABASE=$(BUILD)/ddp_slice/missing_spares.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/missing_spares.tcl && \
+	  ! SPARE_DATABASE=$(BUILD)/ddp_slice/missing_spares.odb SPARE_MAP=$(BUILD)/ddp_slice/missing_spares_map.txt \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/spare_report.tcl)
+
+step-verify-cases:
+	$(call signoff_step,verify-cases,scripts/verify_cases.sh $(FINAL) $(BUILD)/ddp_top/3_place.odb)
 
 clean:
 	rm -rf $(BUILD)/*
