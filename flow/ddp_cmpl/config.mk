@@ -3,6 +3,9 @@
 export DESIGN_NAME = ddp_cmpl
 include $(dir $(DESIGN_CONFIG))../common/config.mk
 
+# The largest level routes on eight threads
+export NUM_CORES = 8
+
 # Synthesis
 export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/ddp_cmpl*.v)) $(SHARED_RTL)
 export SDC_FILE      = $(PROJECT_DIR)/constraints/ddp_cmpl/ddp_cmpl.sdc
