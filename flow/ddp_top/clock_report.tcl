@@ -23,111 +23,7 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
-# Arrival of the rising clock edge at a pin, midway between its early and
-# late arrival, in ps
-proc arrival {pin clock corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set times {}
-  foreach side {min max} {
-    set paths [$vertex path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> path_corner path_clock] &&
-          $path_corner eq $corner && $path_clock eq $clock} {
-        lappend times [$path arrival]
-      }
-    }
-    $paths finish
-  }
-  if {![llength $times]} {
-    return ""
-  }
-  set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-  return [expr {$middle * 1e12}]
-}
-
-# Read a partition view's insertion delay, midway between its minimum and
-# maximum clock tree path, in ps. A view written before the partition's tree
-# has none.
-proc view_latency {master corner} {
-  set path $::env(ABSTRACT_DIR)/${master}_$corner.lib
-  set file [open $path]
-  set liberty [read $file]
-  close $file
-  set latencies {}
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set pattern "timing_type : $type;\\s*cell_rise\\(\[^)\]*\\) \\x7b\\s*values\\(\"(\[-0-9.e\]+)"
-    if {[regexp $pattern $liberty -> value]} {
-      lappend latencies $value
-    }
-  }
-  if {![llength $latencies]} {
-    return 0.0
-  }
-  return [expr {([tcl::mathfunc::min {*}$latencies] + [tcl::mathfunc::max {*}$latencies]) / 2}]
-}
-
-# Find each register's clock pin, and each partition's
-set clock_pin [dict create]
-foreach pin [all_registers -clock_pins] {
-  dict set clock_pin [get_full_name [get_cells -of_objects $pin]] $pin
-}
-set partitions [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    dict set partitions [$inst getName] [[$inst getMaster] getName]
-    dict set clock_pin [$inst getName] [get_pins [$inst getName]/clk]
-  }
-}
-
-# Collect the registers of a port group: those that its inputs reach first
-# and those that start the paths to its outputs. A partition counts as one
-# register, at its clock pin.
-proc port_registers {pattern} {
-  global clock_pin
-  set instances {}
-  set inputs [get_ports -quiet -filter "direction == input" $pattern]
-  set outputs [get_ports -quiet -filter "direction == output" $pattern]
-  if {[llength $inputs]} {
-    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-      if {![$pin is_top_level_port]} {
-        lappend instances [get_full_name [get_cells -of_objects $pin]]
-      }
-    }
-  }
-  if {[llength $outputs]} {
-    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
-      if {![$pin is_top_level_port]} {
-        lappend instances [get_full_name [get_cells -of_objects $pin]]
-      }
-    }
-  }
-  set pins {}
-  foreach name [lsort -unique $instances] {
-    if {[dict exists $clock_pin $name]} {
-      lappend pins [dict get $clock_pin $name]
-    }
-  }
-  return $pins
-}
-
-# Arrival at a register, with a partition's view latency added
-proc register_arrival {pin clock corner} {
-  global partitions
-  set time [arrival $pin $clock $corner]
-  set name [get_full_name [get_cells -of_objects $pin]]
-  if {$time ne "" && [dict exists $partitions $name]} {
-    set time [expr {$time + [view_latency [dict get $partitions $name] $corner]}]
-  }
-  return $time
-}
-
-set groups [list \
-  {west "dsc0_* dsc1_*" clk} \
-  {north "ctx_*" clk} \
-  {south "dma_* cpl_*" clk} \
-  {north "apb_*" pclk}]
-set skew_bound 30.0
+source $::env(FLOW_DIR)/ddp_top/clock_arrivals.tcl
 
 set report [open $::env(CLOCK_REPORT) w]
 puts $report "Clock arrivals at the rising edge, functional mode, $parasitics (ps)"
@@ -141,8 +37,8 @@ foreach corner {slow fast} {
   # Measure every register of each clock for the overall mean
   foreach clock {clk pclk} {
     set times {}
-    dict for {name pin} $clock_pin {
-      if {[dict exists $partitions $name]} {
+    dict for {name pin} $::clock_pin {
+      if {[dict exists $::partitions $name]} {
         continue
       }
       set time [arrival $pin $clock $corner]
@@ -158,7 +54,7 @@ foreach corner {slow fast} {
 
   # Measure the port registers of each edge against the mean of all of them
   set arrivals [dict create]
-  foreach group $groups {
+  foreach group $::port_groups {
     lassign $group edge pattern clock
     foreach pin [port_registers $pattern] {
       set time [register_arrival $pin $clock $corner]
@@ -182,7 +78,7 @@ foreach corner {slow fast} {
   puts $report ""
   puts $report [format "  %-20s %-6s %9s %8s %8s %8s %10s" "port registers" clock registers earliest latest mean "worst skew"]
   set worst 0.0
-  foreach group $groups {
+  foreach group $::port_groups {
     lassign $group edge pattern clock
     set key "$edge $pattern"
     if {![dict exists $arrivals $key]} {
@@ -205,13 +101,13 @@ foreach corner {slow fast} {
       [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $skew]
   }
   puts $report [format "  clk port registers: mean %.1f, worst skew %.1f against a bound of %.1f" \
-    [dict get $means clk] $worst $skew_bound]
+    [dict get $means clk] $worst $::skew_bound]
 
   # Measure each partition's clock pin, and its flops through the view
   puts $report ""
   puts $report [format "  %-10s %10s %14s %10s %12s" partition "clock pin" "view latency" "at flops" "against mean"]
-  dict for {name master} $partitions {
-    set pin [dict get $clock_pin $name]
+  dict for {name master} $::partitions {
+    set pin [dict get $::clock_pin $name]
     set at_pin [arrival $pin clk $corner]
     set latency [view_latency $master $corner]
     puts $report [format "  %-10s %10.1f %14.1f %10.1f %12.1f" $name $at_pin $latency \

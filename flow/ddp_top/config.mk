@@ -55,7 +55,8 @@ export SCAN_SEGMENTS        = $(WORK_HOME)/../ddp_slice/scan_chains.txt $(WORK_H
 export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
                             $(FLOW_DIR)/common/spare_cells.tcl \
                             $(SCAN_SEGMENTS) \
-                            $(FLOW_DIR)/ddp_top/slack.tcl
+                            $(FLOW_DIR)/ddp_top/slack.tcl \
+                            $(FLOW_DIR)/ddp_top/clock_arrivals.tcl
 
 # Timing repair at both corners
 export HOLD_SLACK_MARGIN = 10

@@ -1,7 +1,7 @@
 # Transport registers
 
 # ORFS sources this file inside a procedure
-global step columns rows free
+global step columns rows free channels
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
@@ -75,7 +75,7 @@ for {set i 0} {$i < $columns} {incr i} {
 
 # Find the free square nearest a point
 proc nearest_free {x y} {
-  global step columns rows free
+  global step columns rows free channels
   set i0 [expr {min($columns - 1, int($x / $step))}]
   set j0 [expr {min($rows - 1, int($y / $step))}]
   for {set reach 0} {$reach < $columns} {incr reach} {
@@ -119,6 +119,40 @@ proc route {from_x from_y to_x to_y} {
     lappend path [list [expr {$i * $step + $step / 2}] [expr {$j * $step + $step / 2}]]
   }
   return [lreverse $path]
+}
+
+# Channels between partitions: the gaps under 12 um between two partitions
+# that face each other along 10 um or more
+set channels {}
+set widest [ord::microns_to_dbu 12.0]
+set facing [ord::microns_to_dbu 10.0]
+foreach box $blocked {
+  foreach next $blocked {
+    set low_x [expr {max([$box xMin], [$next xMin])}]
+    set high_x [expr {min([$box xMax], [$next xMax])}]
+    set low_y [expr {max([$box yMin], [$next yMin])}]
+    set high_y [expr {min([$box yMax], [$next yMax])}]
+    if {$high_y - $low_y >= $facing && [$next xMin] > [$box xMax] && [$next xMin] - [$box xMax] < $widest} {
+      lappend channels [list [$box xMax] $low_y [$next xMin] $high_y]
+    } elseif {$high_x - $low_x >= $facing && [$next yMin] > [$box yMax] && [$next yMin] - [$box yMax] < $widest} {
+      lappend channels [list $low_x [$box yMax] $high_x [$next yMin]]
+    }
+  }
+}
+
+# Keep the stages out of the channels. The wires of a stage in a channel's
+# mouth must step sideways out of it, and the two rsp stages there overflowed
+# M6 in global routing where the channel between u_cmpl and u_slice2 opens
+# onto the south strip.
+proc in_channel {x y} {
+  global channels
+  foreach channel $channels {
+    lassign $channel x1 y1 x2 y2
+    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Worst slow-corner setup slack of the paths into and out of some cells
@@ -194,9 +228,19 @@ foreach partition [$block getInsts] {
     lassign [centre $far] far_x far_y
     set path [route $near_x $near_y $far_x $far_y]
     set cells [dict values $stage]
-    set best {}
+    set candidates {}
     foreach fraction {0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9} {
       lassign [lindex $path [expr {int($fraction * ([llength $path] - 1))}]] x y
+      if {![in_channel $x $y]} {
+        lappend candidates [list $fraction $x $y]
+      }
+    }
+    if {![llength $candidates]} {
+      utl::error FLW 914 "No point outside the channels on the way of the $bus stage of [$partition getName]."
+    }
+    set best {}
+    foreach candidate $candidates {
+      lassign $candidate fraction x y
       set x [expr {int($x / $site_width) * $site_width}]
       set y [expr {int($y / $row_height) * $row_height}]
       foreach member $members {
