@@ -13,10 +13,8 @@ source $::env(PROJECT_DIR)/constraints/ddp_top/ddp_top.sdc
 # period as the shift mode does, in place of one clk period.
 set_max_delay 10000 -from [get_ports scan_en]
 
-# Chain 15 holds the pclk flops alone. Time its ports against pclk with the
-# APB budget, because at the clk period the crossing bound would count the
-# whole clk insertion delay against a path that only shifts on pclk.
-set_input_delay {*}$pclk_mean -max 4500 [get_ports {scan_in[15]}]
-set_input_delay {*}$pclk_mean -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$pclk_mean -max 4500 [get_ports {scan_out[15]}]
-set_output_delay {*}$pclk_mean -min 0 [get_ports {scan_out[15]}]
+# Chain 15 holds the pclk flops alone, and its ports count from clk. Bound
+# them to one shift period as well, because at the clk period the crossing
+# bound would count the whole clk insertion delay against a shift path.
+set_max_delay 10000 -from [get_ports {scan_in[15]}]
+set_max_delay 10000 -to [get_ports {scan_out[15]}]
