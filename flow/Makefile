@@ -113,6 +113,15 @@ $(addsuffix -image,$(LEVELS)): %-image: %-place
 	rm $(BUILD_DIR)/$*/layout_full.png
 	@echo "$*: wrote $(BUILD_DIR)/$*/layout.png"
 
+# Layout picture of the routed level
+.PHONY: $(addsuffix -final-image,$(LEVELS))
+$(addsuffix -final-image,$(LEVELS)): %-final-image: %-finish
+	$(call orfs,$*) run RUN_SCRIPT=$(CURDIR)/common/image.tcl RUN_LOG_NAME_STEM=final_image \
+	  IMAGE_DATABASE=$(BUILD_DIR)/$*/6_final.odb IMAGE_FILE=$(BUILD_DIR)/$*/final_full.png
+	convert $(BUILD_DIR)/$*/final_full.png -colors 16 -strip -resize 50% $(BUILD_DIR)/$*/final.png
+	rm $(BUILD_DIR)/$*/final_full.png
+	@echo "$*: wrote $(BUILD_DIR)/$*/final.png"
+
 # What CI runs on every landing
 .PHONY: ci
 ci: ddp_slice-check check-floorplan-case

@@ -50,7 +50,7 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
   $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 
-.PHONY: all abstract synth floorplan place cts route finish timing congestion image clock_cts clock_final clean
+.PHONY: all abstract synth floorplan place cts route finish timing congestion image final_image clock_cts clock_final clean
 all: timing congestion image clock_cts clock_final
 
 # Partition databases: the last stage that the partition flow copied out
@@ -152,6 +152,11 @@ congestion: place
 image: place
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/image.tcl RUN_LOG_NAME_STEM=3_image \
 	  IMAGE_DATABASE=$(WORK)/3_place.odb IMAGE_FILE=$(WORK)/layout.png
+
+# Layout picture of the routed top
+final_image: finish
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/image.tcl RUN_LOG_NAME_STEM=6_image \
+	  IMAGE_DATABASE=$(WORK)/6_final.odb IMAGE_FILE=$(WORK)/final.png
 
 clean:
 	rm -rf $(WORK)
