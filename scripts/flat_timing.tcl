@@ -3,6 +3,7 @@
 set project [file normalize [file join [file dirname [info script]] ..]]
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
+set parasitics [dict get {slow SS fast FF} $corner]
 set report_dir $::env(FLAT_REPORTS)
 set path_limit 5000
 set levels [list \
@@ -19,7 +20,7 @@ foreach file [list $sdc /opt/signoff/sdc.tcl] {
   if {![file exists $file]} { lappend missing $file }
 }
 foreach {level dir} $levels {
-  foreach file [list $dir/layout/final.v $dir/parasitics/$corner.spef] {
+  foreach file [list $dir/layout/final.v $dir/parasitics/$parasitics.spef] {
     if {![file exists $file]} { lappend missing $file }
   }
 }
@@ -48,9 +49,9 @@ link_design ddp_top
 puts "flat_timing: linked [llength [get_cells -hierarchical *]] instances"
 
 # Read the parasitics, each partition at its instances
-read_spef [dict get $levels ddp_top]/parasitics/$corner.spef
+read_spef [dict get $levels ddp_top]/parasitics/$parasitics.spef
 foreach {instance level} $partitions {
-  read_spef -path $instance [dict get $levels $level]/parasitics/$corner.spef
+  read_spef -path $instance [dict get $levels $level]/parasitics/$parasitics.spef
 }
 
 # Read the top's constraints after the tree. A database from before the
@@ -79,7 +80,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fake
 
 # Read the top's parasitics again, because loads set after them are timed
 # without their wires
-read_spef [dict get $levels ddp_top]/parasitics/$corner.spef
+read_spef [dict get $levels ddp_top]/parasitics/$parasitics.spef
 
 # Check the annotation
 set annotation_file $report_dir/${mode}_${corner}_annotation.rpt

@@ -34,7 +34,7 @@ status=0
 for corner in slow fast; do
   spef=""
   if [ -n "$spef_dir" ]; then
-    spef=$spef_dir/$corner.spef
+    case $corner in slow) spef=$spef_dir/SS.spef ;; fast) spef=$spef_dir/FF.spef ;; esac
     [ -f "$spef" ] || fail "missing $spef"
   fi
   log=$out/$corner.log

@@ -39,7 +39,7 @@ expect_failure scan_shift "chains hold 7 flops, the netlist 8 scan flops" \
 case_top=$VERIFY_OUT/flat_top
 mkdir -p $case_top/layout $case_top/parasitics
 ln -sf "$(realpath "$top/layout/final.v")" $case_top/layout/final.v
-for corner in slow fast; do
+for corner in SS FF; do
   cp tests/cases/flat_timing_clock_only.spef $case_top/parasitics/$corner.spef
 done
 expect_failure flat_timing "loaded drivers without parasitics" \
