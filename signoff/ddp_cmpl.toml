@@ -25,6 +25,33 @@ stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
 
 # Port budgets, from the mean clock arrival at the port registers
+# Reserved fields of the buses
+[[allow]]
+what = "constant_output"
+names = [
+  "cpl_data[58]", "cpl_data[59]", "cpl_data[60]", "cpl_data[61]",
+  "dma_data[118]", "dma_data[119]", "dma_data[120]", "dma_data[121]",
+  "dma_data[122]", "dma_data[123]", "dma_data[124]", "dma_data[125]",
+  "dma_data[126]", "dma_data[127]",
+]
+reason = "reserved bits of the completion records and the placement commands are constant by format"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cmd0_data[116]", "cmd0_data[117]", "cmd0_data[118]", "cmd0_data[119]",
+  "cmd0_data[120]", "cmd0_data[121]", "cmd0_data[122]", "cmd0_data[123]",
+  "cmd0_data[124]", "cmd0_data[125]", "cmd1_data[116]", "cmd1_data[117]",
+  "cmd1_data[118]", "cmd1_data[119]", "cmd1_data[120]", "cmd1_data[121]",
+  "cmd1_data[122]", "cmd1_data[123]", "cmd1_data[124]", "cmd1_data[125]",
+  "cmd2_data[116]", "cmd2_data[117]", "cmd2_data[118]", "cmd2_data[119]",
+  "cmd2_data[120]", "cmd2_data[121]", "cmd2_data[122]", "cmd2_data[123]",
+  "cmd2_data[124]", "cmd2_data[125]", "cmd3_data[116]", "cmd3_data[117]",
+  "cmd3_data[118]", "cmd3_data[119]", "cmd3_data[120]", "cmd3_data[121]",
+  "cmd3_data[122]", "cmd3_data[123]", "cmd3_data[124]", "cmd3_data[125]",
+]
+reason = "reserved bits of the slices' command words carry nothing"
+
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.300]

@@ -28,6 +28,30 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
 
+# Reserved fields of the partition buses
+[[allow]]
+what = "constant_output"
+names = [
+  "cmd_data[116]", "cmd_data[117]", "cmd_data[118]", "cmd_data[119]",
+  "cmd_data[120]", "cmd_data[121]", "cmd_data[122]", "cmd_data[123]",
+  "cmd_data[124]", "cmd_data[125]", "rsp_data[39]", "rsp_data[42]",
+  "rsp_data[43]", "rsp_data[44]", "rsp_data[45]", "rsp_data[46]",
+  "rsp_data[47]", "rsp_data[48]", "rsp_data[49]", "rsp_data[50]",
+  "rsp_data[51]", "rsp_data[52]", "rsp_data[53]", "rsp_data[54]",
+  "rsp_data[55]", "rsp_data[56]", "rsp_data[57]", "rsp_data[58]",
+  "rsp_data[59]", "rsp_data[60]", "rsp_data[61]", "rsp_data[62]",
+]
+reason = "reserved bits of the command words and the context responses, and the response kind bit that both kinds set, are constant by format"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "req_data[116]", "req_data[117]", "req_data[118]", "req_data[119]",
+  "req_data[120]", "req_data[121]", "req_data[122]", "req_data[123]",
+  "req_data[124]", "req_data[125]",
+]
+reason = "reserved bits of the request words carry nothing"
+
 # Port budgets, from the mean clock arrival at the port registers
 [[timing.port]]
 name = "*"

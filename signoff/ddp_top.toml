@@ -42,6 +42,78 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
 
+# Reserved fields and unused port bits
+[[allow]]
+what = "constant_output"
+names = [
+  "ctx_rsp_data[9]", "ctx_rsp_data[10]", "ctx_rsp_data[11]",
+  "ctx_rsp_data[12]", "ctx_rsp_data[13]", "ctx_rsp_data[14]",
+  "ctx_rsp_data[15]", "ctx_rsp_data[16]", "ctx_rsp_data[17]",
+  "ctx_rsp_data[18]", "ctx_rsp_data[19]", "ctx_rsp_data[20]",
+  "ctx_rsp_data[21]", "ctx_rsp_data[22]", "ctx_rsp_data[23]",
+  "ctx_rsp_data[24]", "ctx_rsp_data[25]", "ctx_rsp_data[26]",
+  "ctx_rsp_data[27]", "ctx_rsp_data[28]", "ctx_rsp_data[29]",
+  "ctx_rsp_data[30]", "ctx_rsp_data[31]", "ctx_rsp_data[64]",
+  "ctx_rsp_data[65]", "ctx_rsp_data[66]", "ctx_rsp_data[67]",
+  "ctx_rsp_data[68]", "ctx_rsp_data[69]", "ctx_rsp_data[70]",
+  "ctx_rsp_data[71]", "ctx_rsp_data[72]", "ctx_rsp_data[73]",
+  "ctx_rsp_data[74]", "ctx_rsp_data[75]", "ctx_rsp_data[76]",
+  "ctx_rsp_data[77]", "ctx_rsp_data[78]", "ctx_rsp_data[79]",
+  "ctx_rsp_data[80]", "ctx_rsp_data[81]", "ctx_rsp_data[82]",
+  "ctx_rsp_data[83]", "ctx_rsp_data[84]", "ctx_rsp_data[85]",
+  "ctx_rsp_data[86]", "ctx_rsp_data[87]", "ctx_rsp_data[88]",
+  "ctx_rsp_data[89]", "ctx_rsp_data[90]", "ctx_rsp_data[91]",
+  "ctx_rsp_data[92]", "ctx_rsp_data[93]", "ctx_rsp_data[94]",
+  "ctx_rsp_data[95]", "ctx_rsp_data[96]", "ctx_rsp_data[97]",
+  "ctx_rsp_data[98]", "ctx_rsp_data[99]", "ctx_rsp_data[100]",
+  "ctx_rsp_data[101]", "ctx_rsp_data[102]", "ctx_rsp_data[103]",
+  "ctx_rsp_data[104]", "ctx_rsp_data[105]", "ctx_rsp_data[106]",
+  "ctx_rsp_data[107]", "ctx_rsp_data[108]", "ctx_rsp_data[109]",
+  "ctx_rsp_data[110]", "ctx_rsp_data[111]", "ctx_rsp_data[112]",
+  "ctx_rsp_data[113]", "ctx_rsp_data[114]", "ctx_rsp_data[115]",
+  "ctx_rsp_data[116]", "ctx_rsp_data[117]", "ctx_rsp_data[118]",
+  "ctx_rsp_data[119]", "ctx_rsp_data[122]", "ctx_rsp_data[123]",
+  "ctx_rsp_data[124]", "ctx_rsp_data[125]",
+]
+reason = "reserved bits of the context responses are constant by format"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "apb_penable", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]",
+  "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
+  "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]",
+  "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]",
+  "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
+  "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]",
+  "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]",
+  "ctx_req_data[116]", "ctx_req_data[117]", "ctx_req_data[118]",
+  "ctx_req_data[119]", "ctx_req_data[120]", "ctx_req_data[121]",
+  "ctx_req_data[122]", "ctx_req_data[123]", "ctx_req_data[124]",
+  "ctx_req_data[125]", "dsc0_data[87]", "dsc0_data[88]", "dsc0_data[89]",
+  "dsc0_data[90]", "dsc0_data[91]", "dsc0_data[92]", "dsc0_data[93]",
+  "dsc0_data[94]", "dsc0_data[95]", "dsc0_data[96]", "dsc0_data[97]",
+  "dsc0_data[98]", "dsc0_data[99]", "dsc0_data[100]", "dsc0_data[101]",
+  "dsc0_data[102]", "dsc0_data[103]", "dsc0_data[104]", "dsc0_data[105]",
+  "dsc0_data[106]", "dsc0_data[107]", "dsc0_data[108]", "dsc0_data[109]",
+  "dsc0_data[110]", "dsc0_data[111]", "dsc0_data[112]", "dsc0_data[113]",
+  "dsc0_data[114]", "dsc0_data[115]", "dsc0_data[116]", "dsc0_data[117]",
+  "dsc0_data[118]", "dsc0_data[119]", "dsc0_data[120]", "dsc0_data[121]",
+  "dsc0_data[122]", "dsc0_data[123]", "dsc0_data[124]", "dsc0_data[125]",
+  "dsc0_data[126]", "dsc0_data[127]", "dsc1_data[87]", "dsc1_data[88]",
+  "dsc1_data[89]", "dsc1_data[90]", "dsc1_data[91]", "dsc1_data[92]",
+  "dsc1_data[93]", "dsc1_data[94]", "dsc1_data[95]", "dsc1_data[96]",
+  "dsc1_data[97]", "dsc1_data[98]", "dsc1_data[99]", "dsc1_data[100]",
+  "dsc1_data[101]", "dsc1_data[102]", "dsc1_data[103]", "dsc1_data[104]",
+  "dsc1_data[105]", "dsc1_data[106]", "dsc1_data[107]", "dsc1_data[108]",
+  "dsc1_data[109]", "dsc1_data[110]", "dsc1_data[111]", "dsc1_data[112]",
+  "dsc1_data[113]", "dsc1_data[114]", "dsc1_data[115]", "dsc1_data[116]",
+  "dsc1_data[117]", "dsc1_data[118]", "dsc1_data[119]", "dsc1_data[120]",
+  "dsc1_data[121]", "dsc1_data[122]", "dsc1_data[123]", "dsc1_data[124]",
+  "dsc1_data[125]", "dsc1_data[126]", "dsc1_data[127]",
+]
+reason = "the bridge starts an access in its setup phase, so apb_penable adds nothing; no register takes the other write data bits; the descriptor and context request bits are reserved"
+
 # Clock-domain crossings of the APB bridge
 [[crossing]]
 scheme = "synchroniser"
