@@ -24,7 +24,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
 
-# Port budgets, from the mean clock arrival at the port registers
 # Reserved fields of the buses
 [[allow]]
 what = "constant_output"
@@ -52,6 +51,7 @@ names = [
 ]
 reason = "reserved bits of the slices' command words carry nothing"
 
+# Port budgets, from the mean clock arrival at the port registers
 [[timing.port]]
 name = "*"
 input_ns = [0.0, 0.300]
