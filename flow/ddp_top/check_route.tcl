@@ -43,6 +43,9 @@ if {$congested && [lsearch $arguments -allow_congestion] >= 0} {
 
 # Remove the M8 obstruction and return to the top's own layers
 foreach obstruction [$block getObstructions] {
+  if {[$obstruction isSystemReserved]} {
+    continue
+  }
   if {[[[$obstruction getBBox] getTechLayer] getName] eq "M8"} {
     odb::dbObstruction_destroy $obstruction
   }
