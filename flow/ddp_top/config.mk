@@ -76,6 +76,7 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ddp_top/check_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Finish
+export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/ddp_top/final_obstructions.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/ddp_top/final_report.tcl
 
 # Layout
