@@ -2,9 +2,10 @@ Runs
 ====
 
 Each row is one flow run at the slow corner (SS, 0.63 V, 100 C) with 5% OCV
-and 25 ps of setup uncertainty, with ``NUM_CORES`` 4. Slack is in ps, area is
-the placed standard-cell area with taps. A dash is a figure that the stage
-reached does not give yet. Records of the runs that decided something are
+and 25 ps of setup uncertainty, with ``NUM_CORES`` 4 (8 for ``ddp_cmpl`` from
+run 5). Slack is in ps, and hold is the worst corner's. Area is the
+standard-cell area with taps at the last stage reached. A dash is a figure
+that the stage reached does not give yet. Records of the runs that decided something are
 beside this table.
 
 .. list-table::
@@ -98,3 +99,25 @@ beside this table.
      - -
      - 1,779
      - r03_top_placement
+   * - 5
+     - a18b69f
+     - ``ddp_slice``
+     - GDS, sign-off
+     - -11.8
+     - -61
+     - -21.7
+     - 0
+     - 0
+     - 3,375
+     - r05_first_full_pass
+   * - 5
+     - a18b69f
+     - ``ddp_cmpl``
+     - detailed route, stopped
+     - -75.0
+     - -870
+     - -69.3
+     - 0
+     - 34,842
+     - 7,289
+     - r05_first_full_pass

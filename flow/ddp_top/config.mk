@@ -84,5 +84,5 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/ddp_top/final_report.tcl
 # stay empty in the top's GDS.
 PARTITION_GDS ?=
 export ADDITIONAL_GDS = $(PARTITION_GDS)
-empty_partitions = $(foreach block,ddp_slice ddp_cmpl,$(if $(filter %/$(block)/6_final.gds,$(PARTITION_GDS)),,|$(block)))
+empty_partitions = $(subst $() ,,$(foreach block,ddp_slice ddp_cmpl,$(if $(filter %/$(block)/6_final.gds,$(PARTITION_GDS)),,|$(block))))
 export GDS_ALLOW_EMPTY = fakeram.*$(empty_partitions)

@@ -9,39 +9,70 @@ It is built in ASAP7 at 1.2 GHz with OpenROAD-flow-scripts as an L-shaped top
 level with four hardened slices (128 flows each) and a completion partition,
 36 SRAMs in all.
 
-![Placed top level](runs/ddp_top_place.png)
+![Routed slice](runs/ddp_slice_final.png)
 
-The picture shows the placed top level (RTL of commit a9044b6, run 4 of
-runs/table.rst) as a placement density map: the four slices,
-the completion partition at the inner corner of the L, and the notch left
-empty for the packet-buffer controller.
+The picture shows the routed slice of run 5 (commit a18b69f): the four
+page-table SRAMs in the west column, the interval and context SRAMs at the
+south end of the east edge, and the logic between them. The placed top level
+is in runs/ddp_top_place.png.
 
 ## State
 
-The design is not signed off. The RTL of every level, the testbench and the
-protocol models are complete, and every level is placed on its floorplan.
-Clock trees, routing, GDS, spare cells, scan stitching and the full sign-off
-runs are the next work. The bench figures come from commit a9044b6, the
-partition placements from commit 9eb90aa and the top placement from the RTL of
-commit a9044b6, as runs/table.rst lists.
+The design is not signed off. Every level has been taken once from RTL
+through scan, clock tree, routing and GDS (run 5, runs/r05_first_full_pass.rst),
+and the sign-off command has run on STATE_RUNS. The RTL is frozen (see below).
+Setup and hold are not met, and each miss stands in signoff/pending. The bench
+figures come from commit 1ef91ff (CI of commit b55e4a5), the layout figures
+from run 5 (flows of commit a18b69f, top flow of commit 9b98269), as
+runs/table.rst lists.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | placed, slow corner: slice +2.3 ps, completion partition +1.8 ps, top -20.9 ps (target no worse than -42 ps at placement); flat not run | runs/table.rst |
-| Hold met at every level (slow and fast) | not run (needs the clock tree) | |
-| Partition utilization 53% | slice 54.4%, completion partition 53.8% | runs/r02_partition_placement.rst |
-| SLVT at most 25% of cells per level | slice 19.1%, completion partition 9.5%, top 11.9% (placed) | runs/table.rst |
-| Static IR drop within 3% per rail | not run | |
-| Spare cells at 2% of cell area, 20 um to each type | not built | |
+| Setup met at every level and flat | slow corner, routed: slice -11.8 ps, completion partition -75.0 ps at global route (not routed), top TOP_SETUP; flat FLAT_SETUP | run 5 |
+| Hold met at every level and flat | routed, worst corner: slice -21.7 ps, completion partition -69.3 ps at global route, top TOP_HOLD; flat FLAT_HOLD | run 5 |
+| Partition utilization 53% | placed: slice 54.9%, completion partition 54.6%; routed: slice 57.5%, completion partition 61.1% at global route | run 5 |
+| SLVT at most 25% of cells per level | slice 16.9%, completion partition 8.2% (global route), top TOP_SLVT (routed) | run 5 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.46%, completion partition not run, top TOP_IR | run 5 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 1.78% and 18.4 um, completion partition 1.71% and 19.0 um (global route), top TOP_SPARE (routed) | run 5 |
+| Channels between partitions under 12 um | 10.0 um each | run 5 |
+| Port registers within the skew bound of their mean | slice 28.0 ps, completion partition 10.8 ps (global route), top TOP_PORT (bound 30 ps) | run 5 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
-| Testbench, coverage, mutants | all ten runs pass; lines 99.85%, branches 98.6%; mutants 29 of 30 and 19 of 20 (commit 7eb4ea9) | runs/r04_bench_and_mutants.rst |
+| Testbench, coverage, mutants | all runs pass; lines 99.85%, branches 98.9%; mutants 29 of 30 and 19 of 20 at the top (CI of commit b55e4a5), 24 of 30 and 18 of 20 in the slice's own draw (run 5) | CI, run 5 |
+
+## RTL freeze
+
+The RTL is frozen as commit a9044b6 left it. Later RTL changes need a reason from a
+report, a review finding or a failing test. Placed with scan flops, spares
+and taps (run 5), the partitions take the areas below. The outlines stay at
+80 x 170 um and 105 x 160 um, which these areas fill to 54.9% and 54.6%,
+within the two points that the floorplan check allows. Widths of 82.8 um and
+108.2 um at the same heights would give exactly 53%.
+
+| Partition | Placed cells | Cell area | SRAM area | Core |
+|---|---|---|---|---|
+| ddp_slice | 18,437 | 3,066 um2 with taps | 4,254 um2 (8 SRAMs) | 78.9 x 169.0 um |
+| ddp_cmpl | 32,918 | 6,218 um2 with taps | 2,809 um2 (4 SRAMs) | 104.0 x 159.0 um |
 
 ## Open items
 
-- The completion partition synthesized to 31,787 cells against an estimate
-  of 18,500, and its outline grew to 105 x 160 um to stay at 53%.
+- Timing is not met at any level. In the routed slice, 10 endpoints in the
+  command split miss setup by up to 11.8 ps, and the input-port registers
+  miss hold by up to 21.7 ps, because their zero minimum input delay leaves
+  no window once their clock comes late. The completion partition carries
+  the tree's worst skew (136 ps) and 4,578 hold buffers on scan hops.
+- The completion partition did not finish detailed routing in run 5: its
+  first iteration left 34,842 violations on M2 to M6 after 43 minutes. The
+  top was therefore built against the completion partition's clock-tree
+  database, not its routed one, and flat timing has not run.
+- Spare cells are sized at 2% after global placement, so the tree and hold
+  repair bring the share below 2% (1.78% in the routed slice).
+- The slice's own mutant draw catches 24 of 30 (80%, at least 85 needed).
+  The survivors sit in the SECDED correction term, the reset bypass, a merge
+  slot mask and the page mask constant.
+- Six of the slice's scan ports are stitched straight to flops, with no port
+  buffer, and three scan inputs exceed the 320 ps slew limit.
 - The design comes to 110,342 synthesized cells at the largest allowed HOLES
   (5), short of the planned 117,000. Nothing was added to reach it.
 - The slice's merge cycle ends at +50 ps at placement, short of the 80 ps
@@ -49,27 +80,30 @@ commit a9044b6, as runs/table.rst lists.
 - A descriptor source that drops a slot whenever ready is low gets 593 to
   595 Mpps. The 600.2 Mpps figure is for a source that catches up
   (doc/interface.rst, Latency and rate).
-- The top's worst placed paths start at the core reset synchronizer, whose
-  tree spans the die (-20.9 ps). A reset pipeline per region would be
-  sturdier.
+- The SRAMs of the kit have no layout, so their cells are empty in the GDS
+  and the sign-off command takes them as their LEF pins.
 - signoff/pending lists each miss with its figure.
 
 ## Tools
 
 The project needs the machine's `signoff` command (its sign-off; only
 SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with the
-ASAP7 platform, Yosys, OpenROAD, Verilator, KLayout, and Rumur (Debian
+ASAP7 platform, Yosys, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+KLayout, ImageMagick (`convert`, for the pictures), and Rumur (Debian
 package `rumur`) for the protocol models.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench and mutants through `signoff`, both partitions through placement with the slice's floorplan check, the top's synthesis against their abstracts, and `signoff run --early` on every level |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, both partitions through placement with the slice's floorplan check, the top's synthesis against their abstracts, and `signoff run --early` on every level |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Rumur models (outside CI, about 5 minutes) |
 | `make place` | both partitions through placement |
 | `make top-place` | the top level through placement, from the partitions' abstracts |
+| `make layout` | every level to GDS: both partitions side by side, then their abstracts and the top |
+| `make signoff` | `make layout`, then `signoff run` on every level and the own scripts (four-state simulation, scan shift simulation, flat timing, target measurements, spare report and their failing cases), each step's verdict in `build/signoff-steps` |
+| `make -C flow ddp_slice-final-image`, `make -C flow/ddp_top final_image` | pictures of the routed levels |
 | `scripts/run_bench.sh` | a local Verilator build of the testbench |
 
 Make `build/` a link to a folder outside the checkout before you run the flow.
