@@ -121,3 +121,14 @@ beside this table.
      - 34,842
      - 7,289
      - r05_first_full_pass
+   * - 5
+     - 0e12ad8
+     - ``ddp_top``
+     - GDS, sign-off
+     - -666.9
+     - -77,530
+     - -39.6
+     - 0
+     - 0
+     - 2,711
+     - r05_first_full_pass

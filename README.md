@@ -13,31 +13,38 @@ level with four hardened slices (128 flows each) and a completion partition,
 
 The picture shows the routed slice of run 5 (commit a18b69f): the four
 page-table SRAMs in the west column, the interval and context SRAMs at the
-south end of the east edge, and the logic between them. The placed top level
-is in runs/ddp_top_place.png.
+south end of the east edge, and the logic between them. The routed top of
+the same run, as the flow's final report draws it, is in
+runs/ddp_top_final.png, with the notch left empty, and the placed top in
+runs/ddp_top_place.png.
 
 ## State
 
-The design is not signed off. Every level has been taken once from RTL
-through scan, clock tree, routing and GDS (run 5, runs/r05_first_full_pass.rst),
-and the sign-off command has run on STATE_RUNS. The RTL is frozen (see below).
-Setup and hold are not met, and each miss stands in signoff/pending. The bench
+The design is not signed off. In the first full pass (run 5,
+runs/r05_first_full_pass.rst) the slice and the top went from RTL through
+scan, clock tree, routing and GDS, and the completion partition through
+global routing, whose detailed route did not converge in the time the run
+had. The top was built against the completion partition's clock-tree
+database, and its GDS leaves that partition empty. The sign-off command ran
+in full on the slice, and on the top as the record states. The RTL is frozen
+(see below). Setup and hold are not met, and each miss stands in
+signoff/pending. The bench
 figures come from commit 1ef91ff (CI of commit b55e4a5), the layout figures
-from run 5 (flows of commit a18b69f, top flow of commit 9b98269), as
+from run 5 (flows of commit a18b69f, top flow of commit 0e12ad8), as
 runs/table.rst lists.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slow corner, routed: slice -11.8 ps, completion partition -75.0 ps at global route (not routed), top TOP_SETUP; flat FLAT_SETUP | run 5 |
-| Hold met at every level and flat | routed, worst corner: slice -21.7 ps, completion partition -69.3 ps at global route, top TOP_HOLD; flat FLAT_HOLD | run 5 |
+| Setup met at every level and flat | slow corner, routed: slice -11.8 ps, completion partition -75.0 ps at global route (not routed), top -666.9 ps, after a route without the repair that follows global routing; flat not run | run 5 |
+| Hold met at every level and flat | routed, worst corner: slice -21.7 ps, completion partition -69.3 ps at global route, top -39.6 ps; flat not run | run 5 |
 | Partition utilization 53% | placed: slice 54.9%, completion partition 54.6%; routed: slice 57.5%, completion partition 61.1% at global route | run 5 |
-| SLVT at most 25% of cells per level | slice 16.9%, completion partition 8.2% (global route), top TOP_SLVT (routed) | run 5 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.46%, completion partition not run, top TOP_IR | run 5 |
-| Spare cells at 2% of cell area, 20 um to each type | slice 1.78% and 18.4 um, completion partition 1.71% and 19.0 um (global route), top TOP_SPARE (routed) | run 5 |
+| SLVT at most 25% of cells per level | slice 16.9%, completion partition 8.2% (global route), top 10.3% (routed) | run 5 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.46%, completion partition not run, top not reached when this was written | run 5 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 1.78% and 18.4 um, completion partition 1.71% and 19.0 um (global route), top 2.95% and 95.5 um, a repair buffer west of u_slice0 (routed) | run 5 |
 | Channels between partitions under 12 um | 10.0 um each | run 5 |
-| Port registers within the skew bound of their mean | slice 28.0 ps, completion partition 10.8 ps (global route), top TOP_PORT (bound 30 ps) | run 5 |
+| Port registers within the skew bound of their mean | slice 28.0 ps, completion partition 10.8 ps (global route), top 31.2 ps after the tree (bound 30 ps) | run 5 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
 | Testbench, coverage, mutants | all runs pass; lines 99.85%, branches 98.9%; mutants 29 of 30 and 19 of 20 at the top (CI of commit b55e4a5), 24 of 30 and 18 of 20 in the slice's own draw (run 5) | CI, run 5 |
 
