@@ -72,7 +72,7 @@ Results
    * - Sign-off verdict
      - FAIL (22 checks pass)
      - not run (not routed)
-     - not finished when this was written
+     - FAIL so far, mutants still running
    * - Setup slack, slow corner
      - -11.8 ps (10 of 8,350 endpoints)
      - -75.0 ps at global route
@@ -133,6 +133,19 @@ What failed or went unchecked
   -21.7 ps), electrical (three scan-input slews, six scan ports without a
   port buffer), structure (reserved bits, listed since and passing with
   ``--only structure``) and record (no recorded figures yet).
+- The sign-off command on the top had run for 15 minutes when this record
+  was written, with mutants, levels and record still to come. Passed so
+  far: placement, size, structure, design, parasitics, corners, grid,
+  constrained, exceptions, sdc, routing, coverage, macros, bench and
+  gatesim. Failed: slack (setup -666.9 ps, recovery -11.3 ps on rst_n,
+  hold -39.6 ps), electrical (361 slews, 28 scan ports without a port
+  buffer), clocks (three transport registers 70 to 79 ps from the port
+  registers' mean, bound 41.7 ps, and four spare flop clock pins at 257 ps
+  of slew), crossings (scan_out[15], listed since and passing with
+  ``--only crossings``), and equiv and rtl, whose only differences are the
+  40 partition scan_in pins that the stitching rewires and that
+  ``[[inserted]]`` cannot name. DRC, LVS, power and IR stopped on the
+  missing GDS of the completion partition.
 - Flat timing and the scan shift simulation of the top need the completion
   partition's final netlist and did not run. The four-state simulation
   passed on the RTL and on the routed top and slice with the completion

@@ -41,10 +41,10 @@ runs/table.rst lists.
 | Hold met at every level and flat | routed, worst corner: slice -21.7 ps, completion partition -69.3 ps at global route, top -39.6 ps; flat not run | run 5 |
 | Partition utilization 53% | placed: slice 54.9%, completion partition 54.6%; routed: slice 57.5%, completion partition 61.1% at global route | run 5 |
 | SLVT at most 25% of cells per level | slice 16.9%, completion partition 8.2% (global route), top 10.3% (routed) | run 5 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.46%, completion partition not run, top not reached when this was written | run 5 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.46%; completion partition and top not run, since the completion partition has no GDS | run 5 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 1.78% and 18.4 um, completion partition 1.71% and 19.0 um (global route), top 2.95% and 95.5 um, a repair buffer west of u_slice0 (routed) | run 5 |
 | Channels between partitions under 12 um | 10.0 um each | run 5 |
-| Port registers within the skew bound of their mean | slice 28.0 ps, completion partition 10.8 ps (global route), top 31.2 ps after the tree (bound 30 ps) | run 5 |
+| Port registers within the skew bound of their mean | slice 28.0 ps, completion partition 10.8 ps (global route), top 31.2 ps after the tree, 79 ps routed at three transport registers (the sign-off command bounds it at 5% of the period, 41.7 ps; the own measurement holds 30 ps) | run 5 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
 | Testbench, coverage, mutants | all runs pass; lines 99.85%, branches 98.9%; mutants 29 of 30 and 19 of 20 at the top (CI of commit b55e4a5), 24 of 30 and 18 of 20 in the slice's own draw (run 5) | CI, run 5 |
 
