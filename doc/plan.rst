@@ -224,9 +224,16 @@ for its own registers, logic and wires. Where a path runs from one partition
 to another, the two shares and the top wire between them must together fit in
 808 ps.
 
-Each share follows the logic behind the pin. Data that goes straight into a
-port register, and outputs from port registers, keep 150 ps, which covers the
-port buffer, the wire to the register, setup and the port register skew.
+Each share follows the logic behind the pin. Outputs from port registers keep
+150 ps, which covers the register, the wire to the pin and the port register
+skew. Data that goes straight into a port register keeps 200 ps: 150 ps for
+the port buffer, the wire, setup and skew, and 50 ps for the hold buffers
+that a port register clocked after the mean needs at the fast corner. Such
+data comes from a register of the top or of another partition, so its
+minimum input delay is 20 ps, the fastest clock to output of a scan flop at
+the fast corner (22.9 ps) less the 5% early derate. Hold at the partition's
+pins is then the top's to close against the partition's views, and flat
+timing checks it.
 Valids that pass a gate or two, and readies whose flop also drives the
 partition's own logic, keep 250 ps. The slice's ``cmd_ready`` steps its
 command buffer through about seven gates in the same cycle and keeps 350 ps.
@@ -278,11 +285,11 @@ floorplan.
      - Margin
    * - ``req_data``
      - S0 register
-     - 150
-     - 658
+     - 200
+     - 608
      - arbiter flop, grant (5 gates), fan-out (2), select (1), hub wire
      - 520
-     - 138
+     - 88
    * - ``req_valid``
      - two gates to ``s0_valid`` and ``req_ready``
      - 250
@@ -335,11 +342,11 @@ floorplan.
      - 383
    * - ``inj_arm``, ``inj_group``, ``inj_double``
      - flops
-     - 150
-     - 658
+     - 200
+     - 608
      - register flop and wire
      - 305
-     - 353
+     - 303
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - reset bypass, scan enable tree
      - 508
@@ -361,11 +368,11 @@ floorplan.
      - Margin
    * - ``cmd*_data``
      - input register
-     - 150
-     - 658
+     - 200
+     - 608
      - ``cmd_data`` share of the slice (150) and wire
      - 250
-     - 408
+     - 358
    * - ``cmd*_valid``
      - clock-gate enable of the input register
      - 250
@@ -403,11 +410,11 @@ floorplan.
      - 523
    * - ``inj_arm``, ``inj_slice``, ``inj_double``
      - flops
-     - 150
-     - 658
+     - 200
+     - 608
      - register flop and wire
      - 165
-     - 493
+     - 443
    * - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - reset bypass, scan enable tree
      - 508
@@ -838,6 +845,19 @@ by ``scan_en``. They gate pipeline stages and register banks by their load
 enables. A bank that must be reset keeps its gate open during reset (enable is
 load or reset), for example the exception counters. The residency and error
 vectors have no clock gate.
+
+The tree builder gives every gated net a tree of its own, three ``BUFx12``
+for the nine flops behind each of the completion table's 512 per-flow gates.
+The flow rebuilds each gated tree of at most 16 sinks as one ``BUFx4f`` at
+the centre of its sinks. That removes about 1,000 buffers and 320 um2 from
+``u_cmpl``, where they had raised the cell density around the tables to 98%,
+and leaves the skew as it was (the table flops move from 10 ps after the
+others to 7 ps before them at the slow corner).
+
+Hold is repaired with a 15 ps margin on functional paths and 5 ps on the
+shift hops. A hop from one flop's ``QN`` to the next one's ``SI`` has about
+13 ps of hold slack with no skew at the fast corner, so the functional
+margin would put a buffer on a third of the hops.
 
 SRAMs and ECC
 =============

@@ -37,10 +37,10 @@ report = "build/signoff/ddp_cmpl/report.json"
 lib = { slow = "build/ddp_top/abstract/ddp_cmpl_slow.lib", fast = "build/ddp_top/abstract/ddp_cmpl_fast.lib", typical = "build/ddp_top/abstract/ddp_cmpl_typical.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "ddp_slice/scan_in*" = 0, "ddp_cmpl/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low"
+reason = "scan chains are stitched by the flow after placement; functional mode holds scan_en and test_mode low, and the partitions' scan_in pins, tied low in the RTL and joined to the chains by the stitching, carry no function there"
 
 # Reserved fields and unused port bits
 [[allow]]

@@ -28,12 +28,21 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set usable [expr {$clk_period - 25}]
 
+# Data inputs come straight from top-level registers, so they change no
+# earlier than the fastest register's clock to output at the fast corner
+# (SDFHx1 in SLVT, 22.9 ps, less the 5% early derate). Hold at these pins is
+# the top's to repair against this partition's views, and flat timing checks
+# the whole path. Their share of the cycle here is 200 ps, enough for the
+# hold buffers that the late port registers still need.
+set register_min 20
+set data_share 200
+
 # Commands from the slices
 # cmd*_valid enables a clock gate, and each cmd*_ready flop also drives the
 # FIFO's own logic, so both take more than the data.
-set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {cmd*_data[*]}]
+set_input_delay {*}$outside -max [expr {$usable - $data_share}] [get_ports {cmd*_data[*]}]
 set_input_delay {*}$outside -max [expr {$usable - 250}] [get_ports {cmd*_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {cmd*_valid cmd*_data[*]}]
+set_input_delay {*}$outside -min $register_min [get_ports {cmd*_valid cmd*_data[*]}]
 set_output_delay {*}$outside -max [expr {$usable - 250}] [get_ports {cmd*_ready}]
 set_output_delay {*}$outside -min 0 [get_ports {cmd*_ready}]
 
@@ -60,8 +69,8 @@ set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {ecc_fix ecc
 set_output_delay {*}$outside -min 0 [get_ports {ecc_fix ecc_err}]
 
 # Error injection
-set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {inj_arm inj_slice[*] inj_double}]
-set_input_delay {*}$outside -min 0 [get_ports {inj_arm inj_slice[*] inj_double}]
+set_input_delay {*}$outside -max [expr {$usable - $data_share}] [get_ports {inj_arm inj_slice[*] inj_double}]
+set_input_delay {*}$outside -min $register_min [get_ports {inj_arm inj_slice[*] inj_double}]
 
 # Core reset, synchronized at the top
 # The reset and the test controls have no port register and reach every

@@ -28,11 +28,20 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set usable [expr {$clk_period - 25}]
 
+# Data inputs come straight from top-level registers, so they change no
+# earlier than the fastest register's clock to output at the fast corner
+# (SDFHx1 in SLVT, 22.9 ps, less the 5% early derate). Hold at these pins is
+# the top's to repair against this partition's views, and flat timing checks
+# the whole path. Their share of the cycle here is 200 ps, enough for the
+# hold buffers that the late port registers still need.
+set register_min 20
+set data_share 200
+
 # Requests from the hubs
 # req_valid passes two gates before its flops, so it takes more than the data.
-set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {req_data[*]}]
+set_input_delay {*}$outside -max [expr {$usable - $data_share}] [get_ports {req_data[*]}]
 set_input_delay {*}$outside -max [expr {$usable - 250}] [get_ports req_valid]
-set_input_delay {*}$outside -min 0 [get_ports {req_valid req_data[*]}]
+set_input_delay {*}$outside -min $register_min [get_ports {req_valid req_data[*]}]
 set_output_delay {*}$outside -max [expr {$usable - 250}] [get_ports req_ready]
 set_output_delay {*}$outside -min 0 [get_ports req_ready]
 
@@ -55,8 +64,8 @@ set_output_delay {*}$outside -max [expr {$usable - 150}] [get_ports {exc_valid e
 set_output_delay {*}$outside -min 0 [get_ports {exc_valid exc_code[*] ecc_fix}]
 
 # Error injection
-set_input_delay {*}$outside -max [expr {$usable - 150}] [get_ports {inj_arm inj_group[*] inj_double}]
-set_input_delay {*}$outside -min 0 [get_ports {inj_arm inj_group[*] inj_double}]
+set_input_delay {*}$outside -max [expr {$usable - $data_share}] [get_ports {inj_arm inj_group[*] inj_double}]
+set_input_delay {*}$outside -min $register_min [get_ports {inj_arm inj_group[*] inj_double}]
 
 # Core reset, synchronized at the top
 # The reset and the test controls have no port register and reach every

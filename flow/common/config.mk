@@ -49,7 +49,13 @@ export SCAN_EXCLUDE = sync[^.]*\.(a?sync_)?stage[12]\$$
 # Spares and scan chains go in after global placement, ahead of repair
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/spare_cells.tcl
 export PRE_RESIZE_TCL        = $(FLOW_DIR)/common/scan_stitch.tcl
+# Spares take 2.4% of the cell area at global placement, so that they stay
+# above 2% once the tree, repair and hold buffers have come: in run 5 the
+# 2.0% placed fell to 1.78% in the routed slice and to 1.71% in the
+# completion partition at global route.
+export SPARE_SHARE           = 0.024
 export SCAN_CHAIN_REPORT     = $(WORK_HOME)/scan_chains.txt
+export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/check_place.tcl
 
@@ -58,10 +64,17 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/check_place.tcl
 # no longer holds SDC_FILE.
 export BLOCK_SDC              = $(SDC_FILE)
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
+# Gated trees of a few sinks become one smaller buffer (clock_collapse.tcl)
+export CLOCK_COLLAPSE_TCL     = $(FLOW_DIR)/common/clock_collapse.tcl
+export CLOCK_COLLAPSE_SINKS   = 16
+export CLOCK_COLLAPSE_BUFFER  = BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl
 export CLOCK_REPORT_TCL       = $(FLOW_DIR)/common/clock_report.tcl
+# Shift hops are repaired to a hold margin of their own (scan_hold.tcl)
+export SCAN_HOLD_TCL          = $(FLOW_DIR)/common/scan_hold.tcl
+export SCAN_HOLD_MARGIN       = 5
 export SLACK_REPORT_TCL       = $(FLOW_DIR)/common/slack_report.tcl
 
 # Routing

@@ -2,6 +2,9 @@
 
 set block [ord::get_db_block]
 
+# Rebuild the small gated trees
+source $::env(CLOCK_COLLAPSE_TCL)
+
 # Collect the leaf nets of each tree: the nets below the root that drive
 # registers. Clock gates are sinks, but no leaves.
 proc leaf_nets {root} {
@@ -92,8 +95,10 @@ set ::clock_tree_built 1
 source $::env(BLOCK_SDC)
 set_propagated_clock [all_clocks]
 
-# Repair setup and hold on the built tree
+# Repair setup and hold on the built tree, the shift hops to their own
+# hold margin
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(SCAN_HOLD_TCL)
 estimate_parasitics -placement
 # Hold repair on the scan hops can reach the buffer limit (RSZ-0060). Go on
 # with what it fixed, since the slack report below lists what is left.

@@ -286,9 +286,30 @@ proc scan_release {block net} {
   }
 }
 
+# Put a port buffer between a scan port and its chain, beside the port, as
+# the placer's port buffering does for the other ports. It ran before the
+# chains existed, when these ports were unconnected or tied.
+proc scan_port_buffer {block bterm inside name} {
+  set master [[ord::get_db] findMaster $::env(SCAN_PORT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master $name]
+  set outer [$bterm getNet]
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $outer
+    [$buffer findITerm Y] connect $inside
+  } else {
+    [$buffer findITerm A] connect $inside
+    [$buffer findITerm Y] connect $outer
+  }
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
+
 # Join the elements of one chain from its scan_in port to its scan_out port
 proc scan_connect {block chain elements} {
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set port [$block findBTerm "scan_in\[$chain\]"]
+  set net [odb::dbNet_create $block "scan_in_buffered_$chain"]
+  scan_port_buffer $block $port $net "scan_in_buffer_$chain"
   set step 0
   foreach element $elements {
     lassign $element kind name x y length input output
@@ -309,7 +330,9 @@ proc scan_connect {block chain elements} {
   set old [$port getNet]
   $port disconnect
   scan_release $block $old
-  $port connect $net
+  set outer [odb::dbNet_create $block "scan_out_port_$chain"]
+  $port connect $outer
+  scan_port_buffer $block $port $net "scan_out_buffer_$chain"
 }
 
 # Stitch each clock's chains
