@@ -59,7 +59,8 @@
       "+test=evict",
       "+test=ecc",
       "+test=exceptions",
-      "+test=tag_wrap"
+      "+test=tag_wrap",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

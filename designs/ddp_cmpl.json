@@ -47,7 +47,8 @@
       "+test=evict",
       "+test=ecc",
       "+test=exceptions",
-      "+test=tag_wrap"
+      "+test=tag_wrap",
+      "+test=test_mode"
     ],
     "instance": "dut.u_cmpl"
   },

@@ -716,7 +716,10 @@ Test mode
 
 ``test_mode`` at 1 bypasses the reset synchronizers, so that a tester drives
 the resets directly. ``scan_en`` at 1 shifts the scan chains and keeps the
-clock gates open. Both inputs must be 0 in functional operation.
+clock gates open. Both inputs are 0 in functional operation. With
+``test_mode`` at 1 and ``scan_en`` at 0 the block still works as described
+here, except that every level takes ``rst_n`` (and the bridge ``presetn``)
+on the same edge instead of through its synchronizers.
 
 Where requests meet
 ===================

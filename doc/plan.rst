@@ -1362,7 +1362,12 @@ following.
        with a page error on A)
    * - exceptions
      - every exception code, the contents of exception records, interval list
-       full, overlap
+       full, overlap, spans of one to four pages against one invalid page,
+       and the reuse of each freed interval slot
    * - tag_wrap
      - more than 16,384 commands of one slice granted while ``cpl_ready`` is
        low, then every record leaves
+   * - test_mode
+     - ``rst_n`` pulsed with ``test_mode`` at 1, then loads, placements,
+       releases and evicts with ``test_mode`` still at 1, then traffic again
+       with ``test_mode`` at 0

@@ -2176,6 +2176,87 @@ module ddp_tb;
     end
   endtask
 
+  // Reset the core through the test-mode bypass, as a tester does, and keep
+  // test_mode high afterwards. Every partition must leave reset with rst_n
+  // itself, so traffic through each slice works at once.
+  task automatic run_test_mode();
+    bit [8:0] handle;
+    longint start;
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 4; slice++)
+      load_flow(handle_of(slice, 0), random_base());
+    for (int slice = 0; slice < 4; slice++)
+      send(slice % 2, segment_at(handle_of(slice, 0), 0, 100));
+    wait_idle();
+    check_registers();
+
+    // reset with test_mode high
+    note("core reset in test mode");
+    #0.3ns;
+    test_mode = 1;
+    core_reset_start();
+    repeat (2) @(posedge clk);
+    #0.1ns;
+    check_reset_quiet();
+    wait_cycles(20);
+    check_reset_quiet();
+
+    // Queue descriptors of the flows that were resident and a load for
+    // every slice, so that they are offered from the first edge after the
+    // release.
+    for (int slice = 0; slice < 4; slice++) begin
+      send(slice % 2, segment_at(handle_of(slice, 0), 100, 100));
+      push_request(load_request(handle_of(slice, 1), random_base(), 8'hFF));
+    end
+    #0.3ns;
+    core_reset_end();
+
+    // wait for the port readies
+    start = cycle;
+    while (dsc_ready != 2'b11 || !ctx_req_ready) begin
+      @(posedge clk);
+      if (cycle - start > 12) begin
+        error($sformatf("port readies dsc %b ctx_req %b 12 cycles after a test-mode reset", dsc_ready,
+                        ctx_req_ready));
+        break;
+      end
+    end
+    note($sformatf("port readies up %0d cycles after the test-mode reset", cycle - start));
+    wait_idle(2000);
+
+    // Stop when a slice did not answer, because every later step would
+    // only wait for its own time limit.
+    if (errors > 0)
+      return;
+    note("old flows refused as not resident, new flows loaded");
+
+    // place and evict in every slice with test_mode still high
+    for (int slice = 0; slice < 4; slice++) begin
+      handle = handle_of(slice, 1);
+      send(slice % 2, segment_at(handle, 300, 200));
+      send(slice % 2, segment_at(handle, 0, 300));
+      send(slice % 2, segment_at(handle, 500, 5000));
+    end
+    wait_idle(2000);
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 4; slice++)
+      evict_flow(handle_of(slice, 1));
+    check_registers();
+    note("traffic in test mode checked");
+
+    // leave test mode at idle and run again
+    #0.3ns;
+    test_mode = 0;
+    wait_cycles(20);
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 4; slice++)
+      load_flow(handle_of(slice, 2), random_base());
+    for (int slice = 0; slice < 4; slice++)
+      send(slice % 2, segment_at(handle_of(slice, 2), 0, 4100));
+    wait_idle();
+    note("traffic after test mode checked");
+  endtask
+
   // Reset the APB bridge in mid-traffic
   task automatic pulse_apb_reset(bit during_access, real length = 34.1);
     if (during_access)
@@ -2892,6 +2973,78 @@ module ddp_tb;
     end
   endtask
 
+  // Flow 60 + p of slice 0 has page p alone invalid. Every span of one to
+  // four pages is sent to each flow, and a span must end in code 2 exactly
+  // when it touches page p. Spans that share a first page overlap, which
+  // gives code 3 and still tells the page check apart.
+  task automatic page_spans();
+    bit [8:0] handle;
+    int first;
+    int last;
+    /*verilator unroll_disable*/
+    for (int page = 0; page < PAGES; page++)
+      load_flow(handle_of(0, 60 + page), random_base(), ~(8'd1 << page));
+    for (int page = 0; page < PAGES; page++) begin
+      handle = handle_of(0, 60 + page);
+      for (int low = 0; low < PAGES; low++) begin
+        for (int high = low; high < PAGES && high <= low + 3; high++) begin
+          first = low * PAGE_BYTES + 4000;
+          last = high > low ? high * PAGE_BYTES + 20 : first + 50;
+          send(0, segment_at(handle, first, last - first + 1));
+        end
+      end
+    end
+    wait_idle();
+    note("page mask checked over every span of one to four pages");
+  endtask
+
+  // Free one slot by an in-order merge while the other slots stay valid,
+  // then extend another slot. The next new interval must take the freed
+  // slot, and only the one after it finds the list full. Flow 70 + k of
+  // slice 0 frees slot k.
+  task automatic slot_reuse();
+    bit [8:0] handle;
+    int upper;
+    int cursor;
+    /*verilator unroll_disable*/
+    for (int freed = 0; freed < reference.holes; freed++)
+      load_flow(handle_of(0, 70 + freed), random_base());
+    for (int freed = 0; freed < reference.holes; freed++) begin
+      handle = handle_of(0, 70 + freed);
+
+      // fill every slot, the lowest interval in the slot to be freed
+      upper = 0;
+      for (int slot = 0; slot < reference.holes; slot++) begin
+        if (slot == freed) begin
+          send(0, segment_at(handle, 1000, 100));
+        end else begin
+          send(0, segment_at(handle, 10000 + 2000 * upper, 100));
+          upper++;
+        end
+      end
+
+      // free that slot, extend the interval at 10000 and add two more
+      send(0, segment_at(handle, 0, 1000));
+      send(0, segment_at(handle, 10100, 50));
+      send(0, segment_at(handle, 20000, 100));
+      send(0, segment_at(handle, 22000, 100));
+
+      // fill the gaps in order
+      cursor = 1100;
+      for (int i = 0; i < upper; i++) begin
+        send(0, segment_at(handle, cursor, 10000 + 2000 * i - cursor));
+        cursor = 10100 + 2000 * i + (i == 0 ? 50 : 0);
+      end
+      send(0, segment_at(handle, cursor, 20000 - cursor));
+      send(0, segment_at(handle, 20100, 2000));
+    end
+    wait_idle();
+    /*verilator unroll_disable*/
+    for (int freed = 0; freed < reference.holes; freed++)
+      evict_flow(handle_of(0, 70 + freed));
+    note("freed slots taken again");
+  endtask
+
   task automatic run_exceptions();
     bit [8:0] plain;
     bit [8:0] ordered;
@@ -3150,6 +3303,11 @@ module ddp_tb;
     check_registers();
     clear_status();
     check_status();
+
+    note("page mask spans");
+    page_spans();
+    note("slot reuse after an in-order merge");
+    slot_reuse();
   endtask
 
   // Pass 16,384 commands of one slice while a record waits
@@ -3325,6 +3483,7 @@ module ddp_tb;
       "ecc": run_ecc();
       "exceptions": run_exceptions();
       "tag_wrap": run_tag_wrap();
+      "test_mode": run_test_mode();
       default: error({"unknown test ", test_name});
     endcase
     finish_run();
