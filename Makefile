@@ -71,10 +71,14 @@ ci-cmpl-early: ci-cmpl-place
 ci-top-early: ci-slice-place ci-cmpl-place
 	$(call ci_job,top-early,$(MAKE) -C flow/ddp_top synth && $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v --out $(BUILD)/ci-top-early)
 
-# Every level to GDS: the partitions side by side, then the top
+# Every level to GDS: the partitions side by side with their timing ECO,
+# then the top
 layout:
-	$(MAKE) -C flow -j 2 ddp_slice-finish ddp_cmpl-finish
+	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco
 	$(MAKE) -C flow/ddp_top finish
+
+# Final database of a level: the partitions' ECO variant, the top's own
+final_odb = $(BUILD)/$(1)/results/asap7/$(1)/$(if $(filter ddp_top,$(1)),base,eco)/6_final.odb
 
 # Sign-off of every level, then the own scripts. Each step records its
 # verdict in build/signoff-steps, and the run goes on past a failed step.
@@ -123,14 +127,14 @@ step-flat-timing:
 	$(call signoff_step,flat-timing,scripts/flat_timing.sh $(FINAL))
 
 step-targets-%:
-	$(call signoff_step,targets-$*,scripts/measure_targets.sh $* $(BUILD)/$*/results/asap7/$*/base/6_final.odb $(BUILD)/signoff/$*/parasitics)
+	$(call signoff_step,targets-$*,scripts/measure_targets.sh $* $(call final_odb,$*) $(BUILD)/signoff/$*/parasitics)
 
 step-spares-%:
-	$(call signoff_step,spares-$*,SPARE_DATABASE=$(BUILD)/$*/results/asap7/$*/base/6_final.odb SPARE_MAP=$(BUILD)/$*/spare_map.txt openroad -no_init -no_splash -threads 2 -exit scripts/spare_report.tcl)
+	$(call signoff_step,spares-$*,SPARE_DATABASE=$(call final_odb,$*) SPARE_MAP=$(BUILD)/$*/spare_map.txt openroad -no_init -no_splash -threads 2 -exit scripts/spare_report.tcl)
 
 # The spare report must reject the slice with spares taken out
 step-spares-case:
-	$(call signoff_step,spares-case,CHECK_SOURCE=$(BUILD)/ddp_slice/results/asap7/ddp_slice/base/6_final.odb \
+	$(call signoff_step,spares-case,CHECK_SOURCE=$(call final_odb,ddp_slice) \
 	  CHECK_DATABASE=$(BUILD)/ddp_slice/missing_spares.odb openroad -no_init -no_splash -threads 2 -exit tests/cases/missing_spares.tcl && \
 	  ! SPARE_DATABASE=$(BUILD)/ddp_slice/missing_spares.odb SPARE_MAP=$(BUILD)/ddp_slice/missing_spares_map.txt \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/spare_report.tcl)

@@ -86,6 +86,40 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
+# Timing ECO on the finished level. It reads the base variant's final
+# results and writes the variant eco, which ORFS's finish steps complete as
+# for the base. Its stamp takes the routing and finish settings that it
+# reads, and the finish stamp before it.
+eco_script    := $(CURDIR)/common/eco.tcl
+eco_steps     := do-6_report do-gds
+eco_results   := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
+eco_variables := $(synth_variables) ECO_SCRIPT BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
+eco_settings  := FLOW_VARIANT=eco ECO_SCRIPT=$(eco_script)
+
+define eco_rule
+.PHONY: $(1)-eco
+$(1)-eco: $(1)-finish
+	@mkdir -p $(BUILD_DIR)/$(1)/stamps
+	@exec 9> $(BUILD_DIR)/$(1)/stamps/lock && flock 9 && \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_eco $(eco_settings) \
+	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables)" \
+	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/eco.next STAMP_PREVIOUS=$(BUILD_DIR)/$(1)/stamps/finish.key > /dev/null && \
+	if cmp -s $(BUILD_DIR)/$(1)/stamps/eco.next $(BUILD_DIR)/$(1)/stamps/eco.key && \
+	    cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && ls $(eco_results) > /dev/null 2>&1; then \
+	  echo "$(1) eco: inputs unchanged, keeping $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco"; \
+	else \
+	  echo "$(1) eco: running" && \
+	  rm -f $(BUILD_DIR)/$(1)/stamps/eco.key && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(eco_script) RUN_LOG_NAME_STEM=6_eco $(eco_settings) && \
+	  $(call orfs,$(1)) $(eco_steps) $(eco_settings) && \
+	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && cp 6_1_fill.sdc 6_final.sdc && \
+	  mv $(BUILD_DIR)/$(1)/stamps/eco.next $(BUILD_DIR)/$(1)/stamps/eco.key && \
+	  mv $(BUILD_DIR)/$(1)/stamps/eco.next.inputs $(BUILD_DIR)/$(1)/stamps/eco.key.inputs && \
+	  echo "$(1) eco: done"; \
+	fi
+endef
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
+
 # Floorplan and scan targets on the placed database
 .PHONY: $(addsuffix -check,$(LEVELS))
 $(addsuffix -check,$(LEVELS)): %-check: %-place

@@ -7,7 +7,8 @@
 # router could not clear them. Each gated tree with no more sinks than
 # CLOCK_COLLAPSE_SINKS is rebuilt as one buffer of CLOCK_COLLAPSE_BUFFER at
 # the centre of its sinks, whose slower stage stands in for the two levels
-# taken out.
+# taken out. The kept net loses the root's non-default rule: left on, its
+# wide wires reached 4,608 flop pins and doubled the router's violations.
 
 proc collapse_tree {net} {
   set buffers {}
@@ -67,6 +68,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set output [[$keep findITerm Y] getNet]
+
+  # Take the root's wide rule off, since the net now reaches the flops' pins
+  $output setNonDefaultRule NULL
   set x 0
   set y 0
   foreach sink $sinks {

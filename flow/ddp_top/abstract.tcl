@@ -10,15 +10,25 @@ set block [ord::get_db_block]
 set cell [$block getName]
 puts "abstract: $cell at the $::env(ABSTRACT_CORNER) corner from $::env(ABSTRACT_ODB)"
 
-# Read the partition's constraints
+# Read the partition's constraints without their input drivers, because
+# write_timing_model counts the clock port's driving cell into every arc and
+# makes the top's hold look better. set_drive 0 after reading them left the
+# clock tree arcs 10 ps longer and the hold constraints 7 ps shorter.
+set copies $::env(ABSTRACT_DIR)/sdc_${cell}_$::env(ABSTRACT_CORNER)
+file mkdir $copies
 foreach sdc $::env(ABSTRACT_SDC) {
-  read_sdc $sdc
+  foreach file [glob [file dirname $sdc]/*.sdc] {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    regsub -all -line {^\s*set_driving_cell\s.*$} $text {} text
+    set channel [open $copies/[file tail $file] w]
+    puts -nonewline $channel $text
+    close $channel
+  }
+  read_sdc $copies/[file tail $sdc]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Drop the input drivers, because write_timing_model would count the clock
-# port's driving cell into every arc and make the top's hold look better.
-set_drive 0 [all_inputs]
 
 # Take routed parasitics where they exist
 if {[info exists ::env(ABSTRACT_SPEF)] && [file exists $::env(ABSTRACT_SPEF)]} {

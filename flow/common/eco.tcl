@@ -1,0 +1,220 @@
+# Timing ECO on the routed level
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set_thread_count $::env(NUM_CORES)
+set start [clock seconds]
+
+# Read the finished base variant
+set base $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $base/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The finish stage extracts with the rules and via resistances that
+# sign-off uses, so its SPEF stands in for sign-off's at every corner. Nets
+# that the repair changes are estimated from placement, and the rest keep
+# their extracted values.
+foreach corner [sta::scenes] {
+  read_spef -corner $corner $base/6_final.spef
+}
+est::set_parasitics_src placement
+
+# Constrain against the mean clock arrival of the routed tree
+set ::clock_tree_built 1
+source $::env(BLOCK_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Report the slack before
+set ::slack_report $::env(REPORTS_DIR)/6_eco_before.rpt
+source $::env(SLACK_REPORT_TCL)
+report_check_types -max_slew -max_capacitance -violators
+
+# Record each cell's master and place, and each net's pins
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+      {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+}
+set nets {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets [$net getName] [net_pins $net]
+  }
+}
+
+# Open the routing for changes
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route -start_incremental
+
+# Buffer each port whose net meets logic directly. The scan ports were
+# stitched after the flow buffered the ports. Tied outputs keep their tie
+# cell.
+set core [$block getCoreArea]
+set micron [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set direct 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set cell [[sta::find_instance [$inst getName]] liberty_cell]
+    if {$cell ne "NULL" && ![$cell is_buffer] && ![$cell is_inverter]
+        && [[$inst getMaster] getType] ni {CORE_TIEHIGH CORE_TIELOW}} {
+      set direct 1
+    }
+  }
+  if {!$direct} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max([$box xCenter], [$core xMin]), [$core xMax]) / double($micron)}]
+  set y [expr {min(max([$box yCenter], [$core yMin]), [$core yMax]) / double($micron)}]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  if {[$bterm getIoType] eq "INPUT"} {
+    insert_buffer -net [sta::find_net [$net getName]] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+  } else {
+    insert_buffer -load_pins [sta::find_pin [$bterm getName]] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name port_buffer_$name -net_name port_net_$name
+  }
+  puts "Port [$bterm getName]: buffered at ($x, $y)"
+  incr port_buffers
+}
+
+# Repair slew and capacitance, then setup
+repair_design -slew_margin 5 -cap_margin 5 -verbose
+repair_timing -setup -setup_margin 5 -verbose
+
+# Repair hold with SLVT buffers only. Their delay grows the least from the
+# fast corner to the slow one, so they cost the least setup for the hold
+# they add.
+set_dont_use {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}
+repair_timing -hold -hold_margin 5 -verbose
+
+# Mend the hold misses that repair_timing leaves where one more buffer,
+# at most 20 ps at the slow corner, still meets setup
+set leftover {}
+foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+  if {[$path_end slack] < 0} {
+    lappend leftover [get_full_name [$path_end pin]]
+  }
+}
+set mended 0
+foreach name $leftover {
+  set pin [sta::find_pin $name]
+  if {[get_property $pin slack_max] > 20} {
+    incr mended
+    insert_buffer -load_pins $pin -buffer_cell BUFx2_ASAP7_75t_SL \
+      -buffer_name hold_mend_$mended -net_name hold_mend_net_$mended
+  }
+}
+puts "Hold: [llength $leftover] endpoints left by repair_timing, $mended mended"
+
+# Legalize the new and resized cells and hold every other cell in place
+set added 0
+set resized 0
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+puts "ECO cells: $added added ($port_buffers port buffers), $resized resized, $removed removed"
+
+# Drop the wires of every net whose pins changed or moved
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+}
+puts "ECO nets: $rerouted to reroute"
+
+# Route the changed nets
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  # The router can stop on a pin of an untouched neighbour that has lost
+  # its access point (DRT-1231). Route every signal net again from the
+  # kept global routes.
+  utl::warn FLW 933 "Detailed routing stopped ($message), so every signal net is routed again"
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $drc_report -verbose 1
+}
+set violations 0
+if {[file exists $drc_report]} {
+  set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
+}
+if {![design_is_routed]} {
+  utl::error FLW 931 "The ECO left nets unrouted."
+}
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+# Record the counts
+set minutes [expr {([clock seconds] - $start) / 60.0}]
+set summary [open $::env(REPORTS_DIR)/6_eco.rpt w]
+puts $summary "Cells added        $added (port buffers $port_buffers)"
+puts $summary "Cells resized      $resized"
+puts $summary "Hold endpoints     [llength $leftover] left by repair_timing, $mended mended"
+puts $summary "Cells removed      $removed"
+puts $summary "Nets rerouted      $rerouted"
+puts $summary "Router violations  $violations"
+puts $summary [format "Run time           %.1f min" $minutes]
+close $summary
+puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
+if {$violations > 0} {
+  utl::error FLW 932 "The ECO routing has $violations violations, listed in $drc_report."
+}
+
+# Write the variant's filled database for the finish steps
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
