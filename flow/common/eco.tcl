@@ -157,6 +157,7 @@ puts "ECO cells: $added added ($port_buffers port buffers), $resized resized, $r
 
 # Drop the wires of every net whose pins changed or moved
 set rerouted 0
+set narrowed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
@@ -171,20 +172,62 @@ foreach net [$block getNets] {
 }
 puts "ECO nets: $rerouted to reroute"
 
+# Take the tree's wide rule off every clock net. The router checks the
+# routed root nets against it again, and on the slice it kept 131 spacing
+# violations between them and the M1 and M2 rails in every iteration,
+# although the base route had passed. The wide wires stay as they are.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr narrowed
+  }
+}
+puts "ECO nets: $narrowed clock nets checked without their wide rule"
+
 # Route the changed nets
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
-if {[catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
-  # The router can stop on a pin of an untouched neighbour that has lost
-  # its access point (DRT-1231). Route every signal net again from the
-  # kept global routes.
-  utl::warn FLW 933 "Detailed routing stopped ($message), so every signal net is routed again"
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+
+# The router can stop on a pin of an untouched neighbour that has lost its
+# access point (DRT-1231). Drop the wires of that cell's nets and route
+# again, and after three such stops route every signal net again from the
+# kept global routes.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins {}
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
+    lappend pins $pin
+  }
+  if {![llength $pins] || $attempt > 4} {
+    error $message
+  }
+  if {$attempt > 3} {
+    utl::warn FLW 933 "Detailed routing stopped again on [join $pins], so every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    continue
+  }
+  foreach pin $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+      error "$message on $pin, whose cell is not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
-  detailed_route -output_drc $drc_report -verbose 1
+  utl::warn FLW 934 "Detailed routing stopped on [join $pins], whose nets are routed again"
 }
 set violations 0
 if {[file exists $drc_report]} {

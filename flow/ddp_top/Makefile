@@ -44,8 +44,7 @@ route_listed  := grt route
 finish_listed := final
 
 # The routed partitions' layouts go into the top's GDS once they exist
-PARTITION_GDS := $(foreach block,$(PARTITIONS),$(firstword $(wildcard \
-  $(BUILD_DIR)/$(block)/results/asap7/$(block)/eco/6_final.gds $(BUILD_DIR)/$(block)/6_final.gds)))
+PARTITION_GDS := $(wildcard $(foreach block,$(PARTITIONS),$(BUILD_DIR)/$(block)/6_final.gds))
 
 orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/config.mk \
   WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
@@ -54,11 +53,9 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 .PHONY: all abstract synth floorplan place cts route finish timing congestion image final_image clock_cts clock_final clean
 all: timing congestion image clock_cts clock_final
 
-# Partition databases: the timing ECO's result, else the last stage that the
-# partition flow copied out
+# Partition databases: the last stage that the partition flow copied out
 define latest
-$(firstword $(wildcard $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco/6_final.odb \
-  $(addprefix $(BUILD_DIR)/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+$(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 endef
 ddp_slice_ODB    ?= $(call latest,ddp_slice)
 ddp_cmpl_ODB     ?= $(call latest,ddp_cmpl)
