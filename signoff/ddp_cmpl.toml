@@ -52,22 +52,36 @@ names = [
 reason = "reserved bits of the slices' command words carry nothing"
 
 # Port budgets, from the mean clock arrival at the port registers
+# Data inputs come from top-level registers and take a 20 ps minimum input
+# delay (doc/plan.rst, Port budgets). The other inputs keep 0.
 [[timing.port]]
 name = "*"
-input_ns = [0.0, 0.300]
+input_ns = [0.020, 0.300]
 output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "test_mode"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
 name = "cmd*_data*"
 modes = ["func"]
-input_ns = [0.0, 0.658]
+input_ns = [0.020, 0.608]
 
 [[timing.port]]
 name = "cmd*_valid"
 modes = ["func"]
-input_ns = [0.0, 0.558]
+input_ns = [0.020, 0.558]
 
 [[timing.port]]
 name = "cmd*_ready"
@@ -99,4 +113,4 @@ output_ns = [0.0, 0.658]
 [[timing.port]]
 name = "inj_*"
 modes = ["func"]
-input_ns = [0.0, 0.658]
+input_ns = [0.020, 0.608]
