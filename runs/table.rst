@@ -132,3 +132,36 @@ beside this table.
      - 0
      - 2,711
      - r05_first_full_pass
+   * - 6
+     - e8e1a93
+     - ``ddp_slice``
+     - GDS, sign-off
+     - -22.8
+     - -69
+     - -4.0
+     - 0
+     - 0
+     - (pending)
+     - r06_closure
+   * - 6
+     - e8e1a93
+     - ``ddp_cmpl``
+     - GDS, sign-off
+     - -30.0
+     - -1,113
+     - -9.7
+     - 0
+     - 0
+     - 6,712
+     - r06_closure
+   * - 6
+     - e8e1a93
+     - ``ddp_top``
+     - detailed route, still running
+     - -
+     - -
+     - -
+     - 0 after global route (4 cells over after repair)
+     - -
+     - -
+     - r06_closure

@@ -18,6 +18,12 @@ sdc = ["constraints/ddp_cmpl/shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 
+# The chip-level bench also builds the slices, whose interval and context
+# SRAMs need their model
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -9,44 +9,44 @@ It is built in ASAP7 at 1.2 GHz with OpenROAD-flow-scripts as an L-shaped top
 level with four hardened slices (128 flows each) and a completion partition,
 36 SRAMs in all.
 
-![Routed slice](runs/ddp_slice_final.png)
+![Routed completion partition](runs/ddp_cmpl_final.png)
 
-The picture shows the routed slice of run 5 (commit a18b69f): the four
-page-table SRAMs in the west column, the interval and context SRAMs at the
-south end of the east edge, and the logic between them. The routed top of
-the same run, as the flow's final report draws it, is in
-runs/ddp_top_final.png, with the notch left empty, and the placed top in
-runs/ddp_top_place.png.
+The picture shows the routed completion partition of run 6: the four
+completion-queue SRAMs in two columns at the north end, facing the logic,
+and the input FIFOs, coalescers and the DMA and completion ports below them.
+The routed slice of the same run is in runs/ddp_slice_final.png, and the
+routed top of run 5, with the notch left empty, in runs/ddp_top_final.png.
 
 ## State
 
-The design is not signed off. In the first full pass (run 5,
-runs/r05_first_full_pass.rst) the slice and the top went from RTL through
-scan, clock tree, routing and GDS, and the completion partition through
-global routing, whose detailed route did not converge in the time the run
-had. The top was built against the completion partition's clock-tree
-database, and its GDS leaves that partition empty. The sign-off command ran
-in full on the slice, and on the top as the record states. The RTL is frozen
-(see below). Setup and hold are not met, and each miss stands in
-signoff/pending. The bench
-figures come from commit 1ef91ff (CI of commit b55e4a5), the layout figures
-from run 5 (flows of commit a18b69f, top flow of commit 0e12ad8), as
-runs/table.rst lists.
+The design is not signed off. In run 6 (runs/r06_closure.rst) both
+partitions went from RTL to GDS with no router violation, and the sign-off
+command ran on each. The completion partition, which did not finish
+detailed routing in run 5, routed clean after eight iterations once the
+cell density over its tables came down. Setup misses by up to 30 ps in the
+partitions, and each level has a few hold and slew misses. The top of run 6
+was still being routed when these figures were written, so the top's
+figures are run 5's, on the completion partition's clock-tree view, and
+flat timing has not run. The RTL is frozen (see below). Every miss stands
+in signoff/pending. The bench figures come from CI of commit e8e1a93 (from a
+clean clone, 7 jobs passed in 26 minutes), the partitions' layout
+figures from run 6 (flows of commit e8e1a93), and the top's from run 5
+(top flow of commit 0e12ad8), as runs/table.rst lists.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slow corner, routed: slice -11.8 ps, completion partition -75.0 ps at global route (not routed), top -666.9 ps, after a route without the repair that follows global routing; flat not run | run 5 |
-| Hold met at every level and flat | routed, worst corner: slice -21.7 ps, completion partition -69.3 ps at global route, top -39.6 ps; flat not run | run 5 |
-| Partition utilization 53% | placed: slice 54.9%, completion partition 54.6%; routed: slice 57.5%, completion partition 61.1% at global route | run 5 |
-| SLVT at most 25% of cells per level | slice 16.9%, completion partition 8.2% (global route), top 10.3% (routed) | run 5 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.46%; completion partition and top not run, since the completion partition has no GDS | run 5 |
-| Spare cells at 2% of cell area, 20 um to each type | slice 1.78% and 18.4 um, completion partition 1.71% and 19.0 um (global route), top 2.95% and 95.5 um, a repair buffer west of u_slice0 (routed) | run 5 |
+| Setup met at every level and flat | slow corner, routed: slice -22.8 ps (6 endpoints), completion partition -30.0 ps (126 endpoints), top -666.9 ps (run 5, routed without the repair after global routing); flat not run | run 6, run 5 |
+| Hold met at every level and flat | routed, worst corner: slice -4.0 ps and completion partition -9.7 ps, each on one shift hop; top -39.6 ps (run 5); flat not run | run 6, run 5 |
+| Partition utilization 53% | placed: slice 54.9%, completion partition 55%; routed: slice 56.6%, completion partition 58.0% | run 6 |
+| SLVT at most 25% of cells per level | slice 17.5%, completion partition 8.9%, top 10.3% (run 5) | run 6, run 5 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice and completion partition as runs/r06_closure.rst gives them; top not run | run 6 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 2.95% and 95.5 um (run 5) | run 6, run 5 |
 | Channels between partitions under 12 um | 10.0 um each | run 5 |
-| Port registers within the skew bound of their mean | slice 28.0 ps, completion partition 10.8 ps (global route), top 31.2 ps after the tree, 79 ps routed at three transport registers (the sign-off command bounds it at 5% of the period, 41.7 ps; the own measurement holds 30 ps) | run 5 |
+| Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps (own bound 30 ps, the sign-off command's 41.7 ps); top 79 ps at three transport registers (run 5) | run 6, run 5 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
-| Testbench, coverage, mutants | all runs pass; lines 99.85%, branches 98.9%; mutants 29 of 30 and 19 of 20 at the top (CI of commit b55e4a5), 24 of 30 and 18 of 20 in the slice's own draw (run 5) | CI, run 5 |
+| Testbench, coverage, mutants | all 11 runs pass; coverage passes; mutants pass at the top; 27 of 30 and 18 of 20 in the slice's own draw | commit e8e1a93, run 6 |
 
 ## RTL freeze
 
@@ -64,22 +64,29 @@ within the two points that the floorplan check allows. Widths of 82.8 um and
 
 ## Open items
 
-- Timing is not met at any level. In the routed slice, 10 endpoints in the
-  command split miss setup by up to 11.8 ps, and the input-port registers
-  miss hold by up to 21.7 ps, because their zero minimum input delay leaves
-  no window once their clock comes late. The completion partition carries
-  the tree's worst skew (136 ps) and 4,578 hold buffers on scan hops.
-- The completion partition did not finish detailed routing in run 5: its
-  first iteration left 34,842 violations on M2 to M6 after 43 minutes. The
-  top was therefore built against the completion partition's clock-tree
-  database, not its routed one, and flat timing has not run.
-- Spare cells are sized at 2% after global placement, so the tree and hold
-  repair bring the share below 2% (1.78% in the routed slice).
-- The slice's own mutant draw catches 24 of 30 (80%, at least 85 needed).
-  The survivors sit in the SECDED correction term, the reset bypass, a merge
-  slot mask and the page mask constant.
-- Six of the slice's scan ports are stitched straight to flops, with no port
-  buffer, and three scan inputs exceed the 320 ps slew limit.
+- Timing is not met at any level. The routed slice misses setup by up to
+  22.8 ps in its command split, and the completion partition by up to
+  30.0 ps at 126 endpoints from the hold buffer's read select. Each
+  partition has one shift hop that misses hold by a few picoseconds. The
+  timing ECO stage (`make eco`) closed the slice of run 5 at sign-off, but
+  on the slice of run 6 its incremental route stopped on a pin that had lost
+  its access point and ended with 29 violations, so the partitions are
+  signed off on their base layouts.
+- The completion partition's scan-enable nets break the 320 ps slew limit
+  at 72 pins (worst 387.7 ps), and the slice's scan_out[6] port buffer at
+  one (324.2 ps).
+- The top of run 6 is built against the completion partition's
+  global-route view. Its repair after global routing spends most of its
+  45 minutes on the scan hops between partitions, which the flow times at
+  the functional period although only shift mode uses them.
+- Flat timing has not run, since the routed top of run 6 is not finished.
+  The top's scan shift simulation passed on run 5's top with the run-5
+  partitions (28,712 flops in 16 chains), not yet on run 6.
+- Routed utilization is 56.6% in the slice and 58.0% in the completion
+  partition, against 53%. Both were placed within the two points that the
+  floorplan check allows.
+- The slice's own mutant draw catches 27 of 30. The three survivors change
+  only syndromes that the error injection cannot produce.
 - The design comes to 110,342 synthesized cells at the largest allowed HOLES
   (5), short of the planned 117,000. Nothing was added to reach it.
 - The slice's merge cycle ends at +50 ps at placement, short of the 80 ps
@@ -109,6 +116,7 @@ package `rumur`) for the protocol models.
 | `make place` | both partitions through placement |
 | `make top-place` | the top level through placement, from the partitions' abstracts |
 | `make layout` | every level to GDS: both partitions side by side, then their abstracts and the top |
+| `make eco` | the timing ECO stage of both partitions, in the variant `eco` beside the signed-off base |
 | `make signoff` | `make layout`, then `signoff run` on every level and the own scripts (four-state simulation, scan shift simulation, flat timing, target measurements, spare report and their failing cases), each step's verdict in `build/signoff-steps` |
 | `make -C flow ddp_slice-final-image`, `make -C flow/ddp_top final_image` | pictures of the routed levels |
 | `scripts/run_bench.sh` | a local Verilator build of the testbench |
