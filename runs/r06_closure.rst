@@ -133,7 +133,7 @@ Results
      - ``ddp_slice``
      - ``ddp_cmpl``
    * - Sign-off verdict
-     - FAIL (see below)
+     - FAIL, 24 checks pass; fails electrical, sdc and record, slack open
      - FAIL, 18 checks pass
    * - Setup slack, slow corner
      - -22.8 ps (6 of 8,365 endpoints)
@@ -159,6 +159,15 @@ Results
    * - Port register skew against the mean, own bound 30 ps
      - 26.5 ps slow, 22.0 ps fast
      - 26.3 ps slow, 13.9 ps fast (north edge)
+   * - Static IR drop, worst rail
+     - 0.48% (3.3 mV)
+     - 0.54% (3.8 mV)
+   * - Power on the workload
+     - 44.3 mW
+     - 31.9 mW
+   * - Mutants in the level's own draw
+     - 27 of 30, control 18 of 20
+     - see below
    * - Scan chains, flushed in simulation
      - 8 chains, 3,943 flops, pass
      - 8 chains, 10,235 flops, pass
@@ -175,7 +184,9 @@ What failed or went unchecked
   table flops at 64.0 ps of clock slew at the typical corner, limit 60).
 - The slice's sign-off run failed sdc, because its file still held the
   data inputs to a zero minimum delay. The file states the new budgets
-  since.
+  since. It also failed record on a pending row that nothing failed under
+  any more, removed since, and wrote the slice's figures to
+  runs/signoff.csv.
 - The top of run 6 was not finished, so the top has no run-6 sign-off,
   flat timing did not run, and the top's scan shift simulation did not run
   on run 6. On run 5's top with run 5's partitions (the completion

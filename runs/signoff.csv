@@ -6,7 +6,22 @@ ddp_cmpl,excepted_endpoints,0
 ddp_cmpl,exceptions,4
 ddp_cmpl,hold_slack_ns,-0.009718
 ddp_cmpl,period_ns,0.833
+ddp_cmpl,power_mw,31.8708
 ddp_cmpl,setup_slack_ns,-0.029982
 ddp_cmpl,synth_cells,31787
 ddp_cmpl,timed_endpoints,42706
 ddp_cmpl,wire_length_um,369163
+ddp_slice,bench_latency_cycles,14
+ddp_slice,bench_port_mpps,600.2
+ddp_slice,cell_area_um2,3255.25
+ddp_slice,core_area_um2,13343.8
+ddp_slice,die_area_um2,13612.8
+ddp_slice,excepted_endpoints,0
+ddp_slice,exceptions,4
+ddp_slice,hold_slack_ns,-0.00396
+ddp_slice,period_ns,0.833
+ddp_slice,power_mw,44.2745
+ddp_slice,setup_slack_ns,-0.02275
+ddp_slice,synth_cells,17561
+ddp_slice,timed_endpoints,17086
+ddp_slice,wire_length_um,168167

@@ -141,7 +141,7 @@ beside this table.
      - -4.0
      - 0
      - 0
-     - (pending)
+     - 3,255
      - r06_closure
    * - 6
      - e8e1a93

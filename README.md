@@ -41,7 +41,7 @@ figures from run 6 (flows of commit e8e1a93), and the top's from run 5
 | Hold met at every level and flat | routed, worst corner: slice -4.0 ps and completion partition -9.7 ps, each on one shift hop; top -39.6 ps (run 5); flat not run | run 6, run 5 |
 | Partition utilization 53% | placed: slice 54.9%, completion partition 55%; routed: slice 56.6%, completion partition 58.0% | run 6 |
 | SLVT at most 25% of cells per level | slice 17.5%, completion partition 8.9%, top 10.3% (run 5) | run 6, run 5 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice and completion partition as runs/r06_closure.rst gives them; top not run | run 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.48%, completion partition 0.54% (worst rail, ideal supplies at the M6 pins); top not run | run 6 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 2.95% and 95.5 um (run 5) | run 6, run 5 |
 | Channels between partitions under 12 um | 10.0 um each | run 5 |
 | Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps (own bound 30 ps, the sign-off command's 41.7 ps); top 79 ps at three transport registers (run 5) | run 6, run 5 |
