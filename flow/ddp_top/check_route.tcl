@@ -35,10 +35,11 @@ if {$latest ne ""} {
 set arguments [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
 if {$congested && [lsearch $arguments -allow_congestion] >= 0} {
   utl::warn FLW 921 "Global route left $congested congested cells, allowed in this run only."
-} elseif {$congested && [string match */congestion_post_* $latest] && $congested <= 10} {
-  # A few cells over after the incremental routes that follow repair are
-  # left to the detailed router (route_layers.tcl)
-  utl::warn FLW 922 "Global route left $congested congested cells after repair ([file tail $latest]), left to the detailed router"
+} elseif {$congested && $congested <= 10} {
+  # The first route stops on any overflow, so what is left here comes from
+  # the incremental routes after repair, which may leave a few cells over
+  # (route_layers.tcl). The router writes them all to one report.
+  utl::warn FLW 922 "Global route left $congested congested cells after repair, left to the detailed router"
 } elseif {$congested} {
   error "Global route left $congested congested cells"
 } else {
