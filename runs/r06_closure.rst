@@ -107,9 +107,9 @@ variant.
 Top
 ---
 
-The top was built from the slice's routed base and the completion
-partition's global-route database, since the completion partition had not
-finished routing when the top had to start. After the tree the worst port
+The first three attempts at the top were built from the slice's routed
+base and the completion partition's global-route database, since the
+completion partition had not finished routing when the top had to start. After the tree the worst port
 register stood 37.0 ps from the mean. Its route stage stopped twice. The
 first time, the incremental global route after 26 minutes of repair ended
 with two cells one track over beside ``u_cmd_transport2`` (GRT-0116); the
@@ -121,7 +121,12 @@ partitions, which the flow times at the functional period, for example::
 
     -230.973 ps at u_slice3/scan_in[2]
 
-The third attempt was still routing when this record was written.
+The third attempt stopped on the same check with four cells over, because
+the incremental routes write their overflow to the first route's report
+and the check looked for their own. The check now passes up to ten
+congested cells after repair. A fourth attempt, built against the routed
+views of both partitions, was started at 11:10 UTC and had not finished
+when this record was written.
 
 Results
 -------

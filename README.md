@@ -75,10 +75,13 @@ within the two points that the floorplan check allows. Widths of 82.8 um and
 - The completion partition's scan-enable nets break the 320 ps slew limit
   at 72 pins (worst 387.7 ps), and the slice's scan_out[6] port buffer at
   one (324.2 ps).
-- The top of run 6 is built against the completion partition's
-  global-route view. Its repair after global routing spends most of its
-  45 minutes on the scan hops between partitions, which the flow times at
-  the functional period although only shift mode uses them.
+- The top of run 6 stopped three times at the route stage, on a few
+  congested cells left by the incremental routes after repair, which the
+  flow now passes to the detailed router. A fourth attempt, against the
+  routed views of both partitions, had not finished at this commit. The
+  repair after global routing spends most of its 45 minutes on the scan
+  hops between partitions, which the functional mode times at the clk
+  period through the partitions' views.
 - Flat timing has not run, since the routed top of run 6 is not finished.
   The top's scan shift simulation passed on run 5's top with the run-5
   partitions (28,712 flops in 16 chains), not yet on run 6.
