@@ -55,7 +55,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/ddp_ref.sv",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeram7_128x64"
   ],
   "platform": "asap7",
   "flow": {
