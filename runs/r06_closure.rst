@@ -172,7 +172,7 @@ Results
      - 31.9 mW
    * - Mutants in the level's own draw
      - 27 of 30, control 18 of 20
-     - see below
+     - not run to the end
    * - Scan chains, flushed in simulation
      - 8 chains, 3,943 flops, pass
      - 8 chains, 10,235 flops, pass
@@ -183,8 +183,10 @@ What failed or went unchecked
 - The completion partition's sign-off run failed bench, coverage, mutants,
   gatesim, power and IR because its file did not give the model of the
   slices' 128x64 SRAM, which the chip-level bench builds. The model is
-  given since, and those checks were run again on their own (see
-  runs/signoff.csv and the table). It also fails slack, electrical (72
+  given since. Power and IR were run again on their own and pass (31.9 mW,
+  0.54%). Bench, coverage, mutants and gatesim of the completion partition
+  were started again and stopped unfinished, so they are unchecked at this
+  level; the same bench passes at the top and at the slice. It also fails slack, electrical (72
   scan-enable pins over the slew limit, worst 387.7 ps) and clocks (6
   table flops at 64.0 ps of clock slew at the typical corner, limit 60).
 - The slice's sign-off run failed sdc, because its file still held the
