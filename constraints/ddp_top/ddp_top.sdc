@@ -71,9 +71,11 @@ set_output_delay {*}$pclk_mean -min 0 $apb_outputs
 # North edge resets
 # rst_n and presetn assert asynchronously and are released through the reset
 # synchronizers. The input delays only give each one the clock of its domain,
-# and the bound below replaces their timing.
-set_input_delay {*}$clk_mean 0 [get_ports rst_n]
-set_input_delay {*}$pclk_mean 0 [get_ports presetn]
+# and the bound below replaces their timing. They name the clock alone: from
+# the mean arrival at the port registers, 744 ps at the slow corner, the bound
+# of one period would have left 89 ps from the pin to the synchronizers.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock pclk 0 [get_ports presetn]
 
 # Bound both resets to one clk period and drop their hold checks, which the
 # synchronizers make meaningless.

@@ -18,3 +18,9 @@ set_max_delay 10000 -from [get_ports scan_en]
 # bound would count the whole clk insertion delay against a shift path.
 set_max_delay 10000 -from [get_ports {scan_in[15]}]
 set_max_delay 10000 -to [get_ports {scan_out[15]}]
+
+# The partitions' views give their pins no slew limit, so a net between a
+# partition's output and another's input was never buffered: a scan hop from
+# u_slice0 to u_slice3 reached 1,408 ps at the clock tree stage. Give every
+# pin the kit's 320 ps, the limit that sign-off applies.
+set_max_transition 320 [current_design]

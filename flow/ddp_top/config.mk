@@ -53,6 +53,7 @@ export SCAN_SEGMENTS        = $(WORK_HOME)/../ddp_slice/scan_chains.txt $(WORK_H
 
 # Files that the hooks after synthesis source, for the stage stamps
 export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
+                            $(FLOW_DIR)/ddp_top/test_mode_tree.tcl \
                             $(FLOW_DIR)/common/spare_cells.tcl \
                             $(SCAN_SEGMENTS) \
                             $(FLOW_DIR)/ddp_top/slack.tcl \
