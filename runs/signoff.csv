@@ -1,4 +1,6 @@
 name,figure,value
+ddp_cmpl,bench_latency_cycles,14
+ddp_cmpl,bench_port_mpps,600.2
 ddp_cmpl,cell_area_um2,6711.6
 ddp_cmpl,core_area_um2,16531.2
 ddp_cmpl,die_area_um2,16816.4
