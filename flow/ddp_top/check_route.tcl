@@ -36,9 +36,8 @@ set arguments [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUT
 if {$congested && [lsearch $arguments -allow_congestion] >= 0} {
   utl::warn FLW 921 "Global route left $congested congested cells, allowed in this run only."
 } elseif {$congested && $congested <= 10} {
-  # The first route stops on any overflow, so what is left here comes from
-  # the incremental routes after repair, which may leave a few cells over
-  # (route_layers.tcl). The router writes them all to one report.
+  # Every route may end with a few cells over (route_layers.tcl), which
+  # the detailed router clears. The router writes them all to one report.
   utl::warn FLW 922 "Global route left $congested congested cells after repair, left to the detailed router"
 } elseif {$congested} {
   error "Global route left $congested congested cells"

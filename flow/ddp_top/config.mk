@@ -73,6 +73,9 @@ export POST_CTS_TCL           = $(FLOW_DIR)/ddp_top/clock_tree.tcl
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ddp_top/route_layers.tcl
+# The first global route of run 6's top was still clearing overflow at the
+# stock 30 iterations, each report smaller than the last
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ddp_top/check_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
