@@ -29,9 +29,10 @@ set_global_routing_layer_adjustment M3-M7 0.15
 # Let every global route end with a little overflow, and leave it to the
 # detailed router; check_route.tcl stops the stage beyond ten congested
 # cells. In run 6 the repair's buffers beside u_cmd_transport2 left two cells
-# one track over (GRT-0116) after 26 minutes of repair, and the first route
-# ended its 50 iterations with one net, far_req_data3[106], one track over
-# in the two cells at its pin on u_slice3's west edge.
+# one track over (GRT-0116) after 26 minutes of repair, and in a trial
+# without the slew limit at placement the first route ended its 50
+# iterations with one net, far_req_data3[106], one track over in the two
+# cells at its pin on u_slice3's west edge.
 if {[info commands flow_global_route] eq ""} {
   rename global_route flow_global_route
   proc global_route {args} {

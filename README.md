@@ -19,32 +19,36 @@ routed top of run 5, with the notch left empty, in runs/ddp_top_final.png.
 
 ## State
 
-The design is not signed off. In run 6 (runs/r06_closure.rst) both
-partitions went from RTL to GDS with no router violation, and the sign-off
-command ran on each. The completion partition, which did not finish
-detailed routing in run 5, routed clean after eight iterations once the
-cell density over its tables came down. Setup misses by up to 30 ps in the
-partitions, and each level has a few hold and slew misses. The top of run 6
-was still being routed when these figures were written, so the top's
-figures are run 5's, on the completion partition's clock-tree view, and
-flat timing has not run. The RTL is frozen (see below). Every miss stands
-in signoff/pending. The bench figures come from CI of commit e8e1a93 (from a
-clean clone, 7 jobs passed in 26 minutes), the partitions' layout
-figures from run 6 (flows of commit e8e1a93), and the top's from run 5
-(top flow of commit 0e12ad8), as runs/table.rst lists.
+The design is not signed off. In run 6 (runs/r06_closure.rst) every level
+went from RTL to GDS with no router violation: both partitions and, on
+their routed views, the L-shaped top. The sign-off command ran on all
+three, and flat timing, the scan shift and four-state simulations and the
+target measurements ran on the routed netlists. Both partitions come out
+SIGNOFF OPEN, each miss under a pending row: setup by up to 30 ps, a few
+hold and slew misses. The top misses setup by up to 463 ps, mostly where
+`u_slice3` is reached through the south strip and the channel beside
+it, and has 211 pins over the slew limit. The RTL is frozen (see below).
+Every miss stands in signoff/pending. The bench figures come from CI of
+commit 6e498b3 (from a clean clone, 7 jobs passed in 24 minutes), the
+partitions' layout figures from run 6 (flows of commit e8e1a93), and the
+top's from run 6 (top flow of commit 6e498b3), as runs/table.rst lists.
+`make signoff` has not yet run from start to end in one clean checkout:
+a release build of commit a7fa4db rebuilt the slice with every flow
+metric equal to run 6's, and was still routing the completion partition
+when these figures were written.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slow corner, routed: slice -22.8 ps (6 endpoints), completion partition -30.0 ps (126 endpoints), top -666.9 ps (run 5, routed without the repair after global routing); flat not run | run 6, run 5 |
-| Hold met at every level and flat | routed, worst corner: slice -4.0 ps and completion partition -9.7 ps, each on one shift hop; top -39.6 ps (run 5); flat not run | run 6, run 5 |
+| Setup met at every level and flat | slow corner, routed: slice -22.8 ps (6 endpoints), completion partition -30.0 ps (126 endpoints), top -462.8 ps (183 endpoints); flat -429.6 ps (TNS -18.3 ns) | run 6 |
+| Hold met at every level and flat | routed, worst corner: slice -4.0 ps and completion partition -9.7 ps, each on one shift hop; top -11.5 ps; flat -63.0 ps (fast corner, dma_ready into u_cmpl) | run 6 |
 | Partition utilization 53% | placed: slice 54.9%, completion partition 55%; routed: slice 56.6%, completion partition 58.0% | run 6 |
-| SLVT at most 25% of cells per level | slice 17.5%, completion partition 8.9%, top 10.3% (run 5) | run 6, run 5 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.48%, completion partition 0.54% (worst rail, ideal supplies at the M6 pins); top not run | run 6 |
-| Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 2.95% and 95.5 um (run 5) | run 6, run 5 |
-| Channels between partitions under 12 um | 10.0 um each | run 5 |
-| Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps (own bound 30 ps, the sign-off command's 41.7 ps); top 79 ps at three transport registers (run 5) | run 6, run 5 |
+| SLVT at most 25% of cells per level | slice 17.5%, completion partition 8.9%, top 13.1% | run 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.48%, completion partition 0.54% (worst rail, ideal supplies at the M6 pins); top 1.39% (VDD, ideal supplies at its M7 pins) | run 6 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 10.75% and 85.0 um | run 6 |
+| Channels between partitions under 12 um | 10.00 to 10.03 um | run 6 |
+| Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps, top west edge 64.9 ps (own bound 30 ps) | run 6 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
 | Testbench, coverage, mutants | all 11 runs pass; coverage passes; mutants pass at the top; 27 of 30 and 18 of 20 in the slice's own draw | commit e8e1a93, run 6 |
 
@@ -75,16 +79,30 @@ within the two points that the floorplan check allows. Widths of 82.8 um and
 - The completion partition's scan-enable nets break the 320 ps slew limit
   at 72 pins (worst 387.7 ps), and the slice's scan_out[6] port buffer at
   one (324.2 ps).
-- The top of run 6 stopped three times at the route stage, on a few
-  congested cells left by the incremental routes after repair, which the
-  flow now passes to the detailed router. A fourth attempt, against the
-  routed views of both partitions, had not finished at this commit. The
-  repair after global routing spends most of its 45 minutes on the scan
-  hops between partitions, which the functional mode times at the clk
-  period through the partitions' views.
-- Flat timing has not run, since the routed top of run 6 is not finished.
-  The top's scan shift simulation passed on run 5's top with the run-5
-  partitions (28,712 flops in 16 chains), not yet on run 6.
+- The top misses setup by up to 462.8 ps at 183 endpoints (flat: 429.6 ps).
+  The worst paths reach `u_slice3`: its req transport registers stand near
+  the ingress hub, 240 um from the slice's west-edge pins, and the wires
+  run through the south strip and up the 10 um channel beside `u_slice2`;
+  the context hub takes rsp from transport registers clocked about 230 ps
+  after its own registers. The worst endpoint is the scan input of chain
+  15 into the APB bridge, timed in the functional mode under the clk-pclk
+  crossing bound, which counts the port's input delay (the mean clock
+  arrival) against one period, as the reset inputs did before run 6;
+  scan_out[2] misses output setup there too. Flat hold misses by up to 63.0 ps at the
+  fast corner on inputs of `u_cmpl` and of `u_rsp_transport3`.
+- The top has 211 pins over the slew limit. The test_mode net is the worst
+  (1.54 ns): the flow's hook puts a buffer at its pin, but repair_design
+  did not build its tree in the flow, although the same commands on the
+  saved placement do; the cause is not found. The others are scan-enable
+  branches of the transport registers, long wires in the south strip and
+  the channels, and inputs of the context hub.
+- Four spare flops of the top fail the pulse-width check (clock pins at
+  675 ps of slew), the top's spares stand up to 85 um from a cell (20 um
+  target) while taking 10.75% of its cell area, and the west-edge port
+  registers stand up to 64.9 ps from the mean arrival (own bound 30 ps).
+- `make signoff` has not run from start to end in one clean checkout. The
+  completion partition's detailed routing alone takes about three hours,
+  and the top about 90 minutes on four threads.
 - Routed utilization is 56.6% in the slice and 58.0% in the completion
   partition, against 53%. Both were placed within the two points that the
   floorplan check allows.
