@@ -155,13 +155,13 @@ beside this table.
      - 6,712
      - r06_closure
    * - 6
-     - e8e1a93
+     - 6e498b3
      - ``ddp_top``
-     - detailed route, still running
-     - -
-     - -
-     - -
-     - 0 after global route (4 cells over after repair)
-     - -
-     - -
+     - GDS, sign-off
+     - -462.8
+     - -11,900
+     - -11.5
+     - 0 after global route (2 cells over after repair)
+     - 0
+     - 2,767
      - r06_closure

@@ -25,9 +25,12 @@ their routed views, the L-shaped top. The sign-off command ran on all
 three, and flat timing, the scan shift and four-state simulations and the
 target measurements ran on the routed netlists. Both partitions come out
 SIGNOFF OPEN, each miss under a pending row: setup by up to 30 ps, a few
-hold and slew misses. The top misses setup by up to 463 ps, mostly where
-`u_slice3` is reached through the south strip and the channel beside
-it, and has 211 pins over the slew limit. The RTL is frozen (see below).
+hold and slew misses. The top comes out SIGNOFF FAIL with 21 checks
+passing: drc, lvs, power (215.7 mW) and IR failed only on pending rows
+that nothing failed under any more, removed since, and slack, clocks,
+electrical and levels are open. It misses setup by up to 463 ps, mostly
+where `u_slice3` is reached through the south strip and the channel
+beside it, and has 211 pins over the slew limit. The RTL is frozen (see below).
 Every miss stands in signoff/pending. The bench figures come from CI of
 commit 6e498b3 (from a clean clone, 7 jobs passed in 24 minutes), the
 partitions' layout figures from run 6 (flows of commit e8e1a93), and the
@@ -50,7 +53,7 @@ when these figures were written.
 | Channels between partitions under 12 um | 10.00 to 10.03 um | run 6 |
 | Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps, top west edge 64.9 ps (own bound 30 ps) | run 6 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
-| Testbench, coverage, mutants | all 11 runs pass; coverage passes; mutants pass at the top; 27 of 30 and 18 of 20 in the slice's own draw | commit e8e1a93, run 6 |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants pass: top 29 of 30 (control 19 of 20), slice 27 of 30 (18 of 20), completion partition 28 of 30 (20 of 20) | CI of commit 6e498b3, run 6 sign-off |
 
 ## RTL freeze
 
@@ -106,8 +109,11 @@ within the two points that the floorplan check allows. Widths of 82.8 um and
 - Routed utilization is 56.6% in the slice and 58.0% in the completion
   partition, against 53%. Both were placed within the two points that the
   floorplan check allows.
-- The slice's own mutant draw catches 27 of 30. The three survivors change
-  only syndromes that the error injection cannot produce.
+- Mutant survivors without a better test: three in the slice's draw, which
+  change only syndromes that the error injection cannot produce; two in the
+  completion partition's (a flow's open bit in one table entry, one bit of
+  the hold buffer's `ahead` count); one in the top's (an overflow target
+  bit of `u_ingress1`).
 - The design comes to 110,342 synthesized cells at the largest allowed HOLES
   (5), short of the planned 117,000. Nothing was added to reach it.
 - The slice's merge cycle ends at +50 ps at placement, short of the 80 ps
