@@ -33,7 +33,7 @@ check:
 	$(MAKE) -C flow ddp_slice-check ddp_cmpl-check
 
 # Continuous integration: each job records its verdict in build/ci
-CI_JOBS := function slice-place slice-check slice-early cmpl-place cmpl-early top-early
+CI_JOBS := function slice-place slice-check slice-early slice-scan cmpl-place cmpl-early cmpl-scan top-early
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -60,6 +60,17 @@ ci-slice-check: ci-slice-place
 
 ci-slice-early: ci-slice-place
 	$(call ci_job,slice-early,$(SIGNOFF) run signoff/ddp_slice.toml --early $(BUILD)/ddp_slice/3_place.odb --out $(BUILD)/ci-slice-early)
+
+# Scan shift through the chains stitched at placement
+ci-slice-scan: ci-slice-place
+	$(call ci_job,slice-scan,$(call placed_scan,ddp_slice))
+
+ci-cmpl-scan: ci-cmpl-place
+	$(call ci_job,cmpl-scan,$(call placed_scan,ddp_cmpl))
+
+placed_scan = NETLIST_DATABASE=$(BUILD)/$(1)/3_place.odb NETLIST_FILE=$(BUILD)/$(1)/3_place.v \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/write_netlist.tcl && \
+	  VERIFY_OUT=$(BUILD)/ci-scan scripts/scan_shift_sim.sh $(1) $(BUILD)/$(1)/3_place.v
 
 ci-cmpl-place:
 	$(call ci_job,cmpl-place,$(MAKE) -C flow ddp_cmpl-place)

@@ -15,7 +15,7 @@ The picture shows the routed completion partition of run 6: the four
 completion-queue SRAMs in two columns at the north end, facing the logic,
 and the input FIFOs, coalescers and the DMA and completion ports below them.
 The routed slice of the same run is in runs/ddp_slice_final.png, and the
-routed top of run 5, with the notch left empty, in runs/ddp_top_final.png.
+routed top of run 6, with the notch left empty, in runs/ddp_top_final.png.
 
 ## State
 
@@ -137,7 +137,7 @@ package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, both partitions through placement with the slice's floorplan check, the top's synthesis against their abstracts, and `signoff run --early` on every level |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, both partitions through placement with the slice's floorplan check and a scan shift simulation of their placed chains, the top's synthesis against their abstracts, and `signoff run --early` on every level |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Rumur models (outside CI, about 5 minutes) |
 | `make place` | both partitions through placement |
