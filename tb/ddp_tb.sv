@@ -1882,6 +1882,69 @@ module ddp_tb;
     end
   endtask
 
+  // Close every flow's buried record with an exception between its updates.
+  // The first update after the exception must open a new record, and the
+  // next one must merge into it. Each round ends one cycle later than the one
+  // before and dma_ready stalls at random, so that successive table reads of
+  // a flow fall on cycles of both parities.
+  task automatic reopen_records();
+    bit [8:0] handle;
+    int releases_before [FLOWS];
+    /*verilator unroll_disable*/
+    for (int group = 0; group < 5; group++) begin
+      wait_idle();
+
+      // bury the records below the read-ahead
+      set_ready(READY_CPL, READY_LOW);
+      /*verilator unroll_disable*/
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int i = 0; i < 8; i++)
+          send(slice / 2, filler(slice));
+      end
+      wait_sent(0);
+      wait_sent(1);
+      wait_cycles(40);
+
+      // two updates and an overlap, twice, then two updates
+      set_ready(READY_DMA, READY_RANDOM, 80);
+      /*verilator unroll_disable*/
+      for (int round = 0; round < 8; round++) begin
+        for (int port = 0; port < 2; port++) begin
+          foreach (traffic[port][i]) begin
+            if (i / 4 % 5 != group)
+              continue;
+            handle = traffic[port][i];
+            if (round == 0)
+              releases_before[handle] = book[handle].releases;
+            if (round == 2 || round == 5)
+              send(port, plan_segment(handle, 0, 6), 2);
+            else
+              send(port, next_segment(handle, 6), 2);
+          end
+        end
+        wait_sent(0);
+        wait_sent(1);
+        wait_cycles(40 + round);
+      end
+      set_ready(READY_DMA, READY_ALWAYS);
+      set_ready(READY_CPL, READY_ALWAYS);
+      wait_idle();
+
+      // expect one record for each pair of updates
+      for (int port = 0; port < 2; port++) begin
+        foreach (traffic[port][i]) begin
+          if (i / 4 % 5 != group)
+            continue;
+          handle = traffic[port][i];
+          if (book[handle].releases != releases_before[handle] + 3)
+            flow_error(handle, $sformatf("%0d records for three pairs of updates split by exceptions",
+                                         book[handle].releases - releases_before[handle]));
+        end
+      end
+      note($sformatf("records reopened after exceptions, group %0d", group));
+    end
+  endtask
+
   // Run random traffic against stalled responders
   task automatic run_stalls();
     bit [8:0] handle;
@@ -1894,6 +1957,7 @@ module ddp_tb;
     load_traffic(61);
     wait_idle();
     sweep_records(16);
+    reopen_records();
     queue_quarters();
     table_forwarding();
     short_segments = 0;
@@ -3235,6 +3299,13 @@ module ddp_tb;
     note("not-resident exceptions past 2,048");
     for (int i = 0; i < 2100; i++)
       send(i % 2, plan_segment(handle_of((i / 2) % 4, ABSENT_INDEX + i % 2), 0, 10));
+    wait_idle();
+    check_registers();
+
+    // carry the code 5 counter past 2,048 too
+    note("uncorrectable-context exceptions past 2,048");
+    for (int i = 0; i < 2100; i++)
+      send(i % 2, code_segment(5, (i / 2) % 4, i % 2, 0));
     wait_idle();
     check_registers();
 
