@@ -53,7 +53,7 @@ when these figures were written.
 | Channels between partitions under 12 um | 10.00 to 10.03 um | run 6 |
 | Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps, top west edge 64.9 ps (own bound 30 ps) | run 6 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
-| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants pass: top 29 of 30 (control 19 of 20), slice 27 of 30 (18 of 20), completion partition 28 of 30 (20 of 20) | CI of commit 6e498b3, run 6 sign-off |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants pass: top 29 of 30 (control 19 of 20), slice 27 of 30 (18 of 20), completion partition 29 of 30 (20 of 20) | CI of commit 6e498b3, run 6 sign-off; completion partition's mutants at commit ce10a14 |
 
 ## RTL freeze
 
@@ -109,11 +109,22 @@ within the two points that the floorplan check allows. Widths of 82.8 um and
 - Routed utilization is 56.6% in the slice and 58.0% in the completion
   partition, against 53%. Both were placed within the two points that the
   floorplan check allows.
-- Mutant survivors without a better test: three in the slice's draw, which
-  change only syndromes that the error injection cannot produce; two in the
-  completion partition's (a flow's open bit in one table entry, one bit of
-  the hold buffer's `ahead` count); one in the top's (an overflow target
-  bit of `u_ingress1`).
+- Eight mutant survivors have no test that catches them. In the slice's
+  draw, three change the SEC-DED correction of syndromes that the error
+  injection cannot produce (it flips code bit 0, or bits 0 and 1, of a
+  freshly written word), one stops a flow's error flag from being set
+  (the forwarding entries report the error to the same segments first),
+  and one inverts the enable of `entry1`, which differs only in cycles
+  when nothing reads it. In the completion partition's, one changes the
+  hold buffer's `ahead` count only at 3, which the two-word DMA port never
+  reaches. In the top's, one changes only which port slice 2 serves first,
+  an order that the specification leaves free, and one shows only after
+  260,096 code-5 exceptions, far beyond the bench's 40 s. These arguments
+  come from reading the RTL and from monitors in a scratch copy of the
+  bench over its eleven runs, not from a proof. The completion partition's
+  survivor in table entry 76 is caught since commit ce10a14 (29 of 30).
+- The error injection reaches only page banks 0 and 1 and data bit 0, so
+  the decoders' correction is tested at that one position.
 - The design comes to 110,342 synthesized cells at the largest allowed HOLES
   (5), short of the planned 117,000. Nothing was added to reach it.
 - The slice's merge cycle ends at +50 ps at placement, short of the 80 ps
