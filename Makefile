@@ -1,6 +1,8 @@
 # Mammatus-DDP
 
 SIGNOFF  ?= signoff
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 CORES    ?= 8
 BUILD    := build
 CI_DIR   := $(BUILD)/ci
