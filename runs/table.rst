@@ -165,3 +165,36 @@ beside this table.
      - 0
      - 2,767
      - r06_closure
+   * - 7
+     - a7fa4db
+     - ``ddp_slice``
+     - GDS, sign-off (``make signoff``, clean checkout)
+     - -22.8
+     - -69
+     - -4.0
+     - 0
+     - 0
+     - 3,255
+     - r07_release
+   * - 7
+     - a7fa4db
+     - ``ddp_cmpl``
+     - GDS, sign-off (``make signoff``, clean checkout)
+     - -30.0
+     - -1,113
+     - -9.7
+     - 0
+     - 0
+     - 6,712
+     - r07_release
+   * - 7
+     - 25e0656
+     - ``ddp_top``
+     - GDS, sign-off (``make signoff``, same checkout)
+     - -462.8
+     - -11,900
+     - -11.5
+     - 0 after global route (2 cells over after repair)
+     - 0
+     - 2,767
+     - r07_release

@@ -21,39 +21,40 @@ routed top of run 6, with the notch left empty, in runs/ddp_top_final.png.
 
 The design is not signed off. In run 6 (runs/r06_closure.rst) every level
 went from RTL to GDS with no router violation: both partitions and, on
-their routed views, the L-shaped top. The sign-off command ran on all
-three, and flat timing, the scan shift and four-state simulations and the
-target measurements ran on the routed netlists. Both partitions come out
-SIGNOFF OPEN, each miss under a pending row: setup by up to 30 ps, a few
-hold and slew misses. The top comes out SIGNOFF FAIL with 21 checks
-passing: drc, lvs, power (215.7 mW) and IR failed only on pending rows
-that nothing failed under any more, removed since, and slack, clocks,
-electrical and levels are open. It misses setup by up to 463 ps, mostly
-where `u_slice3` is reached through the south strip and the channel
-beside it, and has 211 pins over the slew limit. The RTL is frozen (see below).
-Every miss stands in signoff/pending. The bench figures come from CI of
-commit 6e498b3 (from a clean clone, 7 jobs passed in 24 minutes), the
-partitions' layout figures from run 6 (flows of commit e8e1a93), and the
-top's from run 6 (top flow of commit 6e498b3), as runs/table.rst lists.
-`make signoff` has not yet run from start to end in one clean checkout:
-a release build of commit a7fa4db rebuilt the slice with every flow
-metric equal to run 6's, and was still routing the completion partition
-when these figures were written.
+their routed views, the L-shaped top. Run 7 (runs/r07_release.rst) is
+`make signoff` in a clean checkout, which rebuilt all three levels and
+gave every stage figure, sign-off verdict and own-script result of run 6
+again. It built the partitions at commit a7fa4db and, after the top's
+global route had failed with that commit's flow, the top and all sign-off
+steps at commit 25e0656 in the same checkout.
+
+All three levels come out SIGNOFF OPEN, each miss under a pending row:
+the slice with 25 checks passing, the completion partition with 24 and
+the top with 25. The partitions miss setup by up to 30 ps and have a few
+hold and slew misses. The top misses setup by up to 463 ps, mostly where
+`u_slice3` is reached through the south strip and the channel beside it,
+has 211 pins over the slew limit, and fails its clock checks and, since
+the partitions are open, levels. Flat timing, utilization, the top's
+port skew at the west edge and its spare distance fail among the own
+scripts. The RTL is frozen (see below). Every miss stands in
+signoff/pending and below. The bench figures come from CI of commit
+b68fdc4 (from a clean clone, 9 jobs passed in 25 minutes), the layout
+figures from runs 6 and 7, as runs/table.rst lists.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slow corner, routed: slice -22.8 ps (6 endpoints), completion partition -30.0 ps (126 endpoints), top -462.8 ps (183 endpoints); flat -429.6 ps (TNS -18.3 ns) | run 6 |
-| Hold met at every level and flat | routed, worst corner: slice -4.0 ps and completion partition -9.7 ps, each on one shift hop; top -11.5 ps; flat -63.0 ps (fast corner, dma_ready into u_cmpl) | run 6 |
-| Partition utilization 53% | placed: slice 54.9%, completion partition 55%; routed: slice 56.6%, completion partition 58.0% | run 6 |
-| SLVT at most 25% of cells per level | slice 17.5%, completion partition 8.9%, top 13.1% | run 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.48%, completion partition 0.54% (worst rail, ideal supplies at the M6 pins); top 1.39% (VDD, ideal supplies at its M7 pins) | run 6 |
-| Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 10.75% and 85.0 um | run 6 |
-| Channels between partitions under 12 um | 10.00 to 10.03 um | run 6 |
-| Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps, top west edge 64.9 ps (own bound 30 ps) | run 6 |
+| Setup met at every level and flat | slow corner, routed: slice -22.8 ps (6 endpoints), completion partition -30.0 ps (126 endpoints), top -462.8 ps (183 endpoints); flat -429.6 ps (TNS -18.3 ns) | runs 6 and 7 |
+| Hold met at every level and flat | routed, worst corner: slice -4.0 ps and completion partition -9.7 ps, each on one shift hop; top -11.5 ps; flat -63.0 ps (fast corner, dma_ready into u_cmpl) | runs 6 and 7 |
+| Partition utilization 53% | placed: slice 54.9%, completion partition 55%; routed: slice 56.6%, completion partition 58.0% | runs 6 and 7 |
+| SLVT at most 25% of cells per level | slice 17.5%, completion partition 8.9%, top 13.1% | runs 6 and 7 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.48%, completion partition 0.54% (worst rail, ideal supplies at the M6 pins); top 1.39% (VDD, ideal supplies at its M7 pins) | runs 6 and 7 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 10.75% and 85.0 um | runs 6 and 7 |
+| Channels between partitions under 12 um | 10.00 to 10.03 um | runs 6 and 7 |
+| Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps, top west edge 64.9 ps (own bound 30 ps) | runs 6 and 7 |
 | About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
-| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants pass: top 29 of 30 (control 19 of 20), slice 27 of 30 (18 of 20), completion partition 29 of 30 (20 of 20) | CI of commit 6e498b3, run 6 sign-off; completion partition's mutants at commit ce10a14 |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants pass: top 29 of 30 (control 19 of 20), slice 27 of 30 (18 of 20), completion partition 29 of 30 (20 of 20) | CI of commit b68fdc4 (top); runs 6 and 7 (slice); completion partition's mutants at commit ce10a14 (28 of 30 in runs 6 and 7) |
 
 ## RTL freeze
 
@@ -103,9 +104,6 @@ within the two points that the floorplan check allows. Widths of 82.8 um and
   675 ps of slew), the top's spares stand up to 85 um from a cell (20 um
   target) while taking 10.75% of its cell area, and the west-edge port
   registers stand up to 64.9 ps from the mean arrival (own bound 30 ps).
-- `make signoff` has not run from start to end in one clean checkout. The
-  completion partition's detailed routing alone takes about three hours,
-  and the top about 90 minutes on four threads.
 - Routed utilization is 56.6% in the slice and 58.0% in the completion
   partition, against 53%. Both were placed within the two points that the
   floorplan check allows.
