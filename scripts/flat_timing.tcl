@@ -178,6 +178,7 @@ foreach {check side} {setup max hold min} {
 # Compare each level's own figure, where its run has one. The top's own run
 # times every path that starts or ends outside the partitions.
 puts "Each level alone against flat"
+puts "  (flat: paths inside the level, or for the top every path through its own logic or ports; alone: the level's own sign-off worst, ports included)"
 foreach {instance level} [concat {top ddp_top} $partitions] {
   set report [dict get $levels $level]/report.json
   foreach check {setup hold} {
@@ -199,7 +200,7 @@ foreach {instance level} [concat {top ddp_top} $partitions] {
       set channel [open $report]
       set text [read $channel]
       close $channel
-      if {[regexp "\"${check}_slack_${mode}_${corner}_ns\":\\s*(-?\[0-9.eE+-\]+)" $text -> value]} {
+      if {[regexp "\"${check}_slack_${mode}_${process}_ns\":\\s*(-?\[0-9.eE+-\]+)" $text -> value]} {
         set own [format "%.1f ps" [expr {1000.0 * $value}]]
       }
     }
