@@ -91,3 +91,12 @@ What failed or went unchecked
   no single invocation built all three levels.
 - The lock check had nothing to compare in this checkout, which stood
   outside the project's own folder.
+- The flat-timing step's comparison of each level with its own sign-off
+  figure printed "not reported" in runs 6 and 7, since it looked the
+  figure up under the session's name and not the corner's. Fixed at
+  commit 7a4033c and run again in the working build on the same
+  databases, it gives functional setup at the slow corner of -20.9 to
+  -21.3 ps flat inside the slices against -22.8 ps alone, -36.0 ps flat
+  inside the completion partition against -30.0 ps alone, and -429.6 ps
+  flat against -462.8 ps alone at the top. Only the flat figures are
+  paths inside a level, while a level's own figure includes its ports.
