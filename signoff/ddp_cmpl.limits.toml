@@ -27,3 +27,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline fixed at RTL freeze: placed cells with scan flops, spares and taps
+# (6,218 um2) and SRAMs (2,809 um2) at 53% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 17150
+max = 17500

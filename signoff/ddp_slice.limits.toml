@@ -28,3 +28,10 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.025]
+
+# outline fixed at RTL freeze: placed cells with scan flops, spares and taps
+# (3,066 um2) and SRAMs (4,254 um2) at 53% of the core
+[[goal]]
+figure = "die_area_um2"
+min = 13950
+max = 14250

@@ -89,3 +89,9 @@ min = 595
 [[goal]]
 figure = "bench_latency_cycles"
 max = 14
+
+# bounding box of the L, from the partitions' outlines at RTL freeze, the
+# channels and the edge bands
+[[goal]]
+figure = "die_area_um2"
+max = 160000
