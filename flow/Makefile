@@ -38,9 +38,9 @@ finish_orfs_stages := final
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 floorplan_variables := $(synth_variables) SCAN_EXCLUDE SRAM_KEEPOUTS
-place_variables     := $(synth_variables) SPARE_SHARE SPARE_SETS_PER_POINT SPARE_CLUSTERS SPARE_COVER SCAN_CHAINS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER
+place_variables     := $(synth_variables) SCAN_ENABLE_TCL SCAN_ENABLE_FANOUT SCAN_ENABLE_TILE SCAN_ENABLE_LEAF SCAN_ENABLE_BUFFER SPARE_SHARE SPARE_SETS_PER_POINT SPARE_CLUSTERS SPARE_COVER SCAN_CHAINS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER
 cts_variables       := $(synth_variables) BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL SCAN_HOLD_TCL SCAN_HOLD_MARGIN \
-                       CLOCK_COLLAPSE_TCL CLOCK_COLLAPSE_SINKS CLOCK_COLLAPSE_BUFFER
+                       CLOCK_COLLAPSE_TCL CLOCK_COLLAPSE_SINKS CLOCK_COLLAPSE_BUFFER CLOCK_COLLAPSE_LARGE CLOCK_COLLAPSE_SPLIT
 route_variables     := $(synth_variables) SLACK_REPORT_TCL SCAN_HOLD_TCL SCAN_HOLD_MARGIN
 finish_variables    := $(synth_variables) CLOCK_REPORT_TCL SLACK_REPORT_TCL
 

@@ -15,12 +15,16 @@ module ddp_cmpl_hold (
 
   reg  [1:0]  count;
   reg  [2:0]  write_select;
-  reg  [2:0]  read_select;
+  // The read select is kept in one copy for the head's valid and one for
+  // each third of its word. A single copy fed the valid through the entries'
+  // ahead counts and the word's 92 loads, and set the partition's worst path
+  // into u_queue.exec_slot.
+  (* keep *) reg  [2:0]  valid_select;
+  (* keep *) reg  [8:0]  read_select;
+  wire [2:0]  settled;
   reg  [1:0]  pending;
   wire [1:0]  pending_now;
-  wire [5:0]  ahead_flat;
   wire [269:0] word_flat;
-  wire [1:0]  head_ahead;
 
   // Commands granted before a new entry and not yet seen accepted
   assign pending_now = pending - {1'b0, accept};
@@ -60,18 +64,23 @@ module ddp_cmpl_hold (
       end
 
       assign word_flat[k*90 +: 90] = word;
-      assign ahead_flat[k*2 +: 2] = ahead;
+      assign settled[k] = ahead == 2'd0;
     end
   endgenerate
 
   // Head of the FIFO
-  assign head_word = ({90{read_select[0]}} & word_flat[89:0])
-                   | ({90{read_select[1]}} & word_flat[179:90])
-                   | ({90{read_select[2]}} & word_flat[269:180]);
-  assign head_ahead = ({2{read_select[0]}} & ahead_flat[1:0])
-                    | ({2{read_select[1]}} & ahead_flat[3:2])
-                    | ({2{read_select[2]}} & ahead_flat[5:4]);
-  assign head_valid = (count != 2'd0) & (head_ahead == 2'd0);
+  genvar part;
+  generate
+    for (part = 0; part < 3; part = part + 1) begin : g_part
+      wire [2:0] select = read_select[part*3 +: 3];
+
+      assign head_word[part*30 +: 30] = ({30{select[0]}} & word_flat[part*30 +: 30])
+                                      | ({30{select[1]}} & word_flat[90 + part*30 +: 30])
+                                      | ({30{select[2]}} & word_flat[180 + part*30 +: 30]);
+    end
+  endgenerate
+
+  assign head_valid = (count != 2'd0) & |(valid_select & settled);
   assign room = count != 2'd3;
 
   // Pointers
@@ -79,13 +88,16 @@ module ddp_cmpl_hold (
     if (!rst_n) begin
       count <= 2'd0;
       write_select <= 3'b001;
-      read_select <= 3'b001;
+      valid_select <= 3'b001;
+      read_select <= {3{3'b001}};
     end else begin
       count <= count + {1'b0, push} - {1'b0, pop};
       if (push)
         write_select <= {write_select[1:0], write_select[2]};
-      if (pop)
-        read_select <= {read_select[1:0], read_select[2]};
+      if (pop) begin
+        valid_select <= {valid_select[1:0], valid_select[2]};
+        read_select <= {read_select[7:6], read_select[8], read_select[4:3], read_select[5], read_select[1:0], read_select[2]};
+      end
     end
   end
 

@@ -52,8 +52,14 @@ module ddp_slice_split (
                                        write_first, write_code, write_length,
                                        write_pb, write_seq, write_flow, write_kind};
 
+  // The read select is kept in one copy for each part of the head entry.
+  // A single copy drove 406 loads through four buffer levels, 300 ps of the
+  // slice's worst path to cmd_data.
+  localparam SELECT_COPIES = 8;
+  localparam PART_BITS = (ENTRY_BITS + SELECT_COPIES - 1) / SELECT_COPIES;
+
   reg [1:0] write_pointer;
-  reg [3:0] read_select;
+  (* keep *) reg [SELECT_COPIES*DEPTH-1:0] read_select;
   reg [2:0] count;
   reg [2:0] credit;
   reg [1:0] command_index;
@@ -86,11 +92,13 @@ module ddp_slice_split (
   // Head entry
   reg [ENTRY_BITS-1:0] head;
   integer k;
+  integer b;
 
   always @* begin
     head = {ENTRY_BITS{1'b0}};
     for (k = 0; k < DEPTH; k = k + 1)
-      head = head | ({ENTRY_BITS{read_select[k]}} & entries[k*ENTRY_BITS +: ENTRY_BITS]);
+      for (b = 0; b < ENTRY_BITS; b = b + 1)
+        head[b] = head[b] | (read_select[(b / PART_BITS) * DEPTH + k] & entries[k*ENTRY_BITS + b]);
   end
 
   wire [1:0]   head_kind = head[KIND_LSB +: 2];
@@ -186,14 +194,15 @@ module ddp_slice_split (
   always @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= 2'd0;
-      read_select <= 4'b0001;
+      read_select <= {SELECT_COPIES{4'b0001}};
       count <= 3'd0;
       credit <= DEPTH;
     end else begin
       if (write)
         write_pointer <= write_pointer + 2'd1;
       if (entry_sent)
-        read_select <= {read_select[2:0], read_select[3]};
+        for (k = 0; k < SELECT_COPIES; k = k + 1)
+          read_select[k*DEPTH +: DEPTH] <= {read_select[k*DEPTH +: DEPTH-1], read_select[k*DEPTH + DEPTH-1]};
       count <= count + {2'd0, write} - {2'd0, entry_sent};
       credit <= credit - {2'd0, reserve} + {2'd0, entry_sent};
     end

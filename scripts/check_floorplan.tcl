@@ -42,7 +42,7 @@ set utilization [expr {100.0 * $used / $core_area}]
 set target $::env(UTILIZATION_TARGET)
 set tolerance $::env(UTILIZATION_TOLERANCE)
 result [expr {abs($utilization - $target) <= $tolerance}] \
-  [format "utilization %.1f%% against the target of %s%% within %s points" $utilization $target $tolerance]
+  [format "utilization %.2f%% against the target of %s%% within %s points" $utilization $target $tolerance]
 
 # Each SRAM stands upright with its back on a core edge and its pins facing
 # the logic, with the keep-out in front of its pins free of rows and cells

@@ -16,6 +16,7 @@ spef_dir=${3:-}
 out=${VERIFY_OUT:-build/verify}/targets_$level
 limit=${MEASURE_TIMEOUT:-1200}
 abstracts=${MEASURE_ABSTRACTS:-build/ddp_top/abstract}
+placed=${MEASURE_PLACED:-build/$level/3_place.odb}
 
 # Check the tools and inputs
 for tool in openroad timeout; do
@@ -40,7 +41,7 @@ for corner in slow fast; do
   log=$out/$corner.log
   start=$(date +%s)
   MEASURE_LEVEL=$level MEASURE_CORNER=$corner MEASURE_DATABASE=$database MEASURE_SPEF=$spef \
-    MEASURE_ABSTRACTS=$abstracts \
+    MEASURE_ABSTRACTS=$abstracts MEASURE_PLACED=$placed \
     timeout "$limit" openroad -no_init -no_splash -threads 4 -exit scripts/measure_targets.tcl > "$log" 2>&1
   result=$?
   grep -E '^(measure_targets|[A-Z][a-z]|  (PASS|FAIL|note)|       )' "$log"

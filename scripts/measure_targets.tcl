@@ -68,37 +68,41 @@ proc area {box} {
   return [expr {double([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin]) / $dbu / $dbu}]
 }
 
-# Measure a partition's cells, taps and SRAMs against its core
+# Measure a partition's placed cells, scan flops, spares, taps and SRAMs
+# against its core after detailed placement, and the routed figure beside it
+proc utilization_of {block} {
+  global dbu
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + [area [$inst getBBox]]}]
+    } elseif {![regexp {^(FILLER|DECAP)} [$master getName]]} {
+      set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    }
+  }
+  set core_area [area [$block getCoreArea]]
+  return [list [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
+}
+
 if {$level ne "ddp_top"} {
   puts "Utilization"
-  set core [$block getCoreArea]
-  set core_area [area $core]
-  set cell_area 0.0
-  foreach inst $cells {
-    set master [$inst getMaster]
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set placed_path $::env(MEASURE_PLACED)
+  if {![file exists $placed_path]} {
+    puts "measure_targets: missing $placed_path"
+    exit 1
   }
-  set macro_area 0.0
-  set halo_area 0.0
-  set halo_x [expr {[flow_setting $level MACRO_ROWS_HALO_X] * $dbu}]
-  set halo_y [expr {[flow_setting $level MACRO_ROWS_HALO_Y] * $dbu}]
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set macro_area [expr {$macro_area + [area $box]}]
-    set x1 [expr {max([$box xMin] - $halo_x, [$core xMin])}]
-    set x2 [expr {min([$box xMax] + $halo_x, [$core xMax])}]
-    set y1 [expr {max([$box yMin] - $halo_y, [$core yMin])}]
-    set y2 [expr {min([$box yMax] + $halo_y, [$core yMax])}]
-    set halo_area [expr {$halo_area + double($x2 - $x1) * ($y2 - $y1) / $dbu / $dbu}]
-  }
-  set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set placed_db [odb::dbDatabase_create]
+  odb::read_db $placed_db $placed_path
+  lassign [utilization_of [[$placed_db getChip] getBlock]] utilization cell_area macro_area core_area
   set target [flow_setting $level UTILIZATION_TARGET]
   set tolerance [flow_setting $level UTILIZATION_TOLERANCE]
   verdict [expr {abs($utilization - $target) <= $tolerance}] \
-    [format "utilization %.1f%% (%.0f um2 of cells and %.0f of SRAMs in %.0f of core), target %s%% within %s points" \
+    [format "utilization after detailed placement %.2f%% (%.0f um2 of cells and %.0f of SRAMs in %.0f of core), target %s%% within %s points" \
        $utilization $cell_area $macro_area $core_area $target $tolerance]
-  puts [format "       cells alone fill %.1f%% of the core outside the SRAMs and their halos" \
-          [expr {100.0 * $cell_area / ($core_area - $halo_area)}]]
+  lassign [utilization_of $block] routed routed_cells
+  puts [format "  note routed utilization %.2f%% (%.0f um2 of cells), for information" $routed $routed_cells]
 }
 
 # Share of SLVT cells, counted by instance without the taps

@@ -59,7 +59,7 @@ reason = "reserved bits of the slices' command words carry nothing"
 
 # Port budgets, from the mean clock arrival at the port registers
 # Data inputs come from top-level registers and take a 20 ps minimum input
-# delay (doc/plan.rst, Port budgets). The other inputs keep 0.
+# delay (the plan, Port budgets). The other inputs keep 0.
 [[timing.port]]
 name = "*"
 input_ns = [0.020, 0.300]
@@ -94,16 +94,17 @@ name = "cmd*_ready"
 modes = ["func"]
 output_ns = [0.0, 0.558]
 
+# The readies come straight from the top's pins (the plan, Port budgets)
 [[timing.port]]
 name = "dma_*"
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [-0.060, 0.520]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "cpl_*"
 modes = ["func"]
-input_ns = [0.0, 0.520]
+input_ns = [-0.060, 0.520]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]

@@ -54,7 +54,7 @@ reason = "reserved bits of the request words carry nothing"
 
 # Port budgets, from the mean clock arrival at the port registers
 # Data inputs come from top-level registers and take a 20 ps minimum input
-# delay (doc/plan.rst, Port budgets). The other inputs keep 0.
+# delay (the plan, Port budgets). The other inputs keep 0.
 [[timing.port]]
 name = "*"
 input_ns = [0.020, 0.300]

@@ -26,7 +26,11 @@ set_load 4 [all_outputs]
 # Each delay is the usable period less the partition's own share of it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set usable [expr {$clk_period - 25}]
+# The budgets are delays of the functional cycle. Shift keeps them at its
+# 10 ns period, since the logic outside is no slower there. Scaled with the
+# period, they left the data pins 225 ps inside a 10 ns cycle, which failed
+# shift setup at cmd0_data (run 6).
+set usable [expr {833 - 25}]
 
 # Data inputs come straight from top-level registers, so they change no
 # earlier than the fastest register's clock to output at the fast corner
@@ -49,16 +53,22 @@ set_output_delay {*}$outside -min 0 [get_ports {cmd*_ready}]
 # Placement commands to the south pins
 # The dma_ and cpl_ registers drive the top's south pins. Outside stand the
 # pins' own 420 ps and 100 ps for the top wire and pin buffers below u_cmpl.
+# The two readies come straight from the pins, whose minimum is 0 against the
+# top's mean arrival. This partition's registers may stand up to the skew
+# bound of 41.7 ps after that mean, and the top's tree to its clock pin loses
+# about 15 ps more to the early derate, so they take -60 ps and their hold is
+# repaired here. With 0, flat hold missed by 63 ps at dma_ready (run 6).
+set pin_min -60
 set_output_delay {*}$outside -max 520 [get_ports {dma_valid dma_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dma_valid dma_data[*]}]
 set_input_delay {*}$outside -max 520 [get_ports dma_ready]
-set_input_delay {*}$outside -min 0 [get_ports dma_ready]
+set_input_delay {*}$outside -min $pin_min [get_ports dma_ready]
 
 # Completions to the south pins
 set_output_delay {*}$outside -max 520 [get_ports {cpl_valid cpl_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {cpl_valid cpl_data[*]}]
 set_input_delay {*}$outside -max 520 [get_ports cpl_ready]
-set_input_delay {*}$outside -min 0 [get_ports cpl_ready]
+set_input_delay {*}$outside -min $pin_min [get_ports cpl_ready]
 
 # Evict events to the context hub
 set_output_delay {*}$outside -max [expr {$usable - 200}] [get_ports {evt_valid evt_handle[*]}]

@@ -26,7 +26,11 @@ set_load 4 [all_outputs]
 # Each delay is the usable period less the partition's own share of it.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set usable [expr {$clk_period - 25}]
+# The budgets are delays of the functional cycle. Shift keeps them at its
+# 10 ns period, since the logic outside is no slower there. Scaled with the
+# period, they left the data pins 225 ps inside a 10 ns cycle, which failed
+# shift setup at cmd0_data (run 6).
+set usable [expr {833 - 25}]
 
 # Data inputs come straight from top-level registers, so they change no
 # earlier than the fastest register's clock to output at the fast corner

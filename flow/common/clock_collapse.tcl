@@ -39,7 +39,10 @@ proc collapse_tree {net} {
 
 set block [ord::get_db_block]
 set collapse_limit $::env(CLOCK_COLLAPSE_SINKS)
-set collapse_master [[ord::get_db] findMaster $::env(CLOCK_COLLAPSE_BUFFER)]
+set collapse_small [[ord::get_db] findMaster $::env(CLOCK_COLLAPSE_BUFFER)]
+set collapse_large [[ord::get_db] findMaster $::env(CLOCK_COLLAPSE_LARGE)]
+set collapse_split $::env(CLOCK_COLLAPSE_SPLIT)
+set enlarged 0
 set collapsed 0
 set removed 0
 set emptied {}
@@ -93,12 +96,17 @@ foreach inst [$block getInsts] {
     odb::dbInst_destroy $buffer
     incr removed
   }
-  $keep swapMaster $collapse_master
+  if {[llength $sinks] > $collapse_split} {
+    $keep swapMaster $collapse_large
+    incr enlarged
+  } else {
+    $keep swapMaster $collapse_small
+  }
   $keep setLocation [expr {$x / [llength $sinks]}] [expr {$y / [llength $sinks]}]
   $keep setPlacementStatus PLACED
   incr collapsed
 }
-puts "Collapsed $collapsed gated clock trees of at most $collapse_limit sinks into one $::env(CLOCK_COLLAPSE_BUFFER) each, removing $removed buffers"
+puts "Collapsed $collapsed gated clock trees of at most $collapse_limit sinks into one buffer each ($enlarged of them $::env(CLOCK_COLLAPSE_LARGE) for more than $collapse_split sinks), removing $removed buffers"
 foreach net $emptied {
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net

@@ -57,6 +57,13 @@ export SPARE_SHARE           = 0.024
 export SCAN_CHAIN_REPORT     = $(WORK_HOME)/scan_chains.txt
 export SCAN_PORT_BUFFER      = BUFx2_ASAP7_75t_L
 export PRE_DETAIL_PLACE_TCL  = $(FLOW_DIR)/common/place_repair.tcl
+# Scan enable tree by location (scan_enable_tree.tcl): leaves of at most 24
+# pins in 12 um tiles, each level above in tiles four times as wide
+export SCAN_ENABLE_TCL    = $(FLOW_DIR)/common/scan_enable_tree.tcl
+export SCAN_ENABLE_FANOUT = 24
+export SCAN_ENABLE_TILE   = 12
+export SCAN_ENABLE_LEAF   = BUFx4f_ASAP7_75t_L
+export SCAN_ENABLE_BUFFER = BUFx8_ASAP7_75t_L
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/common/check_place.tcl
 
 # Clock tree
@@ -67,7 +74,12 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 # Gated trees of a few sinks become one smaller buffer (clock_collapse.tcl)
 export CLOCK_COLLAPSE_TCL     = $(FLOW_DIR)/common/clock_collapse.tcl
 export CLOCK_COLLAPSE_SINKS   = 16
+# The buffer is sized by its sinks: BUFx4f for up to six, BUFx6f above. A
+# BUFx4f on nine table flops gave 64 ps of clock slew at the typical corner
+# (limit 60) in run 6.
 export CLOCK_COLLAPSE_BUFFER  = BUFx4f_ASAP7_75t_L
+export CLOCK_COLLAPSE_LARGE   = BUFx6f_ASAP7_75t_L
+export CLOCK_COLLAPSE_SPLIT   = 6
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/common/cts_prepare.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/common/cts_repair.tcl

@@ -5,3 +5,8 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Build the scan enable tree
+if {$::env(SCAN_ENABLE_TCL) ne ""} {
+  source $::env(SCAN_ENABLE_TCL)
+}

@@ -11,8 +11,8 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/ddp_cmpl*.v)) $(SHARED_RTL)
 export SDC_FILE      = $(PROJECT_DIR)/constraints/ddp_cmpl/ddp_cmpl.sdc
 
 # Floorplan
-export DIE_AREA            = 0 0 105.03 160.11
-export CORE_AREA           = 0.54 0.54 104.49 159.57
+export DIE_AREA            = 0 0 108.216 160.11
+export CORE_AREA           = 0.54 0.54 107.676 159.57
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ddp_cmpl/floorplan.tcl
@@ -30,5 +30,5 @@ export SCAN_CHAINS          = clk:0-7
 
 # Targets held by scripts/check_floorplan.tcl
 export UTILIZATION_TARGET    = 53
-export UTILIZATION_TOLERANCE = 2
+export UTILIZATION_TOLERANCE = 0.5
 export PIN_EDGES             = top left bottom

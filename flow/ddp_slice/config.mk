@@ -8,8 +8,8 @@ export VERILOG_FILES = $(sort $(wildcard $(RTL_DIR)/ddp_slice*.v)) $(SHARED_RTL)
 export SDC_FILE      = $(PROJECT_DIR)/constraints/ddp_slice/ddp_slice.sdc
 
 # Floorplan
-export DIE_AREA            = 0 0 80.028 170.1
-export CORE_AREA           = 0.54 0.54 79.488 169.56
+export DIE_AREA            = 0 0 82.782 170.1
+export CORE_AREA           = 0.54 0.54 82.242 169.56
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ddp_slice/floorplan.tcl
@@ -27,5 +27,5 @@ export SCAN_CHAINS          = clk:0-7
 
 # Targets held by scripts/check_floorplan.tcl
 export UTILIZATION_TARGET    = 53
-export UTILIZATION_TOLERANCE = 2
+export UTILIZATION_TOLERANCE = 0.5
 export PIN_EDGES             = bottom

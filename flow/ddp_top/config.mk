@@ -42,6 +42,7 @@ export PLACE_DENSITY         = 0.50
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/ddp_top/fixed_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ddp_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/ddp_top/check_place.tcl
+export SCAN_ENABLE_TCL       =
 
 # Spares where the top's cells stand, and the partitions' chains joined
 # into chains 0 to 14, with the pclk flops alone on chain 15
