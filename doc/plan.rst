@@ -950,11 +950,12 @@ while its FIFO is empty, and the arbiters grant a lone request at once. The S5
 to S6 buffer has no such bypass, and that costs the cycle that would otherwise
 be left as margin. The slot wait is the only variable part without contention.
 
-A repeated wire costs about 0.7 ps/um at the slow corner, so a registered hop
-of 350 um takes about 245 ps of the 833 ps cycle. The farthest hop, from the
-ingress hub to the pins of ``u_slice3``, is about 340 um in the floorplan
-below, so one transport register each way is the most that placement can
-need.
+A repeated wire costs about 0.7 ps/um at the slow corner. Every top-level
+hop between registers has a planned length and a planned place for its
+registers (see Top-level hops), and the longest, from the ``req_`` transport
+registers of ``u_slice3`` to its pins, is about 260 um, or about 180 ps of the
+833 ps cycle. One transport register each way is therefore enough, provided
+that it stands where the plan puts it.
 
 Throughput
 ==========
@@ -1014,11 +1015,11 @@ first synthesis.
      - 80 x 170 um
      - 52.9%
    * - ``ddp_slice``, placed
-     - 3,001 um2 placed (17,561 cells)
+     - 3,073 um2 placed (17,561 cells)
      - 4,254 um2
-     - 7,255 / 0.53 = 13,689 um2
-     - 80 x 170 um
-     - 54.4%
+     - 7,327 / 0.53 = 13,824 um2
+     - 82.78 x 170.1 um
+     - 53.1%
    * - ``ddp_cmpl``, planned
      - 18,500 x 0.14 = 2,590 um2
      - 4 x 702.2 = 2,809 um2
@@ -1026,28 +1027,40 @@ first synthesis.
      - 80 x 128 um
      - 52.7%
    * - ``ddp_cmpl``, placed
-     - 6,091 um2 placed (31,787 cells)
+     - 6,248 um2 placed (31,787 cells)
      - 2,809 um2
-     - 8,900 / 0.53 = 16,792 um2
-     - 105 x 160 um
-     - 53.8%
+     - 9,057 / 0.53 = 17,088 um2
+     - 108.22 x 160.11 um
+     - 53.2%
 
-The slice is 170 um tall so that its four page-table SRAMs fit in one column
-of 4 x 42.0 = 168 um. Placed at ``HOLES`` 5, with scan flops, taps and the
-placement repair, it fills 54.4% of its 80 x 170 um outline. The completion
-partition grew to 31,787 cells, so its outline grew to 105.03 x 160.11 um,
-which it fills to 53.8% when placed. At about 110 um of width, the most that
-the southwest quarter allows beside the ingress hub, 53% needs 160 um of
-height. The placement of the top below still shows the planned 80 x 128 um.
+Utilization is measured after detailed placement as the area of the placed
+cells (scan flops, spares and taps included) and the SRAMs over the core
+area, the core being the outline less 0.54 um on each side. It must be 53%
+within half a point. The clock tree, hold buffers and routing repair add cells
+later, and the routed figure is reported beside it for information only. The
+placed cell areas in the table are those of run 6, at the outlines that were
+fixed at RTL freeze: 82.78 x 170.1 um for the slice (14,081 um2) and
+108.22 x 160.11 um for ``u_cmpl`` (17,327 um2).
+
+The slice is 170.1 um tall so that its four page-table SRAMs fit in one column
+of 4 x 42.0 = 168 um. The completion partition grew to 31,787 cells, so its
+outline grew with it. At about 110 um of width, the most that the southwest
+quarter allows beside the ingress hub, 53% needs 160 um of height. The
+placement of the top below still shows the planned 80 x 128 um.
 
 Outline and placement
 ---------------------
 
-The top is an L with a bounding box of 360 x 420 um. The northeast part
-(x from 180 to 360, y from 212 to 420, 180 x 208 um) is cut out for the
-packet-buffer controller. The L covers 151,200 - 37,440 = 113,760 um2, of which
-the partitions take 64,640 um2. Coordinates below are in um from the southwest
-corner.
+The top is an L with a bounding box of 368 x 420 um (154,560 um2). The
+partitions' outlines set its width: two slices and a channel take
+2 x 82.78 + 10 = 175.6 um of the west half, and ``u_cmpl``, ``u_slice2`` and
+``u_slice3`` side by side with two channels take 108.2 + 2 x 82.8 + 20 =
+293.8 um under the notch line, which leaves 5.8 um of margin for the core
+edge and the track grid. The northeast quarter (x from 184 to 368, y from 210
+to 420, 184 x 210 um) is cut out for the packet-buffer controller. The L
+covers 154,560 - 38,640 = 115,920 um2, of which the partitions take
+4 x 14,081 + 17,327 = 73,651 um2. Coordinates below are in um from the
+southwest corner and rounded to the um.
 
 .. list-table::
    :header-rows: 1
@@ -1057,32 +1070,36 @@ corner.
      - x, y
      - Contents and pins
    * - north band
-     - 0 to 180, 380 to 420
+     - 0 to 184, 380 to 420
      - context and APB port registers at the north pins, APB bridge
    * - ``u_slice0``
-     - 5 to 85, 210 to 380
+     - 4 to 87, 210 to 380
      - pin edge south
    * - ``u_slice1``
-     - 95 to 175, 210 to 380
+     - 97 to 180, 210 to 380
      - pin edge south
    * - ``u_cmpl``
-     - 95 to 175, 72 to 200
+     - 72 to 180, 40 to 200
      - at the inner corner, under ``u_slice1``
    * - hub region
-     - 0 to 95, 0 to 210
-     - ingress hub at the descriptor pins, context hub, registers
+     - 0 to 72, 0 to 210
+     - ingress hub at the descriptor pins, arbiters, context hub,
+       registers, the ``req_`` and ``rsp_`` transport registers of
+       ``u_slice2`` and ``u_slice3`` in its southeast corner
    * - under ``u_cmpl``
-     - 95 to 175, 0 to 72
-     - ``dma_`` and ``cpl_`` pins and their wires
+     - 72 to 180, 0 to 40
+     - ``dma_`` and ``cpl_`` pins and their wires, the ``cmd_`` transport
+       registers of ``u_slice2`` and ``u_slice3`` under their pins of
+       ``u_cmpl``
    * - ``u_slice2``
-     - 185 to 265, 40 to 210
+     - 190 to 273, 40 to 210
      - pin edge south
    * - ``u_slice3``
-     - 275 to 355, 40 to 210
+     - 283 to 365, 40 to 210
      - pin edge south
    * - south strip
-     - 180 to 360, 0 to 40
-     - transport registers and every net of ``u_slice2`` and ``u_slice3``
+     - 184 to 368, 0 to 40
+     - every net of ``u_slice2`` and ``u_slice3``, repeaters only
 
 The channels between ``u_slice0`` and ``u_slice1``, between ``u_slice1`` and
 ``u_cmpl``, between ``u_cmpl`` and ``u_slice2``, and between ``u_slice2`` and
@@ -1130,6 +1147,78 @@ The slice's pins use the south edge between the two SRAM columns. In
 both face the logic between them. ``cmd1_`` enters on the north edge between
 the stacks, ``cmd0_`` on the west edge below them, and ``cmd2_``, ``cmd3_``,
 ``dma_`` and ``cpl_`` on the south edge.
+
+Top-level hops
+--------------
+
+Each register-to-register hop at the top is planned with its length, the place
+of its registers and the tracks that its bus takes. A hop that leaves a
+partition counts from its pin, with the partition's own share of the cycle
+(Port budgets) and the 25 ps of uncertainty taken off the 833 ps period. The
+transport registers of the far slices are placed by the floorplan and fixed
+before global placement, so that the placer cannot trade one side of a hop
+against the other. In run 6 the placer was free to move them, and the
+``req_`` registers of ``u_slice3`` settled 70% of the way to the hub, which
+left the arbiter's grant to drive its multiplexer 200 um away (-462.8 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 12 12 12 16
+
+   * - Hop
+     - Registers placed
+     - Length
+     - Wire
+     - Budget
+     - Tracks, where
+   * - holding registers, arbiter, ``req_`` transport of ``u_slice2`` and
+       ``u_slice3``
+     - hub region, southeast corner (x 50 to 70, y 5 to 35)
+     - 30 um
+     - 21 ps
+     - 808 ps less about 300 ps of arbiter and multiplexer
+     - inside the hub region
+   * - ``req_`` transport to ``u_slice2``, ``u_slice3``
+     - at the slices' ``req_`` pins (x 207 to 219 and 300 to 312)
+     - 170 um, 260 um
+     - 120 ps, 180 ps
+     - 808 - 200 (slice) = 608 ps
+     - 120 each, under ``u_cmpl`` and in the south strip
+   * - ``u_slice2``, ``u_slice3`` to ``rsp_`` transport
+     - beside the ``req_`` transport registers
+     - 170 um, 260 um
+     - 120 ps, 180 ps
+     - 808 - 150 (slice) = 658 ps
+     - 36 each, as above
+   * - ``rsp_`` transport to the context hub
+     - context hub in the hub region
+     - at most 150 um
+     - 105 ps
+     - 808 ps less the hub's logic
+     - inside the hub region
+   * - ``u_slice2``, ``u_slice3`` to ``cmd_`` transport
+     - under the ``cmd2_`` and ``cmd3_`` pins of ``u_cmpl`` (x 127 to 152
+       and 152 to 178, y 5 to 35)
+     - 130 um, 200 um
+     - 90 ps, 140 ps
+     - 808 - 150 (slice) = 658 ps
+     - 122 each, in the south strip
+   * - ``cmd_`` transport ``ready`` to ``u_slice2``, ``u_slice3``
+     - as above
+     - 130 um, 200 um
+     - 90 ps, 140 ps
+     - 808 - 350 (slice) = 458 ps
+     - 1 each
+   * - ``cmd_`` transport to ``u_cmpl``
+     - as above
+     - 30 um
+     - 21 ps
+     - 808 - 200 (``u_cmpl``) = 608 ps
+     - under ``u_cmpl``
+
+Every hop keeps at least 250 ps, so a route that detours by half its length
+still fits. The buses of both far slices pass under ``u_cmpl`` and through the
+west end of the south strip together, which the next section counts.
 
 Routing layers and the south strip
 ----------------------------------
