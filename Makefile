@@ -51,11 +51,17 @@ endef
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 
+# The mutated bench's build is the longest job, so the layout jobs yield the
+# processor to it. At equal priority, with 24 threads on 15 cores, that build
+# took 21 minutes in the CI run of 70da27b, where the plain bench alone builds
+# in about 11.
+LAYOUT_NICE := nice -n 10
+
 ci-function:
 	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci-function)
 
 ci-slice-place:
-	$(call ci_job,slice-place,$(MAKE) -C flow ddp_slice-place)
+	$(call ci_job,slice-place,$(LAYOUT_NICE) $(MAKE) -C flow ddp_slice-place)
 
 ci-slice-check: ci-slice-place
 	$(call ci_job,slice-check,$(MAKE) -C flow ddp_slice-check)
@@ -75,7 +81,7 @@ placed_scan = NETLIST_DATABASE=$(BUILD)/$(1)/3_place.odb NETLIST_FILE=$(BUILD)/$
 	  VERIFY_OUT=$(BUILD)/ci-scan scripts/scan_shift_sim.sh $(1) $(BUILD)/$(1)/3_place.v
 
 ci-cmpl-place:
-	$(call ci_job,cmpl-place,$(MAKE) -C flow ddp_cmpl-place)
+	$(call ci_job,cmpl-place,$(LAYOUT_NICE) $(MAKE) -C flow ddp_cmpl-place)
 
 ci-cmpl-early: ci-cmpl-place
 	$(call ci_job,cmpl-early,$(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/3_place.odb --out $(BUILD)/ci-cmpl-early)
