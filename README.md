@@ -9,13 +9,16 @@ It is built in ASAP7 at 1.2 GHz with OpenROAD-flow-scripts as an L-shaped top
 level with four hardened slices (128 flows each) and a completion partition,
 36 SRAMs in all.
 
-![Routed completion partition](runs/ddp_cmpl_final.png)
+![Routed top with its partitions](runs/ddp_top_layout.png)
 
-The picture shows the routed completion partition of run 6: the four
-completion-queue SRAMs in two columns at the north end, facing the logic,
-and the input FIFOs, coalescers and the DMA and completion ports below them.
-The routed slice of the same run is in runs/ddp_slice_final.png, and the
-routed top of run 6, with the notch left empty, in runs/ddp_top_final.png.
+The picture shows the routed top of run 6 with the partitions' own layouts
+merged, drawn from its GDS by scripts/layout_picture.py (signal metals M2 to
+M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
+`u_slice1` at the inner corner, `u_slice2` and `u_slice3` under the notch, and
+the hub region, the north band and the south strip around them. The notch is
+left empty for the packet-buffer controller. Pictures of each routed level
+alone are in runs/ (ddp_slice_final.png, ddp_cmpl_final.png,
+ddp_top_final.png).
 
 ## State
 
@@ -53,7 +56,7 @@ figures from runs 6 and 7, as runs/table.rst lists.
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.23% and 18.7 um, completion partition 2.21% and 19.8 um; top 10.75% and 85.0 um | runs 6 and 7 |
 | Channels between partitions under 12 um | 10.00 to 10.03 um | runs 6 and 7 |
 | Port registers within the skew bound of their mean | slice 26.5 ps, completion partition 26.3 ps, top west edge 64.9 ps (own bound 30 ps) | runs 6 and 7 |
-| About 117,000 cells and 36 SRAMs | 110,342 cells synthesized at HOLES 5 (4 x 17,561 + 31,787 + 8,311), 36 SRAMs | runs/r01_first_synthesis.rst |
+| About 117,000 cells and 36 SRAMs, as placed | 120,663 cells placed after detailed placement, without taps and fillers (slice 18,494 each, completion partition 33,203, top 13,484), and 36 SRAMs; 138,089 routed | run 6 (cells counted by scripts/measure_targets.tcl on the placed and routed databases) |
 | Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants pass: top 29 of 30 (control 19 of 20), slice 27 of 30 (18 of 20), completion partition 29 of 30 (20 of 20) | CI of commit b68fdc4 (top); runs 6 and 7 (slice); completion partition's mutants at commit ce10a14 (28 of 30 in runs 6 and 7) |
 
 ## RTL freeze
