@@ -86,15 +86,32 @@ proc utilization_of {block} {
   return [list [expr {100.0 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area $core_area]
 }
 
+set placed_path $::env(MEASURE_PLACED)
+if {![file exists $placed_path]} {
+  puts "measure_targets: missing $placed_path"
+  exit 1
+}
+set placed_db [odb::dbDatabase_create]
+odb::read_db $placed_db $placed_path
+
+# Count the placed cells without taps and fillers
+puts "Cells"
+set placed_cells 0
+set placed_taps 0
+foreach inst [[[$placed_db getChip] getBlock] getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP)} $name]} {
+    continue
+  } elseif {[string match TAPCELL* $name]} {
+    incr placed_taps
+  } else {
+    incr placed_cells
+  }
+}
+puts [format "  note %d cells placed after detailed placement, and %d taps" $placed_cells $placed_taps]
+
 if {$level ne "ddp_top"} {
   puts "Utilization"
-  set placed_path $::env(MEASURE_PLACED)
-  if {![file exists $placed_path]} {
-    puts "measure_targets: missing $placed_path"
-    exit 1
-  }
-  set placed_db [odb::dbDatabase_create]
-  odb::read_db $placed_db $placed_path
   lassign [utilization_of [[$placed_db getChip] getBlock]] utilization cell_area macro_area core_area
   set target [flow_setting $level UTILIZATION_TARGET]
   set tolerance [flow_setting $level UTILIZATION_TOLERANCE]
