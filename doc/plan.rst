@@ -262,11 +262,11 @@ floorplan.
      - 140 ps
    * - Command pins of ``u_slice0`` to the west pins of ``u_cmpl`` (140 um)
      - 100 ps
-   * - Either side of a transport register of ``u_slice2`` or ``u_slice3``
-       (250 um)
-     - 175 ps
-   * - Registers beside the context hub to the farthest slice (350 um)
-     - 245 ps
+   * - A transport register of ``u_slice2`` or ``u_slice3`` to the slice's
+       pins (260 um)
+     - 182 ps
+   * - Registers beside the context hub to the farthest slice (450 um)
+     - 315 ps
    * - West pins of ``u_cmpl`` to the context hub and registers (150 um)
      - 105 ps
    * - South edge of ``u_cmpl`` to the south pins, with pin buffers
@@ -840,6 +840,21 @@ by length and joining chains of neighbouring partitions. Chain 15 holds the
 to 0 in RTL, the top's ``scan_in`` is unused and the partitions' ``scan_in``
 is tied to 0.
 
+Each scan port is timed against the clock of its own chain, with the 330 ps
+of the west edge counted from the mean arrival of that clock. Ports 0 to 14
+take ``clk`` and port 15 takes ``pclk``. If you give a chain the other clock,
+move its ports in the constraints as well. In ``shift`` these are ordinary
+checks at the 10 ns shift period. In ``func``, ``scan_en`` is held at 0, so no
+flop takes its ``SI`` input and nothing outside samples ``scan_out``. The
+timer still checks the ``SI`` pins and the paths to ``scan_out`` at the
+functional period, and a chain that ends in ``u_slice3`` cannot reach the
+west edge in one ``clk`` cycle. The functional mode therefore bounds the setup
+of every scan port to one shift period (10 ns) and keeps its hold check
+against the chain's clock. The flow's constraints use the same bound. That the
+scan ports carry no function while ``scan_en`` is 0 is proved by the sign-off
+equivalence check, which holds ``scan_en`` and ``test_mode`` at 0 and leaves
+only the scan ports out.
+
 Clock gates are ``ICGx1`` cells behind ``ddp_clock_gate``, with ``SE`` driven
 by ``scan_en``. They gate pipeline stages and register banks by their load
 enables. A bank that must be reset keeps its gate open during reset (enable is
@@ -952,9 +967,9 @@ be left as margin. The slot wait is the only variable part without contention.
 
 A repeated wire costs about 0.7 ps/um at the slow corner. Every top-level
 hop between registers has a planned length and a planned place for its
-registers (see Top-level hops), and the longest, from the ``req_`` transport
-registers of ``u_slice3`` to its pins, is about 260 um, or about 180 ps of the
-833 ps cycle. One transport register each way is therefore enough, provided
+registers (see Top-level hops). The longest with a transport register, from
+the ``req_`` transport registers of ``u_slice3`` to its pins, is about 260 um,
+or about 180 ps of the 833 ps cycle. One transport register each way is therefore enough, provided
 that it stands where the plan puts it.
 
 Throughput
@@ -1045,22 +1060,22 @@ fixed at RTL freeze: 82.78 x 170.1 um for the slice (14,081 um2) and
 The slice is 170.1 um tall so that its four page-table SRAMs fit in one column
 of 4 x 42.0 = 168 um. The completion partition grew to 31,787 cells, so its
 outline grew with it. At about 110 um of width, the most that the southwest
-quarter allows beside the ingress hub, 53% needs 160 um of height. The
-placement of the top below still shows the planned 80 x 128 um.
+quarter allows beside the ingress hub, 53% needs 160 um of height.
 
 Outline and placement
 ---------------------
 
-The top is an L with a bounding box of 368 x 420 um (154,560 um2). The
-partitions' outlines set its width: two slices and a channel take
-2 x 82.78 + 10 = 175.6 um of the west half, and ``u_cmpl``, ``u_slice2`` and
+The top is an L with a bounding box of 370 x 424 um (156,880 um2). The
+partitions' outlines set its size. Two slices and a channel take
+2 x 82.78 + 10 = 175.6 um of the west half. ``u_cmpl``, ``u_slice2`` and
 ``u_slice3`` side by side with two channels take 108.2 + 2 x 82.8 + 20 =
-293.8 um under the notch line, which leaves 5.8 um of margin for the core
-edge and the track grid. The northeast quarter (x from 184 to 368, y from 210
-to 420, 184 x 210 um) is cut out for the packet-buffer controller. The L
-covers 154,560 - 38,640 = 115,920 um2, of which the partitions take
-4 x 14,081 + 17,327 = 73,651 um2. Coordinates below are in um from the
-southwest corner and rounded to the um.
+293.8 um from x 72, so ``u_slice3`` ends at about x 366, 3 um inside the
+core's east edge. The far slices stand on the 40 um south strip and end at
+y 210.1, below the notch line at 212 with the core's 1.08 um inset. The
+northeast quarter (x from 185 to 370, y from 212 to 424, 185 x 212 um) is cut
+out for the packet-buffer controller. The L covers 156,880 - 39,220 =
+117,660 um2, of which the partitions take 4 x 14,081 + 17,327 = 73,651 um2.
+Coordinates below are in um from the southwest corner and rounded to the um.
 
 .. list-table::
    :header-rows: 1
@@ -1070,24 +1085,24 @@ southwest corner and rounded to the um.
      - x, y
      - Contents and pins
    * - north band
-     - 0 to 184, 380 to 420
+     - 0 to 185, 384 to 424
      - context and APB port registers at the north pins, APB bridge
    * - ``u_slice0``
-     - 4 to 87, 210 to 380
+     - 5 to 87, 214 to 384
      - pin edge south
    * - ``u_slice1``
-     - 97 to 180, 210 to 380
+     - 97 to 180, 214 to 384
      - pin edge south
    * - ``u_cmpl``
-     - 72 to 180, 40 to 200
+     - 72 to 180, 42 to 202
      - at the inner corner, under ``u_slice1``
    * - hub region
-     - 0 to 72, 0 to 210
+     - 0 to 72, 0 to 214
      - ingress hub at the descriptor pins, arbiters, context hub,
        registers, the ``req_`` and ``rsp_`` transport registers of
        ``u_slice2`` and ``u_slice3`` in its southeast corner
    * - under ``u_cmpl``
-     - 72 to 180, 0 to 40
+     - 72 to 180, 0 to 42
      - ``dma_`` and ``cpl_`` pins and their wires, the ``cmd_`` transport
        registers of ``u_slice2`` and ``u_slice3`` under their pins of
        ``u_cmpl``
@@ -1095,24 +1110,32 @@ southwest corner and rounded to the um.
      - 190 to 273, 40 to 210
      - pin edge south
    * - ``u_slice3``
-     - 283 to 365, 40 to 210
+     - 283 to 366, 40 to 210
      - pin edge south
    * - south strip
-     - 184 to 368, 0 to 40
-     - every net of ``u_slice2`` and ``u_slice3``, repeaters only
+     - 185 to 370, 0 to 40
+     - every net of ``u_slice2`` and ``u_slice3``, repeaters only, and at
+       its west end the last flop of the core reset synchronizer
 
-The channels between ``u_slice0`` and ``u_slice1``, between ``u_slice1`` and
-``u_cmpl``, between ``u_cmpl`` and ``u_slice2``, and between ``u_slice2`` and
-``u_slice3`` are each 10 um wide, under the limit of 12 um. They hold no top
-cells, which keeps the top's cells in the band, the hub region, the strip and
-under ``u_cmpl``. All four command buses converge on ``u_cmpl`` at the inner
-corner. ``u_slice1`` comes from the north across one channel, ``u_slice0``
-through the hub region, and ``u_slice2`` and ``u_slice3`` along the south
-strip. The registered context and APB wires run from the north band down the
-channel between ``u_slice0`` and ``u_slice1`` and on M7 over the slices. The
-north band is the 40 um left above the slices (420 - 380). Its cells, about
-340 port registers and the bridge, need far less, and the rest of the band
-gathers the wires of the north pins toward that channel.
+The channels between ``u_slice0`` and ``u_slice1``, between ``u_cmpl`` and
+``u_slice2``, and between ``u_slice2`` and ``u_slice3`` are 10 um wide, and
+the one between ``u_slice1`` and ``u_cmpl`` is 11.5 um, all under the limit
+of 12 um. They hold no top cells, which keeps the top's cells in the band, the
+hub region, the strip and under ``u_cmpl``. All four command buses converge on
+``u_cmpl`` at the inner corner. ``u_slice1`` comes from the north across one
+channel, ``u_slice0`` through the hub region, and ``u_slice2`` and
+``u_slice3`` along the south strip.
+
+``u_slice1``'s ``req_``, ``rsp_``, ``exc_``, ``ecc_fix`` and ``inj_`` nets
+run west to the hub region through the channel between ``u_slice1`` and
+``u_cmpl``, since ``u_cmpl`` lies under the whole slice. That is at least 205
+nets, and with scan and reset 221. At 22.8 routable tracks per um (see
+Routing layers and the south strip) the 11.5 um channel offers 262, so it
+carries nothing else. The registered context and APB wires therefore run from
+the north band to the hub region on M7 over ``u_slice0``. The north band is
+the 40 um left above the slices (424 - 384). Its cells, about 340 port
+registers and the bridge, need far less, and the rest of the band gathers the
+wires of the north pins.
 
 ``clk`` enters at the inner corner of the L, nearest the middle of the
 partitions. Port budgets count from the mean clock arrival at the port
@@ -1143,7 +1166,7 @@ at the south end (y 1 to 87.4) in ``R0``, with their pins facing west. The
 merge logic sits between them and the logic column, near the interval SRAMs.
 The slice's pins use the south edge between the two SRAM columns. In
 ``u_cmpl`` the four queue SRAMs stand in two stacks of two at the north end
-(y 44 to 128), the west stack in ``MY`` and the east stack in ``R0``, so that
+(y 76 to 160), the west stack in ``MY`` and the east stack in ``R0``, so that
 both face the logic between them. ``cmd1_`` enters on the north edge between
 the stacks, ``cmd0_`` on the west edge below them, and ``cmd2_``, ``cmd3_``,
 ``dma_`` and ``cpl_`` on the south edge.
@@ -1170,7 +1193,7 @@ left the arbiter's grant to drive its multiplexer 200 um away (-462.8 ps).
      - Length
      - Wire
      - Budget
-     - Tracks, where
+     - Nets, where
    * - holding registers, arbiter, ``req_`` transport of ``u_slice2`` and
        ``u_slice3``
      - hub region, southeast corner (x 50 to 70, y 5 to 35)
@@ -1178,18 +1201,30 @@ left the arbiter's grant to drive its multiplexer 200 um away (-462.8 ps).
      - 21 ps
      - 808 ps less about 300 ps of arbiter and multiplexer
      - inside the hub region
+   * - context hub to and from the arbiters of ``u_slice2`` and ``u_slice3``
+     - context hub in the hub region
+     - at most 150 um
+     - 105 ps
+     - 808 ps less the hub's and the arbiter's logic
+     - inside the hub region
    * - ``req_`` transport to ``u_slice2``, ``u_slice3``
      - at the slices' ``req_`` pins (x 207 to 219 and 300 to 312)
      - 170 um, 260 um
-     - 120 ps, 180 ps
-     - 808 - 200 (slice) = 608 ps
-     - 120 each, under ``u_cmpl`` and in the south strip
-   * - ``u_slice2``, ``u_slice3`` to ``rsp_`` transport
+     - 120 ps, 182 ps
+     - 808 - 250 (slice, ``req_valid``) = 558 ps
+     - 130 each, under ``u_cmpl`` and in the south strip
+   * - ``req_ready`` of ``u_slice2``, ``u_slice3`` to the ``req_`` transport
+     - as above
+     - 170 um, 260 um
+     - 120 ps, 182 ps
+     - 808 - 250 (slice) = 558 ps
+     - counted above
+   * - ``u_slice2``, ``u_slice3`` to ``rsp_`` transport, and its ready back
      - beside the ``req_`` transport registers
      - 170 um, 260 um
-     - 120 ps, 180 ps
-     - 808 - 150 (slice) = 658 ps
-     - 36 each, as above
+     - 120 ps, 182 ps
+     - 808 - 250 (slice, ``rsp_ready``) = 558 ps
+     - 66 each, as above
    * - ``rsp_`` transport to the context hub
      - context hub in the hub region
      - at most 150 um
@@ -1200,25 +1235,36 @@ left the arbiter's grant to drive its multiplexer 200 um away (-462.8 ps).
      - under the ``cmd2_`` and ``cmd3_`` pins of ``u_cmpl`` (x 127 to 152
        and 152 to 178, y 5 to 35)
      - 130 um, 200 um
-     - 90 ps, 140 ps
+     - 91 ps, 140 ps
      - 808 - 150 (slice) = 658 ps
-     - 122 each, in the south strip
+     - 130 each, in the south strip
    * - ``cmd_`` transport ``ready`` to ``u_slice2``, ``u_slice3``
      - as above
      - 130 um, 200 um
-     - 90 ps, 140 ps
+     - 91 ps, 140 ps
      - 808 - 350 (slice) = 458 ps
-     - 1 each
-   * - ``cmd_`` transport to ``u_cmpl``
+     - counted above
+   * - ``cmd_`` transport to ``u_cmpl``, and ``cmd2_ready``, ``cmd3_ready``
+       back
      - as above
      - 30 um
      - 21 ps
-     - 808 - 200 (``u_cmpl``) = 608 ps
+     - 808 - 250 (``u_cmpl``) = 558 ps
      - under ``u_cmpl``
+   * - ``exc_``, ``ecc_fix`` and ``inj_`` of ``u_slice2``, ``u_slice3``,
+       which have no transport register
+     - counters and injection register in the hub region
+     - up to 450 um
+     - 315 ps
+     - 808 - 200 (slice, ``inj_``) = 608 ps
+     - 9 each, as ``req_``
 
-Every hop keeps at least 250 ps, so a route that detours by half its length
-still fits. The buses of both far slices pass under ``u_cmpl`` and through the
-west end of the south strip together, which the next section counts.
+Every hop keeps at least 230 ps, the least on the ``inj_`` nets of
+``u_slice3``, so a route that detours by two thirds of its length still fits.
+The transport registers' readies are 0 while the top is in reset, so no word
+is taken from a far slice that is still leaving its own reset. The buses of
+both far slices pass under ``u_cmpl`` and through the west end of the south
+strip together, which the next section counts.
 
 Routing layers and the south strip
 ----------------------------------
@@ -1331,8 +1377,8 @@ Sets stand on a lattice whose rows are 18 um apart, with points 36 um apart
 along a row and every other row shifted by 18 um. Every point of the plane then
 lies within 18 um of a lattice point in Manhattan distance, and the set's own
 length adds at most 1.5 um, so every cell lies within 20 um of each spare
-type. A lattice point covers 648 um2. A slice has about 8,840 um2 of cell area
-outside its SRAMs and their halos, and ``u_cmpl`` about 7,100 um2. The top's
+type. A lattice point covers 648 um2. A slice has about 9,300 um2 of cell area
+outside its SRAMs and their halos, and ``u_cmpl`` about 13,900 um2. The top's
 lattice covers only the regions that hold its cells. The inputs of spare gates
 and the data inputs of spare flops are tied low through tie cells. The spare
 flops are stitched into the scan chains in A0, so that a flop taken in A1 is
