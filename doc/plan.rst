@@ -845,15 +845,15 @@ of the west edge counted from the mean arrival of that clock. Ports 0 to 14
 take ``clk`` and port 15 takes ``pclk``. If you give a chain the other clock,
 move its ports in the constraints as well. In ``shift`` these are ordinary
 checks at the 10 ns shift period. In ``func``, ``scan_en`` is held at 0, so no
-flop takes its ``SI`` input and nothing outside samples ``scan_out``. The
-timer still checks the ``SI`` pins and the paths to ``scan_out`` at the
-functional period, and a chain that ends in ``u_slice3`` cannot reach the
-west edge in one ``clk`` cycle. The functional mode therefore bounds the setup
-of every scan port to one shift period (10 ns) and keeps its hold check
-against the chain's clock. The flow's constraints use the same bound. That the
-scan ports carry no function while ``scan_en`` is 0 is proved by the sign-off
-equivalence check, which holds ``scan_en`` and ``test_mode`` at 0 and leaves
-only the scan ports out.
+flop takes its ``SI`` input and nothing outside samples ``scan_out``, but the
+timer still checks both at the functional period. A chain that ends in
+``u_slice3`` cannot reach the west edge in one ``clk`` cycle. The functional
+mode and the flow therefore give the ``clk`` scan ports a multicycle path of
+12 cycles for setup, which is one shift period, and keep their hold checks
+on the launch edge. The multicycle path is safe because the sign-off
+equivalence check holds ``scan_en`` and ``test_mode`` at 0 and proves that
+every register and functional output then behaves as in the netlist without
+scan chains.
 
 Clock gates are ``ICGx1`` cells behind ``ddp_clock_gate``, with ``SE`` driven
 by ``scan_en``. They gate pipeline stages and register banks by their load

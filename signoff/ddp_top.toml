@@ -121,12 +121,6 @@ from = ["u_apb_bridge.pending", "u_regs.ack_q"]
 reason = "bridge request into clk and its acknowledge into pclk, each through a two-flop ddp_sync"
 
 [[crossing]]
-scheme = "static"
-from = ["u_apb_bridge.addr"]
-to = ["scan_out[15]"]
-reason = "scan_out[15] ends the pclk chain and carries shift data only, with no function in func mode"
-
-[[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.addr", "u_apb_bridge.wdata", "u_apb_bridge.write"]
 reason = "held from the request until the acknowledge returns, and read in clk only after the synchronized request"

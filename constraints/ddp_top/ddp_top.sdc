@@ -34,15 +34,52 @@ set_input_delay {*}$clk_mean -min 0 $dsc_inputs
 set_output_delay {*}$clk_mean -max 330 $dsc_outputs
 set_output_delay {*}$clk_mean -min 0 $dsc_outputs
 
-# West edge test ports
+# West edge test controls
 # They take the descriptor budget of their edge. The flow leaves scan_en and
 # test_mode free, so that it also repairs the shift paths.
-set test_inputs [get_ports {scan_en test_mode scan_in[*]}]
-set test_outputs [get_ports {scan_out[*]}]
+set test_inputs [get_ports {scan_en test_mode}]
 set_input_delay {*}$clk_mean -max 330 $test_inputs
 set_input_delay {*}$clk_mean -min 0 $test_inputs
-set_output_delay {*}$clk_mean -max 330 $test_outputs
-set_output_delay {*}$clk_mean -min 0 $test_outputs
+
+# West edge scan ports
+# Each port counts from the mean arrival of its own chain's clock, with the
+# descriptor budget of its edge.
+
+# Time chains 0 to 14 against clk
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+  lappend clk_scan_in "scan_in\[$chain\]"
+  lappend clk_scan_out "scan_out\[$chain\]"
+}
+set clk_scan_inputs [get_ports $clk_scan_in]
+set clk_scan_outputs [get_ports $clk_scan_out]
+set_input_delay {*}$clk_mean -max 330 $clk_scan_inputs
+set_input_delay {*}$clk_mean -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_mean -max 330 $clk_scan_outputs
+set_output_delay {*}$clk_mean -min 0 $clk_scan_outputs
+
+# Relax them at the functional period alone
+set shift_period 10000
+set shift_cycles [expr {int($shift_period / $clk_period)}]
+if {$shift_cycles > 1} {
+  # Give these ports one shift period (twelve clk cycles) and keep their hold
+  # checks on the launch edge. They carry data only while scan_en is high,
+  # which is shift at 100 MHz. With scan_en at 0 no flop takes SI and nothing
+  # outside samples scan_out, but the timer checks both.
+  set_multicycle_path -setup $shift_cycles -from $clk_scan_inputs
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -from $clk_scan_inputs
+  set_multicycle_path -setup $shift_cycles -to $clk_scan_outputs
+  set_multicycle_path -hold [expr {$shift_cycles - 1}] -to $clk_scan_outputs
+}
+
+# Time chain 15, which holds the pclk flops alone, against pclk
+set pclk_scan_inputs [get_ports {scan_in[15]}]
+set pclk_scan_outputs [get_ports {scan_out[15]}]
+set_input_delay {*}$pclk_mean -max 330 $pclk_scan_inputs
+set_input_delay {*}$pclk_mean -min 0 $pclk_scan_inputs
+set_output_delay {*}$pclk_mean -max 330 $pclk_scan_outputs
+set_output_delay {*}$pclk_mean -min 0 $pclk_scan_outputs
 
 # South edge placement commands and completions
 set south_inputs [get_ports {dma_ready cpl_ready}]

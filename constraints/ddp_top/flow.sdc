@@ -13,12 +13,6 @@ source $::env(PROJECT_DIR)/constraints/ddp_top/ddp_top.sdc
 # period as the shift mode does, in place of one clk period.
 set_max_delay 10000 -from [get_ports scan_en]
 
-# Chain 15 holds the pclk flops alone, and its ports count from clk. Bound
-# them to one shift period as well, because at the clk period the crossing
-# bound would count the whole clk insertion delay against a shift path.
-set_max_delay 10000 -from [get_ports {scan_in[15]}]
-set_max_delay 10000 -to [get_ports {scan_out[15]}]
-
 # The partitions' views give their pins no slew limit, so a net between a
 # partition's output and another's input was never buffered: a scan hop from
 # u_slice0 to u_slice3 reached 1,408 ps at the clock tree stage. Give every
