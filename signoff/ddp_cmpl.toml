@@ -98,13 +98,13 @@ output_ns = [0.0, 0.558]
 [[timing.port]]
 name = "dma_*"
 modes = ["func"]
-input_ns = [-0.060, 0.520]
+input_ns = [-0.010, 0.520]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]
 name = "cpl_*"
 modes = ["func"]
-input_ns = [-0.060, 0.520]
+input_ns = [-0.010, 0.520]
 output_ns = [0.0, 0.520]
 
 [[timing.port]]

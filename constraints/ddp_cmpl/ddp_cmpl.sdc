@@ -54,11 +54,14 @@ set_output_delay {*}$outside -min 0 [get_ports {cmd*_ready}]
 # The dma_ and cpl_ registers drive the top's south pins. Outside stand the
 # pins' own 420 ps and 100 ps for the top wire and pin buffers below u_cmpl.
 # The two readies come straight from the pins, whose minimum is 0 against the
-# top's mean arrival. This partition's registers may stand up to the skew
-# bound of 41.7 ps after that mean, and the top's tree to its clock pin loses
-# about 15 ps more to the early derate, so they take -60 ps and their hold is
-# repaired here. With 0, flat hold missed by 63 ps at dma_ready (run 6).
-set pin_min -60
+# top's mean arrival. This partition's own hold repair covers the spread of
+# its registers around its own mean, and the top places that mean within
+# 10 ps of its own by advancing the clock pin, so they take -10 ps. With 0 and
+# a top tree that clocked u_cmpl late, flat hold missed by 63 ps at dma_ready
+# (run 6). A deeper minimum cannot be met here: the port registers spread
+# 40 ps around the mean, and the hold buffers that it needs at the fast corner
+# broke setup at the slow one.
+set pin_min -10
 set_output_delay {*}$outside -max 520 [get_ports {dma_valid dma_data[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {dma_valid dma_data[*]}]
 set_input_delay {*}$outside -max 520 [get_ports dma_ready]

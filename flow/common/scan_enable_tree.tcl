@@ -80,9 +80,9 @@ while {[llength $loads] > $leaf_fanout} {
     set members [lsort -integer -index 1 $members]
     for {set first 0} {$first < [llength $members]} {incr first $leaf_fanout} {
       set group [lrange $members $first [expr {$first + $leaf_fanout - 1}]]
-      set name "scan_enable_${level}_$created"
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      # An instance and a net of one name break the written netlist
+      set buffer [odb::dbInst_create $block $master "scan_enable_buffer_${level}_$created"]
+      set net [odb::dbNet_create $block "scan_enable_${level}_$created"]
       [$buffer findITerm Y] connect $net
       set sum_x 0
       set sum_y 0
