@@ -233,6 +233,16 @@ package ddp_ref;
       return state;
     endfunction
 
+    // Take the state of a word that the bench changed through the SRAM
+    // backdoor
+    function void mark_word(bit [8:0] handle, int group, int page, bit [1:0] state);
+      case (group)
+        GROUP_PAGE: flow[handle].page_word[page] = state;
+        GROUP_INTERVAL: flow[handle].interval_word = state;
+        default: flow[handle].context_word = state;
+      endcase
+    endfunction
+
     function void clear_exceptions();
       foreach (exceptions[i]) exceptions[i] = 0;
     endfunction

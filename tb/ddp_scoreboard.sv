@@ -222,6 +222,24 @@ package ddp_scoreboard;
       return "";
     endfunction
 
+    // Take an exception whose second word was lost
+    function string take_first_word(bit [63:0] first_word);
+      event_t item;
+      pass_markers();
+      if (events.size() == 0 || events[0].kind != EVENT_EXCEPTION)
+        return $sformatf("exception word %h before a lost word, with no exception due", first_word);
+      item = events[0];
+      if (first_word[31:0] != item.seq || first_word[43:41] != item.code || first_word[57:44] != item.length)
+        return $sformatf("exception word %h before a lost word, expected seq %h code %0d length %0d", first_word,
+                         item.seq, item.code, item.length);
+      if (item.commands > commands_seen)
+        return $sformatf("exception record after %0d of the flow's commands, %0d must be accepted first",
+                         commands_seen, item.commands);
+      void'(events.pop_front());
+      open_segments--;
+      return "";
+    endfunction
+
     function string take_second_word(bit [31:0] pb);
       event_t item;
       if (!first_lost)

@@ -2,6 +2,9 @@
 
 `timescale 1ns/1ps
 
+// Take the 256x64 SRAM model with the error backdoor in place of the kit's
+`include "tb/models/fakeram_256x64.v"
+
 module ddp_tb;
 
   import ddp_ref::*;
@@ -385,7 +388,16 @@ module ddp_tb;
     queue_words[word[40:39]]++;
     if (exception_open) begin
       exception_open = 0;
-      if (kind != KIND_EXCEPTION_PB || word[40:32] != exception_first[40:32])
+      slice = word[40:39];
+      if (kind == KIND_LOST && lost_flow[slice] >= 0 && exception_first[40:32] == 9'(lost_flow[slice]) &&
+          word[43:41] == CODE_ECC && word[38:32] == 0) begin
+        string text;
+        lost_seen[slice]++;
+        text = book[lost_flow[slice]].take_first_word(exception_first);
+        if (text == "")
+          exceptions_seen[exception_first[43:41]]++;
+        flow_error(9'(lost_flow[slice]), text);
+      end else if (kind != KIND_EXCEPTION_PB || word[40:32] != exception_first[40:32])
         error($sformatf("exception word %h is not followed by its second word (got %h)", exception_first, word));
       else
         take_record(SEEN_EXCEPTION, exception_first, word);
@@ -2975,6 +2987,420 @@ module ddp_tb;
     clear_status();
     check_status();
     reg_write(REG_ECC_INJECT, 0);
+    sram_errors();
+  endtask
+
+  // SRAM backdoor tests. The bench inverts bits of stored words through the
+  // SRAM models, so that every bit of every word can carry an error.
+  localparam int FLOW_PAGE_BITS = 80;
+  localparam int FLOW_LIST_BITS = 82;
+  localparam int FLOW_CONTEXT_DOUBLE = 84;
+  localparam int FLOW_LIST_DOUBLE = 86;
+  localparam int FLOW_PAGE_DOUBLE = 88;
+  localparam int FLOW_IN_ERROR = 90;
+  localparam int FLOW_REPORTS = 92;
+
+  // Bit pairs of double errors: two data bits, data and check, data and
+  // parity, two check bits, check and parity
+  localparam int DOUBLE_PAIRS = 5;
+  localparam int PAIR_LOW [DOUBLE_PAIRS] = '{3, 20, 36, 58, 61};
+  localparam int PAIR_HIGH [DOUBLE_PAIRS] = '{47, 60, 63, 62, 63};
+
+  function automatic string sram_name(int group, int slice, int index);
+    case (group)
+      GROUP_PAGE: return $sformatf("u_slice%0d.g_page[%0d].u_sram.u_ram", slice, index);
+      GROUP_INTERVAL: return $sformatf("u_slice%0d.g_interval[%0d].u_sram.u_ram", slice, index);
+      GROUP_CONTEXT: return $sformatf("u_slice%0d.u_context.u_ram", slice);
+      default: return $sformatf("u_cmpl.g_slice[%0d].u_queue.u_sram.u_ram", slice);
+    endcase
+  endfunction
+
+  function automatic bit [63:0] pair_bits(int pair);
+    return (64'd1 << PAIR_LOW[pair % DOUBLE_PAIRS]) | (64'd1 << PAIR_HIGH[pair % DOUBLE_PAIRS]);
+  endfunction
+
+  // Invert bits of one SRAM word. Index selects the page bank or the
+  // interval word. The model serves one request at a time, so requests are
+  // 1 ps apart.
+  task automatic post_flip(int group, int slice, int index, int address, bit [63:0] flips);
+    int unsigned hits;
+    hits = ddp_sram_backdoor::hits;
+    ddp_sram_backdoor::target = sram_name(group, slice, index);
+    ddp_sram_backdoor::address = address;
+    ddp_sram_backdoor::flips = flips;
+    ddp_sram_backdoor::requests++;
+    #1ps;
+    if (ddp_sram_backdoor::hits != hits + 1)
+      error($sformatf("SRAM backdoor found %0d SRAMs named %s", ddp_sram_backdoor::hits - hits,
+                      ddp_sram_backdoor::target));
+  endtask
+
+  // Invert bits between two clock edges, away from every SRAM access
+  task automatic flip_word(int group, int slice, int index, int address, bit [63:0] flips);
+    @(negedge clk);
+    post_flip(group, slice, index, address, flips);
+  endtask
+
+  // Page bank p mod 4 holds page p of flow f at address 2f + p / 4
+  task automatic flip_page(bit [8:0] handle, int page, bit [63:0] flips);
+    flip_word(GROUP_PAGE, handle[8:7], page % 4, 2 * int'(handle[6:0]) + page / 4, flips);
+  endtask
+
+  task automatic flip_context(bit [8:0] handle, bit [63:0] flips);
+    flip_word(GROUP_CONTEXT, handle[8:7], 0, int'(handle[6:0]), flips);
+  endtask
+
+  task automatic flip_list(bit [8:0] handle, int word, bit [63:0] flips);
+    flip_word(GROUP_INTERVAL, handle[8:7], word, int'(handle[6:0]), flips);
+  endtask
+
+  // Wait until the segments sent on a port have read their words
+  task automatic wait_read(int port);
+    wait_sent(port);
+    wait_cycles(10);
+  endtask
+
+  // Sweep one inverted bit over every position of the eight page words and
+  // of the context word of one flow. Each in-order segment of 64 bytes reads
+  // one page word and the context word, with one bit inverted in each, and
+  // the bits move on between segments. The context bit runs through the
+  // mask bit of every page while that page is read.
+  task automatic page_context_bits(int slice);
+    bit [8:0] handle;
+    bit [63:0] page_flip;
+    bit [63:0] context_flip;
+    bit [63:0] next_flip;
+    handle = handle_of(slice, FLOW_PAGE_BITS);
+    load_flow(handle, random_base());
+    reference.mark_word(handle, GROUP_CONTEXT, 0, WORD_SINGLE);
+    page_flip = 0;
+    context_flip = 0;
+    /*verilator unroll_disable*/
+    for (int page = 0; page < PAGES; page++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 64; k++) begin
+        @(negedge clk);
+        if (k == 0 && page > 0) begin
+          post_flip(GROUP_PAGE, slice, (page - 1) % 4, 2 * FLOW_PAGE_BITS + (page - 1) / 4, page_flip);
+          reference.mark_word(handle, GROUP_PAGE, page - 1, WORD_CLEAN);
+          page_flip = 0;
+        end
+        next_flip = 64'd1 << k;
+        post_flip(GROUP_PAGE, slice, page % 4, 2 * FLOW_PAGE_BITS + page / 4, page_flip ^ next_flip);
+        page_flip = next_flip;
+        next_flip = 64'd1 << ((8 * page + k) % 64);
+        post_flip(GROUP_CONTEXT, slice, 0, FLOW_PAGE_BITS, context_flip ^ next_flip);
+        context_flip = next_flip;
+        reference.mark_word(handle, GROUP_PAGE, page, WORD_SINGLE);
+        send(0, segment_at(handle, PAGE_BYTES * page + 64 * k, 64));
+        wait_read(0);
+      end
+    end
+    flip_page(handle, PAGES - 1, page_flip);
+    flip_context(handle, context_flip);
+    reference.mark_word(handle, GROUP_PAGE, PAGES - 1, WORD_CLEAN);
+    reference.mark_word(handle, GROUP_CONTEXT, 0, WORD_CLEAN);
+    wait_idle();
+    evict_flow(handle);
+    note($sformatf("slice %0d: single errors at every bit of the page and context words", slice));
+  endtask
+
+  // Sweep one inverted bit over every position of the interval words of a
+  // flow whose list holds rcv_nxt and a valid interval in every slot. The
+  // list is full, so probes of one byte end in code 3 inside an interval or
+  // below rcv_nxt and in code 4 in a gap, and change nothing. The probes of
+  // a field sit on both sides of its bounds, so that its value read without
+  // correction gives another code or a merge. An inverted check or parity
+  // bit is probed at every bound.
+  task automatic interval_bits(int slice);
+    bit [8:0] handle;
+    int list_bits;
+    int next;
+    int first [MAX_HOLES];
+    int last [MAX_HOLES];
+    int at;
+    int field;
+    int slot;
+    int probes [$];
+    int last_word;
+    flow_t filled;
+    handle = handle_of(slice, FLOW_LIST_BITS);
+    list_bits = 16 + 31 * reference.holes;
+    load_flow(handle, random_base());
+
+    // fill rcv_nxt and every slot
+    next = random_range(3, 2000);
+    send(0, segment_at(handle, 0, next));
+    at = next;
+    for (int i = 0; i < reference.holes; i++) begin
+      first[i] = at + random_range(4, 3000);
+      last[i] = first[i] + random_range(0, 1500);
+      send(0, segment_at(handle, first[i], last[i] - first[i] + 1));
+      at = last[i];
+    end
+    wait_idle();
+    filled = reference.flow[handle];
+    last_word = (list_bits - 1) / 57;
+    reference.mark_word(handle, GROUP_INTERVAL, 0, WORD_SINGLE);
+
+    /*verilator unroll_disable*/
+    for (int word = 0; word <= last_word; word++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 64; k++) begin
+        field = 57 * word + k;
+        probes.delete();
+        if (k >= 57 || field >= list_bits) begin
+          probes = '{next - 1, next + 1};
+          for (int i = 0; i < reference.holes; i++)
+            probes = {probes, first[i], first[i] - 2, last[i], last[i] + 2};
+        end else if (field < 16) begin
+          probes = '{next - 1, next + 1};
+        end else begin
+          slot = (field - 16) / 31;
+          if ((field - 16) % 31 == 0)
+            probes = '{first[slot]};
+          else if ((field - 16) % 31 <= 15)
+            probes = '{first[slot], first[slot] - 2};
+          else
+            probes = '{last[slot], last[slot] + 2};
+        end
+        @(negedge clk);
+        if (k == 0 && word > 0)
+          post_flip(GROUP_INTERVAL, slice, word - 1, FLOW_LIST_BITS, 64'd1 << 63);
+        post_flip(GROUP_INTERVAL, slice, word, FLOW_LIST_BITS, k == 0 ? 64'd1 : 64'd3 << (k - 1));
+        foreach (probes[i])
+          send(0, segment_at(handle, probes[i], 1), 2);
+        wait_read(0);
+      end
+    end
+    flip_list(handle, last_word, 64'd1 << 63);
+    reference.mark_word(handle, GROUP_INTERVAL, 0, WORD_CLEAN);
+    wait_idle();
+    if (reference.flow[handle].rcv_nxt != filled.rcv_nxt || reference.flow[handle].slot_valid != filled.slot_valid ||
+        reference.flow[handle].slot_first != filled.slot_first || reference.flow[handle].slot_last != filled.slot_last)
+      error($sformatf("slice %0d: a probe of the full interval list changed it", slice));
+    evict_flow(handle);
+    note($sformatf("slice %0d: single errors at every bit of the interval words", slice));
+  endtask
+
+  // Double errors in the context word, an interval word and a page word.
+  // After the bench repairs a context or interval word, the flow's error bit
+  // must still give code 5 and evict status 2.
+  task automatic double_errors(int slice);
+    bit [8:0] handle;
+    int word;
+    int page;
+
+    // context word
+    handle = handle_of(slice, FLOW_CONTEXT_DOUBLE);
+    load_flow(handle, random_base());
+    flip_context(handle, pair_bits(slice));
+    reference.mark_word(handle, GROUP_CONTEXT, 0, WORD_DOUBLE);
+    send(0, segment_at(handle, 0, 100));
+    wait_read(0);
+    flip_context(handle, pair_bits(slice));
+    reference.mark_word(handle, GROUP_CONTEXT, 0, WORD_CLEAN);
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+    evict_flow(handle);
+
+    // interval word
+    handle = handle_of(slice, FLOW_LIST_DOUBLE);
+    word = slice % 3;
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+    flip_list(handle, word, pair_bits(slice + 1));
+    reference.mark_word(handle, GROUP_INTERVAL, 0, WORD_DOUBLE);
+    send(0, segment_at(handle, 100, 100));
+    wait_read(0);
+    flip_list(handle, word, pair_bits(slice + 1));
+    reference.mark_word(handle, GROUP_INTERVAL, 0, WORD_CLEAN);
+    send(0, segment_at(handle, 100, 100));
+    wait_idle();
+    evict_flow(handle);
+
+    // A page word fails only the segments that touch its page
+    handle = handle_of(slice, FLOW_PAGE_DOUBLE);
+    page = (3 * slice + 1) % PAGES;
+    load_flow(handle, random_base());
+    flip_page(handle, page, pair_bits(slice + 2));
+    reference.mark_word(handle, GROUP_PAGE, page, WORD_DOUBLE);
+    send(0, segment_at(handle, PAGE_BYTES * page + 10, 50));
+    send(0, segment_at(handle, PAGE_BYTES * ((page + 1) % PAGES) + 10, 50), 2);
+    wait_read(0);
+    flip_page(handle, page, pair_bits(slice + 2));
+    reference.mark_word(handle, GROUP_PAGE, page, WORD_CLEAN);
+    send(0, segment_at(handle, PAGE_BYTES * page + 10, 50));
+    wait_idle();
+    evict_flow(handle);
+    status_round($sformatf("slice %0d: double errors in the context, interval and page words", slice));
+  endtask
+
+  // Queue exception records of slice s while cpl_ is held, and invert bits
+  // of the words that still wait in its SRAM. At least six words have left
+  // the SRAM for the prefetch buffer and the cpl_ port, so only records four
+  // and later are touched. The first word of an exception carries every
+  // data bit of the queue word. Codes 1, 2, 3 and 5 come from a flow that
+  // is not resident, a segment of length 0, a segment below rcv_nxt and a
+  // flow in error.
+  task automatic queue_batch(int slice, bit [63:0] first_flips [8], bit [63:0] second_flips [8], bit lose);
+    bit [8:0] handle;
+    bit [8:0] error_flow;
+    int start;
+    int code;
+    segment_t s;
+    error_flow = handle_of(slice, FLOW_IN_ERROR);
+    wait_idle();
+    start = int'(queue_words[slice] % 256);
+    set_ready(READY_CPL, READY_LOW);
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 12; j++) begin
+      code = lose ? 1 : (j % 4 == 0 ? 1 : (j % 4 == 1 ? 5 : (j % 4 == 2 ? 3 : 2)));
+      s.seq = random_word();
+      s.pb = random_word();
+      s.length = 14'(random_word());
+      s.handle = handle_of(slice, ABSENT_INDEX);
+      case (code)
+        2: begin
+          s.handle = handle_of(slice, 0);
+          s.length = 0;
+        end
+        3: begin
+          s.handle = handle_of(slice, 0);
+          s.seq = flow_base[s.handle];
+          s.length = 14'(random_range(1, MAX_LENGTH));
+        end
+        5: s.handle = error_flow;
+        default: ;
+      endcase
+      send(0, descriptor(s), 2);
+    end
+    wait_sent(0);
+    wait_cycles(40);
+    for (int m = 0; m < 8; m++) begin
+      if (first_flips[m] != 0)
+        flip_word(GROUP_QUEUE, slice, 0, (start + 2 * (m + 4)) % 256, first_flips[m]);
+      if (second_flips[m] != 0)
+        flip_word(GROUP_QUEUE, slice, 0, (start + 2 * (m + 4) + 1) % 256, second_flips[m]);
+    end
+    set_ready(READY_CPL, READY_ALWAYS);
+    wait_idle();
+  endtask
+
+  // Single errors at every bit of the queue words, then double errors in a
+  // first and a second exception word, each of which leaves one lost word
+  task automatic queue_bits(int slice);
+    bit [8:0] error_flow;
+    bit [63:0] first_flips [8];
+    bit [63:0] second_flips [8];
+
+    // make a flow in error for code 5
+    error_flow = handle_of(slice, FLOW_IN_ERROR);
+    load_flow(error_flow, random_base());
+    flip_context(error_flow, pair_bits(slice));
+    reference.mark_word(error_flow, GROUP_CONTEXT, 0, WORD_DOUBLE);
+
+    /*verilator unroll_disable*/
+    for (int batch = 0; batch < 8; batch++) begin
+      for (int m = 0; m < 8; m++) begin
+        first_flips[m] = 64'd1 << (8 * batch + m);
+        second_flips[m] = m == batch ? 64'd1 << (8 * batch + 7 - m) : 64'd0;
+      end
+      reference.fixed_must = 1;
+      reference.fixed_may = 1;
+      queue_batch(slice, first_flips, second_flips, 0);
+    end
+
+    lost_seen[slice] = 0;
+    lost_flow[slice] = handle_of(slice, ABSENT_INDEX);
+    first_flips = '{default: 64'd0};
+    second_flips = '{default: 64'd0};
+    first_flips[1] = pair_bits(slice + 3);
+    second_flips[3] = pair_bits(slice + 4);
+    reference.failed_must = 1;
+    reference.failed_may = 1;
+    queue_batch(slice, first_flips, second_flips, 1);
+    if (lost_seen[slice] != 2)
+      error($sformatf("slice %0d: %0d lost words after double errors in two queued words", slice, lost_seen[slice]));
+    lost_flow[slice] = -1;
+
+    flip_context(error_flow, pair_bits(slice));
+    reference.mark_word(error_flow, GROUP_CONTEXT, 0, WORD_CLEAN);
+    evict_flow(error_flow);
+    status_round($sformatf("slice %0d: single errors at every bit of the queue words, and lost words", slice));
+  endtask
+
+  // Check STATUS bit 0 against one corrected word at a time, so that each
+  // SRAM's report is seen alone. A corrected word of a flow that is not
+  // resident, and a page word of a segment that is not placed, must not
+  // report.
+  task automatic report_alone(int slice, int group, int index, bit [127:0] segment, bit expected);
+    bit [8:0] handle;
+    bit [31:0] data;
+    bit [63:0] flip;
+    handle = fields(segment).handle;
+    flip = 64'd1 << random_below(64);
+    clear_status();
+    case (group)
+      GROUP_PAGE: flip_page(handle, index, flip);
+      GROUP_INTERVAL: flip_list(handle, index, flip);
+      default: flip_context(handle, flip);
+    endcase
+    reference.mark_word(handle, group, index, WORD_SINGLE);
+    send(0, segment);
+    wait_idle();
+    reg_read(REG_STATUS, data);
+    if (data[0] != expected)
+      error($sformatf("slice %0d: STATUS bit 0 is %0d after a corrected word of %s", slice, data[0],
+                      sram_name(group, slice, index)));
+
+    // a merge has written the interval words afresh
+    if (group == GROUP_INTERVAL && reference.flow[handle].interval_word == WORD_CLEAN)
+      return;
+    case (group)
+      GROUP_PAGE: flip_page(handle, index, flip);
+      GROUP_INTERVAL: flip_list(handle, index, flip);
+      default: flip_context(handle, flip);
+    endcase
+    reference.mark_word(handle, group, index, WORD_CLEAN);
+  endtask
+
+  task automatic report_each(int slice);
+    bit [8:0] handle;
+    handle = handle_of(slice, FLOW_REPORTS);
+    load_flow(handle, random_base());
+
+    // in-order segments, one page and one interval word each
+    /*verilator unroll_disable*/
+    for (int page = 0; page < 4; page++)
+      report_alone(slice, GROUP_PAGE, page, segment_at(handle, PAGE_BYTES * page, PAGE_BYTES), 1);
+    /*verilator unroll_disable*/
+    for (int word = 0; word < 3; word++)
+      report_alone(slice, GROUP_INTERVAL, word, segment_at(handle, 4 * PAGE_BYTES + 100 * word, 100), 1);
+    report_alone(slice, GROUP_CONTEXT, 0, segment_at(handle, 4 * PAGE_BYTES + 300, 100), 1);
+
+    // a page touched by a segment that overlaps received data
+    report_alone(slice, GROUP_PAGE, 1, segment_at(handle, PAGE_BYTES + 10, 10), 0);
+
+    // a flow that is not resident
+    evict_flow(handle);
+    report_alone(slice, GROUP_INTERVAL, slice % 3, segment_at(handle, 0, 10), 0);
+    report_alone(slice, GROUP_CONTEXT, 0, segment_at(handle, 0, 10), 0);
+    clear_status();
+  endtask
+
+  task automatic sram_errors();
+    clear_status();
+    /*verilator unroll_disable*/
+    for (int slice = 0; slice < 4; slice++) begin
+      page_context_bits(slice);
+      interval_bits(slice);
+      status_round($sformatf("slice %0d: single errors in the slice's words", slice));
+      report_each(slice);
+      double_errors(slice);
+      queue_bits(slice);
+    end
   endtask
 
   // Place five intervals in one flow of each slice, probe both ends of every

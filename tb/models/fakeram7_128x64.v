@@ -1,4 +1,6 @@
 // Behavioural model of fakeram7_128x64
+`include "tb/models/ddp_sram_backdoor.svh"
+
 module fakeram7_128x64 (
   rd_out,
   addr_in,
@@ -7,6 +9,8 @@ module fakeram7_128x64 (
   clk,
   ce_in
 );
+
+  import ddp_sram_backdoor::*;
 
   parameter BITS = 64;
   parameter WORD_DEPTH = 128;
@@ -37,6 +41,18 @@ module fakeram7_128x64 (
     end else begin
       // No read without ce_in
       rd_out <= {BITS{1'bx}};
+    end
+  end
+
+  // Invert the bits that the bench asks for, between clock edges
+  string path;
+
+  initial path = $sformatf("%m");
+
+  always @(requests) begin
+    if (is_target(path) && address < WORD_DEPTH) begin
+      mem[address[ADDR_WIDTH-1:0]] <= mem[address[ADDR_WIDTH-1:0]] ^ flips[BITS-1:0];
+      hits = hits + 1;
     end
   end
 
