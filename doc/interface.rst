@@ -252,7 +252,10 @@ exception code.
 3. A length ``n`` of 0 or above 9,216, an offset ``off`` of 32,768 or more, an
    end ``off + n`` above 32,768, or a touched page that is not valid in the
    page valid mask gives code 2.
-4. ``f < rcv_nxt``, or ``first <= f <= last`` for a valid slot, gives code 3.
+4. In A0, ``f < rcv_nxt``, or ``first <= f <= last`` for a valid slot, gives
+   code 3. In A1, ``l < rcv_nxt``, or ``first <= f <= last`` for a valid
+   slot, gives code 3, and a segment with ``f < rcv_nxt <= l`` is trimmed as
+   described under Overlap trim.
 5. A merge below that needs a free slot when none is left gives code 4.
 6. An uncorrectable page entry of a touched page gives code 5. This check is
    made after the merge. It cancels the merge, so the interval list keeps its
@@ -318,6 +321,37 @@ in page ``p``:
 Commands of one slice leave on ``dma_`` in the order in which the slice
 produced them. The order between commands of different slices is free.
 
+Overlap trim
+------------
+
+In A0 a segment that starts below ``rcv_nxt`` ends in code 3, and software
+places it. In A1 the slice drops the bytes below ``rcv_nxt`` and places the
+rest. The kept bytes run from ``rcv_nxt`` to ``l`` and are merged as
+in-order data, exactly as a segment with ``f == rcv_nxt`` would be, so
+``rcv_nxt`` moves past ``l`` (or past the slot that the kept bytes reach)
+and a release follows. The placement commands cover the pages of the kept
+bytes and start at ``c = rcv_nxt``. With the rules above and the segment's
+own ``f``, the host address, the length and the packet-buffer address of the
+first command all move by the number of dropped bytes.
+
+For example, with ``rcv_nxt`` at 5,100 a segment with ``f`` at 3,300 and a
+length of 9,000 (``l`` at 12,299) gives three commands. They start at window
+offsets 5,100, 8,192 and 12,288, have lengths of 3,092, 4,096 and 12 bytes,
+and take packet-buffer addresses 1,800, 4,892 and 8,988 bytes above the
+descriptor's. ``rcv_nxt`` then becomes 12,300.
+
+A segment that ends below ``rcv_nxt`` lies wholly inside received data, and
+A1 hands it to software with code 3 as A0 does. Its exception record carries
+the descriptor's sequence number, length and packet-buffer address. Once
+``rcv_nxt`` has reached 32,768, every segment that passes check 3 takes
+code 3. Kept bytes that a valid slot already holds are written again, and
+the merge frees that slot.
+
+The page checks of a trimmed segment cover every page from ``f`` to ``l``,
+also a page that holds dropped bytes only. Check 3 applies the page valid
+mask to those pages, check 6 their page entries, and a corrected entry of
+any of them sets STATUS bit 0.
+
 Completion records
 ------------------
 
@@ -360,7 +394,8 @@ uncorrectable ECC error.
    * - 2
      - out of window (length, offset or page valid mask)
    * - 3
-     - overlap with data already received
+     - overlap with data already received (in A1 only a segment that ends
+       below ``rcv_nxt`` or starts inside a slot)
    * - 4
      - interval list full
    * - 5
@@ -768,6 +803,25 @@ and a checker must accept either and follow the order that the outputs show.
    * - Two exceptions of one flow
      - Two separate two-word records in the order of their segments. Each
        closes the flow's open release record.
+   * - Trim and the merge of the flow's previous segment
+     - In A0 the segment ends in code 3. In A1 the trim compares with
+       ``rcv_nxt`` as left by the previous segment, also when it follows two
+       cycles later, and the next segment sees the list as left by the trim.
+       A segment that ends in code 3 leaves the list unchanged for the next
+       one.
+   * - Trim and an evict of its flow
+     - In A0 the segment's exception record leaves before the evict
+       response. In A1 the evict waits for the trim, its response gives
+       ``base + rcv_nxt`` after the trim, and the trim's release leaves
+       before the response.
+   * - Trim and an uncorrectable word
+     - An uncorrectable context word or interval list gives code 5 and sets
+       the error bit in A0 and A1, because check 2 comes first. In A1 a trim
+       that takes the forwarded list of the previous segment does not read
+       the stored word, so it is placed, and its write-back stores a correct
+       word. An uncorrectable page entry of any page from ``f`` to ``l``
+       gives the trim code 5 with no command or release, where A0 gives
+       code 3 because check 4 comes first.
    * - STATUS write of 1 and a hardware set of the same bit in one cycle
      - The bit stays set.
    * - Counter clear and exceptions of that code in one cycle
