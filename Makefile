@@ -166,3 +166,19 @@ step-verify-cases:
 
 clean:
 	rm -rf $(BUILD)/*
+
+# Revision A1: the overlap trim patch on a copy in build/a1, its bench, and
+# the timing reserve of the routed A0 slice
+.PHONY: a1-rtl a1-bench a1-reserve
+
+a1-rtl:
+	eco/a1_tree.sh
+
+a1-bench: a1-rtl
+	cd $(BUILD)/a1 && $(SIGNOFF) run a1_slice.toml --only design,bench -j 2 --out ../a1-bench
+
+A1_DATABASE ?= $(call final_odb,ddp_slice)
+
+a1-reserve:
+	A1_DATABASE=$(A1_DATABASE) A1_SPEF=$(A1_DATABASE:.odb=.spef) \
+	  openroad -no_init -no_splash -threads 2 -exit scripts/a1_reserve.tcl
