@@ -587,7 +587,8 @@ effect. A write to a read-only register or bit is ignored without an error.
      - RO, W1C
      - 0
      - [0] corrected ECC error seen (W1C), [1] uncorrectable ECC error seen
-       (W1C), [2] context port busy (RO), [3] reserved, reads 0
+       (W1C), [2] context port busy (RO), [3] interval list overflow seen
+       (W1C) in A1, reads 0 in A0
    * - 0x010
      - EXC_COUNT1
      - RO
@@ -629,13 +630,45 @@ exception of code 5 and by every lost record word. Note that this includes
 segments of a flow that is already in error. An evict that finds an
 uncorrectable word reports it in its response only. You clear bit 0 or bit 1 by
 writing 1 to it. Bit 2 is 1 from the first word of a context request until its
-response has been accepted. Bit 3 is kept for a later status bit and reads 0.
+response has been accepted. In A0 bit 3 reads 0 and ignores writes. In A1 it
+is the hole-overflow bit described below.
 
 Each EXC_COUNT register counts the exceptions of its code over all four slices
 and wraps at 2\ :sup:`32`. Lost record words are not counted. An exception is
 counted, and sets STATUS bit 1 if its code is 5, no later than its exception
 record is first offered on ``cpl_``. A read made after you have seen the
 record therefore includes it.
+
+Hole-overflow bit (A1)
+----------------------
+
+In A1 STATUS bit 3 is set by every exception of code 4, from any slice. It
+stays set until you write 1 to it. Reads, writes of 0, counter clears and a
+reset of ``pclk`` alone leave it set, and a core reset clears it. As with the
+counters, the bit is set no later than the exception record is first offered
+on ``cpl_``. The bit is set in the same ``clk`` cycle in which EXC_COUNT4
+counts the exception.
+
+A write of 1 clears the bit in the ``clk`` cycle in which the write takes
+effect. If a code-4 exception sets the bit in that same cycle, the bit stays
+set, so a report that arrives while you clear the bit is never lost. Because
+that cycle isn't visible at the ports, you can place a report on one side of
+the clear only from the timing of its segment and record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Code-4 report
+     - Bit 3 after the write of 1
+   * - record first offered on ``cpl_`` before the write's setup phase
+     - 0, unless a later report set it again
+   * - segment accepted after the write's last cycle (``apb_pready`` high)
+     - 1
+   * - anything between
+     - 0 or 1, so the order is free
+
+In A0 a code-4 exception is only counted in EXC_COUNT4, and bit 3 reads 0.
 
 ECC error injection
 -------------------
