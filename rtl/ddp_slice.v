@@ -492,13 +492,8 @@ module ddp_slice #(
   reg  [7:0]  s4_mask;
   reg  [LIST_BITS-1:0] s4_list;
   reg         s4_list_failed;
+  reg         s4_recent_match;
   wire        s4_clk;
-
-  // The merge select is kept in one copy for the comparisons and one for
-  // each fifth of the list. A single copy drove 198 loads through three
-  // buffer levels and set the slice's worst path into entry0_list.
-  localparam MATCH_COPIES = 6;
-  reg  [MATCH_COPIES-1:0] s4_recent_match;
 
   ddp_clock_gate u_gate_s4 (
     .clk       (clk),
@@ -525,16 +520,12 @@ module ddp_slice #(
     s4_mask <= s3_mask;
     s4_list <= older_match ? entry1_list : interval_data[LIST_BITS-1:0];
     s4_list_failed <= older_match ? entry1_error : |interval_failed;
+    s4_recent_match <= entry0_valid & (entry0_flow == s3_flow);
   end
 
-  // Keep the copies apart, since synthesis would merge equal registers
-  (* keep *)
-  always @(posedge s4_clk)
-    s4_recent_match <= {MATCH_COPIES{entry0_valid & (entry0_flow == s3_flow)}};
-
   // S4 merge
-  wire [MATCH_COPIES-1:0] select_recent = s4_recent_match & {MATCH_COPIES{~cancel_q}};
-  wire merge_input_failed = select_recent[0] ? entry0_error : s4_list_failed;
+  wire select_recent = s4_recent_match & ~cancel_q;
+  wire merge_input_failed = select_recent ? entry0_error : s4_list_failed;
 
   wire [LIST_BITS-1:0] merge_output;
   wire                 merge_in_order;

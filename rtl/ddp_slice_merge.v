@@ -4,7 +4,7 @@ module ddp_slice_merge #(
 ) (
   input  [16+31*HOLES-1:0] recent_list,
   input  [16+31*HOLES-1:0] other_list,
-  input  [5:0]             select_recent,
+  input                    select_recent,
   input  [14:0]            seg_first,
   input  [14:0]            seg_last,
   input  [15:0]            seg_end,
@@ -58,16 +58,8 @@ module ddp_slice_merge #(
     .reaches_prior   (other_compare[2+4*HOLES +: HOLES])
   );
 
-  wire [COMPARE_BITS-1:0] compare = select_recent[0] ? recent_compare : other_compare;
-  wire [LIST_BITS-1:0]    list_in;
-
-  // Each fifth of the list takes its own copy of the select
-  genvar b;
-  generate
-    for (b = 0; b < LIST_BITS; b = b + 1) begin : g_list_in
-      assign list_in[b] = select_recent[1 + b * 5 / LIST_BITS] ? recent_list[b] : other_list[b];
-    end
-  endgenerate
+  wire [COMPARE_BITS-1:0] compare = select_recent ? recent_compare : other_compare;
+  wire [LIST_BITS-1:0]    list_in = select_recent ? recent_list : other_list;
 
   wire             at_rcv_nxt = compare[0];
   wire             below = compare[1];
