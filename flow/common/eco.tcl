@@ -31,30 +31,12 @@ set ::slack_report $::env(REPORTS_DIR)/6_eco_before.rpt
 source $::env(SLACK_REPORT_TCL)
 report_check_types -max_slew -max_capacitance -violators
 
-# Record each cell's master and place, and each net's pins
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-      {*}[$inst getLocation] [$inst getOrient]]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
+# Record each cell's master
 set block [ord::get_db_block]
 set masters {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
     dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-}
-set nets {}
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set nets [$net getName] [net_pins $net]
   }
 }
 
@@ -155,27 +137,11 @@ foreach inst $locked {
 check_placement -verbose
 puts "ECO cells: $added added ($port_buffers port buffers), $resized resized, $removed removed"
 
-# Drop the wires of every net whose pins changed or moved
-set rerouted 0
-set narrowed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $nets $name] || [dict get $nets $name] ne [net_pins $net]} {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-}
-puts "ECO nets: $rerouted to reroute"
-
 # Take the tree's wide rule off every clock net. The router checks the
 # routed root nets against it again, and on the slice it kept 131 spacing
 # violations between them and the M1 and M2 rails in every iteration,
 # although the base route had passed. The wide wires stay as they are.
+set narrowed 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
@@ -184,57 +150,33 @@ foreach net [$block getNets] {
 }
 puts "ECO nets: $narrowed clock nets checked without their wide rule"
 
-# Route the changed nets
+# Route the changed nets globally
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 
-# The router can stop on a pin of an untouched neighbour that has lost its
-# access point (DRT-1231). Drop the wires of that cell's nets and route
-# again, and after three such stops route every signal net again from the
-# kept global routes.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Route every signal net again from its global route, and keep the clock
+# wires. Routed beside the base wires, the changed nets took other access
+# points at untouched cells than those wires use, which left 29 shorts and
+# spacing violations on the slice or stopped the router with DRT-1231. A
+# second detailed_route in the same session repeats the first one's result.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
   }
-  set pins {}
-  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $output] {
-    lappend pins $pin
-  }
-  if {![llength $pins] || $attempt > 4} {
-    error $message
-  }
-  if {$attempt > 3} {
-    utl::warn FLW 933 "Detailed routing stopped again on [join $pins], so every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    continue
-  }
-  foreach pin $pins {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL"} {
-      error "$message on $pin, whose cell is not found"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  utl::warn FLW 934 "Detailed routing stopped on [join $pins], whose nets are routed again"
+}
+puts "ECO nets: $rerouted signal nets to route again"
+
+# Route and count the violations
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete $drc_report
+set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+if {$failed} {
+  utl::error FLW 933 "Detailed routing stopped: $message"
 }
 set violations 0
 if {[file exists $drc_report]} {
-  set violations [llength [regexp -all -inline -line {^\s*violation type:} [exec cat $drc_report]]]
-}
-if {![design_is_routed]} {
-  utl::error FLW 931 "The ECO left nets unrouted."
+  set violations [regexp -all -line {^\s*violation type:} [exec cat $drc_report]]
 }
 
 # Fill and connect the supplies
@@ -256,6 +198,9 @@ close $summary
 puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
 if {$violations > 0} {
   utl::error FLW 932 "The ECO routing has $violations violations, listed in $drc_report."
+}
+if {![design_is_routed]} {
+  utl::error FLW 931 "The ECO left nets unrouted."
 }
 
 # Write the variant's filled database for the finish steps
