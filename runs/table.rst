@@ -198,3 +198,14 @@ beside this table.
      - 0
      - 2,767
      - r07_release
+   * - 8
+     - 9dca996
+     - ``ddp_slice``
+     - timing ECO on run 6's routed database, GDS, sign-off (timing, routing, drc)
+     - +5.0
+     - 0
+     - +1.5
+     - -
+     - 0
+     - 3,257
+     - r08_slice_eco
