@@ -18,13 +18,14 @@ In run 6 the stage's detailed route stopped in its second iteration::
     [ERROR DRT-1231] Pin entry1_list\[13\]$_DFF_P_/SE does not have access point
 
 Routed again after that cell's nets lost their wires, it ended with 29
-violations that no later iteration cleared. This run found the same 29
-markers, at the same coordinates, however many nets were routed again in
-one session: the 77 nets of run 6, 34 nets once a swap to another threshold
-voltage no longer counted as a change, then 1,359 nets around the markers
-and at last every signal net, the later ones in the same session. Every first
-route that reached its second iteration stopped with DRT-1231 on the same
-pin, whose net the ECO had not touched.
+violations that no later iteration cleared. In this run every route stood at
+29 violations after its first iteration, whether it started from the 77
+nets of run 6 or from 34 nets (with a swap to another threshold voltage no
+longer counted as a change). Every first route that reached its second
+iteration stopped with DRT-1231 on the same pin, whose net the ECO had not
+touched. In one session, routes after dropping that cell's nets, then 1,359
+nets around the markers, and then every signal net, all ended with 29. The
+last reported the same markers at the same coordinates as run 6.
 
 Most markers lie at pins of cells that the ECO left alone, between a net
 that was routed again and one that kept its wires, for example::
