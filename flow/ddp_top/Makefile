@@ -33,7 +33,7 @@ finish_after      := route
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
 floorplan_variables := $(synth_variables) SCAN_EXCLUDE
-place_variables     := $(synth_variables) HOOK_SOURCED_FILES SPARE_SETS_PER_POINT SPARE_CLUSTERS SPARE_COVER SCAN_CHAINS SCAN_SEGMENTS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER
+place_variables     := $(synth_variables) HOOK_SOURCED_FILES SPARE_SHARE SCAN_CHAINS SCAN_SEGMENTS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER
 cts_variables       := $(place_variables) TOP_FLOW_SDC
 route_variables     := $(place_variables)
 finish_variables    := $(place_variables)

@@ -21,17 +21,18 @@ export SOURCED_FILES = $(PROJECT_DIR)/constraints/ddp_top/ddp_top.sdc \
                        $(FLOW_DIR)/ddp_top/check_grid.tcl
 
 # Floorplan
-# The outline is an L in a 360 x 420 um box, with the northeast quarter cut
+# The outline is an L in a 370 x 424 um box, with the northeast quarter cut
 # out for the packet-buffer controller. The core follows it 1.08 um inside.
 # floorplan.tcl places the pins, and FOOTPRINT_TCL being set keeps the
 # ORFS pin placer from moving them.
-export DIE_AREA            = 0 0 360 0 360 210 180 210 180 420 0 420
-export CORE_AREA           = 1.08 1.08 358.92 1.08 358.92 208.92 178.92 208.92 178.92 418.92 1.08 418.92
+export DIE_AREA            = 0 0 370 0 370 212 185 212 185 424 0 424
+export CORE_AREA           = 1.08 1.08 368.92 1.08 368.92 210.92 183.92 210.92 183.92 422.92 1.08 422.92
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export FOOTPRINT_TCL       = $(FLOW_DIR)/ddp_top/footprint.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/ddp_top/floorplan.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/ddp_top/check_floorplan.tcl
+export POST_TAPCELL_TCL    = $(FLOW_DIR)/ddp_top/blocked_taps.tcl
 export PDN_TCL             = $(FLOW_DIR)/ddp_top/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/ddp_top/check_grid.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -42,23 +43,22 @@ export PLACE_DENSITY         = 0.50
 export PRE_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/ddp_top/fixed_registers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/ddp_top/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/ddp_top/check_place.tcl
+export DETAIL_PLACEMENT_ARGS = -max_displacement 100
 export SCAN_ENABLE_TCL       =
 
-# Spares where the top's cells stand, and the partitions' chains joined
-# into chains 0 to 14, with the pclk flops alone on chain 15
-export SPARE_SETS_PER_POINT = 1
-export SPARE_COVER          = cells
-export SPARE_CLUSTERS       = u_ingress0.|u_ingress1. u_ctx_port. u_cmd_transport2.|u_req_transport2.|u_rsp_transport2. u_cmd_transport3.|u_req_transport3.|u_rsp_transport3. u_regs.
+# The partitions' chains joined into chains 0 to 14, with the pclk flops
+# alone on chain 15
 export SCAN_CHAINS          = clk:0-14 pclk:15
 export SCAN_SEGMENTS        = $(WORK_HOME)/../ddp_slice/scan_chains.txt $(WORK_HOME)/../ddp_cmpl/scan_chains.txt
 
 # Files that the hooks after synthesis source, for the stage stamps
 export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
                             $(FLOW_DIR)/ddp_top/test_mode_tree.tcl \
-                            $(FLOW_DIR)/common/spare_cells.tcl \
+                            $(FLOW_DIR)/ddp_top/spare_cells.tcl \
                             $(SCAN_SEGMENTS) \
                             $(FLOW_DIR)/ddp_top/slack.tcl \
-                            $(FLOW_DIR)/ddp_top/clock_arrivals.tcl
+                            $(FLOW_DIR)/ddp_top/clock_arrivals.tcl \
+                            $(FLOW_DIR)/ddp_top/legalize.tcl
 
 # Timing repair at both corners
 export HOLD_SLACK_MARGIN = 10

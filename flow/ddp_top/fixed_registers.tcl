@@ -64,15 +64,17 @@ puts "Fixed $moved port registers at their pins for global placement"
 
 # Stand the core reset's last synchronizer stage, which drives the
 # synchronous reset of every register in the top and the partitions, at the
-# inner corner. That is the middle of its sinks, so no branch of its buffer
-# tree crosses the whole die within the cycle. The stage is found as the
-# register that the partitions' rst_n pins hang on.
+# west end of the strip under the inner corner. From there it reaches
+# u_slice3 in about 165 um and u_slice0 in at most 333 um, within the cycle,
+# and it stays out of the channels. The stage is found as the register that
+# the partitions' rst_n pins hang on.
 set inner_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set inner_y [expr {([$die yMin] + [$die yMax]) / 2}]
 set reset_pins {}
+set strip_top [$die yMax]
 foreach inst [$block getInsts] {
   if {[$inst isBlock]} {
     lappend reset_pins [get_pins [$inst getName]/rst_n]
+    set strip_top [expr {min($strip_top, [[$inst getBBox] yMin])}]
   }
 }
 foreach cell [get_fanin -to $reset_pins -flat -startpoints_only -only_cells] {
@@ -80,9 +82,53 @@ foreach cell [get_fanin -to $reset_pins -flat -startpoints_only -only_cells] {
     continue
   }
   set inst [sta::sta_to_db_inst $cell]
-  set x [expr {$inner_x - [ord::microns_to_dbu 4.0]}]
-  set y [expr {$inner_y - [ord::microns_to_dbu 6.0]}]
-  $inst setLocation [expr {int($x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
+  set y [expr {$strip_top - [ord::microns_to_dbu 5.0]}]
+  $inst setLocation [expr {int($inner_x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
   $inst setPlacementStatus FIRM
-  puts "Fixed [$inst getName] at the inner corner"
+  puts "Fixed [$inst getName] at the west end of the strip"
 }
+
+# Place the far slices' transport registers
+source $::env(FLOW_DIR)/ddp_top/transport_registers.tcl
+
+# Stand the registers that take the partitions' exception and correction
+# flags and drive their injection inputs at the mean of those pins, moved
+# into the hub region. Left to the placer they followed the register file's
+# bus to the bridge in the north band, 600 um from u_slice3 (-107.9 ps).
+set flags [dict create]
+set points {}
+foreach inst [$block getInsts] {
+  if {![$inst isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || ![regexp {^(exc|ecc|inj)_} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal]} {
+      set cells [get_fanin -to $pin -flat -startpoints_only -only_cells]
+    } else {
+      set cells [get_fanout -from $pin -flat -endpoints_only -only_cells]
+    }
+    foreach cell $cells {
+      set register [sta::sta_to_db_inst $cell]
+      if {[is_register $cell] && ![$register isBlock]} {
+        dict set flags $register 1
+      }
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list $x $y]
+  }
+}
+set x 0.0
+set y 0.0
+foreach point $points {
+  set x [expr {$x + [lindex $point 0]}]
+  set y [expr {$y + [lindex $point 1]}]
+}
+set x [expr {int(min($x / [llength $points], $hub_east - [um 10.0]))}]
+set y [expr {int($y / [llength $points])}]
+spread [dict keys $flags] [expr {$x - [um 10.0]}] [expr {$y - [um 10.0]}] [expr {$x + [um 10.0]}] [expr {$y + [um 10.0]}]
+puts [format "Fixed %d flag and injection registers at (%.1f %.1f)" [dict size $flags] \
+  [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

@@ -1,181 +1,32 @@
 # Transport registers
 
-# ORFS sources this file inside a procedure
-global step columns rows free channels
-
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set core [$block getCoreArea]
 set inner_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Release the registers fixed for global placement
-set released 0
+# Find u_cmpl and the far slices, east of the inner corner
+set completion ""
+set far {}
 foreach inst [$block getInsts] {
-  if {![$inst isBlock] && [$inst getPlacementStatus] eq "FIRM"} {
-    $inst setPlacementStatus PLACED
-    incr released
-  }
-}
-puts "Released $released fixed registers"
-
-proc is_register {cell} {
-  return [regexp {^(DFF|SDF|ICG)} [get_property $cell ref_name]]
-}
-
-proc centre {points} {
-  set x 0.0
-  set y 0.0
-  foreach point $points {
-    set x [expr {$x + [lindex $point 0]}]
-    set y [expr {$y + [lindex $point 1]}]
-  }
-  return [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
-}
-
-# Locate a pin or port; a pin of a standard cell stands at its cell
-proc point_of {pin} {
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} {
-    set box [[lindex [[sta::sta_to_db_port [get_ports [get_full_name $pin]]] getBPins] 0] getBBox]
-  } else {
-    set inst [$iterm getInst]
-    set box [expr {[$inst isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
-  }
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-}
-
-# Grid of free space for the wires: 2 um squares outside the partitions and
-# the notch
-set step [ord::microns_to_dbu 2.0]
-set columns [expr {[$die xMax] / $step}]
-set rows [expr {[$die yMax] / $step}]
-set inner_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock]} {
-    lappend blocked [$inst getBBox]
-  }
-}
-array set free {}
-for {set i 0} {$i < $columns} {incr i} {
-  for {set j 0} {$j < $rows} {incr j} {
-    set x [expr {$i * $step + $step / 2}]
-    set y [expr {$j * $step + $step / 2}]
-    set open [expr {!($x > $inner_x && $y > $inner_y)}]
-    foreach box $blocked {
-      if {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]} {
-        set open 0
-        break
-      }
-    }
-    set free($i,$j) $open
-  }
-}
-
-# Find the free square nearest a point
-proc nearest_free {x y} {
-  global step columns rows free channels
-  set i0 [expr {min($columns - 1, int($x / $step))}]
-  set j0 [expr {min($rows - 1, int($y / $step))}]
-  for {set reach 0} {$reach < $columns} {incr reach} {
-    for {set i [expr {$i0 - $reach}]} {$i <= $i0 + $reach} {incr i} {
-      for {set j [expr {$j0 - $reach}]} {$j <= $j0 + $reach} {incr j} {
-        if {[info exists free($i,$j)] && $free($i,$j)} {
-          return [list $i $j]
-        }
-      }
-    }
-  }
-  error "no free square near ($x $y)"
-}
-
-# Walk the shortest path through free space from one point to another and
-# return its squares' centres in order
-proc route {from_x from_y to_x to_y} {
-  global step free
-  set start [nearest_free $from_x $from_y]
-  set goal [nearest_free $to_x $to_y]
-  array set came {}
-  set came([join $start ,]) ""
-  set front [list $start]
-  while {[llength $front] && ![info exists came([join $goal ,])]} {
-    set next {}
-    foreach square $front {
-      lassign $square i j
-      foreach {di dj} {1 0 -1 0 0 1 0 -1} {
-        set key [expr {$i + $di}],[expr {$j + $dj}]
-        if {[info exists free($key)] && $free($key) && ![info exists came($key)]} {
-          set came($key) "$i,$j"
-          lappend next [list [expr {$i + $di}] [expr {$j + $dj}]]
-        }
-      }
-    }
-    set front $next
-  }
-  set path {}
-  for {set key [join $goal ,]} {$key ne ""} {set key $came($key)} {
-    lassign [split $key ,] i j
-    lappend path [list [expr {$i * $step + $step / 2}] [expr {$j * $step + $step / 2}]]
-  }
-  return [lreverse $path]
-}
-
-# Channels between partitions: the gaps under 12 um between two partitions
-# that face each other along 10 um or more
-set channels {}
-set widest [ord::microns_to_dbu 12.0]
-set facing [ord::microns_to_dbu 10.0]
-foreach box $blocked {
-  foreach next $blocked {
-    set low_x [expr {max([$box xMin], [$next xMin])}]
-    set high_x [expr {min([$box xMax], [$next xMax])}]
-    set low_y [expr {max([$box yMin], [$next yMin])}]
-    set high_y [expr {min([$box yMax], [$next yMax])}]
-    if {$high_y - $low_y >= $facing && [$next xMin] > [$box xMax] && [$next xMin] - [$box xMax] < $widest} {
-      lappend channels [list [$box xMax] $low_y [$next xMin] $high_y]
-    } elseif {$high_x - $low_x >= $facing && [$next yMin] > [$box yMax] && [$next yMin] - [$box yMax] < $widest} {
-      lappend channels [list $low_x [$box yMax] $high_x [$next yMin]]
-    }
-  }
-}
-
-# Keep the stages out of the channels. The wires of a stage in a channel's
-# mouth must step sideways out of it, and the two rsp stages there overflowed
-# M6 in global routing where the channel between u_cmpl and u_slice2 opens
-# onto the south strip.
-proc in_channel {x y} {
-  global channels
-  foreach channel $channels {
-    lassign $channel x1 y1 x2 y2
-    if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
-      return 1
-    }
-  }
-  return 0
-}
-
-# Worst slow-corner setup slack of the paths into and out of some cells
-proc stage_slack {cells} {
-  set worst 1e9
-  foreach side {-from -to} {
-    set paths [find_timing_paths $side $cells -path_delay max -corner slow -group_path_count 1 -sort_by_slack]
-    if {[llength $paths]} {
-      set worst [expr {min($worst, [get_property [lindex $paths 0] slack])}]
-    }
-  }
-  return $worst
-}
-
-# The far partitions are those east of the inner corner. Each bus between
-# one of them and the hubs or u_cmpl has one register stage in the top.
-set moved 0
-foreach partition [$block getInsts] {
-  if {![$partition isBlock] || [[$partition getBBox] xMin] < $inner_x} {
+  if {![$inst isBlock]} {
     continue
   }
-  set stages [dict create]
-  set near [dict create]
+  if {[[$inst getMaster] getName] eq "ddp_cmpl"} {
+    set completion $inst
+  } elseif {[[$inst getBBox] xMin] > $inner_x} {
+    lappend far $inst
+  }
+}
+set far [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $far]
+
+# Collect the register stage of each far slice's buses: the registers that
+# drive its req_ and rsp_ready inputs and those that its cmd_ and rsp_
+# outputs reach first, clock gates included
+set stages [dict create]
+foreach partition $far {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
@@ -187,79 +38,188 @@ foreach partition [$block getInsts] {
     }
     set pin [get_pins [$partition getName]/$pin_name]
     if {[$iterm isInputSignal]} {
-      set stage [get_fanin -to $pin -flat -startpoints_only -only_cells]
+      set cells [get_fanin -to $pin -flat -startpoints_only -only_cells]
     } else {
-      set stage [get_fanout -from $pin -flat -endpoints_only -only_cells]
+      set cells [get_fanout -from $pin -flat -endpoints_only -only_cells]
     }
-    foreach cell $stage {
-      if {[is_register $cell]} {
-        dict set stages $bus [sta::sta_to_db_inst $cell] $cell
+    foreach cell $cells {
+      set inst [sta::sta_to_db_inst $cell]
+      if {[is_register $cell] && ![$inst isBlock]} {
+        dict set stages [$partition getName] $bus $inst $cell
       }
     }
-    dict lappend near $bus [point_of $pin]
-  }
-
-  # Try each bus's stage at points along the way that its wires must take
-  # around the partitions, from the partition's pins to whatever lies beyond
-  # the stage, and keep the point with the best slack. The logic on either
-  # side decides where the wire delay is best spent.
-  dict for {bus stage} $stages {
-    set members [dict keys $stage]
-    set far {}
-    dict for {member cell} $stage {
-      set inputs {}
-      foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[lindex [split [get_full_name $pin] /] end] ni {CLK SE SI}} {
-          lappend inputs $pin
-        }
-      }
-      set beyond [concat \
-        [get_fanin -to $inputs -flat -startpoints_only] \
-        [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -flat -endpoints_only]]
-      foreach pin $beyond {
-        set iterm [sta::sta_to_db_pin $pin]
-        set owner [expr {$iterm eq "NULL" ? "" : [$iterm getInst]}]
-        if {$owner ni $members && $owner ne $partition} {
-          lappend far [point_of $pin]
-        }
-      }
-    }
-    lassign [centre [dict get $near $bus]] near_x near_y
-    lassign [centre $far] far_x far_y
-    set path [route $near_x $near_y $far_x $far_y]
-    set cells [dict values $stage]
-    set candidates {}
-    foreach fraction {0.1 0.2 0.3 0.4 0.5 0.6 0.7 0.8 0.9} {
-      lassign [lindex $path [expr {int($fraction * ([llength $path] - 1))}]] x y
-      if {![in_channel $x $y]} {
-        lappend candidates [list $fraction $x $y]
-      }
-    }
-    if {![llength $candidates]} {
-      utl::error FLW 914 "No point outside the channels on the way of the $bus stage of [$partition getName]."
-    }
-    set best {}
-    foreach candidate $candidates {
-      lassign $candidate fraction x y
-      set x [expr {int($x / $site_width) * $site_width}]
-      set y [expr {int($y / $row_height) * $row_height}]
-      foreach member $members {
-        $member setLocation $x $y
-      }
-      estimate_parasitics -placement
-      set slack [stage_slack $cells]
-      if {![llength $best] || $slack > [lindex $best 0]} {
-        set best [list $slack $x $y $fraction]
-      }
-    }
-    lassign $best slack x y fraction
-    foreach member $members {
-      $member setLocation $x $y
-      incr moved
-    }
-    puts [format "Placed the %s stage of %s (%d registers) at (%.1f %.1f), %.0f%% of the way from its pins, slack %.1f" \
-      $bus [$partition getName] [llength $members] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
-      [expr {100 * $fraction}] $slack]
   }
 }
-puts "Placed $moved transport registers"
+
+# Add the holding registers of each far slice: the port registers that feed
+# its req_ stage through the arbiter. They take the descriptors at the west
+# edge, and the long wire is left on that side, which has the input delay's
+# budget, so that the arbiter and its multiplexer stay beside the stage.
+foreach partition $far {
+  set name [$partition getName]
+  set inputs {}
+  foreach cell [dict values [dict get $stages $name req]] {
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[lindex [split [get_full_name $pin] /] end] ni {CLK SE SI}} {
+        lappend inputs $pin
+      }
+    }
+  }
+  foreach cell [get_fanin -to $inputs -flat -startpoints_only -only_cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [dict exists $pins_of $inst]} {
+      dict set stages $name hold $inst $cell
+    }
+  }
+}
+
+# Add each far slice's arbiter registers: those in the fanin of its req_
+# stage and of no other slice's req_ path. The context hub's registers feed
+# every arbiter and stay with the hub.
+set feeds [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isBlock] || [[$inst getMaster] getName] ne "ddp_slice"} {
+    continue
+  }
+  set name [$inst getName]
+  set targets {}
+  if {[dict exists $stages $name req]} {
+    foreach cell [dict values [dict get $stages $name req]] {
+      lappend targets [get_pins -of_objects $cell -filter "direction == input"]
+    }
+  } else {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [regexp {^req_} [[$iterm getMTerm] getName]]} {
+        lappend targets [get_pins $name/[[$iterm getMTerm] getName]]
+      }
+    }
+  }
+  foreach cell [get_fanin -to [concat {*}$targets] -flat -startpoints_only -only_cells] {
+    set register [sta::sta_to_db_inst $cell]
+    if {$register ne "NULL" && ![$register isBlock]} {
+      dict set feeds $register $name $cell
+    }
+  }
+}
+dict for {register slices} $feeds {
+  set name [lindex [dict keys $slices] 0]
+  if {[dict size $slices] == 1 && [dict exists $stages $name req] && ![dict exists $pins_of $register] &&
+      ![dict exists $stages $name req $register]} {
+    dict set stages $name hold $register [dict get $slices $name]
+  }
+}
+
+# Spread instances evenly over a box, on every other row, so that the logic
+# on either side of the stage can stand between them
+proc spread {insts x1 y1 x2 y2} {
+  set block [ord::get_db_block]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y1 && [$box yMax] <= $y2 && [$box xMin] <= $x1 && [$box xMax] >= $x2} {
+      lappend rows [list [$box yMin] [$row getOrient] [$box xMin]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set used {}
+  for {set i 0} {$i < [llength $rows]} {incr i 2} {
+    lappend used [lindex $rows $i]
+  }
+  set count [llength $insts]
+  set per_row [expr {int(ceil(double($count) / [llength $used]))}]
+  set pitch [expr {($x2 - $x1) / $per_row}]
+  set widest 0
+  foreach inst $insts {
+    set widest [expr {max($widest, [[$inst getMaster] getWidth])}]
+  }
+  if {$pitch < $widest} {
+    utl::error FLW 915 "[llength $insts] registers do not fit in ([ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]) to ([ord::dbu_to_microns $x2] [ord::dbu_to_microns $y2])."
+  }
+  set named {}
+  foreach inst $insts {
+    lappend named [list [$inst getName] $inst]
+  }
+  set index 0
+  foreach inst [lmap entry [lsort -dictionary -index 0 $named] {lindex $entry 1}] {
+    lassign [lindex $used [expr {$index / $per_row}]] y orient origin
+    set x [expr {$x1 + ($index % $per_row) * $pitch}]
+    set x [expr {$origin + (($x - $origin) / $site_width) * $site_width}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr index
+  }
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}
+
+# Put the req_ stages, the holding and arbiter registers and the rsp_
+# stages of the far slices in the southeast corner of the hub region (20 x 30 um), in that
+# order from the south and the farthest slice's first, so that the rsp_
+# stages face the context hub
+set hub_east [expr {[[$completion getBBox] xMin] - [um 2.0]}]
+set hub_west [expr {$hub_east - [um 20.0]}]
+set bottom [expr {[$core yMin] + [um 4.0]}]
+set order {}
+foreach partition [lreverse $far] {
+  lappend order [list [$partition getName] req]
+}
+foreach partition [lreverse $far] {
+  lappend order [list [$partition getName] hold]
+}
+foreach partition [lreverse $far] {
+  lappend order [list [$partition getName] rsp]
+}
+set total 0
+foreach entry $order {
+  incr total [dict size [dict get $stages {*}$entry]]
+}
+set y $bottom
+foreach entry $order {
+  set insts [dict keys [dict get $stages {*}$entry]]
+  set height [expr {[um 30.0] * [llength $insts] / $total}]
+  set height [expr {(($height + 2 * $row_height - 1) / (2 * $row_height)) * 2 * $row_height}]
+  spread $insts $hub_west $y $hub_east [expr {$y + $height}]
+  puts [format "Fixed the %s stage of %s (%d registers) at (%.1f %.1f) to (%.1f %.1f)" [lindex $entry 1] \
+    [lindex $entry 0] [llength $insts] [ord::dbu_to_microns $hub_west] [ord::dbu_to_microns $y] \
+    [ord::dbu_to_microns $hub_east] [ord::dbu_to_microns [expr {$y + $height}]]]
+  set y [expr {$y + $height}]
+}
+
+# Put each cmd_ stage under the u_cmpl pins that it drives, in a box 25 um
+# wide between the core edge and u_cmpl
+foreach partition $far {
+  set stage [dict get $stages [$partition getName] cmd]
+  set insts [dict keys $stage]
+  set pins {}
+  foreach cell [dict values $stage] {
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    foreach pin [get_fanout -from $outputs -flat -endpoints_only] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm ne "NULL" && [$iterm getInst] eq $completion} {
+        lappend pins $iterm
+      }
+    }
+  }
+  if {![llength $pins]} {
+    utl::error FLW 916 "The cmd stage of [$partition getName] drives no pin of [$completion getName]."
+  }
+  set low inf
+  set high -inf
+  foreach pin $pins {
+    set box [$pin getBBox]
+    set low [expr {min($low, [$box xMin])}]
+    set high [expr {max($high, [$box xMax])}]
+  }
+  set centre [expr {int(($low + $high) / 2)}]
+  set left [expr {$centre - [um 12.5]}]
+  set right [expr {$centre + [um 12.5]}]
+  spread $insts $left $bottom $right [expr {$bottom + [um 30.0]}]
+  puts [format "Fixed the cmd stage of %s (%d registers) under its %d pins of %s at x %.1f to %.1f" \
+    [$partition getName] [llength $insts] [llength $pins] [$completion getName] \
+    [ord::dbu_to_microns $left] [ord::dbu_to_microns $right]]
+}
