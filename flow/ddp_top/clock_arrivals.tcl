@@ -137,3 +137,59 @@ proc port_skew {clock corner} {
   }
   return [list $mean $worst]
 }
+
+# Find the branch of the tree that a clock pin hangs on: the buffer named
+# branch_ that its clock passes last, found by walking up through buffers
+# and clock gates
+proc branch_of {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set walked {}
+  set branch ""
+  while {$net ne "NULL"} {
+    set name [$net getName]
+    if {[info exists ::branch_of_net($name)]} {
+      set branch $::branch_of_net($name)
+      break
+    }
+    lappend walked $name
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[string match branch_* [$inst getName]]} {
+      set branch [string range [$inst getName] 7 end]
+      break
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  foreach name $walked {
+    set ::branch_of_net($name) $branch
+  }
+  return $branch
+}
+
+# Collect the clock pins of each branch: the registers of a region of the
+# top, clock gates left out, or a partition's clock pin
+proc branch_registers {} {
+  array unset ::branch_of_net
+  set branches [dict create]
+  dict for {name pin} $::clock_pin {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set branch [branch_of $pin]
+    if {$branch ne ""} {
+      dict lappend branches $branch $pin
+    }
+  }
+  return $branches
+}

@@ -103,6 +103,29 @@ foreach corner {slow fast} {
   puts $report [format "  clk port registers: mean %.1f, worst skew %.1f against a bound of %.1f" \
     [dict get $means clk] $worst $::skew_bound]
 
+  # Measure each branch of the tree, a partition through its view
+  if {$corner eq "slow"} {
+    set branches [branch_registers]
+  }
+  puts $report ""
+  puts $report [format "  %-10s %9s %8s %8s %8s %8s" branch registers earliest latest mean skew]
+  dict for {branch pins} $branches {
+    set times {}
+    foreach pin $pins {
+      set time [register_arrival $pin clk $corner]
+      if {$time ne ""} {
+        lappend times $time
+      }
+    }
+    if {![llength $times]} {
+      continue
+    }
+    set earliest [tcl::mathfunc::min {*}$times]
+    set latest [tcl::mathfunc::max {*}$times]
+    puts $report [format "  %-10s %9d %8.1f %8.1f %8.1f %8.1f" $branch [llength $times] $earliest $latest \
+      [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$latest - $earliest}]]
+  }
+
   # Measure each partition's clock pin, and its flops through the view
   puts $report ""
   puts $report [format "  %-10s %10s %14s %10s %12s" partition "clock pin" "view latency" "at flops" "against mean"]

@@ -1,4 +1,7 @@
-# Repair after the clock tree
+# Balance and repair after the clock tree
+
+# ORFS sources this file inside a procedure
+global delay_cell
 
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
@@ -6,164 +9,173 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Find the delay buffers that the tree builder put at the root of the
-# register tree to match the partitions' insertion delay
 source $::env(FLOW_DIR)/ddp_top/clock_arrivals.tcl
-set block [ord::get_db_block]
-set delay_chain {}
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  set inst [$iterm getInst]
-  while {[string match delaybuf_* [$inst getName]]} {
-    lappend delay_chain $inst
-    set loads {}
-    foreach load [[[$inst findITerm Y] getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads $load
+
+set delay_cell $::env(CLOCK_DELAY_BUFFER)
+set tolerance 5.0
+
+# Insert delay buffers on a net ahead of some of its loads, beside the
+# first load
+proc delay_loads {net pins count name} {
+  global delay_cell
+  lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] - x y
+  for {set i 0} {$i < $count} {incr i} {
+    insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${name}_delay -net_name ${name}_delay
+    set net [get_nets -of_objects [lindex $pins 0]]
+  }
+  estimate_parasitics -placement
+}
+
+# Leave the spare flops out of a list of clock pins
+proc functional {pins} {
+  set kept {}
+  foreach pin $pins {
+    if {![string match spare_* [get_full_name $pin]]} {
+      lappend kept $pin
+    }
+  }
+  return $kept
+}
+
+# Arrival of each branch at the slow corner, at the 90th percentile of its
+# flops so that a few early groups do not set it, with the partitions' view
+# latency added
+proc branch_arrivals {} {
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set arrivals [dict create]
+  dict for {branch pins} [branch_registers] {
+    set times {}
+    foreach pin [functional $pins] {
+      set time [register_arrival $pin clk slow]
+      if {$time ne ""} {
+        lappend times $time
       }
     }
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-  }
-}
-puts "Found [llength $delay_chain] delay buffers at the root of the register tree"
-
-proc worst_port_skew {} {
-  set worst 0.0
-  foreach corner {slow fast} {
-    set worst [expr {max($worst, [lindex [port_skew clk $corner] 1])}]
-  }
-  return $worst
-}
-
-# Move the loads of a buffer onto its input net and return them
-proc bypass {inst} {
-  set input [[$inst findITerm A] getNet]
-  set loads {}
-  foreach load [[[$inst findITerm Y] getNet] getITerms] {
-    if {[$load isInputSignal]} {
-      lappend loads $load
+    if {[llength $times]} {
+      set times [lsort -real $times]
+      dict set arrivals $branch [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
     }
   }
-  foreach load $loads {
-    $load disconnect
-    $load connect $input
-  }
-  estimate_parasitics -placement
-  return $loads
+  return $arrivals
 }
 
-proc reconnect {inst loads} {
-  set output [[$inst findITerm Y] getNet]
-  foreach load $loads {
-    $load disconnect
-    $load connect $output
+# Sort the registers of a region into groups that one delay can move: the
+# flops behind one clock gate, and the flops on one leaf net of the ungated
+# tree. Return each group's input pins to delay and its registers.
+proc region_groups {pins} {
+  set groups [dict create]
+  foreach pin $pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set key [$net getName]
+    set anchor [list leaf $pin]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [string match branch_* [[$driver getInst] getName]]} {
+        break
+      }
+      set inst [$driver getInst]
+      if {[string match ICG* [[$inst getMaster] getName]]} {
+        set key [$inst getName]
+        set anchor [list gate [dict get $::gate_clock_pin [$inst getName]]]
+        break
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+    dict set groups $key kind [lindex $anchor 0]
+    if {[lindex $anchor 0] eq "gate"} {
+      dict set groups $key anchor [lindex $anchor 1]
+    } else {
+      dict lappend groups $key anchor $pin
+    }
+    dict lappend groups $key registers $pin
   }
-  estimate_parasitics -placement
+  return $groups
 }
 
-proc remove_bypassed {inst} {
-  set output [[$inst findITerm Y] getNet]
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
+set ::gate_clock_pin [dict create]
+foreach cell [get_cells *] {
+  if {[string match ICG* [get_property $cell ref_name]]} {
+    set pin [get_pins -of_objects $cell -filter "direction == input && name == CLK"]
+    dict set ::gate_clock_pin [[sta::sta_to_db_inst $cell] getName] $pin
+  }
 }
 
-# Put a clock buffer ahead of the port registers that are early at one
-# corner and not late at the other, one leaf net at a time
-proc delay_early_registers {} {
-  set limit [expr {$::skew_bound / 2}]
-  set means [dict create]
-  foreach corner {slow fast} {
-    dict set means $corner [lindex [port_skew clk $corner] 0]
+# Bring every branch to the latest one's arrival at its flops: the regions'
+# registers, and each partition's flops through its view. A branch is
+# delayed by buffers ahead of its branch buffer, the delay of one measured
+# before the rest go in.
+set means [branch_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $means]]
+puts [format "Clock branches: target %.1f ps at the slow corner" $target]
+dict for {branch mean} $means {
+  set pin [get_pins branch_$branch/A]
+  set net [get_nets -of_objects $pin]
+  set gap [expr {$target - $mean}]
+  if {$gap < $tolerance} {
+    continue
   }
-  set early [dict create]
-  foreach group $::port_groups {
-    lassign $group edge pattern clock
-    if {$clock ne "clk"} {
+  delay_loads $net $pin 1 $branch
+  set step [expr {[dict get [branch_arrivals] $branch] - $mean}]
+  set count [expr {max(0, int(round(($gap - $step) / max($step, 1.0))))}]
+  if {$count} {
+    delay_loads [get_nets -of_objects $pin] $pin $count $branch
+  }
+  puts [format "Clock branch %s: %.1f ps early, %d delay buffers of %.1f ps" $branch $gap [expr {$count + 1}] $step]
+}
+# Balance the groups inside each region of the top's registers. The builder
+# balances each gated tree on its own but not the trees against each other,
+# which left the hub's clock gates 306 to 454 ps. Delay each group of flops
+# that is still earlier than the common target by as many buffers as it
+# lacks, at most eight. Spare flops are left out of the figures and are not
+# delayed. Delaying groups before the branches, toward a percentile of their
+# own region, had put the ingress valid flops 100 ps after the rest.
+set step 16.0
+set delayed 0
+dict for {branch pins} [branch_registers] {
+  if {[dict exists $::partitions $branch]} {
+    continue
+  }
+  sta::worst_slack -max
+  sta::worst_slack -min
+  set moves {}
+  dict for {key group} [region_groups [functional $pins]] {
+    set sum 0.0
+    set count 0
+    foreach pin [dict get $group registers] {
+      set time [arrival $pin clk slow]
+      if {$time ne ""} {
+        set sum [expr {$sum + $time}]
+        incr count
+      }
+    }
+    if {!$count} {
       continue
     }
-    foreach pin [dict get $::port_pins $pattern] {
-      set offsets {}
-      foreach corner {slow fast} {
-        set time [register_arrival $pin clk $corner]
-        if {$time eq ""} {
-          set offsets {}
-          break
-        }
-        lappend offsets [expr {$time - [dict get $means $corner]}]
-      }
-      if {[llength $offsets] == 2 && [tcl::mathfunc::min {*}$offsets] < -$limit &&
-          [tcl::mathfunc::max {*}$offsets] < 5.0} {
-        dict lappend early [get_full_name [get_nets -of_objects $pin]] $pin
-      }
+    set buffers [expr {min(8, int(round(($target - $sum / $count) / $step)))}]
+    if {$buffers > 0} {
+      lappend moves [list [dict get $group anchor] $buffers]
     }
   }
-  set buffers {}
-  dict for {net pins} $early {
-    set x 0.0
-    set y 0.0
-    foreach pin $pins {
-      set box [[sta::sta_to_db_pin $pin] getBBox]
-      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set x [ord::dbu_to_microns [expr {int($x / [llength $pins])}]]
-    set y [ord::dbu_to_microns [expr {int($y / [llength $pins])}]]
-    insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -net [get_nets $net] -load_pins $pins \
-      -location [list $x $y] -buffer_name skew_buffer -net_name skew_net
-    foreach iterm [[[sta::sta_to_db_pin [lindex $pins 0]] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend buffers [$iterm getInst]
-      }
-    }
-    puts "Delayed [llength $pins] port registers on $net"
+  foreach move $moves {
+    lassign $move anchor buffers
+    delay_loads [get_nets -of_objects [lindex $anchor 0]] $anchor $buffers group
+    incr delayed $buffers
   }
-  estimate_parasitics -placement
-  return $buffers
+  puts [format "Clock branch %s: %d groups delayed toward %.1f ps" $branch [llength $moves] $target]
 }
+puts "Clock groups: $delayed delay buffers"
 
-# Bring the clk port registers within the bound of their mean arrival at
-# both corners. The builder balances the ungated registers against the
-# partitions' views and leaves them up to 60 ps later than the gated banks,
-# which hold most port registers. Take delay buffers out of the register
-# tree's root while that helps, then delay the early port registers' leaf
-# nets. Each step is kept only if the worst distance falls.
-set worst [worst_port_skew]
-puts [format "Port registers: worst %.1f ps from the mean, bound %.1f ps" $worst $::skew_bound]
-set removed 0
-for {set round 0} {$round < 8 && $worst > $::skew_bound - 10.0} {incr round} {
-  if {[llength $delay_chain]} {
-    set inst [lindex $delay_chain end]
-    set loads [bypass $inst]
-    set trial [worst_port_skew]
-    if {$trial < $worst} {
-      puts [format "Bypassed %s: worst %.1f ps from the mean" [$inst getName] $trial]
-      remove_bypassed $inst
-      incr removed
-      set delay_chain [lrange $delay_chain 0 end-1]
-      set worst $trial
-      continue
-    }
-    reconnect $inst $loads
-  }
-  set buffers [delay_early_registers]
-  if {![llength $buffers]} {
-    break
-  }
-  set trial [worst_port_skew]
-  if {$trial >= $worst} {
-    foreach inst $buffers {
-      bypass $inst
-      remove_bypassed $inst
-    }
-    break
-  }
-  puts [format "Delayed early port registers: worst %.1f ps from the mean" $trial]
-  set worst $trial
+dict for {branch arrival} [branch_arrivals] {
+  puts [format "Clock branch %s: %.1f ps at the slow corner" $branch $arrival]
 }
-puts [format "Removed %d delay buffers from the register tree's root, worst %.1f ps from the mean" $removed $worst]
+foreach corner {slow fast} {
+  lassign [port_skew clk $corner] mean worst
+  puts [format "Port registers at the %s corner: mean %.1f ps, worst %.1f ps from it, bound %.1f ps" \
+    $corner $mean $worst $::skew_bound]
+}
 
 # Read the constraints again for the new mean arrival
 read_sdc $::env(TOP_FLOW_SDC)

@@ -64,13 +64,17 @@ export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
 export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
-# Port budgets count from the mean arrival of the built tree, so the flow's
-# repair after the tree is skipped, and clock_tree.tcl reads the constraints
-# again before it repairs. ORFS unsets SDC_FILE by then.
+# clock_trunk.tcl lays the trunk from the inner corner and a branch for each
+# partition and region, and the builder grows the regions' trees.
+# clock_tree.tcl then balances the branches. Port budgets count from the
+# mean arrival of the built tree, so the flow's repair after the tree is
+# skipped, and clock_tree.tcl reads the constraints again before it
+# repairs. ORFS unsets SDC_FILE by then.
 export TOP_FLOW_SDC           = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/ddp_top/clock_wires.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/ddp_top/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/ddp_top/clock_tree.tcl
+export CLOCK_DELAY_BUFFER     = BUFx4f_ASAP7_75t_L
 
 # Routing
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ddp_top/route_layers.tcl
