@@ -828,6 +828,70 @@ transfer while the logic behind it is in reset. All functional flops use a
 synchronous reset, because ASAP7 has no scan flop with an asynchronous reset.
 Only the first two flops of each ``ddp_reset_sync`` reset asynchronously.
 
+Clock tree of the top
+---------------------
+
+``clk`` enters at the inner corner of the L. A trunk of ``BUFx16f`` buffers
+runs from the pin through the channels: west over ``u_cmpl`` to the hub
+region and on up the channel between ``u_slice0`` and ``u_slice1`` to the
+north band, and south beside ``u_cmpl`` to the strip and east along it. Each
+trunk buffer stands at the junction under the pin, in a channel pocket or
+where the trunk enters a region, and is fixed before the tree is built.
+
+Each partition has a branch of its own, one ``BUFx12`` beside its clock pin
+or at the nearest trunk buffer. Each region of the top's own registers has
+two branches, one for its clock gates and one for its other flops, spare
+flops included. The regions are the hub region west of ``u_cmpl``, the north
+band, and the strip together with the region under ``u_cmpl``. The tree
+builder grows the regions' trees and the gated trees below them, and leaves
+the trunk and the partitions' branches as they are.
+
+After the tree the flow balances the branches. Each branch is delayed by
+``BUFx4f`` ahead of its branch buffer until the arrival at the 90th
+percentile of its flops matches the latest branch. A partition's flops are
+reached at its clock pin plus the insertion delay of its view, so its pin is
+reached earlier by that delay. Then each group of flops behind one clock
+gate, and each leaf of ungated flops, that still arrives earlier is delayed
+by up to eight ``BUFx4f``, because the builder balances each gated tree on
+its own but not the trees against each other. Spare flops hang on their
+region's branch, but they are not counted and are not delayed.
+
+The targets below are for the slow corner with placement parasitics. You
+measure them with ``make clock_cts``, which reports every branch. The common
+insertion delay is set by the latest branch, about 430 ps with the
+partitions' views of the clock tree stage. Skew is the spread of arrivals at
+the flops of one branch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - Branch
+     - Sinks
+     - Insertion delay at the flops
+     - Skew
+   * - ``u_slice0`` to ``u_slice3``
+     - the slice's clock pin, reached 180 ps before its flops (the view's
+       insertion delay)
+     - common, within 10 ps
+     - inside the slice
+   * - ``u_cmpl``
+     - its clock pin, reached 199 ps before its flops (the view's insertion
+       delay)
+     - common, within 10 ps
+     - inside the partition
+   * - ``hub_gates``, ``band_gates``, ``strip_gates``
+     - the region's clock gates and the flops behind them
+     - common, within 10 ps
+     - 30 ps
+   * - ``hub_flops``, ``band_flops``, ``strip_flops``
+     - the region's ungated flops and its spare flops
+     - common, within 10 ps
+     - 30 ps, spare flops left out
+
+The port registers of all three edges must stand within 30 ps of their mean
+arrival at both corners, which keeps them inside the kit's bound.
+
 Scan and clock gating
 =====================
 
@@ -1121,7 +1185,14 @@ The channels between ``u_slice0`` and ``u_slice1``, between ``u_cmpl`` and
 ``u_slice2``, and between ``u_slice2`` and ``u_slice3`` are 10 um wide, and
 the one between ``u_slice1`` and ``u_cmpl`` is 11.5 um, all under the limit
 of 12 um. They hold no top cells, which keeps the top's cells in the band, the
-hub region, the strip and under ``u_cmpl``. All four command buses converge on
+hub region, the strip and under ``u_cmpl``. The floorplan blocks placement in
+them and in the slivers of 2 to 4 um between a partition and the core edge,
+and removes the tap cells there. A pocket of 6 um is left open in the middle
+of each channel, and the squares where channels meet stay open. They hold the
+clock trunk's repeaters (see Clock tree of the top) and the buffers of wires
+that pass through. Legalization of the top may move a cell up to 100 um, so
+that a buffer that repair puts over a partition or in a blocked channel
+reaches the nearest open row. All four command buses converge on
 ``u_cmpl`` at the inner corner. ``u_slice1`` comes from the north across one
 channel, ``u_slice0`` through the hub region, and ``u_slice2`` and
 ``u_slice3`` along the south strip.
@@ -1232,8 +1303,8 @@ left the arbiter's grant to drive its multiplexer 200 um away (-462.8 ps).
      - 808 ps less the hub's logic
      - inside the hub region
    * - ``u_slice2``, ``u_slice3`` to ``cmd_`` transport
-     - under the ``cmd2_`` and ``cmd3_`` pins of ``u_cmpl`` (x 127 to 152
-       and 152 to 178, y 5 to 35)
+     - under the ``cmd2_`` and ``cmd3_`` pins of ``u_cmpl`` (x 113 to 138
+       and 143 to 168, y 5 to 35)
      - 130 um, 200 um
      - 91 ps, 140 ps
      - 808 - 150 (slice) = 658 ps
@@ -1368,18 +1439,30 @@ multiplexer, so it serves as one), ``XOR2xp5`` and ``SDFHx1`` clocked by
      - three sets at each of about 16 lattice points, the rest beside the
        coalescer
    * - ``ddp_top``
-     - 0.02 x 1,960 = 39.2 um2
-     - 49
-     - one set at each of about 36 lattice points, the rest beside the
-       registers
+     - 0.02 x 1,960 = 39.2 um2, less than its coverage needs
+     - 117
+     - one set at each point of a cover of the top's free rows
 
 Sets stand on a lattice whose rows are 18 um apart, with points 36 um apart
 along a row and every other row shifted by 18 um. Every point of the plane then
 lies within 18 um of a lattice point in Manhattan distance, and the set's own
 length adds at most 1.5 um, so every cell lies within 20 um of each spare
 type. A lattice point covers 648 um2. A slice has about 9,300 um2 of cell area
-outside its SRAMs and their halos, and ``u_cmpl`` about 13,900 um2. The top's
-lattice covers only the regions that hold its cells. The inputs of spare gates
+outside its SRAMs and their halos, and ``u_cmpl`` about 13,900 um2.
+
+The top's cells can stand in any free row: the band, the hub region, the
+strip, the region under ``u_cmpl``, the channel pockets and the squares where
+channels meet, about 33,600 um2 in all. Its sets cover all of these rows and
+not only the cells placed at global placement, because the tree and repair
+put buffers where no cell stood before. The flow samples the free rows every
+micron along and every other row up, and a set covers the samples within
+17.2 um of its centre (20 um less half its length, the spacing of the samples
+and 0.5 um for legalization). It sweeps the samples from west to east and
+covers each one still open by the candidate point that reaches it and the
+most other open samples. The band and the strip are 40 um wide, so they need
+two rows of sets along their length, about one set for each 10 um. The cover
+takes 117 sets (92.1 um2), 4.8% of the top's cell area at global placement,
+so at the top the distance rule and not the 2% sets the count. The inputs of spare gates
 and the data inputs of spare flops are tied low through tie cells. The spare
 flops are stitched into the scan chains in A0, so that a flop taken in A1 is
 already scanned. The table uses the planned cell areas, and the counts are

@@ -209,3 +209,14 @@ beside this table.
      - 0
      - 3,257
      - r08_slice_eco
+   * - 8
+     - 06ec6ee
+     - ``ddp_top``
+     - global route after the tree, on views of the partitions' clock-tree databases
+     - -205.0
+     - -1,869
+     - -80.1
+     - 0
+     - -
+     - 2,679
+     - r08_top_hops

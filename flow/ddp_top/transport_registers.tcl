@@ -23,8 +23,8 @@ foreach inst [$block getInsts] {
 set far [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $far]
 
 # Collect the register stage of each far slice's buses: the registers that
-# drive its req_ and rsp_ready inputs and those that its cmd_ and rsp_
-# outputs reach first, clock gates included
+# drive its req_, cmd_ready and rsp_ready inputs and those that its other
+# req_, cmd_ and rsp_ pins reach first, clock gates included
 set stages [dict create]
 foreach partition $far {
   foreach iterm [$partition getITerms] {
