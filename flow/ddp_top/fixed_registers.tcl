@@ -121,6 +121,23 @@ foreach inst [$block getInsts] {
     lappend points [list $x $y]
   }
 }
+# Add the registers one stage after the flags, the event counts, so that
+# the reset's long branch to the north band stops at the flags' side
+set outputs {}
+foreach register [dict keys $flags] {
+  foreach iterm [$register getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend outputs [get_pins [$register getName]/[[$iterm getMTerm] getName]]
+    }
+  }
+}
+foreach cell [get_fanout -from $outputs -flat -endpoints_only -only_cells] {
+  set register [sta::sta_to_db_inst $cell]
+  if {[is_register $cell] && ![$register isBlock] && ![string match ICG* [[$register getMaster] getName]]} {
+    dict set flags $register 1
+  }
+}
+
 set x 0.0
 set y 0.0
 foreach point $points {
@@ -130,5 +147,5 @@ foreach point $points {
 set x [expr {int(min($x / [llength $points], $hub_east - [um 10.0]))}]
 set y [expr {int($y / [llength $points])}]
 spread [dict keys $flags] [expr {$x - [um 10.0]}] [expr {$y - [um 10.0]}] [expr {$x + [um 10.0]}] [expr {$y + [um 10.0]}]
-puts [format "Fixed %d flag and injection registers at (%.1f %.1f)" [dict size $flags] \
+puts [format "Fixed %d flag, injection and event registers at (%.1f %.1f)" [dict size $flags] \
   [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
