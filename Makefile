@@ -90,17 +90,18 @@ ci-cmpl-early: ci-cmpl-place
 ci-top-early: ci-slice-place ci-cmpl-place
 	$(call ci_job,top-early,$(MAKE) -C flow/ddp_top synth && $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v --out $(BUILD)/ci-top-early)
 
-# Every level to GDS: the partitions side by side, then the top
+# Every level to GDS: the partitions side by side, the slice through its
+# timing ECO, then the top
 layout:
-	$(MAKE) -C flow -j 2 ddp_slice-finish ddp_cmpl-finish
+	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-finish
 	$(MAKE) -C flow/ddp_top finish
 
-# Timing ECO of the partitions, in the variant eco beside the signed-off base
+# Timing ECO of the partitions, in the variant eco beside the base
 eco:
 	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco
 
 # Final database of a level
-final_odb = $(BUILD)/$(1)/results/asap7/$(1)/base/6_final.odb
+final_odb = $(BUILD)/$(1)/6_final.odb
 
 # Sign-off of every level, then the own scripts. Each step records its
 # verdict in build/signoff-steps, and the run goes on past a failed step.

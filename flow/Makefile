@@ -88,8 +88,9 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 
 # Timing ECO on the finished level. It reads the base variant's final
 # results and writes the variant eco, which ORFS's finish steps complete as
-# for the base. Its stamp takes the routing and finish settings that it
-# reads, and the finish stamp before it.
+# for the base, and its results then stand as the level's final files. Its
+# stamp takes the routing and finish settings that it reads, and the finish
+# stamp before it.
 eco_script    := $(CURDIR)/common/eco.tcl
 eco_steps     := do-6_report do-gds
 eco_results   := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
@@ -106,13 +107,14 @@ $(1)-eco: $(1)-finish
 	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/eco.next STAMP_PREVIOUS=$(BUILD_DIR)/$(1)/stamps/finish.key > /dev/null && \
 	if cmp -s $(BUILD_DIR)/$(1)/stamps/eco.next $(BUILD_DIR)/$(1)/stamps/eco.key && \
 	    cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && ls $(eco_results) > /dev/null 2>&1; then \
-	  echo "$(1) eco: inputs unchanged, keeping $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco"; \
+	  echo "$(1) eco: inputs unchanged, keeping $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco" && \
+	  cp $(eco_results) $(BUILD_DIR)/$(1)/; \
 	else \
 	  echo "$(1) eco: running" && \
 	  rm -f $(BUILD_DIR)/$(1)/stamps/eco.key && \
 	  $(call orfs,$(1)) run RUN_SCRIPT=$(eco_script) RUN_LOG_NAME_STEM=6_eco $(eco_settings) && \
 	  $(call orfs,$(1)) $(eco_steps) $(eco_settings) && \
-	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && cp 6_1_fill.sdc 6_final.sdc && \
+	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(BUILD_DIR)/$(1)/ && \
 	  mv $(BUILD_DIR)/$(1)/stamps/eco.next $(BUILD_DIR)/$(1)/stamps/eco.key && \
 	  mv $(BUILD_DIR)/$(1)/stamps/eco.next.inputs $(BUILD_DIR)/$(1)/stamps/eco.key.inputs && \
 	  echo "$(1) eco: done"; \

@@ -4,8 +4,8 @@ design = "designs/ddp_cmpl.json"
 
 [files]
 synth = "build/ddp_cmpl/1_2_yosys.v"
-odb = "build/ddp_cmpl/results/asap7/ddp_cmpl/base/6_final.odb"
-gds = "build/ddp_cmpl/results/asap7/ddp_cmpl/base/6_final.gds"
+odb = "build/ddp_cmpl/6_final.odb"
+gds = "build/ddp_cmpl/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -4,8 +4,8 @@ design = "designs/ddp_slice.json"
 
 [files]
 synth = "build/ddp_slice/1_2_yosys.v"
-odb = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.odb"
-gds = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
+odb = "build/ddp_slice/6_final.odb"
+gds = "build/ddp_slice/6_final.gds"
 
 [[mode]]
 name = "func"

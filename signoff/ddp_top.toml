@@ -25,14 +25,14 @@ model = ["tb/models/fakeram7_128x64.v"]
 [[macro]]
 name = "ddp_slice"
 lef = "build/ddp_top/abstract/ddp_slice.lef"
-gds = "build/ddp_slice/results/asap7/ddp_slice/base/6_final.gds"
+gds = "build/ddp_slice/6_final.gds"
 report = "build/signoff/ddp_slice/report.json"
 lib = { slow = "build/ddp_top/abstract/ddp_slice_slow.lib", fast = "build/ddp_top/abstract/ddp_slice_fast.lib", typical = "build/ddp_top/abstract/ddp_slice_typical.lib" }
 
 [[macro]]
 name = "ddp_cmpl"
 lef = "build/ddp_top/abstract/ddp_cmpl.lef"
-gds = "build/ddp_cmpl/results/asap7/ddp_cmpl/base/6_final.gds"
+gds = "build/ddp_cmpl/6_final.gds"
 report = "build/signoff/ddp_cmpl/report.json"
 lib = { slow = "build/ddp_top/abstract/ddp_cmpl_slow.lib", fast = "build/ddp_top/abstract/ddp_cmpl_fast.lib", typical = "build/ddp_top/abstract/ddp_cmpl_typical.lib" }
 

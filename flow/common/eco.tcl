@@ -83,9 +83,11 @@ foreach bterm [$block getBTerms] {
   incr port_buffers
 }
 
-# Repair slew and capacitance, then setup
+# Repair slew and capacitance, then setup. The route below takes every
+# signal net again, which moved setup by up to 10 ps against this estimate
+# on the slice of run 9, so setup keeps a margin of 20 ps.
 repair_design -slew_margin 5 -cap_margin 5 -verbose
-repair_timing -setup -setup_margin 5 -verbose
+repair_timing -setup -setup_margin 20 -verbose
 
 # Repair hold with SLVT buffers only. Their delay grows the least from the
 # fast corner to the slow one, so they cost the least setup for the hold
