@@ -47,9 +47,17 @@ event counters of the register file in the north band, about 570 um::
     Endpoint: u_regs.event_count[10]$_SDFF_PN0_
       -72.3   slack (VIOLATED)
 
-Nine other endpoints miss, all in ``u_regs`` and on ``u_slice1``'s
-``req_data`` (-3.5 ps). The far slices' hops now keep 91.9 ps into
-``u_slice3`` and 178.1 ps out of it at placement.
+Nine other endpoints missed, all in ``u_regs`` and on ``u_slice1``'s
+``req_data`` (-3.5 ps), and the far slices' hops kept 91.9 ps into
+``u_slice3`` and 178.1 ps out of it. The event counts, one stage after the
+flags, had followed the counters into the band. They are now fixed with the
+flags, which ends the reset's long branch at the hub region. The final
+placement misses on five endpoints, -67.9 ps in all, the worst being the
+register file's read data, whose multiplexer now draws on the flags in the
+hub::
+
+    u_regs.rdata[4]$_SDFFE_PN0P_/D (SDFHx3_ASAP7_75t_R)  765.47  814.16  -48.69 (VIOLATED)
+    u_slice1/req_data[74] (ddp_slice)     745.61  758.09  -12.49 (VIOLATED)
 
 Floorplan
 ---------
@@ -88,68 +96,66 @@ committed script brings the branches together first, at the 90th
 percentile of each, and then delays each early group toward that common
 arrival by up to eight buffers.
 
-.. list-table:: Clock arrivals at the flops, slow corner, placement parasitics (ps)
+.. list-table:: Clock arrivals at the flops after the tree, placement parasitics (ps)
    :header-rows: 1
 
    * - Branch
      - Registers
-     - Earliest
-     - Latest
-     - Mean
+     - Slow corner, earliest to latest
+     - Slow corner, mean
+     - Fast corner, earliest to latest
    * - ``hub_gates``
      - 1,670
-     - 380.8
-     - 460.5
-     - 397.0
+     - 371.5 to 462.0
+     - 404.0
+     - 242.9 to 307.7
    * - ``band_gates``
      - 278
-     - 403.7
-     - 415.0
-     - 409.9
+     - 402.5 to 412.9
+     - 407.3
+     - 265.5 to 271.3
    * - ``strip_gates``
      - 480
-     - 407.5
-     - 425.8
-     - 414.7
+     - 423.8 to 431.8
+     - 427.5
+     - 256.7 to 264.5
    * - ``hub_flops`` (spares included)
-     - 204
-     - 281.2
-     - 525.6
-     - 408.7
+     - 231
+     - 228.7 to 444.9
+     - 343.7
+     - 140.1 to 306.2
    * - ``band_flops`` (spares included)
-     - 93
-     - 264.6
-     - 444.6
-     - 376.5
+     - 66
+     - 295.9 to 410.9
+     - 381.7
+     - 198.9 to 317.6
    * - ``strip_flops`` (spares included)
      - 53
-     - 380.9
-     - 556.3
-     - 460.2
-   * - partitions' flops (five)
+     - 351.3 to 522.2
+     - 428.2
+     - 216.7 to 362.6
+   * - flops of the five partitions
      - 
-     - 408.3
-     - 428.9
+     - 409.7 to 431.5
      - 
+     - 248.5 to 272.7
 
-The partitions' flops now arrive within 24 ps of each other, and the gated
-branches hold their flops within 10 to 80 ps. The port registers still
-stand up to 97.4 ps from their mean at the slow corner (own bound 30 ps).
-On the third try, the outliers were a few ungated flops of the ingress and
-context ports (``u_ingress1.valid[1]`` 525.6 ps, ``u_ctx_port.rsp_valid``
-358.2 ps), not the banks behind the clock gates, which stayed within 380 to
-460 ps::
+The partitions' flops now arrive within 22 ps of each other, and the gated
+branches hold their flops within 8 to 91 ps. The port registers still stand
+up to 79.8 ps from their mean at the slow corner and 46.8 ps at the fast
+one (own bound 30 ps)::
 
       port registers       clock  registers earliest   latest     mean worst skew
-      west dsc0_* dsc1_*   clk          866    304.6    460.7    401.8       97.4
-      north ctx_*          clk          171    358.4    405.9    402.4       43.6
-      south dma_* cpl_*    clk            1    431.5    431.5    431.5       29.6
+      west dsc0_* dsc1_*   clk          866    323.7    462.0    403.5       79.8
+      north ctx_*          clk          171    383.0    407.2    403.1       20.5
+      south dma_* cpl_*    clk            1    431.5    431.5    431.5       28.1
 
-Delaying the branches took 58 ``BUFx4f`` and the early groups 113 more.
-At the fast corner the long delay chains scale differently from the trees.
-The try that delayed groups in two rounds left 1,392 hold misses after the
-tree (-82.3 ps on shift hops beside the arbiters); the committed order left
-none.
+On the third try, the outliers were a few ungated flops of the ingress and
+context ports (``u_ingress1.valid[1]`` 525.6 ps, ``u_ctx_port.rsp_valid``
+358.2 ps), not the banks behind the clock gates. Delaying the branches took
+62 ``BUFx4f`` and the early groups 126 more. The try that delayed groups in
+two rounds left 1,392 hold misses after the tree (-82.3 ps on shift hops
+beside the arbiters). The committed order left none after the tree.
 
 Spare cells
 -----------
@@ -167,27 +173,27 @@ Global route
 ------------
 
 The first global route of the tree's database ended without overflow after
-25 of its extra iterations, and the routes after repair left no congested
+18 of its extra iterations, and the routes after repair left no congested
 cell, so the 15% reserve and the 50 iterations of run 6 still serve. Usage
-fell from 11.57% of the tracks in run 6 to 9.20%::
+fell from 11.57% of the tracks in run 6 to 9.31%::
 
-    M4             1308749        146138           11.17%             0 /  0 /  0
-    M5             1277335         90763            7.11%             0 /  0 /  0
-    M6              872141         20137            2.31%             0 /  0 /  0
-    Total          7707729        709410            9.20%             0 /  0 /  0
+    M4             1308749        147159           11.24%             0 /  0 /  0
+    M5             1277335         94833            7.42%             0 /  0 /  0
+    M6              872141         23335            2.68%             0 /  0 /  0
+    Total          7707742        717406            9.31%             0 /  0 /  0
 
-Repair at global route inserted 145 buffers for slew and 1,193 for hold in
-694 s and ended short on both::
+Repair at global route inserted 156 buffers for slew and 154 for hold in
+612 s and ended short on both::
 
-    at global route: worst setup slack at the slow corner -205.0 ps
-    at global route: worst hold slack at the fast corner -80.1 ps
+    at global route: worst setup slack at the slow corner -53.4 ps
+    at global route: worst hold slack at the fast corner -24.9 ps
+    at global route: total negative setup slack -630.9 ps
 
-The worst setup paths are the reset synchronizer's last flop to the event
-counters of the register file (-218 ps with placement parasitics), the
-enables of the holding banks' clock gates (-96 ps), the context port's
-control flops (-62 ps) and the descriptors into the holding registers in
-the southeast corner (-34 ps). The far slices' hops no longer appear among
-them.
+The worst setup paths, read with placement parasitics on the same
+database, are the register file's read data loop, the context port's
+control flops, the enables of the holding banks' clock gates and the
+ingress ports' valid flops. The far slices' hops no longer appear among
+them. The repair after the tree had inserted 3,325 hold buffers.
 
 Results
 -------
@@ -200,50 +206,51 @@ Results
      - Run 8
    * - Setup WNS, TNS after placement
      - -54.5, -222.5
-     - -72.3, -328.9 (+1.05 with the arbiters free)
+     - -48.7, -67.9
    * - Setup WNS, TNS after the tree
      - -42.8, -1,117.9
-     - -152.4, -1,316.0
+     - -82.9, -1,269.4
    * - Hold WNS after the tree, fast corner
      - 8.1
-     - 8.5
+     - 7.5
    * - Setup WNS, TNS at global route
      - -392.8, -14,059.4
-     - -205.0, -1,869.1
+     - -53.4, -630.9
    * - Hold WNS at global route, fast corner
      - 1.7
-     - -80.1 (TNS -270.9)
+     - -24.9 (TNS -47.2)
    * - Global route overflow
      - 0 (2 cells over after repair)
      - 0, none after repair
-   * - Spare share, worst distance (placed)
+   * - Spare share, worst distance
      - 10.75%, 85.0 um (routed)
-     - 4.69%, 18.74 um (3.94% after the tree)
+     - 4.72%, 17.87 um placed (3.96% after the tree)
    * - Top registers' clock arrivals
      - 509 to 861 (routed, extracted)
-     - 198 to 523, spare flops included
+     - 229 to 522, spare flops included
    * - Partitions' flops
      - 558 to 641
-     - 408 to 432
+     - 410 to 432
    * - Port registers from their mean, slow and fast
      - 62.7, 38.1 (routed, extracted)
-     - 97.4, 60.7
+     - 79.8, 46.8
 
 What failed or went unchecked
 -----------------------------
 
-- Setup at placement misses by 72.3 ps. The review of the top-level hops
-  put the core reset synchronizer's last flop at the west end of the strip,
-  counting only the partitions' reset pins, and the register file's event
-  counters in the north band lie about 570 um from it. The miss grows to
-  -205 ps at global route. Placing the flop or the counters differently
-  changes the plan, so it is left for the next review.
-- The port registers stand up to 97.4 ps from their mean against the own
-  bound of 30 ps, and the ungated and spare branches spread 150 to 245 ps.
-  The gated branches and the partitions meet their targets.
-- Hold at global route misses by 80.1 ps at the fast corner, against
-  +6.5 ps with placement parasitics on the same database. The cause was
-  not traced.
+- Setup misses by 48.7 ps at placement and by 53.4 ps at global route. The
+  register file's read data loop now runs between the north band and the
+  flags in the hub region. Placing the core reset synchronizer's last flop
+  at the west end of the strip, as the review of the top-level hops
+  decided, counted only the partitions' reset pins. Until the event counts
+  joined the flags in the hub it left 570 um to the band (-72.3 ps at
+  placement, and -205.0 ps at global route in the run before the last).
+- The port registers stand up to 79.8 ps from their mean against the own
+  bound of 30 ps, and the ungated and spare branches spread 115 to 216 ps
+  at the slow corner. The gated branches and the partitions meet their
+  targets except the hub's gated branch (91 ps).
+- Hold at global route misses by 24.9 ps at the fast corner.
+- The 3,325 hold buffers after the tree were not traced to their hops.
 - The clock figures rest on views of the partitions' clock-tree databases
   and on placement parasitics. Detailed route, the finish stage and
   sign-off were not run on this top, and ``make clock_cts`` and

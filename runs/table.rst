@@ -210,13 +210,13 @@ beside this table.
      - 3,257
      - r08_slice_eco
    * - 8
-     - 06ec6ee
+     - e6c349c
      - ``ddp_top``
      - global route after the tree, on views of the partitions' clock-tree databases
-     - -205.0
-     - -1,869
-     - -80.1
+     - -53.4
+     - -631
+     - -24.9
      - 0
      - -
-     - 2,679
+     - 2,657
      - r08_top_hops
