@@ -62,7 +62,10 @@ set_output_delay {*}$clk_mean -min 0 $clk_scan_outputs
 # Relax them at the functional period alone
 set shift_period 10000
 set shift_cycles [expr {int($shift_period / $clk_period)}]
-if {$shift_cycles > 1} {
+# The chains are stitched at placement, so before it the scan inputs reach
+# no pin and the relaxation is left out.
+set stitched [llength [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]]
+if {$shift_cycles > 1 && $stitched > 0} {
   # Give these ports one shift period (twelve clk cycles) and keep their hold
   # checks on the launch edge. They carry data only while scan_en is high,
   # which is shift at 100 MHz. With scan_en at 0 no flop takes SI and nothing
