@@ -183,3 +183,265 @@ Two changes followed the first synthesis and have not been reviewed in this
 way yet. ``HOLES`` was set to 5, and the completion partition came out at
 31,787 cells against 18,500, so its outline and the top floorplan around it
 change.
+
+Findings on the first full pass
+===============================
+
+The first pass through GDS and sign-off (runs 6 and 7, every level SIGNOFF
+OPEN) was read against its reports. Each row gives the miss as the reports
+show it, the fix at its cause, and the run or test that shows the fix. A row
+whose fix is not yet shown by a run says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - high
+     - The far slices could not be reached in one cycle per hop as laid out.
+       Top setup was -462.8 ps at 183 endpoints. The placer had moved the
+       ``req_`` transport registers of ``u_slice3`` 70% of the way to the
+       hub, so the arbiter's grant drove its multiplexer 200 um away, and the
+       last 240 um ran along the strip with detours.
+     - Every top-level hop has a planned length, register place and net
+       count (plan, Top-level hops). The transport registers of the far
+       slices are placed by the floorplan and fixed: ``req_`` and ``rsp_``
+       beside the arbiters, ``cmd_`` under the pins of ``u_cmpl``. The
+       latency stays 14 cycles. The change was reviewed before it was built
+       (rows T1 to T8).
+     - run 8, top placement and global route on the partitions' clock-tree
+       views: setup -53.4 ps at global route (run 6: -392.8 ps), no
+       overflow. Open: the top was not routed again.
+   * - C2
+     - high
+     - The ``pclk`` scan chain was timed against ``clk``. ``scan_in[15]``
+       into the APB bridge was the top's worst endpoint, and ``scan_out[2]``
+       missed output setup by 141.2 ps.
+     - Each scan port counts from the mean arrival of its chain's clock:
+       ``scan_in[15]`` and ``scan_out[15]`` from ``pclk``, the others from
+       ``clk`` with one shift period for setup at the functional period.
+       The functional mode holds ``scan_en`` at 0, so no flop takes ``SI``,
+       which the equivalence check proves. ``scan_out[2]`` missed only
+       because its chain ends in ``u_slice3`` and was held to one ``clk``
+       period.
+     - the top's sign-off timing on run 6's database with the new
+       constraints, both modes: ``scan_in[15]`` +9,320 ps, ``scan_out[2]``
+       +9,022 ps, and the early check in CI
+   * - C3
+     - high
+     - ``dma_ready`` and ``cpl_ready`` come straight from the top's south
+       pins but took the 0 ps minimum of a register-fed input in
+       ``u_cmpl``'s budget. Flat hold was -63.0 ps at the fast corner.
+     - Pin-fed inputs take their own minimum of -10 ps in ``u_cmpl``, the
+       tolerance within which the top places the partition's mean arrival on
+       its own by advancing the clock pin (row C4). ``u_cmpl`` repairs the
+       spread of its own registers. A minimum of -60 ps was tried first and
+       could not be met: the port registers spread 40 ps around the mean,
+       and the hold buffers that it needed at the fast corner broke setup at
+       the slow one.
+     - run 9 of ``u_cmpl``. Open: flat timing was not run again, since the
+       top was not rebuilt.
+   * - C4
+     - high
+     - The top's clock tree was not designed. 500 of 1,045 port registers
+       stood beyond the 41.7 ps bound from their mean, the west-edge port
+       registers 64.9 ps from the mean of the top's registers, and the
+       top's spare flops had 675 ps of clock slew.
+     - A fixed trunk from ``clk`` at the inner corner through the channel
+       pockets, a branch for each partition reached earlier by its view's
+       insertion delay, and a branch for the clock gates and one for the
+       other flops of each region, spare flops included, balanced after the
+       tree (plan, Clock tree of the top).
+     - run 8, the own clock report after the tree: the partitions' flops
+       arrive within 410 to 432 ps (558 to 641 ps in run 6). Open: the port
+       registers stand up to 79.8 ps from their mean (bound 30 ps), because
+       the ungated branches spread 115 to 216 ps.
+   * - C5
+     - medium
+     - The top's spares took 10.75% of its cell area and still left a cell
+       85 um from a spare, because they covered only the cells placed at
+       global placement.
+     - Spares cover every free row of the top, in the strips, the bands and
+       under ``u_cmpl``, not only the cells placed at global placement.
+     - run 8, the own spare report: every cell within 17.9 um. Open: the
+       cover takes 117 sets, 4.72% of the top's cell area (3.96% after the
+       tree), against 2% (row T2).
+   * - C6
+     - medium
+     - ``test_mode`` reached 1.54 ns of slew at sign-off, although its hook
+       buffered the pin.
+     - ``repair_design`` works from a list of drivers that the resizer keeps
+       from the timing-driven global placement, and ``insert_buffer`` does
+       not renew it, so the hook's repair never saw its own pin buffer. The
+       hook now builds the tree from the port first, then inserts the pin
+       buffer and repairs again.
+     - a replay of run 6's global placement: the worst slew on the
+       ``test_mode`` nets falls from 2,048.6 ps to 176.4 ps. The top was not
+       routed again.
+   * - C7
+     - medium
+     - Both partitions' worst setup paths started at high-fanout select
+       registers: ``u_split.read_select`` to ``u_split.cmd_data`` in the
+       slice (-22.8 ps, four buffer levels for 406 loads) and
+       ``u_hold.read_select`` to ``u_queue.exec_slot`` in ``u_cmpl``
+       (-30.0 ps). ``u_cmpl`` also missed shift setup by 12.4 ps at
+       ``cmd0_data``, because its port budgets scaled with the 10 ns shift
+       period and left 225 ps inside the cycle.
+     - The read selects are kept in several copies, each for one part of
+       the head entry, and ``u_hold`` takes its head valid from a copy of
+       its own and a per-entry flag. The partitions' budgets stay those of
+       the functional cycle in shift. With the split fixed, the slice's next
+       worst path (-13.7 ps) was the same pattern in the merge cycle:
+       ``s4_recent_match`` selects the list for 198 loads. Six copies of it
+       were tried, but synthesis merged them into one register, because
+       their inputs are equal, so that path is left to the ECO stage.
+     - run 9: the slice passes setup at sign-off after the ECO stage (the
+       split no longer among the worst paths). Open in ``u_cmpl``: -34.3 ps
+       from a word copy of the read select through a decode of 71 loads in
+       ``u_queue``, and -15.4 ps at ``cmd0_data`` behind hold buffers.
+   * - C8
+     - medium
+     - 72 scan-enable pins of ``u_cmpl`` were over the 320 ps slew limit
+       (worst 387.7 ps, 105 flops on one buffer), and six clock pins reached
+       64.0 ps behind gated trees collapsed into one ``BUFx4f`` for nine
+       flops.
+     - The flow builds the scan-enable tree by location (leaves of at most
+       24 pins in 12 um tiles) and sizes each collapsed clock buffer by its
+       sinks (``BUFx6f`` above six).
+     - run 9 of both partitions: the slice passes the electrical and clocks
+       checks. Open: the sign-off of ``u_cmpl`` was not finished.
+   * - C9
+     - medium
+     - The A1 trim's timing reserve was a placement figure from run 3 that
+       rested on an estimate.
+     - The trim is written as a patch (its RTL, model and bench), and a
+       check on the routed slice compares the slack at each of the 65
+       endpoints where its logic lands with the delay of a spare-cell chain
+       at 20 um hops. The reserve is not met: the merge's in-order select
+       keeps 13.9 to 106.7 ps where the chain needs 332 ps, and the trim's
+       S5 compare ends 18 ps late. No A0 change has been made for it yet.
+     - run 9, the reserve check on the routed slice; open (pending row
+       ``a1_merge_reserve``)
+   * - C10
+     - medium
+     - Eight mutant survivors were argued, not tested. Error injection
+       reached only page banks 0 and 1 and data bit 0.
+     - The bench corrupts any bit of any SRAM word through a backdoor in the
+       SRAM models, sweeps single errors over every bit of every SRAM and
+       double errors of every class, and checks each SRAM's corrected-error
+       report alone. Slice 1, 15, 28 and 91 are caught. Slice 100 and
+       ``u_cmpl`` 27 change states that the RTL never reaches (``entry1``
+       is read only in the other slot phase, and ``ahead`` never exceeds 2).
+       Top 95 (once 94) needs 260,096 code-5 exceptions, more than the
+       bench's time allows, and the counter cannot be loaded from outside.
+       Top 9 changes a port order that the specification leaves free.
+     - mutants at commit 9e32f9e: slice 30 of 30 (control 19 of 20),
+       ``u_cmpl`` 29 of 30 (20 of 20), top 29 of 30 (19 of 20); ecc run
+   * - C11
+     - low
+     - The slice's ECO variant stopped in detailed route with DRT-1231 on a
+       pin that had lost its access point, and ended with 29 violations.
+     - Removing the wires of the nets at the stopped pin did not help: the
+       violations stood at pins of untouched cells, where a new route met a
+       kept wire, and every retry stopped at the same pin. The ECO stage now
+       routes every signal net again from its global route in one detailed
+       route, keeping the clock wires, and fails on a router stop, a
+       violation or an unrouted net.
+     - run 8, the timing ECO of run 6's slice: 0 violations in 21 minutes,
+       setup +5.0 ps and hold +1.5 ps at sign-off
+   * - C12
+     - low
+     - The README opened with a picture of one partition and gave the cell
+       count as synthesized.
+     - The README opens with the routed top and its partitions, drawn from
+       the GDS, and gives the cells as placed per level and in total.
+     - README
+   * - C13
+     - low
+     - CI took 25 minutes against its aim of 20, because the mutated bench's
+       build (21 minutes) shared the processors with the layout jobs.
+     - The layout jobs run at lower priority.
+     - CI of commit 65b7519: 9 of 9 jobs passed in 30.5 minutes, with two
+       sign-off runs on the same machine. Open: not yet timed on a quiet
+       machine.
+
+Review of the top's hops
+========================
+
+The change of row C1 was reviewed before it was built, from the
+requirements and the changed plan alone, to find faults that could be shown.
+The rows below are the faults found and their fixes in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - high
+     - The far slices, 170.1 um tall on a 40 um strip, reached y 210.1 and
+       crossed the notch line at 210, with no room for the core's inset.
+     - The bounding box is 370 x 424 um, so the notch line is at 212.
+     - run 8 floorplan
+   * - T2
+     - high
+     - The top's cells can stand in about 34,000 um2 of regions, which need
+       at least 53 lattice points of spares, 3.6% of the synthesized top's
+       cell area, against the plan's 36 points at 2%.
+     - The plan lets the 20 um cover set the top's spare count, and the
+       measured share stands open against 2%.
+     - run 8, the own spare report (4.72%, 17.9 um)
+   * - T3
+     - medium
+     - ``u_cmpl`` lies under the whole of ``u_slice1``, so at least 205 of
+       ``u_slice1``'s nets go west through the 10 um channel between them,
+       91% of its tracks, and the context and APB wires were planned there
+       too.
+     - That channel is 11.5 um (262 tracks) and carries only
+       ``u_slice1``'s nets. The context and APB wires run on M7 over
+       ``u_slice0``.
+     - run 8 floorplan and global route (no overflow)
+   * - T4
+     - medium
+     - The plan did not say that the transport registers take no word while
+       the top is in reset, when a far slice may still offer one.
+     - Their readies reset to 0 (``ddp_top_transport``, ``ddp_top_skid``),
+       and the plan says so.
+     - core_reset
+   * - T5
+     - low
+     - The east margin was given as 5.8 um. It was 2.2 um.
+     - Corrected with the new box, about 3 um inside the core's edge.
+     - plan
+   * - T6
+     - low
+     - The hop table left out the readies, the context hub to the
+       arbiters, and the ``exc_``, ``ecc_fix`` and ``inj_`` nets of the far
+       slices (up to 450 um, 233 ps of margin), and its net counts did not
+       match the buses.
+     - Every hop is listed with its bus width, and the least margin is
+       given as 230 ps.
+     - plan
+   * - T7
+     - low
+     - Figures of the old ``u_cmpl`` outline stood in the text (SRAM rows,
+       the area outside the SRAMs).
+     - Corrected.
+     - plan
+   * - T8
+     - low
+     - The core reset synchronizer's last flop was planned at the inner
+       corner, where three channels meet and no top cell may stand.
+     - It stands at the west end of the south strip.
+     - run 8 placement. The flop's new place left the register file's
+       counters 570 um away, so the event counts are now fixed in the hub
+       region with the flags.

@@ -220,3 +220,36 @@ beside this table.
      - -
      - 2,657
      - r08_top_hops
+   * - 9
+     - ff64699
+     - ``ddp_slice``
+     - GDS at the locked outline (base)
+     - -13.7
+     - -101.5
+     - +3.1
+     - 0
+     - 0
+     - 3,327
+     - r09_partitions
+   * - 9
+     - cd44fc9
+     - ``ddp_slice``
+     - timing ECO, GDS, sign-off (slack and electrical pass)
+     - +19.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,328
+     - r09_partitions
+   * - 9
+     - a8c4db4
+     - ``ddp_cmpl``
+     - GDS at the locked outline
+     - -34.3
+     - -150.7
+     - -5.6
+     - 0
+     - 0
+     - 6,812
+     - r09_partitions
