@@ -1487,14 +1487,15 @@ RTL and signed off with A0's limits.
      - A segment that starts inside received data loses the received bytes,
        and the rest is placed. About 25 gates in the merge cycle.
      - The merge passes the placement interval to S6, and S3 forms the
-       packet-buffer base, so only S4 changes. Spare sets beside the merge
-       logic. S4 paths keep 80 ps of setup slack at the slow corner for one
-       AO22 level and the wires to the spares (estimate).
+       packet-buffer base, so S4 and one compare in S5 change. Spare sets
+       beside the merge logic. The slack that the trim's spare-cell chain
+       needs at its endpoints is checked on the routed slice
+       (``make a1-reserve``), and it is not yet met.
    * - Hole-overflow bit
      - STATUS bit 3 is set, sticky and W1C, when any slice reports code 4.
      - The bit reads 0 in A0. A spare ``SDFHx1`` and spare gates beside the
-       registers take the decode of ``exc_code``, the clear and the read
-       multiplexer.
+       registers take the code-4 event sum that the exception counters
+       already form, the clear and the read multiplexer.
 
 The release is done when both revisions pass sign-off and a layout XOR shows
 A1 differing from A0 only at M1 and above.
