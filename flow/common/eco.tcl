@@ -40,10 +40,77 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Take out the hold buffers on failing setup paths that the routed tree no
+# longer needs. The repair before routing buffered u_cmpl's cmd*_data
+# inputs three deep for hold, and on the routed tree their registers keep
+# 42.9 ps of hold at the fast corner while setup misses by 14.0 ps (run 9).
+# A buffer goes when the hold slack at its output, less 20 ps for its own
+# delay at the fast corner (about 14 ps), still leaves 10 ps. Each removal
+# is timed before the next buffer is weighed. The removal comes before the
+# routing is opened: with it open, the global router joins the two nets'
+# routes at the buffer's pin and stopped on run 9's u_cmpl (GRT-0703), as
+# the base's routes do not always end there. The joined nets are made anew
+# once it is open, so that it routes them again.
+set hold_removed 0
+set hold_loads {}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set candidates {}
+  foreach path_end [sta::find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 0] {
+    foreach pin [[$path_end path] pins] {
+      set inst [$pin instance]
+      if {$inst ne "NULL" && [$pin is_driver] && [regexp {^hold[0-9]+$} [get_full_name $inst]]} {
+        lappend candidates [get_full_name $inst]
+      }
+    }
+  }
+  set taken 0
+  foreach name [lsort -unique $candidates] {
+    if {[get_property [get_pins $name/Y] slack_min] - 20.0 >= 10.0} {
+      foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"] {
+        lappend hold_loads [get_full_name $pin]
+      }
+      remove_buffers [get_cells $name]
+      incr taken
+    }
+  }
+  puts "Hold buffers: pass $pass, [llength [lsort -unique $candidates]] on failing setup paths, $taken removed"
+  incr hold_removed $taken
+  if {!$taken} {
+    break
+  }
+}
+
 # Open the routing for changes
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route -start_incremental
+
+# Make each net that a hold buffer's removal joined anew, for the global
+# router to route it again
+set renewed {}
+foreach name $hold_loads {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL"} {
+    continue
+  }
+  set old [[sta::sta_to_db_pin $pin] getNet]
+  set old_name [$old getName]
+  if {$old_name in $renewed} {
+    continue
+  }
+  lappend renewed $old_name
+  set new [odb::dbNet_create $block ${old_name}_eco]
+  foreach iterm [$old getITerms] {
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm [$old getBTerms] {
+    $bterm disconnect
+    $bterm connect $new
+  }
+  odb::dbNet_destroy $old
+}
+puts "Hold buffers: [llength $renewed] joined nets made anew"
 
 # Buffer each port whose net meets logic directly. The scan ports were
 # stitched after the flow buffered the ports. Tied outputs keep their tie
@@ -137,7 +204,7 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO cells: $added added ($port_buffers port buffers), $resized resized, $removed removed"
+puts "ECO cells: $added added ($port_buffers port buffers), $resized resized, $removed removed ($hold_removed hold buffers)"
 
 # Take the tree's wide rule off every clock net. The router checks the
 # routed root nets against it again, and on the slice it kept 131 spacing
@@ -192,7 +259,7 @@ set summary [open $::env(REPORTS_DIR)/6_eco.rpt w]
 puts $summary "Cells added        $added (port buffers $port_buffers)"
 puts $summary "Cells resized      $resized"
 puts $summary "Hold endpoints     [llength $leftover] left by repair_timing, $mended mended"
-puts $summary "Cells removed      $removed"
+puts $summary "Cells removed      $removed (hold buffers $hold_removed)"
 puts $summary "Nets rerouted      $rerouted"
 puts $summary "Router violations  $violations"
 puts $summary [format "Run time           %.1f min" $minutes]

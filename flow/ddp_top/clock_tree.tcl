@@ -129,42 +129,58 @@ dict for {branch mean} $means {
 # balances each gated tree on its own but not the trees against each other,
 # which left the hub's clock gates 306 to 454 ps. Delay each group of flops
 # that is still earlier than the common target by as many buffers as it
-# lacks, at most eight. Spare flops are left out of the figures and are not
-# delayed. Delaying groups before the branches, toward a percentile of their
-# own region, had put the ingress valid flops 100 ps after the rest.
+# lacks. Spare flops are left out of the figures and are not delayed.
+# Delaying groups before the branches, toward a percentile of their own
+# region, had put the ingress valid flops 100 ps after the rest.
+#
+# The delay buffers go in at their first load and only legalization gives
+# them their places. Measured before it, the groups of run 10 stood within
+# the target, and after it the hub's gated groups reached 573 ps against
+# 453 ps, while groups that needed more than the cap of eight buffers
+# stayed 170 ps early. So each round is legalized before the next
+# measurement, a second round corrects what the first left, and a group
+# takes up to sixteen buffers.
 set step 16.0
 set delayed 0
-dict for {branch pins} [branch_registers] {
-  if {[dict exists $::partitions $branch]} {
-    continue
-  }
-  sta::worst_slack -max
-  sta::worst_slack -min
-  set moves {}
-  dict for {key group} [region_groups [functional $pins]] {
-    set sum 0.0
-    set count 0
-    foreach pin [dict get $group registers] {
-      set time [arrival $pin clk slow]
-      if {$time ne ""} {
-        set sum [expr {$sum + $time}]
-        incr count
-      }
-    }
-    if {!$count} {
+proc legalize_delays {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+legalize_delays
+for {set round 1} {$round <= 2} {incr round} {
+  dict for {branch pins} [branch_registers] {
+    if {[dict exists $::partitions $branch]} {
       continue
     }
-    set buffers [expr {min(8, int(round(($target - $sum / $count) / $step)))}]
-    if {$buffers > 0} {
-      lappend moves [list [dict get $group anchor] $buffers]
+    sta::worst_slack -max
+    sta::worst_slack -min
+    set moves {}
+    dict for {key group} [region_groups [functional $pins]] {
+      set sum 0.0
+      set count 0
+      foreach pin [dict get $group registers] {
+        set time [arrival $pin clk slow]
+        if {$time ne ""} {
+          set sum [expr {$sum + $time}]
+          incr count
+        }
+      }
+      if {!$count} {
+        continue
+      }
+      set buffers [expr {min(16, int(round(($target - $sum / $count) / $step)))}]
+      if {$buffers > 0} {
+        lappend moves [list [dict get $group anchor] $buffers]
+      }
     }
+    foreach move $moves {
+      lassign $move anchor buffers
+      delay_loads [get_nets -of_objects [lindex $anchor 0]] $anchor $buffers group
+      incr delayed $buffers
+    }
+    puts [format "Clock branch %s, round %d: %d groups delayed toward %.1f ps" $branch $round [llength $moves] $target]
   }
-  foreach move $moves {
-    lassign $move anchor buffers
-    delay_loads [get_nets -of_objects [lindex $anchor 0]] $anchor $buffers group
-    incr delayed $buffers
-  }
-  puts [format "Clock branch %s: %d groups delayed toward %.1f ps" $branch [llength $moves] $target]
+  legalize_delays
 }
 puts "Clock groups: $delayed delay buffers"
 
