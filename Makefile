@@ -93,12 +93,12 @@ ci-top-early: ci-slice-place ci-cmpl-place
 # Every level to GDS: the partitions side by side, the slice through its
 # timing ECO, then the top
 layout:
-	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-finish
+	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco2
 	$(MAKE) -C flow/ddp_top finish
 
 # Timing ECO of the partitions, in the variant eco beside the base
 eco:
-	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco
+	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco2
 
 # Final database of a level
 final_odb = $(BUILD)/$(1)/6_final.odb
@@ -183,3 +183,21 @@ A1_DATABASE ?= $(call final_odb,ddp_slice)
 a1-reserve:
 	A1_DATABASE=$(A1_DATABASE) A1_SPEF=$(A1_DATABASE:.odb=.spef) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/a1_reserve.tcl
+
+# Hand-off views of each revision in build/handoff. A1 reads the respin's
+# copy of the tree and its builds, and fails until they exist.
+.PHONY: handoff
+
+HANDOFF_REVISIONS ?= A0 A1
+A0_TREE    ?= .
+A0_BUILD   ?= $(BUILD)
+A0_SIGNOFF ?= $(BUILD)/signoff
+A1_TREE    ?= $(BUILD)/a1
+A1_BUILD   ?= $(BUILD)/a1/build
+A1_SIGNOFF ?= $(BUILD)/a1/build/signoff
+
+handoff:
+	@status=0; \
+	$(foreach revision,$(HANDOFF_REVISIONS),scripts/handoff.sh $(revision) "$($(revision)_TREE)" "$($(revision)_BUILD)" \
+	  "$($(revision)_SIGNOFF)" $(BUILD)/handoff/$(revision) || status=1;) \
+	exit $$status

@@ -86,41 +86,47 @@ $(1)-$(2): $(if $($(2)_after),$(1)-$($(2)_after))
 endef
 $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(level),$(stage)))))
 
-# Timing ECO on the finished level. It reads the base variant's final
-# results and writes the variant eco, which ORFS's finish steps complete as
-# for the base, and its results then stand as the level's final files. Its
-# stamp takes the routing and finish settings that it reads, and the finish
-# stamp before it.
+# Timing ECO on the finished level. It reads the final results of the
+# variant before it and writes a variant of its own, which ORFS's finish
+# steps complete as for the base, and its results then stand as the
+# level's final files. Its stamp takes the routing and finish settings that
+# it reads, and the stamp of the variant before it. The second pass starts
+# from the first pass's routed and extracted result, for the few paths that
+# the full route moved past the first pass's margin.
 eco_script    := $(CURDIR)/common/eco.tcl
 eco_steps     := do-6_report do-gds
 eco_results   := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
-eco_variables := $(synth_variables) ECO_SCRIPT BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
-eco_settings  := FLOW_VARIANT=eco ECO_SCRIPT=$(eco_script)
+eco_variables := $(synth_variables) ECO_SCRIPT ECO_SOURCE BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
 
+# $(1) level, $(2) variant, $(3) the variant it starts from, $(4) that
+# variant's target and stamp
 define eco_rule
-.PHONY: $(1)-eco
-$(1)-eco: $(1)-finish
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(1)-$(4)
 	@mkdir -p $(BUILD_DIR)/$(1)/stamps
 	@exec 9> $(BUILD_DIR)/$(1)/stamps/lock && flock 9 && \
-	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_eco $(eco_settings) \
+	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(2) \
+	  FLOW_VARIANT=$(2) ECO_SCRIPT=$(eco_script) ECO_SOURCE=$(3) \
 	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables)" \
-	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/eco.next STAMP_PREVIOUS=$(BUILD_DIR)/$(1)/stamps/finish.key > /dev/null && \
-	if cmp -s $(BUILD_DIR)/$(1)/stamps/eco.next $(BUILD_DIR)/$(1)/stamps/eco.key && \
-	    cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && ls $(eco_results) > /dev/null 2>&1; then \
-	  echo "$(1) eco: inputs unchanged, keeping $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco" && \
+	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/$(2).next STAMP_PREVIOUS=$(BUILD_DIR)/$(1)/stamps/$(4).key > /dev/null && \
+	if cmp -s $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
+	    cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(2) && ls $(eco_results) > /dev/null 2>&1; then \
+	  echo "$(1) $(2): inputs unchanged, keeping $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(2)" && \
 	  cp $(eco_results) $(BUILD_DIR)/$(1)/; \
 	else \
-	  echo "$(1) eco: running" && \
-	  rm -f $(BUILD_DIR)/$(1)/stamps/eco.key && \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(eco_script) RUN_LOG_NAME_STEM=6_eco $(eco_settings) && \
-	  $(call orfs,$(1)) $(eco_steps) $(eco_settings) && \
-	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/eco && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(BUILD_DIR)/$(1)/ && \
-	  mv $(BUILD_DIR)/$(1)/stamps/eco.next $(BUILD_DIR)/$(1)/stamps/eco.key && \
-	  mv $(BUILD_DIR)/$(1)/stamps/eco.next.inputs $(BUILD_DIR)/$(1)/stamps/eco.key.inputs && \
-	  echo "$(1) eco: done"; \
+	  echo "$(1) $(2): running" && \
+	  rm -f $(BUILD_DIR)/$(1)/stamps/$(2).key && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(eco_script) RUN_LOG_NAME_STEM=6_eco \
+	    FLOW_VARIANT=$(2) ECO_SCRIPT=$(eco_script) ECO_SOURCE=$(3) && \
+	  $(call orfs,$(1)) $(eco_steps) FLOW_VARIANT=$(2) ECO_SCRIPT=$(eco_script) ECO_SOURCE=$(3) && \
+	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(2) && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(BUILD_DIR)/$(1)/ && \
+	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
+	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next.inputs $(BUILD_DIR)/$(1)/stamps/$(2).key.inputs && \
+	  echo "$(1) $(2): done"; \
 	fi
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco,base,finish)))
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco2,eco,eco)))
 
 # Floorplan and scan targets on the placed database
 .PHONY: $(addsuffix -check,$(LEVELS))

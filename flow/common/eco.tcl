@@ -4,8 +4,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set_thread_count $::env(NUM_CORES)
 set start [clock seconds]
 
-# Read the finished base variant
-set base $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/base
+# Read the finished variant before this pass
+set base $::env(WORK_HOME)/results/$::env(PLATFORM)/$::env(DESIGN_NICKNAME)/$::env(ECO_SOURCE)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $base/6_final.odb
