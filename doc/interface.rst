@@ -19,7 +19,9 @@ in that slice.
 Ports
 =====
 
-Every port except ``pclk``, ``presetn`` and ``apb_*`` belongs to ``clk``.
+Every port except ``pclk``, ``presetn``, ``apb_*``, ``scan_in[15]`` and
+``scan_out[15]`` belongs to ``clk``. Scan chain 15 holds the ``pclk`` flops,
+so its two ports belong to ``pclk``.
 
 .. list-table::
    :header-rows: 1

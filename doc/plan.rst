@@ -1352,11 +1352,11 @@ are shared (``rst_n``, ``scan_en``, ``test_mode``, ``inj_group``,
 These run on the horizontal layers M4 (48 nm pitch, 20.8 tracks per um) and M6
 (64 nm pitch, 15.6 tracks per um). M2 is left to the cell rails and pin
 access. The top's M6 supply straps, a pair of 0.288 um straps 0.096 um apart
-every 5.4 um, take 15% of the M6 tracks with their spacing, which leaves 13.3
-tracks per um. At a routable two thirds the strip offers
-(20.8 + 13.3) x 2/3 = 22.8 tracks per um, so 702 nets need 31 um. The strip is
-40 um, which leaves 9 um for the pin access of the transport registers and
-repeaters that stand in it. A strip of 20 um would offer only 455 tracks.
+every 10.8 um, take 7.5% of the M6 tracks with their spacing, which leaves
+14.4 tracks per um. At a routable two thirds the strip offers
+(20.8 + 14.4) x 2/3 = 23.5 tracks per um, so 702 nets need 30 um. The strip is
+40 um, which leaves 10 um for the pin access of the transport registers and
+repeaters that stand in it. A strip of 20 um would offer only 470 tracks.
 
 Power grid and IR drop
 ======================
@@ -1399,8 +1399,9 @@ partitions stays near 161 mW, because the slices came out smaller.
 A partition has M1 and M2 rails on every row (0.54 um pitch for each net),
 vertical M5 straps of 0.12 um every 5.4 um, and horizontal M6 straps of 0.288
 um every 5.4 um, which are its supply pins. SRAM supply pins on M4 are joined
-to the M5 straps that cross them. The top has the same rails and straps in its
-own cell regions and vertical M7 straps of 0.576 um every 10.8 um over the
+to the M5 straps that cross them. The top has the same rails in its own cell
+regions, M5 and M6 straps of the same widths at 10.8 um, twice the
+partitions' pitch, and vertical M7 straps of 0.576 um every 10.8 um over the
 whole L. They land on the partitions' M6 pins and are the top's supply pins,
 fed by the chip's upper layers.
 
