@@ -15,18 +15,18 @@ ddp_cmpl,timed_endpoints,42706
 ddp_cmpl,wire_length_um,369163
 ddp_slice,bench_latency_cycles,14
 ddp_slice,bench_port_mpps,600.2
-ddp_slice,cell_area_um2,3255.25
-ddp_slice,core_area_um2,13343.8
-ddp_slice,die_area_um2,13612.8
+ddp_slice,cell_area_um2,3277.69
+ddp_slice,core_area_um2,13809.3
+ddp_slice,die_area_um2,14081.2
 ddp_slice,excepted_endpoints,0
 ddp_slice,exceptions,4
-ddp_slice,hold_slack_ns,-0.00396
+ddp_slice,hold_slack_ns,0.004399
 ddp_slice,period_ns,0.833
-ddp_slice,power_mw,44.2745
-ddp_slice,setup_slack_ns,-0.02275
-ddp_slice,synth_cells,17561
-ddp_slice,timed_endpoints,17086
-ddp_slice,wire_length_um,168167
+ddp_slice,power_mw,44.3272
+ddp_slice,setup_slack_ns,0.019011
+ddp_slice,synth_cells,17733
+ddp_slice,timed_endpoints,17200
+ddp_slice,wire_length_um,163289
 ddp_top,bench_latency_cycles,14
 ddp_top,bench_port_mpps,600.2
 ddp_top,cell_area_um2,2767.01
