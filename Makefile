@@ -184,6 +184,21 @@ a1-reserve:
 	A1_DATABASE=$(A1_DATABASE) A1_SPEF=$(A1_DATABASE:.odb=.spef) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/a1_reserve.tcl
 
+# Revision A1 logic ECOs on A0's final databases. The results land where the
+# hand-off reads A1's builds. Note that a1-rtl empties build/a1 first.
+.PHONY: a1-slice-eco a1-top-eco
+
+A1_SLICE_SOURCE ?= $(BUILD)/ddp_slice
+A1_TOP_SOURCE   ?= $(BUILD)/ddp_top
+A1_CMPL_GDS     ?= $(BUILD)/ddp_cmpl/6_final.gds
+
+a1-slice-eco:
+	eco/a1_eco.sh ddp_slice $(A1_SLICE_SOURCE) $(BUILD)/a1/build/ddp_slice
+
+a1-top-eco:
+	A1_PARTITION_GDS="$(BUILD)/a1/build/ddp_slice/6_final.gds $(A1_CMPL_GDS)" \
+	  eco/a1_eco.sh ddp_top $(A1_TOP_SOURCE) $(BUILD)/a1/build/ddp_top
+
 # Hand-off views of each revision in build/handoff. A1 reads the respin's
 # copy of the tree and its builds, and fails until they exist.
 .PHONY: handoff
