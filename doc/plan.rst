@@ -833,33 +833,47 @@ Clock tree of the top
 
 ``clk`` enters at the inner corner of the L. A trunk of ``BUFx16f`` buffers
 runs from the pin through the channels: west over ``u_cmpl`` to the hub
-region and on up the channel between ``u_slice0`` and ``u_slice1`` to the
-north band, and south beside ``u_cmpl`` to the strip and east along it. Each
-trunk buffer stands at the junction under the pin, in a channel pocket or
-where the trunk enters a region, and is fixed before the tree is built.
+region, north from the junction west of ``u_cmpl`` up the channel between
+``u_slice0`` and ``u_slice1`` to the north band, and south beside ``u_cmpl``
+to the strip and east along it. The band's trunk leaves at ``clock_west``
+rather than at the hub's buffer, which saves one stage on the longest run.
+Each trunk buffer stands at the junction under the pin, in a channel pocket
+or where the trunk enters a region, and is fixed before the tree is built.
 
 Each partition has a branch of its own, one ``BUFx12`` beside its clock pin
 or at the nearest trunk buffer. Each region of the top's own registers has
 two branches, one for its clock gates and one for its other flops, spare
 flops included. The regions are the hub region west of ``u_cmpl``, the north
 band, and the strip together with the region under ``u_cmpl``. The tree
-builder grows the regions' trees and the gated trees below them, and leaves
-the trunk and the partitions' branches as they are.
+builder grows the regions' trees from ``BUFx12`` and ``BUFx16f``, and leaves
+the trunk and the partitions' branches as they are. The trunk and branch
+buffers keep the netlist's source type, because the builder skips a net
+whose driver it takes for one of its own buffers (``CTS-0105``).
 
-After the tree the flow balances the branches. Each branch is delayed by
-``BUFx4f`` ahead of its branch buffer until the arrival at the 90th
-percentile of its flops matches the latest branch. A partition's flops are
-reached at its clock pin plus the insertion delay of its view, so its pin is
-reached earlier by that delay. Then each group of flops behind one clock
-gate, and each leaf of ungated flops, that still arrives earlier is delayed
-by up to eight ``BUFx4f``, because the builder balances each gated tree on
-its own but not the trees against each other. Spare flops hang on their
-region's branch, but they are not counted and are not delayed.
+A clock gate with more than 16 flops is split before the tree into one copy
+for each cluster of at most 16 flops no wider than 20 um. Every copy has
+the gate's enable, scan enable and clock. The clock gates take the clock
+buffers' LVT, as in the partitions. After the tree each gated tree becomes
+one buffer at the centre of its flops, so a gate's clock pin is reached
+about 50 ps before its flops. A leaf whose flops lie more than 20 um from
+its buffer gets a ``BUFx6f`` for each far cluster.
+
+Then the flow balances the branches. Each branch is delayed by ``BUFx4f``
+ahead of its branch buffer until the arrival at the 90th percentile of its
+flops matches the latest branch. A partition's flops are reached at its
+clock pin plus the insertion delay of its view, so its pin is reached
+earlier by that delay. Then each group of flops behind one clock gate, and
+each leaf of ungated flops, that still arrives earlier is delayed by up to
+16 ``BUFx4f``, ahead of its gate or leaf buffer. The count is chosen against
+the slow and the fast corner together, because a leaf with long wires slows
+less between the corners than a chain of buffers. Spare flops are not
+counted. A delay ahead of a leaf buffer moves them with their leaf. The
+repair after the tree leaves every clock buffer as it is.
 
 The targets below are for the slow corner with placement parasitics. You
 measure them with ``make clock_cts``, which reports every branch. The common
-insertion delay is set by the latest branch, about 430 ps with the
-partitions' views of the clock tree stage. Skew is the spread of arrivals at
+insertion delay is set by the latest branch, about 510 ps with the routed
+partitions' views. Skew is the spread of arrivals at
 the flops of one branch.
 
 .. list-table::

@@ -3,6 +3,86 @@
 # ORFS sources this file inside a procedure
 global delay_cell
 
+# Rebuild each small gated tree as one buffer at the centre of its flops
+source $::env(CLOCK_COLLAPSE_TCL)
+
+# Collect the clock nets from each clock port down to the registers
+proc clock_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  set pending [list [[$block findBTerm clk] getNet] [[$block findBTerm pclk] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Give each far cluster of a long leaf a buffer of its own at its centre.
+# The builder's leaves in the strip and the band reach flops up to 190 um
+# apart, with up to 154 ps of slew at the reset synchronizer's flops and
+# 198 ps at spare flops. The repair's own clock repeaters were tried first,
+# but they also went between the trunk's BUFx16f and raised the common
+# arrival from 562 ps to 670 ps.
+# split_sinks and centre come from clock_trunk.tcl, which the same session
+# sources before the tree is built.
+set reach [ord::microns_to_dbu 20.0]
+set repeated 0
+estimate_parasitics -placement
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+      [regexp {[\\\[]} [[$driver getInst] getName]]} {
+    continue
+  }
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] isSequential]} {
+      lappend sinks $iterm
+    } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf || ![llength $sinks]} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set pins [dict create]
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_pins [[$driver getInst] getName]/Y]]] {
+    dict set pins [sta::sta_to_db_pin $pin] $pin
+  }
+  foreach cluster [split_sinks $sinks 1 $reach] {
+    lassign [centre $cluster] cx cy
+    if {abs($cx - $dx) + abs($cy - $dy) <= $reach} {
+      continue
+    }
+    set loads [lmap iterm $cluster {dict get $pins $iterm}]
+    insert_buffer -buffer_cell $::env(CLOCK_COLLAPSE_LARGE) -net [get_nets -of_objects [lindex $loads 0]] \
+      -load_pins $loads -location [list [ord::dbu_to_microns $cx] [ord::dbu_to_microns $cy]] \
+      -buffer_name leaf_repeater -net_name leaf_repeater
+    estimate_parasitics -placement
+    incr repeated
+  }
+}
+puts "Clock leaves: $repeated far clusters given a buffer"
+detailed_placement
+
 # Read the constraints again, so that the port budgets count from the mean
 # arrival of the built tree
 set ::clock_tree_built 1
@@ -14,11 +94,19 @@ source $::env(FLOW_DIR)/ddp_top/clock_arrivals.tcl
 set delay_cell $::env(CLOCK_DELAY_BUFFER)
 set tolerance 5.0
 
-# Insert delay buffers on a net ahead of some of its loads, beside the
-# first load
+# Insert delay buffers on a net ahead of some of its loads, at the centre
+# of those loads
 proc delay_loads {net pins count name} {
   global delay_cell
-  lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] - x y
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] - px py
+    incr x $px
+    incr y $py
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
   for {set i 0} {$i < $count} {incr i} {
     insert_buffer -buffer_cell $delay_cell -net $net -load_pins $pins \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
@@ -42,14 +130,14 @@ proc functional {pins} {
 # Arrival of each branch at the slow corner, at the 90th percentile of its
 # flops so that a few early groups do not set it, with the partitions' view
 # latency added
-proc branch_arrivals {} {
+proc branch_arrivals {{corner slow}} {
   sta::worst_slack -max
   sta::worst_slack -min
   set arrivals [dict create]
   dict for {branch pins} [branch_registers] {
     set times {}
     foreach pin [functional $pins] {
-      set time [register_arrival $pin clk slow]
+      set time [register_arrival $pin clk $corner]
       if {$time ne ""} {
         lappend times $time
       }
@@ -62,15 +150,45 @@ proc branch_arrivals {} {
   return $arrivals
 }
 
+# Find the input of the buffer that drives a flop's leaf net, if that net
+# drives nothing but flops and the builder's dummy loads. A leaf is delayed
+# ahead of its buffer, because a delay buffer driving the leaf itself had
+# to reach flops across the strip (92 ps and 84 ps of slew on a BUFx4f with
+# nine flops).
+proc leaf_input {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match branch_* [$inst getName]]} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      if {![string match clkload* [[$iterm getInst] getName]]} {
+        return ""
+      }
+    }
+  }
+  return [get_pins [$inst getName]/A]
+}
+
 # Sort the registers of a region into groups that one delay can move: the
 # flops behind one clock gate, and the flops on one leaf net of the ungated
 # tree. Return each group's input pins to delay and its registers.
 proc region_groups {pins} {
-  set groups [dict create]
+  set anchors [dict create]
+  set members [dict create]
   foreach pin $pins {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set key [$net getName]
-    set anchor [list leaf $pin]
+    set gate ""
     while {$net ne "NULL"} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [string match branch_* [[$driver getInst] getName]]} {
@@ -79,18 +197,27 @@ proc region_groups {pins} {
       set inst [$driver getInst]
       if {[string match ICG* [[$inst getMaster] getName]]} {
         set key [$inst getName]
-        set anchor [list gate [dict get $::gate_clock_pin [$inst getName]]]
+        set gate [dict get $::gate_clock_pin [$inst getName]]
         break
       }
       set net [[$inst findITerm A] getNet]
     }
-    dict set groups $key kind [lindex $anchor 0]
-    if {[lindex $anchor 0] eq "gate"} {
-      dict set groups $key anchor [lindex $anchor 1]
+    if {$gate ne ""} {
+      dict set anchors $key [list $gate]
+    } elseif {[leaf_input $pin] ne ""} {
+      dict set anchors $key [list [leaf_input $pin]]
     } else {
-      dict lappend groups $key anchor $pin
+      dict lappend anchors $key $pin
     }
-    dict lappend groups $key registers $pin
+    dict lappend members $key $pin
+  }
+
+  # Keep the lists in dictionaries of their own. Appended inside a nested
+  # group entry, a repeated key left each group with its last flop alone, so
+  # one flop of a leaf was delayed each round and the rest stayed early.
+  set groups [dict create]
+  dict for {key registers} $members {
+    dict set groups $key [dict create anchor [dict get $anchors $key] registers $registers]
   }
   return $groups
 }
@@ -147,6 +274,29 @@ proc legalize_delays {} {
   estimate_parasitics -placement
 }
 legalize_delays
+
+# Count each group's buffers against both corners. A leaf with long wires
+# slows less from the fast to the slow corner than a chain of buffers does,
+# so groups balanced at the slow corner alone left the ingress valid and
+# ready flops 38 ps after the mean of the port registers at the fast corner.
+# The fast corner's target is the mean of the branches there, and its step
+# is the slow step scaled by the ratio of the targets.
+set fast_arrivals [dict values [branch_arrivals fast]]
+set fast_target [expr {[tcl::mathop::+ {*}$fast_arrivals] / [llength $fast_arrivals]}]
+set fast_step [expr {$step * $fast_target / $target}]
+puts [format "Clock groups: target %.1f ps at the fast corner" $fast_target]
+proc group_buffers {slow_gap fast_gap slow_step fast_step} {
+  set best 0
+  set best_error inf
+  for {set count 0} {$count <= 16} {incr count} {
+    set error [expr {max(abs($slow_gap - $count * $slow_step), abs($fast_gap - $count * $fast_step))}]
+    if {$error < $best_error} {
+      set best $count
+      set best_error $error
+    }
+  }
+  return $best
+}
 for {set round 1} {$round <= 2} {incr round} {
   dict for {branch pins} [branch_registers] {
     if {[dict exists $::partitions $branch]} {
@@ -156,19 +306,23 @@ for {set round 1} {$round <= 2} {incr round} {
     sta::worst_slack -min
     set moves {}
     dict for {key group} [region_groups [functional $pins]] {
-      set sum 0.0
+      set slow_sum 0.0
+      set fast_sum 0.0
       set count 0
       foreach pin [dict get $group registers] {
-        set time [arrival $pin clk slow]
-        if {$time ne ""} {
-          set sum [expr {$sum + $time}]
+        set slow_time [arrival $pin clk slow]
+        set fast_time [arrival $pin clk fast]
+        if {$slow_time ne "" && $fast_time ne ""} {
+          set slow_sum [expr {$slow_sum + $slow_time}]
+          set fast_sum [expr {$fast_sum + $fast_time}]
           incr count
         }
       }
       if {!$count} {
         continue
       }
-      set buffers [expr {min(16, int(round(($target - $sum / $count) / $step)))}]
+      set buffers [group_buffers [expr {$target - $slow_sum / $count}] [expr {$fast_target - $fast_sum / $count}] \
+        $step $fast_step]
       if {$buffers > 0} {
         lappend moves [list [dict get $group anchor] $buffers]
       }
@@ -192,6 +346,21 @@ foreach corner {slow fast} {
   puts [format "Port registers at the %s corner: mean %.1f ps, worst %.1f ps from it, bound %.1f ps" \
     $corner $mean $worst $::skew_bound]
 }
+
+# Keep the repair off the clock buffers, from each clock port down to the
+# registers. Left free, it swapped the hub's trunk and delay buffers to
+# SLVT, which moved the register that the input budgets count from and left
+# the hub's gated flops 50 ps before the rest. The clock gates stay free,
+# since the repair must be able to buffer their enables (ODB-0370).
+set kept 0
+foreach net [clock_nets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    [$driver getInst] setDoNotTouch 1
+    incr kept
+  }
+}
+puts "Clock network: $kept buffers kept from the repair"
 
 # Read the constraints again for the new mean arrival
 read_sdc $::env(TOP_FLOW_SDC)

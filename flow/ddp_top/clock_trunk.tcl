@@ -46,14 +46,15 @@ lassign $slice2_box slice2_left slice2_bottom slice2_right -
 lassign $slice3_box slice3_left - - -
 
 # Create a buffer at a point and a net on its output, with its input on a
-# given net
+# given net. The buffer keeps the netlist's source type, because the builder
+# skips a net whose driver is one of its buffers marked as its own (CTS-0105)
+# and had left every region's branch a single flat net.
 proc clock_buffer {name master x y input} {
   global site_width row_height
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
   $inst setPlacementStatus PLACED
-  $inst setSourceType TIMING
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -61,11 +62,131 @@ proc clock_buffer {name master x y input} {
   return $output
 }
 
+# Split each clock gate with more flops than one small tree takes into a
+# gate for each cluster of flops, every copy with the same enable, scan
+# enable and clock. Behind one gate the builder grew three or four levels,
+# which put the gate's clock pin up to 190 ps ahead of its flops and made its
+# enable check fail by up to 103 ps.
+proc split_sinks {sinks parts span} {
+  set xs {}
+  set ys {}
+  set points {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+    lappend points [list $iterm $x $y]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$parts <= 1 && ([llength $sinks] == 1 || max($width, $height) <= $span)} {
+    return [list $sinks]
+  }
+  set parts [expr {max($parts, 2)}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $points]
+  set first [expr {$parts / 2}]
+  set cut [expr {int(round([llength $sorted] * double($first) / $parts))}]
+  set low [lmap point [lrange $sorted 0 [expr {$cut - 1}]] {lindex $point 0}]
+  set high [lmap point [lrange $sorted $cut end] {lindex $point 0}]
+  return [concat [split_sinks $low $first $span] [split_sinks $high [expr {$parts - $first}] $span]]
+}
+
+proc centre {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] - px py
+    incr x $px
+    incr y $py
+  }
+  return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+set cluster_size $::env(CLOCK_COLLAPSE_SINKS)
+# A cluster wider than this is halved again, so that a few flops placed
+# away from their bank get a gate of their own. Split by count alone, the
+# overflow bank of u_ingress1 left one cluster spanning 64 x 74 um, and its
+# flops ended 30 to 57 ps after the rest.
+set cluster_span [ord::microns_to_dbu 20.0]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set added 0
+set split 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] <= $cluster_size} {
+    continue
+  }
+  set parts [expr {([llength $sinks] + $cluster_size - 1) / $cluster_size}]
+  set clusters [split_sinks $sinks $parts $cluster_span]
+
+  # Keep the first cluster on the gate itself and move the gate to it
+  lassign [centre [lindex $clusters 0]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  set index 0
+  foreach cluster [lrange $clusters 1 end] {
+    incr index
+    set copy [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+    lassign [centre $cluster] x y
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach pin {CLK ENA SE} {
+      set net [[$gate findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$copy findITerm $pin] connect $net
+      }
+    }
+    set output [odb::dbNet_create $block "[$gated getName]_split$index"]
+    $output setSigType CLOCK
+    [$copy findITerm GCLK] connect $output
+    foreach iterm $cluster {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    incr added
+  }
+  incr split
+}
+puts "Clock gates: $split split by clusters of at most $cluster_size flops, $added gates added"
+
+# Give the clock gates the clock buffers' threshold voltage. The RVT gate
+# slows from the fast to the slow corner more than the LVT buffers do, and
+# with the tree balanced at the slow corner the gated flops of the hub stood
+# 341 ps at the fast corner against 380 ps for its free flops.
+regexp {_ASAP7_75t_[A-Z]+$} $branch_cell tree_vt
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] -> size]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $size$tree_vt]
+  if {$master ne "NULL" && $master ne [$inst getMaster]} {
+    $inst swapMaster $master
+    incr swapped
+  }
+}
+puts "Clock gates: $swapped given the clock buffers' threshold voltage"
+
 # Take every sink off the port's net, then lay the trunk from the inner
-# corner: west along the channel over u_cmpl to the hub region and on up
-# the channel between u_slice0 and u_slice1 to the north band, and south
-# down the channel beside u_cmpl to the strip. Each buffer stands in a
-# pocket of a channel or where the trunk enters a region.
+# corner: west along the channel over u_cmpl to the hub region, north from
+# the channel junction west of u_cmpl up the channel between u_slice0 and
+# u_slice1 to the north band, and south down the channel beside u_cmpl to
+# the strip. Each buffer stands in a pocket of a channel or where the trunk
+# enters a region.
 set port_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$port_net getITerms] {
@@ -78,8 +199,11 @@ set channel_y [expr {($cmpl_top + $slice0_bottom) / 2}]
 set root [clock_buffer clock_root $trunk_cell $corner_x $channel_y $port_net]
 set west [clock_buffer clock_west $trunk_cell [expr {($slice1_left + $slice1_right) / 2}] $channel_y $root]
 set hub [clock_buffer clock_hub $trunk_cell [expr {$cmpl_left - [um 4.0]}] [expr {$slice0_bottom - [um 3.0]}] $west]
+# Feed the north band from clock_west, one stage before the hub. Taken
+# after clock_hub, the band's branches started 208 ps after clk against the
+# hub's 105 ps, and its gated flops ended after every other branch.
 set north [clock_buffer clock_north $trunk_cell [expr {($slice0_right + $slice1_left) / 2}] \
-  [expr {($slice0_bottom + $slice0_top) / 2}] $hub]
+  [expr {($slice0_bottom + $slice0_top) / 2}] $west]
 set band [clock_buffer clock_band $trunk_cell [expr {($slice0_right + $slice1_left) / 2}] \
   [expr {$slice0_top + [um 3.0]}] $north]
 set south [clock_buffer clock_south $trunk_cell [expr {($cmpl_right + $slice2_left) / 2}] \

@@ -71,6 +71,10 @@ export HOLD_SLACK_MARGIN = 10
 # skipped, and clock_tree.tcl reads the constraints again before it
 # repairs. ORFS unsets SDC_FILE by then.
 export TOP_FLOW_SDC           = $(SDC_FILE)
+# The regions' trees span up to 212 um. Built from BUFx12 alone, the hub's
+# ungated tree reached its flops 600 ps after clk, 100 ps later than with
+# BUFx16f offered as well, and it set the common arrival of every branch.
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/ddp_top/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/ddp_top/clock_tree.tcl
