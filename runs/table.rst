@@ -253,3 +253,47 @@ beside this table.
      - 0
      - 6,812
      - r09_partitions
+   * - 10
+     - 441cc5e
+     - ``ddp_cmpl``
+     - two timing ECO passes, GDS, sign-off (SIGNOFF PASS)
+     - +10.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 6,753
+     - r10_closure
+   * - 10
+     - 1fc3946
+     - ``ddp_slice``
+     - sign-off of run 9's ECO result (SIGNOFF PASS)
+     - +19.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,278
+     - r10_closure
+   * - 10a
+     - 2788f34
+     - ``ddp_top``
+     - GDS on the routed partitions' views, sign-off (fails)
+     - -192.4
+     - -17,430
+     - -84.0
+     - 0
+     - 1
+     - 2,505
+     - r10_closure
+   * - 10b
+     - 812c281
+     - ``ddp_top``
+     - GDS with the rebuilt tree (flow's figures; sign-off unfinished)
+     - -129.3
+     - -1,183
+     - -90.5
+     - 0
+     - 0
+     - -
+     - r10_top_clock_tree

@@ -11,59 +11,44 @@ level with four hardened slices (128 flows each) and a completion partition,
 
 ![Routed top with its partitions](runs/ddp_top_layout.png)
 
-The picture shows the routed top of run 6 with the partitions' own layouts
+The picture shows the routed top of run 10b with the partitions' own layouts
 merged, drawn from its GDS by scripts/layout_picture.py (signal metals M2 to
 M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
 `u_slice1` at the inner corner, `u_slice2` and `u_slice3` under the notch, and
 the hub region, the north band and the south strip around them. The notch is
-left empty for the packet-buffer controller. Pictures of each routed level
-alone are in runs/ (ddp_slice_final.png, ddp_cmpl_final.png,
-ddp_top_final.png).
+left empty for the packet-buffer controller.
 
 ## State
 
-The design is not signed off. This state comes from run 9 (runs/r09_partitions.rst)
-and run 8 (runs/r08_top_hops.rst, runs/r08_slice_eco.rst), whose commits
-runs/table.rst lists.
-The partitions' outlines are now fixed at the areas of the RTL freeze, and
-both partitions were rebuilt from RTL at them with the closure fixes of the
-first full pass. The slice went through the timing ECO stage, and its sign-off passes setup
-(+19.0 ps), hold (+4.4 ps), slew and the clock checks in both modes at every
-corner, with every own target met. That sign-off run still failed both
-timing checks, but only on the pending rows of run 6's misses, which nothing
-fails under any more and which are now removed, and its drc, bench, coverage
-and mutant items had not finished at this landing, so the slice is not yet
-signed off. The completion partition routed with no violation, but
-the flow's own figures miss setup by 34.3 ps and fast-corner hold by 5.6 ps,
-and its sign-off had not finished.
+Both partitions are signed off; the top is not. This state comes from run 10
+(runs/r10_closure.rst, runs/r10_top_clock_tree.rst), commits 812c281 to
+c33ae67. `signoff run` gives SIGNOFF PASS on `ddp_slice` (run 9's database
+after its timing ECO: setup +19.0 ps, hold +4.4 ps) and on `ddp_cmpl` (run
+9's database after two ECO passes: setup +10.7 ps, hold +4.7 ps), and the own
+target and spare scripts pass on both.
 
-The top was redesigned but not rebuilt to GDS. Its far-slice transport
-registers are now placed by the floorplan beside the hub and under
-`u_cmpl`, its clock tree is built by region with each partition's clock pin
-advanced by its view's insertion delay, and its spares cover every region
-that can hold a top cell. On views of the partitions' clock-tree databases,
-the new top reaches global route with no overflow and misses setup by
-53.4 ps (run 6: 392.8 ps at the same stage) and fast-corner hold by 24.9 ps.
-Its last sign-off is therefore still that of run 6 (SIGNOFF OPEN, setup
--462.8 ps), and flat timing was not run again. The constraints of the top's
-scan ports were changed and checked on run 6's database (the two worst
-endpoints of run 6 now pass by 9 ns). The bench figures come from CI of
-commit 65b7519 (from a clean clone with an empty HOME, 9 of 9 jobs passed in
-30.5 minutes while two sign-off runs shared the machine), the mutant figures
-from the runs at commit 9e32f9e.
+The top was rebuilt from RTL on the routed partitions' views and routed
+twice. Run 10a's sign-off fails (setup -192.4 ps, hold -84.0 ps, port
+registers 137.9 ps from their mean, a router short at `u_slice0`'s east edge,
+a netlist name clash, and the checks listed in the run record). Run 10b
+rebuilt the top's clock tree, whose region branches had never been grown,
+and routed with no violation at -129.3 ps setup and -90.5 ps hold (the
+flow's figures). Its sign-off and flat timing had not finished at this
+landing, so the top's last sign-off is run 10a's. CI was last run on commit
+65b7519 (9 of 9 passed in 30.5 minutes under load) and was not run again.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slow corner: slice +19.0 ps (sign-off, after the ECO); completion partition -34.3 ps (routed, the flow's figure); top -53.4 ps at global route (estimate on the partitions' tree views; -462.8 ps at sign-off in run 6); flat -429.6 ps in run 6, not run again | runs 9, 8 and 6 |
-| Hold met at every level and flat | slice +4.4 ps at the fast corner (sign-off); completion partition -5.6 ps at the fast corner (routed, the flow's figure); top -24.9 ps at the fast corner at global route (estimate); flat -63.0 ps in run 6 | runs 9, 8 and 6 |
+| Setup met at every level and flat | slice +19.0 ps and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -192.4 ps at sign-off (run 10a), -129.3 ps routed (run 10b, the flow's figure); flat -429.6 ps in run 6, not run again | run 10 |
+| Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -84.0 ps at sign-off (run 10a), -90.5 ps routed (run 10b); flat -63.0 ps in run 6 | run 10 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.48%, completion partition 0.54% (worst rail, ideal supplies at the M6 pins); top 1.39% (VDD, ideal supplies at its M7 pins) | run 6 (run 9 not yet measured) |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% and completion partition 2.21%, every cell within 20 um of each kind; top 4.72% and 17.9 um at placement (3.96% after the tree), since covering every free row within 20 um takes 117 sets | runs 9 and 8 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps (run 9); completion partition 26.3 ps (run 6); top 79.8 ps at the slow corner after the tree (own bound 30 ps, estimate) | runs 9 and 8 |
+| Port registers within the skew bound of their mean | slice 13.1 ps and completion partition 23.5 ps at sign-off; top 137.9 ps at sign-off of run 10a (bound 41.7 ps), 26.8 ps after run 10b's tree (own bound 30 ps, placement estimate) | run 10 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement, without taps and fillers (slice 18,739 each and completion partition 33,621 in run 9, top 12,465 in run 8), and 36 SRAMs | runs 9 and 8 (counted by scripts/measure_targets.tcl) |
 | Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20), top 29 of 30 (19 of 20) | CI of commit 65b7519; mutant runs at commit 9e32f9e |
 
