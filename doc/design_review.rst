@@ -258,9 +258,12 @@ whose fix is not yet shown by a run says so.
        other flops of each region, spare flops included, balanced after the
        tree (plan, Clock tree of the top).
      - run 8, the own clock report after the tree: the partitions' flops
-       arrive within 410 to 432 ps (558 to 641 ps in run 6). Open: the port
-       registers stand up to 79.8 ps from their mean (bound 30 ps), because
-       the ungated branches spread 115 to 216 ps.
+       arrive within 410 to 432 ps (558 to 641 ps in run 6). Run 10 found
+       that the builder had never grown the region branches (CTS-0105) and
+       that the delay groups held one flop each; with both fixed, every
+       register and partition pin lies within 484 to 532 ps and the port
+       registers within 26.8 ps of their mean after the tree (run 10b,
+       placement estimate). Open: run 10b's sign-off had not finished.
    * - C5
      - medium
      - The top's spares took 10.75% of its cell area and still left a cell
@@ -301,9 +304,10 @@ whose fix is not yet shown by a run says so.
        were tried, but synthesis merged them into one register, because
        their inputs are equal, so that path is left to the ECO stage.
      - run 9: the slice passes setup at sign-off after the ECO stage (the
-       split no longer among the worst paths). Open in ``u_cmpl``: -34.3 ps
-       from a word copy of the read select through a decode of 71 loads in
-       ``u_queue``, and -15.4 ps at ``cmd0_data`` behind hold buffers.
+       split no longer among the worst paths). Run 10: ``u_cmpl``'s ECO
+       removes the ``cmd*_data`` hold buffers that the routed tree no longer
+       needs and repairs the decode path in two passes, and its sign-off
+       passes (setup +10.7 ps, SIGNOFF PASS).
    * - C8
      - medium
      - 72 scan-enable pins of ``u_cmpl`` were over the 320 ps slew limit
@@ -314,7 +318,8 @@ whose fix is not yet shown by a run says so.
        24 pins in 12 um tiles) and sizes each collapsed clock buffer by its
        sinks (``BUFx6f`` above six).
      - run 9 of both partitions: the slice passes the electrical and clocks
-       checks. Open: the sign-off of ``u_cmpl`` was not finished.
+       checks; run 10: ``u_cmpl`` passes them too (clock slew 57.6 ps at
+       most, SIGNOFF PASS).
    * - C9
      - medium
      - The A1 trim's timing reserve was a placement figure from run 3 that
