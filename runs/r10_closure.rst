@@ -186,8 +186,24 @@ which the finish stage now renames. The rest of its misses::
     ERROR levels       no file build/signoff/ddp_slice/report.json (the slice's sign-off was running)
 
 The tree of the run record on the top's clock tree (run 10b) was then routed
-on the same placement: no router violation, setup -129.3 ps, hold -90.5 ps
-at the slow corner and -57.1 ps at the fast one, total negative setup
-1.18 ns (run 10a: 18.2 ns), in the flow's own report. Its sign-off was
-started at landing and had not finished; the parasitics, taps, M6 bend and
-hold misses above were not yet looked at, and flat timing was not run.
+on the same placement with no router violation, and signed off after this
+record was first landed::
+
+    OPEN  slack        setup/func/SS: -0.1297 ns, u_regs.rdata[1] to itself; 58 of 6747 endpoints miss, by 1.731 ns in all
+                       hold/func/SS: -0.024003 ns, spare_50_flop/QN to u_cmpl/scan_in[4]; 2 of 6742 endpoints miss
+    OPEN  electrical   slew/func/SS: 116 pins over; worst wire8817/A 0.6607 ns
+    OPEN  clocks       port_skew/func/SS/clk: 0.11924 ns at spare_50_flop (3 of 1046 over); slew/func/TT: 74.3 ps at spare_83_flop
+    FAIL  placement    taps: 53.19 um from spare_76_nand2 at (135.972, 203.58); 641 cells too far
+    FAIL  grid         pins: 1524 supply pins are on no net of their kind: wire8942/VDD ...
+    ERROR ir           the current of wire8942 and 759 more cannot be counted
+    FAIL  lvs          wells: 32 n-wells reach no tap, at x 138.942 um
+    FAIL  drc          rule/M6.AUX.3: 22 of 'M6 may not bend' at y 422.65
+    SIGNOFF FAIL ddp_top (not signed off): 21 passed; failed: placement, grid, ir, drc, lvs, record; open: slack, clocks, electrical
+
+Against run 10a, the netlist checks (structure, equivalence with the split
+clock gates, gate-level simulation, crossings, power) and the routing check
+now pass, hold is down to two spare-flop hops and the clock misses to three
+spare flops. Still open: setup at 58 endpoints, repeaters of the routing
+stage whose supply pins were never connected, the channel pockets without
+taps, the M6 bends at the north pins, and long wires over the slew limit.
+Flat timing was not run.

@@ -33,16 +33,19 @@ registers 137.9 ps from their mean, a router short at `u_slice0`'s east edge,
 a netlist name clash, and the checks listed in the run record). Run 10b
 rebuilt the top's clock tree, whose region branches had never been grown,
 and routed with no violation at -129.3 ps setup and -90.5 ps hold (the
-flow's figures). Its sign-off and flat timing had not finished at this
-landing, so the top's last sign-off is run 10a's. CI was last run on commit
+flow's figures). Its sign-off fails on fewer checks: setup -129.7 ps at
+58 endpoints, hold -24.0 ps on two spare-flop hops, three spare flops beyond
+the port-register bound, 116 long-wire slew misses, repeaters with
+unconnected supply pins, channel pockets without taps and 22 M6 bends at the
+north pins. Flat timing was not run again. CI was last run on commit
 65b7519 (9 of 9 passed in 30.5 minutes under load) and was not run again.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -192.4 ps at sign-off (run 10a), -129.3 ps routed (run 10b, the flow's figure); flat -429.6 ps in run 6, not run again | run 10 |
-| Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -84.0 ps at sign-off (run 10a), -90.5 ps routed (run 10b); flat -63.0 ps in run 6 | run 10 |
+| Setup met at every level and flat | slice +19.0 ps and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b; -192.4 ps in run 10a); flat -429.6 ps in run 6, not run again | run 10 |
+| Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a); flat -63.0 ps in run 6 | run 10 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
 | Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
