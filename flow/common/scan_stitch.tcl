@@ -70,9 +70,13 @@ foreach file $segment_reports {
 set clock_of_net {}
 set elements {}
 set flop_count 0
+# Leave the flops that SCAN_UNCHAINED names off the chains
+set unchained [expr {[info exists ::env(SCAN_UNCHAINED)] ? $::env(SCAN_UNCHAINED) : ""}]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master]} {
+  if {[string match SDFH* $master] && $unchained ne "" && [regexp $unchained [$inst getName]]} {
+    continue
+  } elseif {[string match SDFH* $master]} {
     set net [[$inst findITerm CLK] getNet]
     if {![dict exists $clock_of_net $net]} {
       dict set clock_of_net $net [scan_clock_port $net]

@@ -56,6 +56,11 @@ foreach obstruction [$block getObstructions] {
 }
 set_routing_layers -signal M2-M7 -clock $::env(MIN_CLK_ROUTING_LAYER)-M7
 
+# Connect the supplies of the repair's buffers, then check that no supply
+# pin is left open
+global_connect
+source $::env(FLOW_DIR)/ddp_top/supply_pins.tcl
+
 # Report slack
 source $::env(FLOW_DIR)/ddp_top/slack.tcl
 report_slack "at global route"

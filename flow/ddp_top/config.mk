@@ -50,6 +50,8 @@ export SCAN_ENABLE_TCL       =
 # alone on chain 15
 export SCAN_CHAINS          = clk:0-14 pclk:15
 export SCAN_SEGMENTS        = $(WORK_HOME)/../ddp_slice/scan_chains.txt $(WORK_HOME)/../ddp_cmpl/scan_chains.txt
+# Spare flops stay off the chains (spare_cells.tcl)
+export SCAN_UNCHAINED       = ^spare_
 
 # Files that the hooks after synthesis source, for the stage stamps
 export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
@@ -58,7 +60,8 @@ export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
                             $(SCAN_SEGMENTS) \
                             $(FLOW_DIR)/ddp_top/slack.tcl \
                             $(FLOW_DIR)/ddp_top/clock_arrivals.tcl \
-                            $(FLOW_DIR)/ddp_top/legalize.tcl
+                            $(FLOW_DIR)/ddp_top/legalize.tcl \
+                            $(FLOW_DIR)/ddp_top/supply_pins.tcl
 
 # Timing repair at both corners
 export HOLD_SLACK_MARGIN = 10

@@ -1,4 +1,7 @@
-# Final slack
+# Final checks
+
+# Check the supplies of the final database
+source $::env(FLOW_DIR)/ddp_top/supply_pins.tcl
 
 # Read the extracted parasitics into each corner on its own. Read once for
 # both, they left hold at the fast corner a few ps away from sign-off's.

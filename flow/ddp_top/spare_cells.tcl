@@ -264,19 +264,14 @@ proc spare_position {x y} {
 }
 
 # Build one set at a row position: the tie cell drives every gate input and
-# the flop's D, the flop takes the clock and the nearest scan flop's enable,
-# and SI stays open for the chains
+# the flop's D, SI and SE, and the flop takes the clock. The spare flops stay
+# off the scan chains, because an ECO that takes one cannot reorder a chain
+# in metal without changing the test patterns, and on the chains their hops
+# to the partitions missed hold (run 10b).
 set clock_net [[$block findBTerm clk] getNet]
-set scan_flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    set box [$inst getBBox]
-    lappend scan_flops [list [$box xMin] [$box yMin] [[$inst findITerm SE] getNet]]
-  }
-}
 set sets {}
 proc spare_add {x y} {
-  upvar masters masters block block prefix prefix clock_net clock_net scan_flops scan_flops dbu dbu sets sets
+  upvar masters masters block block prefix prefix clock_net clock_net dbu dbu sets sets
   lassign [uplevel 1 [list spare_position $x $y]] px py orient
   set index [llength $sets]
   set tie_net [odb::dbNet_create $block ${prefix}${index}_low]
@@ -298,18 +293,7 @@ proc spare_add {x y} {
         $iterm connect $tie_net
       } elseif {$kind eq "flop" && $pin eq "CLK"} {
         $iterm connect $clock_net
-      } elseif {$kind eq "flop" && $pin eq "SE"} {
-        set nearest inf
-        foreach flop $scan_flops {
-          lassign $flop fx fy net
-          set distance [expr {abs($fx - $px) + abs($fy - $py)}]
-          if {$distance < $nearest} {
-            set nearest $distance
-            set enable $net
-          }
-        }
-        $iterm connect $enable
-      } elseif {[$iterm isInputSignal] && $pin ne "SI"} {
+      } elseif {[$iterm isInputSignal]} {
         $iterm connect $tie_net
       }
     }
