@@ -1202,7 +1202,10 @@ of 12 um. They hold no top cells, which keeps the top's cells in the band, the
 hub region, the strip and under ``u_cmpl``. The floorplan blocks placement in
 them and in the slivers of 2 to 4 um between a partition and the core edge,
 and removes the tap cells there. A pocket of 6 um is left open in the middle
-of each channel, and the squares where channels meet stay open. They hold the
+of each channel, and the squares where channels meet stay open. Each open
+stretch of a row that is left without a tap gets one at its west end and
+every 25 um after it, because the pockets' rows are too short for the
+platform's tap insertion or lost their taps to the blockages beside them. They hold the
 clock trunk's repeaters (see Clock tree of the top) and the buffers of wires
 that pass through. Legalization of the top may move a cell up to 100 um, so
 that a buffer that repair puts over a partition or in a blocked channel
@@ -1478,9 +1481,13 @@ most other open samples. The band and the strip are 40 um wide, so they need
 two rows of sets along their length, about one set for each 10 um. The cover
 takes 117 sets (92.1 um2), 4.8% of the top's cell area at global placement,
 so at the top the distance rule and not the 2% sets the count. The inputs of spare gates
-and the data inputs of spare flops are tied low through tie cells. The spare
-flops are stitched into the scan chains in A0, so that a flop taken in A1 is
-already scanned. The table uses the planned cell areas, and the counts are
+and the data inputs of spare flops are tied low through tie cells. In the
+partitions the spare flops are stitched into the scan chains, so that a flop
+taken in A1 is already scanned. The top's spare flops stay off the chains,
+with SI and SE tied low as well: on the chains, run 10b's spare flops missed
+hold on their hops into the partitions and three stood beyond the
+port-register bound. The overflow bit's flop, the only one that the top's A1
+change takes, is then not scanned. The table uses the planned cell areas, and the counts are
 recomputed from the synthesized ones with the new outline of ``u_cmpl``.
 
 Respin readiness
