@@ -168,15 +168,26 @@ step-verify-cases:
 clean:
 	rm -rf $(BUILD)/*
 
-# Revision A1: the overlap trim patch on a copy in build/a1, its bench, and
-# the timing reserve of the routed A0 slice
+# Revision A1: both patches on a copy of the tree, with the A1 builds linked
+# in as its build folder, the benches on it, and the timing reserve of the
+# routed A0 slice
 .PHONY: a1-rtl a1-bench a1-reserve
 
-a1-rtl:
-	eco/a1_tree.sh
+A1_TREE  ?= $(BUILD)/a1/tree
+A1_BUILD ?= $(BUILD)/a1/build
 
+a1-rtl:
+	A1_TREE=$(A1_TREE) A1_BUILD=$(A1_BUILD) eco/a1_tree.sh
+
+# The A1 configurations run from the tree, which holds the patched design
+# descriptions, so their build/ paths name the A1 builds
 a1-bench: a1-rtl
-	cd $(BUILD)/a1 && $(SIGNOFF) run a1_slice.toml --only design,bench -j 2 --out ../a1-bench
+	@status=0; \
+	for level in ddp_slice ddp_top; do \
+	  echo "a1-bench: $$level"; \
+	  (cd $(A1_TREE) && $(SIGNOFF) run signoff/$${level}_a1.toml --only design,bench -j 2 --out build/bench/$$level) || status=1; \
+	done; \
+	exit $$status
 
 A1_DATABASE ?= $(call final_odb,ddp_slice)
 
@@ -184,32 +195,47 @@ a1-reserve:
 	A1_DATABASE=$(A1_DATABASE) A1_SPEF=$(A1_DATABASE:.odb=.spef) \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/a1_reserve.tcl
 
-# Revision A1 logic ECOs on A0's final databases. The results land where the
-# hand-off reads A1's builds. Note that a1-rtl empties build/a1 first.
-.PHONY: a1-slice-eco a1-top-eco
+# Revision A1 logic ECOs on A0's final databases. Each writes its level's
+# folder in the A1 builds, where the A1 sign-off and the hand-off read it,
+# and the top's ECO links u_cmpl's A0 results and sign-off beside it.
+.PHONY: a1-slice-eco a1-top-eco a1-signoff
 
 A1_SLICE_SOURCE ?= $(BUILD)/ddp_slice
 A1_TOP_SOURCE   ?= $(BUILD)/ddp_top
-A1_CMPL_GDS     ?= $(BUILD)/ddp_cmpl/6_final.gds
+A1_CMPL_SOURCE  ?= $(BUILD)/ddp_cmpl
+A1_CMPL_SIGNOFF ?= $(BUILD)/signoff/ddp_cmpl
 
-a1-slice-eco:
-	eco/a1_eco.sh ddp_slice $(A1_SLICE_SOURCE) $(BUILD)/a1/build/ddp_slice
+a1-slice-eco: a1-rtl
+	A1_TREE=$(A1_TREE) eco/a1_eco.sh ddp_slice $(A1_SLICE_SOURCE) $(A1_BUILD)/ddp_slice
 
-a1-top-eco:
-	A1_PARTITION_GDS="$(BUILD)/a1/build/ddp_slice/6_final.gds $(A1_CMPL_GDS)" \
-	  eco/a1_eco.sh ddp_top $(A1_TOP_SOURCE) $(BUILD)/a1/build/ddp_top
+a1-top-eco: a1-rtl
+	A1_TREE=$(A1_TREE) A1_CMPL_SOURCE=$(A1_CMPL_SOURCE) A1_CMPL_SIGNOFF=$(A1_CMPL_SIGNOFF) \
+	  eco/a1_eco.sh ddp_top $(A1_TOP_SOURCE) $(A1_BUILD)/ddp_top
+
+# Sign-off of A1, the slice before the top, whose level check reads the
+# slice's report. Each run goes on past a failure of the other. The lock is
+# compared from the checkout, because a run in the tree finds no locked
+# files beside it.
+a1-signoff:
+	$(MAKE) --no-print-directory a1-slice-eco
+	$(MAKE) --no-print-directory a1-top-eco
+	@status=0; \
+	for level in ddp_slice ddp_top; do \
+	  echo "a1-signoff: $$level"; \
+	  $(SIGNOFF) run signoff/$${level}_a1.toml --only lock --out $(A1_BUILD)/lock/$$level || status=1; \
+	  (cd $(A1_TREE) && $(SIGNOFF) run signoff/$${level}_a1.toml -j $(SIGNOFF_CORES) --out build/signoff/$$level) || status=1; \
+	done; \
+	exit $$status
 
 # Hand-off views of each revision in build/handoff. A1 reads the respin's
-# copy of the tree and its builds, and fails until they exist.
+# copy of the tree, its builds and its sign-off, and fails until they exist.
 .PHONY: handoff
 
 HANDOFF_REVISIONS ?= A0 A1
 A0_TREE    ?= .
 A0_BUILD   ?= $(BUILD)
 A0_SIGNOFF ?= $(BUILD)/signoff
-A1_TREE    ?= $(BUILD)/a1
-A1_BUILD   ?= $(BUILD)/a1/build
-A1_SIGNOFF ?= $(BUILD)/a1/build/signoff
+A1_SIGNOFF ?= $(A1_BUILD)/signoff
 
 handoff:
 	@status=0; \

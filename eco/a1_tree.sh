@@ -3,8 +3,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=${A1_TREE:-build/a1}
-patch_file=eco/a1_overlap_trim.patch
+out=${A1_TREE:-build/a1/tree}
+builds=${A1_BUILD:-build/a1/build}
+patches="eco/a1_overlap_trim.patch eco/a1_overflow_bit.patch"
 
 # Copy the checkout without its history and builds
 echo "a1: copying the tree to $out"
@@ -12,15 +13,23 @@ rm -rf "$out"
 mkdir -p "$out"
 rsync -a --exclude /.git --exclude /build ./ "$out/"
 
-# Apply the overlap trim. A hunk that does not apply stops the copy.
-echo "a1: applying $patch_file"
-patch -p1 --forward --no-backup-if-mismatch -d "$out" < "$patch_file"
+# Apply both changes. A hunk that does not apply stops the copy.
+for patch_file in $patches; do
+  echo "a1: applying $patch_file"
+  patch -p1 --forward --no-backup-if-mismatch -d "$out" < "$patch_file"
+done
 if find "$out" -name '*.rej' | grep -q .; then
   echo "a1: rejected hunks in $out"
   exit 1
 fi
 
-# Give the copy its own sign-off configuration. Its paths are relative to
-# the copy's root, so they name the patched files.
-cp signoff/ddp_slice.toml "$out/a1_slice.toml"
-echo "a1: $out ready"
+# Link the A1 builds as the tree's build folder, so that the A1 sign-off
+# configurations, run from the tree, name them as A0's name build/.
+mkdir -p "$builds"
+ln -s "$(realpath -m --relative-to="$out" "$builds")" "$out/build"
+
+# Link the run record back to the checkout, so that a sign-off run with
+# --record in the tree writes the file that is committed.
+rm "$out/runs/signoff.csv"
+ln -s "$(realpath -m --relative-to="$out/runs" runs/signoff.csv)" "$out/runs/signoff.csv"
+echo "a1: $out ready, with its builds in $builds"
