@@ -737,6 +737,39 @@ The bit is set no later than the record is first offered on ``cpl_``, so the
 read in step 3 sees it. The five placed bytes are written to the flow's host
 page, so point its frame at a buffer that you can spare.
 
+Building and signing off A1
+---------------------------
+
+A1 is built from the routed A0 databases, so run ``make layout`` first. Then
+``make a1-signoff`` builds and signs off A1 in three steps:
+
+1. The checkout is copied to ``build/a1/tree``, and both patches in ``eco/``
+   are applied to the copy, the overlap trim first. The copy's ``build``
+   folder is a link to ``build/a1/build``, which holds the A1 builds.
+2. The ECO of the slice and then that of the top synthesize the patched
+   level with the copy's flow, bind the new logic to spare cells of the A0
+   database, and route the changed nets. The top is built on the A1 slice's
+   abstracts. ``u_cmpl`` is the same in both revisions, so its A0 results and
+   sign-off are linked into the A1 builds.
+3. The sign-off command runs ``signoff/ddp_slice_a1.toml`` and then
+   ``signoff/ddp_top_a1.toml`` from the copy's root, and writes its reports to
+   ``build/a1/build/signoff``. The target fails when either run fails.
+
+Each A1 configuration includes its level's A0 limits. Its equivalence check
+compares the A1 netlist with the patched RTL as the flow synthesizes it, and
+its bench and gate simulations run the patched bench. Its frozen check
+compares the A1 layout with the A0 database that the ECO started from. The
+ports, placement, cells, clock tree, pins, pin order and outline must be
+unchanged, as must the V0 cuts below M1, and the run's goals allow no cell
+to be added, removed, resized or moved.
+
+Run the A1 configurations only from the copy's root. The sign-off command
+reads every path in a design description from the folder where it runs, so a
+run from the checkout would test the A0 RTL and bench. A run in the copy
+finds no locked files beside it and reports its lock check as N/A, so
+``make a1-signoff`` compares the lock from the checkout as well.
+``make handoff`` reads A1's views from the same copy and builds.
+
 Open misses
 ===========
 
