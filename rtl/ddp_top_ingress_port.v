@@ -66,13 +66,16 @@ module ddp_top_ingress_port (
   end
 
   // Holding registers
+  // Each loads whenever it is free and the overflow whenever it is empty,
+  // and the valid flops say which words are kept. Decoded from the pins,
+  // the clock gate enables missed setup by up to 102 ps (run 10a).
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_hold
       ddp_top_bank #(.WIDTH(85)) u_hold (
         .clk     (clk),
         .scan_en (scan_en),
-        .load    (capture[s] | move[s]),
+        .load    (free[s]),
         .in_data (load_data),
         .data    (hold_data[85*s +: 85])
       );
@@ -83,7 +86,7 @@ module ddp_top_ingress_port (
   ddp_top_bank #(.WIDTH(87)) u_overflow (
     .clk     (clk),
     .scan_en (scan_en),
-    .load    (spill),
+    .load    (~overflow_valid),
     .in_data (dsc_data),
     .data    (overflow_data)
   );

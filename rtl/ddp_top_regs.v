@@ -37,8 +37,8 @@ module ddp_top_regs (
 
   reg         armed;
   reg         ack_q;
-  reg  [31:0] rdata;
-  reg         error;
+  wire [31:0] rdata;
+  wire        error;
   reg  [4:0]  inject;
   reg  [3:0]  slice_arm;
   reg         cmpl_arm;
@@ -64,6 +64,8 @@ module ddp_top_regs (
   wire [31:0] count3;
   wire [31:0] count4;
   wire [31:0] count5;
+  wire        response_load;
+  wire [32:0] response_next;
 
   ddp_sync u_request_sync (
     .clk (clk),
@@ -115,15 +117,19 @@ module ddp_top_regs (
                    | ({32{select[7]}} & count4)
                    | ({32{select[8]}} & count5);
 
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      rdata <= 32'd0;
-      error <= 1'b0;
-    end else if (perform) begin
-      rdata <= read ? read_data : 32'd0;
-      error <= ~(|select);
-    end
-  end
+  // Hold the response in a gated bank, loaded by each request and by reset.
+  // Held by a multiplexer, each bit's loop ran through the wire to the APB
+  // bridge and missed setup by 129.7 ps (run 10b).
+  assign response_load = perform | ~rst_n;
+  assign response_next = rst_n ? {~(|select), read ? read_data : 32'd0} : 33'd0;
+
+  ddp_top_bank #(.WIDTH(33)) u_response (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .load    (response_load),
+    .in_data (response_next),
+    .data    ({error, rdata})
+  );
 
   // Error injection
   always @(posedge clk) begin

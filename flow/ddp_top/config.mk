@@ -65,6 +65,11 @@ export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
 
 # Timing repair at both corners
 export HOLD_SLACK_MARGIN = 10
+# Repair slew and capacitance to 80% of their limits. Run 10b's sign-off
+# found 116 pins over the slew limit on long wires that the flow's estimate
+# had passed (worst 660.7 ps against 320 ps).
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
 
 # Clock tree
 # clock_trunk.tcl lays the trunk from the inner corner and a branch for each
