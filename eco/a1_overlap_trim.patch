@@ -549,18 +549,6 @@
    // Stop a hung run
    initial begin
      longint limit;
---- a/design.json
-+++ b/design.json
-@@ -60,7 +60,8 @@
-       "+test=ecc",
-       "+test=exceptions",
-       "+test=tag_wrap",
--      "+test=test_mode"
-+      "+test=test_mode",
-+      "+test=trim"
-     ]
-   },
-   "spec": "doc/interface.rst",
 --- a/designs/ddp_slice.json
 +++ b/designs/ddp_slice.json
 @@ -48,7 +48,8 @@
