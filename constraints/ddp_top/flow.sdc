@@ -13,6 +13,10 @@ source $::env(PROJECT_DIR)/constraints/ddp_top/ddp_top.sdc
 # period as the shift mode does, in place of one clk period.
 set_max_delay 10000 -from [get_ports scan_en]
 
+# A scan hop only carries data in shift, at 10 ns, so drop its setup check at
+# the clk period and keep its hold check for the repair.
+set_false_path -setup -to [get_pins -quiet */SI]
+
 # The partitions' views give their pins no slew limit, so a net between a
 # partition's output and another's input was never buffered: a scan hop from
 # u_slice0 to u_slice3 reached 1,408 ps at the clock tree stage. Give every

@@ -5,3 +5,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] ddp_top.sdc]
+
+# Scan data of the top's own scan flops
+# With scan_en held at 0 above, every scan flop takes D and never SI: each SE
+# pin is driven from scan_en through the scan enable buffers, and the spare
+# flops' SE is tied low. The kit's scan flops time SI against the clock
+# whatever SE is, so without this a scan hop across the die (u_slice3's
+# scan_out to the north band, 500 um) reads as a functional miss. Shift mode
+# times every hop, setup and hold, at the shift period.
+set_false_path -to [get_pins */SI]

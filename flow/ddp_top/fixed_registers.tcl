@@ -5,7 +5,9 @@ set die [$block getDieArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# Clocks, resets and test controls reach whole domains and are left out
+# Clocks, resets and test controls reach whole domains and are left out.
+# The APB ports have 5.5 ns of their 10 ns period, so their registers go
+# with the register file instead (below).
 set skipped {clk pclk rst_n presetn scan_en test_mode}
 
 proc is_register {cell} {
@@ -16,7 +18,7 @@ proc is_register {cell} {
 set pins_of [dict create]
 foreach port [get_ports *] {
   set name [get_full_name $port]
-  if {$name in $skipped || [[$block findBTerm $name] getSigType] ne "SIGNAL"} {
+  if {$name in $skipped || [string match apb_* $name] || [[$block findBTerm $name] getSigType] ne "SIGNAL"} {
     continue
   }
   if {[get_property $port direction] eq "input"} {
@@ -149,3 +151,20 @@ set y [expr {int($y / [llength $points])}]
 spread [dict keys $flags] [expr {$x - [um 10.0]}] [expr {$y - [um 10.0]}] [expr {$x + [um 10.0]}] [expr {$y + [um 10.0]}]
 puts [format "Fixed %d flag, injection and event registers at (%.1f %.1f)" [dict size $flags] \
   [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+
+# Stand the APB bridge and the register file just north of the flags, all
+# in one place. Left to the placer, the register file's counters and
+# response bank followed the bridge to the APB pins in the north band while
+# its event flags stayed in the hub, and the counters' clock gate enables
+# ran over u_slice0 and missed by up to 247 ps (run 11 at the tree).
+set register_file {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_(regs|apb_bridge)\.} [$inst getName]] && ![dict exists $flags $inst] &&
+      [regexp {^(DFF|SDF|ICG)} [[$inst getMaster] getName]]} {
+    lappend register_file $inst
+  }
+}
+spread $register_file [expr {$x - [um 10.0]}] [expr {$y + [um 10.0]}] [expr {$x + [um 10.0]}] [expr {$y + [um 40.0]}]
+puts [format "Fixed %d registers of the register file and the APB bridge at (%.1f %.1f) to (%.1f %.1f)" \
+  [llength $register_file] [ord::dbu_to_microns [expr {$x - [um 10.0]}]] [ord::dbu_to_microns [expr {$y + [um 10.0]}]] \
+  [ord::dbu_to_microns [expr {$x + [um 10.0]}]] [ord::dbu_to_microns [expr {$y + [um 40.0]}]]]
