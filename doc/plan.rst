@@ -769,7 +769,12 @@ While the bridge sees the core in reset, it raises no request and ends every
 access at once with an error.
 
 The registers, exception counters and status bits live in the ``clk`` domain
-next to the context hub. The counters add the ``exc_`` pulses of the four
+next to the context hub, and the bridge stands beside them in the hub region.
+The APB pins are on the north edge, but their 4.5 ns budgets leave 5.5 ns
+for the wire to the hub, while the crossings between the bridge and the
+registers are bounded to one ``clk`` period. With the bridge at the pins, run
+11 placed the counters and the response bank beside it and the counters'
+clock gate enables crossed ``u_slice0`` (247 ps over at the tree). The counters add the ``exc_`` pulses of the four
 slices in each cycle, up to four for one code. STATUS bit 0 takes the
 ``ecc_fix`` pulses of the slices and of ``u_cmpl``, and bit 1 takes
 ``u_cmpl``'s ``ecc_err`` and every code-5 exception. ECC_INJECT drives
@@ -932,6 +937,14 @@ on the launch edge. The multicycle path is safe because the sign-off
 equivalence check holds ``scan_en`` and ``test_mode`` at 0 and proves that
 every register and functional output then behaves as in the netlist without
 scan chains.
+
+The same argument covers the hops between the top's own scan flops. The kit's
+scan flops check ``SI`` against the clock whatever ``SE`` is, and with the
+spare flops off the chains two hops of run 11 ran from ``u_slice3``'s
+``scan_out`` to the north band (500 um, 188 ps over the functional period).
+The functional constraints therefore drop every path to an ``SI`` pin of the
+top, and the flow drops their setup checks but keeps their hold checks for
+repair. The shift mode checks every hop for setup and hold at 10 ns.
 
 Clock gates are ``ICGx1`` cells behind ``ddp_clock_gate``, with ``SE`` driven
 by ``scan_en``. They gate pipeline stages and register banks by their load

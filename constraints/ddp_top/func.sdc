@@ -11,6 +11,8 @@ source [file join [file dirname [info script]] ddp_top.sdc]
 # pin is driven from scan_en through the scan enable buffers, and the spare
 # flops' SE is tied low. The kit's scan flops time SI against the clock
 # whatever SE is, so without this a scan hop across the die (u_slice3's
-# scan_out to the north band, 500 um) reads as a functional miss. Shift mode
-# times every hop, setup and hold, at the shift period.
+# scan_out to the north band, 500 um) reads as a functional miss. The
+# sign-off equivalence check holds scan_en at 0 and proves that every register
+# then behaves as without the chains, and the shift mode times every hop,
+# setup and hold, at the shift period.
 set_false_path -to [get_pins */SI]
