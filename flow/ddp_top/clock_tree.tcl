@@ -347,6 +347,12 @@ foreach corner {slow fast} {
     $corner $mean $worst $::skew_bound]
 }
 
+# Connect the supplies of the tree's buffers first. global_connect skips an
+# instance marked dont_touch, and in run 10b and run 11 the builder's 737
+# long-wire repeaters on the clock nets never reached VDD and VSS (1,474
+# supply pins, found by sign-off and by the route stage's check).
+global_connect
+
 # Keep the repair off the clock buffers, from each clock port down to the
 # registers. Left free, it swapped the hub's trunk and delay buffers to
 # SLVT, which moved the register that the input budgets count from and left

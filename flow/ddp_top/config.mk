@@ -3,6 +3,9 @@
 export DESIGN_NAME = ddp_top
 include $(dir $(DESIGN_CONFIG))../common/config.mk
 
+# The top runs after both partitions, so it takes eight threads
+export NUM_CORES = 8
+
 # Partitions as hardened blocks, from their placed or routed databases
 ABSTRACT_DIR ?= $(PROJECT_DIR)/build/ddp_top/abstract
 export ADDITIONAL_LEFS = $(ABSTRACT_DIR)/ddp_slice.lef $(ABSTRACT_DIR)/ddp_cmpl.lef
