@@ -40,13 +40,22 @@ CI_JOBS := function slice-place slice-check slice-early slice-scan cmpl-place cm
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.pass $(CI_DIR)/*.fail
+	@date +%s > $(CI_DIR)/start
 	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_JOBS))
+	@echo "ci: all jobs ended after $$(($$(date +%s) - $$(cat $(CI_DIR)/start))) s"
 	@sh scripts/ci_summary.sh $(CI_DIR) $(CI_JOBS)
 
+# A job prints its wall time and the processor time of everything it ran,
+# which the shell's times builtin gives for its waited children.
 define ci_job
 	@echo "ci: $(1) started"
-	@if { $(2) ; } > $(CI_DIR)/$(1).log 2>&1; then touch $(CI_DIR)/$(1).pass; echo "ci: $(1) passed"; \
-	 else touch $(CI_DIR)/$(1).fail; echo "ci: $(1) failed"; tail -n 40 $(CI_DIR)/$(1).log; fi
+	@start=$$(date +%s); \
+	 if { $(2) ; } > $(CI_DIR)/$(1).log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	 times > $(CI_DIR)/$(1).times; \
+	 cpu=$$(awk 'NR == 2 { split($$1 "m" $$2, part, "m"); print int(part[1] * 60 + part[2] + part[3] * 60 + part[4]) }' $(CI_DIR)/$(1).times); \
+	 echo "ci: $(1) $$verdict in $$(($$(date +%s) - start)) s, $$cpu s of processor time"; \
+	 touch $(CI_DIR)/$(1).$${verdict%ed}; \
+	 if [ $$verdict = failed ]; then tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
