@@ -34,8 +34,9 @@ top-place:
 check:
 	$(MAKE) -C flow ddp_slice-check ddp_cmpl-check
 
-# Continuous integration: each job records its verdict in build/ci
-CI_JOBS := function slice-place slice-check slice-early slice-scan cmpl-place cmpl-early cmpl-scan top-early
+# Continuous integration: each job records its verdict in build/ci. Make
+# starts the jobs in this order, the longest first.
+CI_JOBS := mutants function slice-place slice-check slice-early slice-scan cmpl-place cmpl-early cmpl-scan top-early
 
 ci:
 	@mkdir -p $(CI_DIR)
@@ -58,16 +59,23 @@ define ci_job
 	 if [ $$verdict = failed ]; then tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# The three bench builds (plain, coverage and mutated) each spend most of
+# their time in one compiler run on the testbench's main process. In one
+# signoff run of -j 6 the mutated build waited for the other two to give back
+# their cores, so the mutants run on their own and start first. Cores of the
+# CI machine (15) while the benches build: mutants 6, the other checks 5, the
+# slice's placement 4. The completion partition's synthesis and floorplan run
+# mostly on one thread, and the short jobs come after the slice's placement.
+FUNCTION_CHECKS := lock,design,bench,coverage
 
-# The mutated bench's build is the longest job, so the layout jobs yield the
-# processor to it. At equal priority, with 24 threads on 15 cores, that build
-# took 21 minutes in the CI run of 70da27b, where the plain bench alone builds
-# in about 11.
+# The layout jobs yield the processor to the bench builds
 LAYOUT_NICE := nice -n 10
 
+ci-mutants:
+	$(call ci_job,mutants,$(SIGNOFF) run signoff/ddp_top.toml --only mutants -j 6 --out $(BUILD)/ci-mutants)
+
 ci-function:
-	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci-function)
+	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 5 --out $(BUILD)/ci-function)
 
 ci-slice-place:
 	$(call ci_job,slice-place,$(LAYOUT_NICE) $(MAKE) -C flow ddp_slice-place)
