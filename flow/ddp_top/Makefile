@@ -54,7 +54,8 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
 .PHONY: all abstract synth floorplan place cts route finish timing congestion image final_image clock_cts clock_final clean
 all: timing congestion image clock_cts clock_final
 
-# Partition databases: the last stage that the partition flow copied out
+# Partition databases: the last stage that the partition flow copied out.
+# CI names the completion partition's floorplan, with its ports tied.
 define latest
 $(firstword $(wildcard $(addprefix $(BUILD_DIR)/$(1)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
 endef
@@ -79,7 +80,7 @@ abstract:
 	    ddp_slice) odb="$(ddp_slice_ODB)"; config="$(ddp_slice_CONFIG)"; sdc="$(ddp_slice_SDC)";; \
 	    ddp_cmpl) odb="$(ddp_cmpl_ODB)"; config="$(ddp_cmpl_CONFIG)"; sdc="$(ddp_cmpl_SDC)";; \
 	  esac; \
-	  test -f "$$odb" || { echo "ddp_top abstract: no placed database of $$block"; exit 1; }; \
+	  test -f "$$odb" || { echo "ddp_top abstract: no database of $$block$${odb:+ at $$odb}"; exit 1; }; \
 	  slow=$$($(call print,$$config,SLOW_LIB_FILES)); \
 	  fast=$$($(call print,$$config,FAST_LIB_FILES)); \
 	  typical="$$($(call print,$$config,TC_NLDM_LIB_FILES)) $$($(call print,$$config,ADDITIONAL_LIBS))"; \

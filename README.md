@@ -122,7 +122,7 @@ package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, both partitions through placement with the slice's floorplan check and a scan shift simulation of their placed chains, the top's synthesis against their abstracts, and `signoff run --early` on every level |
+| `make ci` | the test command: lock, design, bench, coverage and mutants through `signoff`, the slice through placement with its floorplan check and a scan shift simulation of its placed chains, the completion partition through its floorplan, the top's synthesis against abstracts of the placed slice and of the completion partition's floorplan, and `signoff run --early` on every level |
 | `make bench` | the testbench on the RTL through `signoff` |
 | `make model` | the Rumur models (outside CI, about 5 minutes) |
 | `make place` | both partitions through placement |
