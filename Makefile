@@ -42,7 +42,7 @@ ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.pass $(CI_DIR)/*.fail
 	@date +%s > $(CI_DIR)/start
-	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_JOBS))
+	-@$(MAKE) --no-print-directory -k -j 6 $(addprefix ci-,$(CI_JOBS))
 	@echo "ci: all jobs ended after $$(($$(date +%s) - $$(cat $(CI_DIR)/start))) s"
 	@sh scripts/ci_summary.sh $(CI_DIR) $(CI_JOBS)
 
@@ -65,7 +65,8 @@ endef
 # their cores, so the mutants run on their own and start first. Cores of the
 # CI machine (15) while the benches build: mutants 6, the other checks 5, the
 # slice's placement 4. The completion partition's synthesis and floorplan run
-# mostly on one thread, and the short jobs come after the slice's placement.
+# mostly on one thread. The short jobs come after the slice's placement, and
+# each early check takes 2.
 FUNCTION_CHECKS := lock,design,bench,coverage
 
 # The layout jobs yield the processor to the bench builds
@@ -84,7 +85,7 @@ ci-slice-check: ci-slice-place
 	$(call ci_job,slice-check,$(MAKE) -C flow ddp_slice-check)
 
 ci-slice-early: ci-slice-place
-	$(call ci_job,slice-early,$(SIGNOFF) run signoff/ddp_slice.toml --early $(BUILD)/ddp_slice/3_place.odb --out $(BUILD)/ci-slice-early)
+	$(call ci_job,slice-early,$(SIGNOFF) run signoff/ddp_slice.toml --early $(BUILD)/ddp_slice/3_place.odb -j 2 --out $(BUILD)/ci-slice-early)
 
 # Scan shift through the chains stitched at placement
 ci-slice-scan: ci-slice-place
@@ -101,7 +102,7 @@ ci-cmpl-floorplan:
 	$(call ci_job,cmpl-floorplan,$(LAYOUT_NICE) $(MAKE) -C flow ddp_cmpl-floorplan)
 
 ci-cmpl-early: ci-cmpl-floorplan
-	$(call ci_job,cmpl-early,$(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/2_floorplan.odb --out $(BUILD)/ci-cmpl-early)
+	$(call ci_job,cmpl-early,$(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/2_floorplan.odb -j 2 --out $(BUILD)/ci-cmpl-early)
 
 # The top synthesizes against abstracts of the placed slice and of the
 # completion partition's floorplan. Placement puts tie cells on the
@@ -115,7 +116,7 @@ ci-top-early: ci-slice-place ci-cmpl-floorplan
 	  TIE_DATABASE=$(BUILD)/ddp_cmpl/2_floorplan.odb TIE_OUTPUT=$(CMPL_TIED) \
 	    openroad -no_init -no_splash -threads 2 -exit scripts/port_ties.tcl && \
 	  $(MAKE) -C flow/ddp_top synth ddp_cmpl_ODB=$(CMPL_TIED) && \
-	  $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v --out $(BUILD)/ci-top-early)
+	  $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v -j 2 --out $(BUILD)/ci-top-early)
 
 # Every level to GDS: the partitions side by side, the slice through its
 # timing ECO, then the top
