@@ -62,18 +62,18 @@ endef
 # The three bench builds (plain, coverage and mutated) each spend most of
 # their time in one compiler run on the testbench's main process. In one
 # signoff run of -j 6 the mutated build waited for the other two to give back
-# their cores, so the mutants run on their own and start first. Cores of the
-# CI machine (15) while the benches build: mutants 6, the other checks 5, the
-# slice's placement 4. The completion partition's synthesis and floorplan run
-# mostly on one thread. The short jobs come after the slice's placement, and
-# each early check takes 2.
+# their cores, so the mutants run on their own and start first. The two
+# signoff jobs take the CI machine's 15 cores between them (mutants 10, the
+# other checks 5). A build takes 4 of them, and after its first minutes one,
+# so the layout jobs run beside the builds at lower priority. The mutants'
+# runs come after the slice's placement and the top's job have ended.
 FUNCTION_CHECKS := lock,design,bench,coverage
 
 # The layout jobs yield the processor to the bench builds
 LAYOUT_NICE := nice -n 10
 
 ci-mutants:
-	$(call ci_job,mutants,$(SIGNOFF) run signoff/ddp_top.toml --only mutants -j 6 --out $(BUILD)/ci-mutants)
+	$(call ci_job,mutants,$(SIGNOFF) run signoff/ddp_top.toml --only mutants -j 10 --out $(BUILD)/ci-mutants)
 
 ci-function:
 	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 5 --out $(BUILD)/ci-function)
