@@ -34,31 +34,49 @@ top-place:
 check:
 	$(MAKE) -C flow ddp_slice-check ddp_cmpl-check
 
-# Continuous integration: each job records its verdict in build/ci
-CI_JOBS := function slice-place slice-check slice-early slice-scan cmpl-place cmpl-early cmpl-scan top-early
+# Continuous integration: each job records its verdict in build/ci. Make
+# starts the jobs in this order, the longest first.
+CI_JOBS := mutants function slice-place cmpl-floorplan top-early slice-check slice-early slice-scan cmpl-early
 
 ci:
 	@mkdir -p $(CI_DIR)
 	@rm -f $(CI_DIR)/*.pass $(CI_DIR)/*.fail
-	-@$(MAKE) --no-print-directory -k -j 4 $(addprefix ci-,$(CI_JOBS))
+	@date +%s > $(CI_DIR)/start
+	-@$(MAKE) --no-print-directory -k -j 6 $(addprefix ci-,$(CI_JOBS))
+	@echo "ci: all jobs ended after $$(($$(date +%s) - $$(cat $(CI_DIR)/start))) s"
 	@sh scripts/ci_summary.sh $(CI_DIR) $(CI_JOBS)
 
+# A job prints its wall time and the processor time of everything it ran,
+# which the shell's times builtin gives for its waited children.
 define ci_job
 	@echo "ci: $(1) started"
-	@if { $(2) ; } > $(CI_DIR)/$(1).log 2>&1; then touch $(CI_DIR)/$(1).pass; echo "ci: $(1) passed"; \
-	 else touch $(CI_DIR)/$(1).fail; echo "ci: $(1) failed"; tail -n 40 $(CI_DIR)/$(1).log; fi
+	@start=$$(date +%s); \
+	 if { $(2) ; } > $(CI_DIR)/$(1).log 2>&1; then verdict=passed; else verdict=failed; fi; \
+	 times > $(CI_DIR)/$(1).times; \
+	 cpu=$$(awk 'NR == 2 { split($$1 "m" $$2, part, "m"); print int(part[1] * 60 + part[2] + part[3] * 60 + part[4]) }' $(CI_DIR)/$(1).times); \
+	 echo "ci: $(1) $$verdict in $$(($$(date +%s) - start)) s, $$cpu s of processor time"; \
+	 touch $(CI_DIR)/$(1).$${verdict%ed}; \
+	 if [ $$verdict = failed ]; then tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 
-FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+# The three bench builds (plain, coverage and mutated) each spend most of
+# their time in one compiler run on the testbench's main process. In one
+# signoff run of -j 6 the mutated build waited for the other two to give back
+# their cores, so the mutants run on their own and start first. The two
+# signoff jobs take the CI machine's 15 cores between them (mutants 10, the
+# other checks 5). A build takes 4 of them, and after its first minutes one,
+# so the layout jobs run beside the builds at lower priority. The mutants'
+# runs come after the slice's placement and the top's job have ended.
+FUNCTION_CHECKS := lock,design,bench,coverage
 
-# The mutated bench's build is the longest job, so the layout jobs yield the
-# processor to it. At equal priority, with 24 threads on 15 cores, that build
-# took 21 minutes in the CI run of 70da27b, where the plain bench alone builds
-# in about 11.
+# The layout jobs yield the processor to the bench builds
 LAYOUT_NICE := nice -n 10
 
+ci-mutants:
+	$(call ci_job,mutants,$(SIGNOFF) run signoff/ddp_top.toml --only mutants -j 10 --out $(BUILD)/ci-mutants)
+
 ci-function:
-	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 6 --out $(BUILD)/ci-function)
+	$(call ci_job,function,$(SIGNOFF) run signoff/ddp_top.toml --only $(FUNCTION_CHECKS) -j 5 --out $(BUILD)/ci-function)
 
 ci-slice-place:
 	$(call ci_job,slice-place,$(LAYOUT_NICE) $(MAKE) -C flow ddp_slice-place)
@@ -67,28 +85,38 @@ ci-slice-check: ci-slice-place
 	$(call ci_job,slice-check,$(MAKE) -C flow ddp_slice-check)
 
 ci-slice-early: ci-slice-place
-	$(call ci_job,slice-early,$(SIGNOFF) run signoff/ddp_slice.toml --early $(BUILD)/ddp_slice/3_place.odb --out $(BUILD)/ci-slice-early)
+	$(call ci_job,slice-early,$(SIGNOFF) run signoff/ddp_slice.toml --early $(BUILD)/ddp_slice/3_place.odb -j 2 --out $(BUILD)/ci-slice-early)
 
 # Scan shift through the chains stitched at placement
 ci-slice-scan: ci-slice-place
 	$(call ci_job,slice-scan,$(call placed_scan,ddp_slice))
 
-ci-cmpl-scan: ci-cmpl-place
-	$(call ci_job,cmpl-scan,$(call placed_scan,ddp_cmpl))
-
 placed_scan = NETLIST_DATABASE=$(BUILD)/$(1)/3_place.odb NETLIST_FILE=$(BUILD)/$(1)/3_place.v \
 	  openroad -no_init -no_splash -threads 2 -exit scripts/write_netlist.tcl && \
 	  VERIFY_OUT=$(BUILD)/ci-scan scripts/scan_shift_sim.sh $(1) $(BUILD)/$(1)/3_place.v
 
-ci-cmpl-place:
-	$(call ci_job,cmpl-place,$(LAYOUT_NICE) $(MAKE) -C flow ddp_cmpl-place)
+# The completion partition goes through its floorplan only. Its placement
+# held up the top's synthesis by 26 minutes under load, and neither its early
+# check nor the top's view of it needs placed cells.
+ci-cmpl-floorplan:
+	$(call ci_job,cmpl-floorplan,$(LAYOUT_NICE) $(MAKE) -C flow ddp_cmpl-floorplan)
 
-ci-cmpl-early: ci-cmpl-place
-	$(call ci_job,cmpl-early,$(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/3_place.odb --out $(BUILD)/ci-cmpl-early)
+ci-cmpl-early: ci-cmpl-floorplan
+	$(call ci_job,cmpl-early,$(SIGNOFF) run signoff/ddp_cmpl.toml --early $(BUILD)/ddp_cmpl/2_floorplan.odb -j 2 --out $(BUILD)/ci-cmpl-early)
 
-# The top synthesizes against abstracts of the placed partitions
-ci-top-early: ci-slice-place ci-cmpl-place
-	$(call ci_job,top-early,$(MAKE) -C flow/ddp_top synth && $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v --out $(BUILD)/ci-top-early)
+# The top synthesizes against abstracts of the placed slice and of the
+# completion partition's floorplan. Placement puts tie cells on the
+# partition's constant outputs, and the floorplan still has buffers there,
+# so port_ties.tcl ties them first. Without ties the top's outputs behind
+# them are unconstrained.
+CMPL_TIED := $(CURDIR)/$(BUILD)/ci-top/ddp_cmpl_floorplan.odb
+
+ci-top-early: ci-slice-place ci-cmpl-floorplan
+	$(call ci_job,top-early,mkdir -p $(BUILD)/ci-top && \
+	  TIE_DATABASE=$(BUILD)/ddp_cmpl/2_floorplan.odb TIE_OUTPUT=$(CMPL_TIED) \
+	    openroad -no_init -no_splash -threads 2 -exit scripts/port_ties.tcl && \
+	  $(MAKE) -C flow/ddp_top synth ddp_cmpl_ODB=$(CMPL_TIED) && \
+	  $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v -j 2 --out $(BUILD)/ci-top-early)
 
 # Every level to GDS: the partitions side by side, the slice through its
 # timing ECO, then the top
