@@ -370,10 +370,18 @@ whose fix is not yet shown by a run says so.
      - low
      - CI took 25 minutes against its aim of 20, because the mutated bench's
        build (21 minutes) shared the processors with the layout jobs.
-     - The layout jobs run at lower priority.
-     - CI of commit 65b7519: 9 of 9 jobs passed in 30.5 minutes, with two
-       sign-off runs on the same machine. Open: not yet timed on a quiet
-       machine.
+     - The mutants run in a job of their own that starts first, so that
+       the three bench builds compile side by side (in one sign-off run the
+       mutated build had waited 29 minutes for processors). The completion
+       partition runs through its floorplan only, with its early check on
+       that database and the top synthesized against its abstract. The
+       early checks take two threads each.
+     - run 11: ``.ci/run`` from an empty build folder, 9 of 9 jobs in
+       2,259 s on a machine shared with layout runs (load 8 to 27 on 15
+       cores), against 4,064 s for the old structure on the same machine.
+       The CI machine took 2,130 s for the old structure, so about 20
+       minutes is expected there. Open: not timed on the CI machine or on
+       a quiet one.
 
 Review of the top's hops
 ========================
