@@ -28,8 +28,9 @@ puts "Removed $removed tap and end cells from blocked rows"
 # one every 25 um after it. The pockets in the channels had none: their rows
 # are too short for tapcell, or lost their taps to the blockages beside
 # them, so cells there stood up to 53 um from a tap and 32 n-wells at
-# x 138.9 um reached none (run 10b). The taps are fixed, because placed
-# only firmly they were legalized off their rows (run 11).
+# x 138.9 um reached none (run 10b). The taps are locked as tapcell locks
+# its own, because placed only firmly they were legalized off their rows
+# (run 11).
 set tap_master [[ord::get_db] findMaster $::env(TAP_CELL_NAME)]
 set tap_width [$tap_master getWidth]
 set tap_pitch [ord::microns_to_dbu 25.0]
@@ -93,7 +94,7 @@ foreach row [$block getRows] {
       set tap [odb::dbInst_create $block $tap_master "pocket_tap_$added"]
       $tap setOrient [$row getOrient]
       $tap setLocation $x $row_bottom
-      $tap setPlacementStatus FIXED
+      $tap setPlacementStatus LOCKED
       incr added
     }
   }
