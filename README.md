@@ -20,40 +20,44 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Both partitions are signed off; the top is not. This state comes from run 10
-(runs/r10_closure.rst, runs/r10_top_clock_tree.rst), commits 812c281 to
-c33ae67. `signoff run` gives SIGNOFF PASS on `ddp_slice` (run 9's database
-after its timing ECO: setup +19.0 ps, hold +4.4 ps) and on `ddp_cmpl` (run
-9's database after two ECO passes: setup +10.7 ps, hold +4.7 ps), and the own
-target and spare scripts pass on both.
+Both partitions are signed off; the top is not, and A1 is not built. Run 11
+(runs/r11_top_rework.rst, commits 241372a to the commit that adds this
+text) started from an empty build folder and built both partitions again
+from the committed flow. The slice came out exactly as before (18,739 cells,
+53.28% utilization, port registers within 13.1 ps of their mean), and its
+sign-off is given below. `u_cmpl` was still in detailed routing when this
+was written, so its SIGNOFF PASS is that of run 10 (setup +10.7 ps, hold
++4.7 ps), on a database that this run rebuilds with the same flow.
 
-The top was rebuilt from RTL on the routed partitions' views and routed
-twice. Run 10a's sign-off fails (setup -192.4 ps, hold -84.0 ps, port
-registers 137.9 ps from their mean, a router short at `u_slice0`'s east edge,
-a netlist name clash, and the checks listed in the run record). Run 10b
-rebuilt the top's clock tree, whose region branches had never been grown,
-and routed with no violation at -129.3 ps setup and -90.5 ps hold (the
-flow's figures). Its sign-off fails on fewer checks: setup -129.7 ps at
-58 endpoints, hold -24.0 ps on two spare-flop hops, three spare flops beyond
-the port-register bound, 116 long-wire slew misses, repeaters with
-unconnected supply pins, channel pockets without taps and 22 M6 bends at the
-north pins. Flat timing was not run again. CI was last run on commit
-65b7519 (9 of 9 passed in 30.5 minutes under load) and was not run again.
+The top's sign-off misses of run 10b were taken at their causes and the top
+was rebuilt three times on views of the partitions' clock-tree databases:
+the tree's long-wire clock repeaters were never connected to the supplies
+(global_connect skips dont_touch cells), the channel pockets had no taps,
+the register file had followed the APB bridge to the north pins, the
+response register looped through its own multiplexer, and the ingress clock
+gates took their enables from the pins. After the tree, the functional
+constraints now miss at 21 descriptor inputs by up to 28.4 ps, against 58
+endpoints and -129.7 ps at run 10b's sign-off (flow figures, estimates on
+the partitions' clock-tree views). The top has not been routed or signed off
+again, so run 10b's sign-off stands for it. Flat timing was not run again.
+CI was restructured (mutants in a job of their own, the completion
+partition through its floorplan only) and took 2,259 s on this loaded
+machine against 4,064 s before.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b; -192.4 ps in run 10a); flat -429.6 ps in run 6, not run again | run 10 |
+| Setup met at every level and flat | slice +19.0 ps and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b), -28.4 ps at 21 endpoints after run 11's tree (estimate on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10 and 11 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a); flat -63.0 ps in run 6 | run 10 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
 | Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
-| Spare cells at 2% of cell area, 20 um to each type | slice 2.24% and completion partition 2.21%, every cell within 20 um of each kind; top 4.72% and 17.9 um at placement (3.96% after the tree), since covering every free row within 20 um takes 117 sets | runs 9 and 8 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind; top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9 and 11 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps and completion partition 23.5 ps at sign-off; top 137.9 ps at sign-off of run 10a (bound 41.7 ps), 26.8 ps after run 10b's tree (own bound 30 ps, placement estimate) | run 10 |
+| Port registers within the skew bound of their mean | slice 13.1 ps (run 11) and completion partition 23.5 ps at sign-off; top 119.2 ps at run 10b's sign-off at a spare flop (bound 41.7 ps), every functional register within it; 19.9 ps after run 11's tree (own bound 30 ps, placement estimate) | runs 10 and 11 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement, without taps and fillers (slice 18,739 each and completion partition 33,621 in run 9, top 12,465 in run 8), and 36 SRAMs | runs 9 and 8 (counted by scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20), top 29 of 30 (19 of 20) | CI of commit 65b7519; mutant runs at commit 9e32f9e |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20), top 29 of 30 (19 of 20) | CI run of commit 6b389af, before run 11's top RTL change (the bench passes on it); mutant runs at commit 9e32f9e |
 
 ## RTL freeze
 
@@ -66,7 +70,10 @@ areas, and the own checks hold the utilization after detailed placement at
 53% within half a point. The read selects of the slice's command split and
 of the completion partition's hold FIFO were copied after the freeze, because
 the sign-off reports of run 6 put their fan-out on each partition's worst
-path.
+path. In run 11 the top's register response moved into a gated bank and the
+ingress holding registers load whenever they are free, because run 10's
+sign-off reports put the response's hold multiplexer and the ingress clock
+gate enables on the top's worst paths.
 
 | Partition | Placed cells | Cell area | SRAM area | Core |
 |---|---|---|---|---|
@@ -75,27 +82,26 @@ path.
 
 ## Open items
 
-- The top was redesigned (planned hops with fixed transport registers, a
-  clock tree by region, spares covering its free rows) and taken to global
-  route on views of the partitions' clock-tree databases, where it misses
-  setup by 53.4 ps (the register file's read data and `u_slice1`'s inputs)
-  and fast-corner hold by 24.9 ps. Its port registers stand up to 79.8 ps
-  from their mean (own bound 30 ps), and its spares take 4.72% of its cell
-  area to keep every cell within 20 um (target 2%). It was not routed, so
-  its last sign-off (run 6) and flat timing (run 6) stand.
-- The completion partition misses setup by 34.3 ps, from a word copy of the
-  hold FIFO's read select through a decode of 71 loads in `u_queue`, and by
-  15.4 ps at `cmd0_data` and `cmd2_data`, whose input registers are clocked
-  56 ps before the mean so that hold buffers sit on each input. Its
-  sign-off was not finished.
-- The slice's sign-off run must be repeated with the stale rows removed.
-- CI took 30.5 minutes for commit 65b7519, against its aim of 20, with two
-  sign-off runs on the same machine. The layout jobs now yield the
-  processor to the mutated bench's build, but CI has not been timed on a
-  quiet machine since.
-- The A1 overlap trim does not fit the reserve of the merge cycle: the
-  routed slice keeps 13.9 to 106.7 ps at the trim's endpoints where a chain
-  of spare cells needs 332 ps, and the trim needs about 78 gates, not 25.
+- The top is not signed off. Run 10b's sign-off stands for it: setup
+  -129.7 ps at 58 endpoints, hold -24.0 ps on two spare-flop hops, three
+  spare flops beyond the port-register bound, 116 slew misses, supply pins
+  of the tree's repeaters off the supply nets, channel pockets without taps
+  and 22 M6 bends at y 422.65 um by the north pins. Run 11 fixes the first
+  six at their causes in the flow and the RTL, but the top was only built
+  to its tree and global route on views of the partitions' clock-tree
+  databases. Its remaining misses there are 21 descriptor inputs into the
+  ingress holding registers (up to 28.4 ps). The M6 bends have no fix yet,
+  since no routed top of run 11 showed their cause.
+- Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
+- The top's spares take 4.78% of its cell area to keep every free row within
+  20 um of each type (target 2%).
+- CI was not timed on the CI machine since its rework. From the two runs on
+  this machine, about 20 minutes is expected there.
+- The A1 overlap trim does not fit the slice's spares or the reserve of the
+  merge cycle: its logic maps to 578 spare gates against 91 free of each
+  type, and the routed slice keeps 13.9 to 106.7 ps at the trim's endpoints
+  where a chain of spare cells needs 332 ps. The A1 sign-off
+  configurations exist but were never run, since no A1 database exists.
 - Mutant survivors: slice 100 and the completion partition's 27 change only
   states that the RTL never reaches (`entry1` is read only in the other slot
   phase, and `ahead` never exceeds 2), the top's 95 needs 260,096 code-5
@@ -129,7 +135,8 @@ package `rumur`) for the protocol models.
 | `make top-place` | the top level through placement, from the partitions' abstracts |
 | `make layout` | every level to GDS: both partitions side by side, the slice through its timing ECO stage, then their abstracts and the top |
 | `make eco` | the timing ECO stage of both partitions, in the variant `eco` beside the base, whose results then stand as the level's final files |
-| `make a1-rtl`, `make a1-bench` | the A1 overlap trim applied to a copy under build/a1, and the bench on it |
+| `make a1-rtl`, `make a1-bench` | both A1 patches applied to a copy of the checkout in build/a1/tree, and the bench of the slice and the top on it |
+| `make a1-slice-eco`, `make a1-top-eco`, `make a1-signoff` | the A1 metal-only ECOs on A0's final databases, and `signoff run` on both A1 configurations from the patched copy |
 | `make signoff` | `make layout`, then `signoff run` on every level and the own scripts (four-state simulation, scan shift simulation, flat timing, target measurements, spare report and their failing cases), each step's verdict in `build/signoff-steps` |
 | `make -C flow ddp_slice-final-image`, `make -C flow/ddp_top final_image` | pictures of the routed levels |
 | `scripts/run_bench.sh` | a local Verilator build of the testbench |
