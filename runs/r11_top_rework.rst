@@ -8,6 +8,18 @@ partitions' clock-tree databases (``4_cts``) to take run 10b's sign-off
 misses at their causes. The top's figures below rest on those views and on
 placement or global-route parasitics, so they are estimates.
 
+Partitions
+----------
+
+The slice ran from synthesis through its timing ECO in about two hours on 4
+threads, beside ``u_cmpl`` on 8 threads and the top's builds on 4. Its
+results equal run 9's: 18,739 cells placed after detailed placement, 53.28%
+utilization, SLVT 16.1% of cells, port registers within 13.1 ps of their
+mean, spares at 2.24% of the cell area with every cell within 20 um of each
+kind (scripts/measure_targets.sh and scripts/spare_report.tcl). ``u_cmpl``'s
+detailed route had 6,120 violations left after its second iteration when
+this record was written, so its ECO passes and sign-off did not run.
+
 Causes and fixes
 ----------------
 
@@ -71,38 +83,67 @@ Figures
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 36 16 16 16 16
 
    * - Top, slow corner
      - Run 10b, tree
      - Build 1, tree
      - Build 2, tree
+     - Build 3, tree
    * - Worst setup, flow (ps)
      - -85.3
      - -246.8
      - -30.8
+     - -41.3
    * - Total negative setup, flow (ps)
      - -2,055
      - -29,438
      - -223
+     - -306
    * - Worst setup, functional constraints (ps)
      - -
      - -246.8
      - -28.4
+     - -39.9
    * - Failing functional endpoints
      - -
      - 616
      - 21
+     - 27
    * - Worst hold, fast corner (ps)
      - 9.6
      - 10.0
      - 10.0
+     - 9.8
    * - Port registers from their mean, slow / fast (ps)
      - 26.8 / 20.5
      - 18.6 / 23.9
      - 19.9 / 24.8
+     - 19.6 / 24.6
+   * - Cells beyond 30 um of a tap in their row
+     - 641 (sign-off)
+     - -
+     - 54
+     - 0
 
 Build 1 carried the RTL, spare and slew changes, build 2 the register file's
-placement and the scan constraints. In build 2 every remaining functional
-miss is a descriptor input into a holding register of ``u_ingress0`` or
-``u_ingress1`` (-28.4 ps at ``g_hold[3].u_hold.data[14]``).
+placement and the scan constraints, and build 3 the locked pocket taps and
+the supply connection of the clock buffers.
+
+Every remaining functional miss is a descriptor input into a holding
+register of ``u_ingress0`` or ``u_ingress1``. The input path carries five
+hold buffers (about 200 ps at the slow corner), because the holding
+registers' gated clusters are early at the slow corner and late at the fast
+one against the mean that the input budgets count from::
+
+    dsc0_data[51] (in)                                      872.7
+    hold11018/Y (BUFx2_ASAP7_75t_R)                         912.1
+    ...
+    hold10402/Y (BUFx2_ASAP7_75t_R)                        1096.0
+    u_ingress0.g_hold[2].u_hold.data[51]$_DFF_P_/D         1265.1   -39.9 ps
+
+    clock arrival at that register: 457.5 ps slow, 336.6 ps fast
+    mean the input budgets count from: 536.9 ps slow
+
+Not done in run 11: a routed top, its sign-off, flat timing, and the cause
+of the 22 M6 bends of run 10b, which needs a routed top to be seen.
