@@ -126,6 +126,11 @@ Figures
      - 54
      - 0
 
+Build 3 then went through global route with no congested cell and every
+supply pin connected, at -13.6 ps of setup (total -56.1 ps) and +10.0 ps of
+hold in the flow's figures, against -118.2 ps (total -920 ps) for run 10b at
+the same stage.
+
 Build 1 carried the RTL, spare and slew changes, build 2 the register file's
 placement and the scan constraints, and build 3 the locked pocket taps and
 the supply connection of the clock buffers.
