@@ -16,7 +16,13 @@ threads, beside ``u_cmpl`` on 8 threads and the top's builds on 4. Its
 results equal run 9's: 18,739 cells placed after detailed placement, 53.28%
 utilization, SLVT 16.1% of cells, port registers within 13.1 ps of their
 mean, spares at 2.24% of the cell area with every cell within 20 um of each
-kind (scripts/measure_targets.sh and scripts/spare_report.tcl). ``u_cmpl``'s
+kind (scripts/measure_targets.sh and scripts/spare_report.tcl). Its
+sign-off passes with the figures of run 10, so its record is unchanged::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS ddp_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``u_cmpl``'s
 detailed route had 6,120 violations left after its second iteration when
 this record was written, so its ECO passes and sign-off did not run.
 

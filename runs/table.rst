@@ -297,3 +297,36 @@ beside this table.
      - 0
      - -
      - r10_top_clock_tree
+   * - 11
+     - f419e8b
+     - ``ddp_slice``
+     - GDS after the timing ECO, SIGNOFF PASS (rebuilt)
+     - +19.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 3,328
+     - r11_top_rework
+   * - 11, build 2
+     - 6351eef
+     - ``ddp_top``
+     - clock tree, on the partitions' clock-tree views
+     - -30.8
+     - -223
+     - +10.0
+     - -
+     - -
+     - -
+     - r11_top_rework
+   * - 11, build 3
+     - 85800aa
+     - ``ddp_top``
+     - global route, on the partitions' clock-tree views
+     - -13.6
+     - -56
+     - +10.0
+     - 0
+     - -
+     - -
+     - r11_top_rework

@@ -24,8 +24,10 @@ Both partitions are signed off; the top is not, and A1 is not built. Run 11
 (runs/r11_top_rework.rst, commits 241372a to the commit that adds this
 text) started from an empty build folder and built both partitions again
 from the committed flow. The slice came out exactly as before (18,739 cells,
-53.28% utilization, port registers within 13.1 ps of their mean), and its
-sign-off is given below. `u_cmpl` was still in detailed routing when this
+53.28% utilization, port registers within 13.1 ps of their mean), and
+`signoff run` gives it SIGNOFF PASS again with run 10's figures (setup
++19.0 ps, hold +4.4 ps, IR drop 0.65%, mutants 30 of 30, the record's 16
+items unchanged). `u_cmpl` was still in detailed routing when this
 was written, so its SIGNOFF PASS is that of run 10 (setup +10.7 ps, hold
 +4.7 ps), on a database that this run rebuilds with the same flow.
 
@@ -48,7 +50,7 @@ machine against 4,064 s before.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b), -28.4 ps at 21 endpoints after run 11's tree (estimate on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10 and 11 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b), -28.4 ps at 21 endpoints after run 11's tree (estimate on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10 and 11 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a); flat -63.0 ps in run 6 | run 10 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
