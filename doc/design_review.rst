@@ -263,7 +263,12 @@ whose fix is not yet shown by a run says so.
        that the delay groups held one flop each; with both fixed, every
        register and partition pin lies within 484 to 532 ps and the port
        registers within 26.8 ps of their mean after the tree (run 10b,
-       placement estimate). Open: run 10b's sign-off had not finished.
+       placement estimate). Run 10b's sign-off put every functional register
+       within the bound and three spare flops beyond it, and found the tree's
+       long-wire repeaters off the supplies. Run 11 takes the spare flops
+       off the scan chains and connects the repeaters before they are kept
+       from the repair (port registers within 19.6 ps slow and 24.6 ps fast
+       after the tree, placement estimate). Open: not signed off since.
    * - C5
      - medium
      - The top's spares took 10.75% of its cell area and still left a cell
@@ -273,7 +278,7 @@ whose fix is not yet shown by a run says so.
        under ``u_cmpl``, not only the cells placed at global placement.
      - run 8, the own spare report: every cell within 17.9 um. Open: the
        cover takes 117 sets, 4.72% of the top's cell area (3.96% after the
-       tree), against 2% (row T2).
+       tree; 4.78% at placement in run 11), against 2% (row T2).
    * - C6
      - medium
      - ``test_mode`` reached 1.54 ns of slew at sign-off, although its hook
