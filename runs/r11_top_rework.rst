@@ -156,5 +156,18 @@ one against the mean that the input budgets count from::
     clock arrival at that register: 457.5 ps slow, 336.6 ps fast
     mean the input budgets count from: 536.9 ps slow
 
+A1. The A1 configurations of the slice and the top now exist and pass
+``signoff validate``, and the overlap trim patch no longer adds its case to
+the top's run list, which with both patches held 13 runs against the
+command's 12. The slice's A1 ECO was run again on the signed-off slice. It
+found the same change (385 generic gates over 281 A0 nets) but stopped in
+the mapping onto the spare types::
+
+    a1_logic: new logic: 385 gates over 281 A0 nets and new flops (191 $_AND_, 81 $_OR_, 76 $_MUX_, 26 $_XOR_, 11 $_NOT_)
+    ERROR: ABC failed with status B
+
+In run 10 the same step mapped the logic to 578 spare gates against 91 free
+of each type. The cause of the ABC stop was not found.
+
 Not done in run 11: a routed top, its sign-off, flat timing, and the cause
 of the 22 M6 bends of run 10b, which needs a routed top to be seen.
