@@ -102,8 +102,10 @@ gate enables on the top's worst paths.
 - The A1 overlap trim does not fit the slice's spares or the reserve of the
   merge cycle: its logic maps to 578 spare gates against 91 free of each
   type, and the routed slice keeps 13.9 to 106.7 ps at the trim's endpoints
-  where a chain of spare cells needs 332 ps. The A1 sign-off
-  configurations exist but were never run, since no A1 database exists.
+  where a chain of spare cells needs 332 ps (run 10). In run 11 the same
+  ECO stopped in ABC's mapping onto the spare types (status B), with the
+  cause not found. The A1 sign-off configurations exist but were never run,
+  since no A1 database exists.
 - Mutant survivors: slice 100 and the completion partition's 27 change only
   states that the RTL never reaches (`entry1` is read only in the other slot
   phase, and `ahead` never exceeds 2), the top's 95 needs 260,096 code-5
