@@ -21,9 +21,9 @@ left empty for the packet-buffer controller.
 ## State
 
 Both partitions are signed off; the top is not, and A1 is not built. Run 11
-(runs/r11_top_rework.rst, commits 241372a to the commit that adds this
-text) started from an empty build folder and built both partitions again
-from the committed flow. The slice came out exactly as before (18,739 cells,
+(runs/r11_top_rework.rst; the slice's figures come from the flow of commit
+f419e8b and the top's from commit 85800aa) started from an empty build
+folder and built both partitions again from the committed flow. The slice came out exactly as before (18,739 cells,
 53.28% utilization, port registers within 13.1 ps of their mean), and
 `signoff run` gives it SIGNOFF PASS again with run 10's figures (setup
 +19.0 ps, hold +4.4 ps, IR drop 0.65%, mutants 30 of 30, the record's 16
@@ -38,9 +38,10 @@ the tree's long-wire clock repeaters were never connected to the supplies
 the register file had followed the APB bridge to the north pins, the
 response register looped through its own multiplexer, and the ingress clock
 gates took their enables from the pins. After the tree, the functional
-constraints now miss at 21 descriptor inputs by up to 28.4 ps, against 58
-endpoints and -129.7 ps at run 10b's sign-off (flow figures, estimates on
-the partitions' clock-tree views). The top has not been routed or signed off
+constraints now miss at 27 descriptor inputs by up to 39.9 ps, and global
+route reads -13.6 ps in the flow's figures, against -118.2 ps there in run
+10b and 58 endpoints at -129.7 ps at its sign-off (estimates on the
+partitions' clock-tree views). The top has not been routed or signed off
 again, so run 10b's sign-off stands for it. Flat timing was not run again.
 CI was restructured (mutants in a job of their own, the completion
 partition through its floorplan only) and took 2,259 s on this loaded
@@ -50,7 +51,7 @@ machine against 4,064 s before.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b), -28.4 ps at 21 endpoints after run 11's tree (estimate on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10 and 11 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b), -39.9 ps at 27 endpoints after run 11's tree and -13.6 ps at its global route (estimates on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10 and 11 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a); flat -63.0 ps in run 6 | run 10 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
@@ -91,8 +92,10 @@ gate enables on the top's worst paths.
   and 22 M6 bends at y 422.65 um by the north pins. Run 11 fixes the first
   six at their causes in the flow and the RTL, but the top was only built
   to its tree and global route on views of the partitions' clock-tree
-  databases. Its remaining misses there are 21 descriptor inputs into the
-  ingress holding registers (up to 28.4 ps). The M6 bends have no fix yet,
+  databases. Its remaining misses there are 27 descriptor inputs into the
+  ingress holding registers (up to 39.9 ps after the tree), whose paths
+  carry hold buffers because the registers' gated clusters are early at the
+  slow corner and late at the fast one. The M6 bends have no fix yet,
   since no routed top of run 11 showed their cause.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
