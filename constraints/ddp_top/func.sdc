@@ -15,4 +15,9 @@ source [file join [file dirname [info script]] ddp_top.sdc]
 # sign-off equivalence check holds scan_en at 0 and proves that every register
 # then behaves as without the chains, and the shift mode times every hop,
 # setup and hold, at the shift period.
-set_false_path -to [get_pins */SI]
+# The chains are stitched at placement: the synthesized netlist has no scan
+# flops, and the exception is left out there.
+set scan_data_pins [get_pins -quiet */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}
