@@ -373,6 +373,75 @@ read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Delay the port registers' own branch of each input
+# A descriptor pin's net also feeds the holding banks' load multiplexer. Left
+# to the repair, the hold buffers that a port register needs went in ahead of
+# that fork, and in run 11 they cost the banks 27 setup misses (-39.9 ps)
+# after the tree. The registers on such a shared net get their delay here,
+# behind the fork, and the repair then finds their hold met.
+set hold_cell BUFx2_ASAP7_75t_R
+set hold_margin [expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? $::env(HOLD_SLACK_MARGIN) : 10}]
+set port_pins {}
+foreach port [get_ports {dsc* ctx_* dma_* cpl_* apb_*}] {
+  if {[get_property $port direction] ne "input"} {
+    continue
+  }
+  set nets [list [[sta::sta_to_db_port $port] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set registers {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match BUF* [$master getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        incr others
+      } elseif {[$master isSequential] && [[$iterm getMTerm] getName] eq "D"} {
+        lappend registers [get_pins [$inst getName]/D]
+      } else {
+        incr others
+      }
+    }
+    if {$others == 0} {
+      continue
+    }
+    foreach pin $registers {
+      if {[get_property $pin slack_min] < $hold_margin} {
+        lappend port_pins $pin
+      }
+    }
+  }
+}
+set port_delays 0
+for {set round 1} {$round <= 8} {incr round} {
+  set late {}
+  set late_nets {}
+  foreach pin $port_pins {
+    if {[get_property $pin slack_min] < $hold_margin} {
+      set net [get_nets -of_objects $pin]
+      dict lappend late [get_full_name $net] $pin
+      dict set late_nets [get_full_name $net] $net
+    }
+  }
+  if {![dict size $late]} {
+    break
+  }
+  dict for {net pins} $late {
+    lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] - x y
+    insert_buffer -buffer_cell $hold_cell -net [dict get $late_nets $net] -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name port_hold -net_name port_hold
+    incr port_delays
+  }
+  estimate_parasitics -placement
+}
+puts "Port registers: [llength $port_pins] inputs shared with logic, $port_delays delay buffers on their own branch"
+
 # Repair setup and hold at both corners. Hold repair on the scan hops can
 # reach the buffer limit (RSZ-0060); the slack report then lists what is left.
 if {[catch {repair_timing_helper} message]} {
