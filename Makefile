@@ -59,14 +59,14 @@ define ci_job
 	 if [ $$verdict = failed ]; then tail -n 40 $(CI_DIR)/$(1).log; fi
 endef
 
-# The three bench builds (plain, coverage and mutated) each spend most of
-# their time in one compiler run on the testbench's main process. In one
-# signoff run of -j 6 the mutated build waited for the other two to give back
-# their cores, so the mutants run on their own and start first. The two
-# signoff jobs take the CI machine's 15 cores between them (mutants 10, the
-# other checks 5). A build takes 4 of them, and after its first minutes one,
-# so the layout jobs run beside the builds at lower priority. The mutants'
-# runs come after the slice's placement and the top's job have ended.
+# Each bench build (plain, coverage and mutated) is a Verilator run on one
+# core followed by a compile on 4. For the plain and coverage builds each of
+# the two takes about a minute. In one signoff run of -j 6 the mutated build
+# waited for the other two to give back their cores, so the mutants run on
+# their own and start first. The two signoff jobs take the CI machine's 15
+# cores between them (mutants 10, the other checks 5), and the layout jobs run
+# beside them at lower priority. The mutants' runs come after the slice's
+# placement and the top's job have ended.
 FUNCTION_CHECKS := lock,design,bench,coverage
 
 # The layout jobs yield the processor to the bench builds

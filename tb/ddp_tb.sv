@@ -949,8 +949,8 @@ module ddp_tb;
     hot_count = '{0, 0};
     for (int j = 0; j < per_slice_port && 2 * j < TRAFFIC_INDICES; j++) begin
       // Loops that wait stay rolled. Verilator would otherwise copy every
-      // pass into the bench's one coroutine, which then takes many minutes
-      // to compile.
+      // pass into the calling coroutine, which then takes many minutes to
+      // compile.
       /*verilator unroll_disable*/
       for (int slice = 0; slice < 4; slice++) begin
         /*verilator unroll_disable*/
@@ -1558,7 +1558,7 @@ module ddp_tb;
   endtask
 
   // Run both ports at one segment per two cycles
-  task automatic run_workload();
+  task automatic workload_steps();
     real rate [2];
     real lower;
     load_traffic(16);
@@ -1599,7 +1599,7 @@ module ddp_tb;
   endtask
 
   // Measure the latency without contention
-  task automatic run_latency();
+  task automatic latency_steps();
     bit [8:0] handle;
     int worst;
     int offset;
@@ -1644,7 +1644,7 @@ module ddp_tb;
   endtask
 
   // Run one port into one slice
-  task automatic run_one_slice();
+  task automatic one_slice_steps();
     bit [8:0] handle;
     int offset [8];
     real rate;
@@ -1958,7 +1958,7 @@ module ddp_tb;
   endtask
 
   // Run random traffic against stalled responders
-  task automatic run_stalls();
+  task automatic stalls_steps();
     bit [8:0] handle;
     bit [31:0] clear_high [6];
     bit [31:0] clear_low [6];
@@ -2091,7 +2091,7 @@ module ddp_tb;
   endtask
 
   // Reset the clk domain in mid-traffic
-  task automatic run_core_reset();
+  task automatic core_reset_steps();
     bit [8:0] victim;
     bit [8:0] evicted;
     bit [31:0] data;
@@ -2255,7 +2255,7 @@ module ddp_tb;
   // Reset the core through the test-mode bypass, as a tester does, and keep
   // test_mode high afterwards. Every partition must leave reset with rst_n
   // itself, so traffic through each slice works at once.
-  task automatic run_test_mode();
+  task automatic test_mode_steps();
     bit [8:0] handle;
     longint start;
     /*verilator unroll_disable*/
@@ -2343,7 +2343,7 @@ module ddp_tb;
     presetn = 1;
   endtask
 
-  task automatic run_apb_reset();
+  task automatic apb_reset_steps();
     bit [31:0] data;
     bit [31:0] counts [6];
     bit failed;
@@ -2555,7 +2555,7 @@ module ddp_tb;
       note($sformatf("evict after %0d of %0d segments", position, segments.size()));
   endtask
 
-  task automatic run_evict();
+  task automatic evict_steps();
     bit [8:0] handle;
     bit [8:0] other;
     bit [127:0] segments [$];
@@ -2571,16 +2571,16 @@ module ddp_tb;
 
     // evict with outputs waiting, then reload
     note("evict with dma_ready low");
-    evict_waiting(1, 0, handle_of(1, 4));
+    fork evict_waiting(1, 0, handle_of(1, 4)); join
     note("evict with cpl_ready low");
-    evict_waiting(0, 1, handle_of(2, 4));
+    fork evict_waiting(0, 1, handle_of(2, 4)); join
     note("evict with both low and another flow's record ahead");
     other = handle_of(3, 6);
     send(0, plan_segment(other, 0, 300));
     plan[other].cursor = 300;
     set_ready(READY_CPL, READY_LOW);
     wait_sent(0);
-    evict_waiting(1, 1, handle_of(3, 4));
+    fork evict_waiting(1, 1, handle_of(3, 4)); join
 
     // queue other records behind a waiting evict marker
     note("evict with another flow's records queued behind it");
@@ -2656,7 +2656,7 @@ module ddp_tb;
       segments.push_back(segment_at(handle, 30000, 10));
       segments.push_back(segment_at(handle, 100, 4000));
       segments.push_back(segment_at(handle, 20200, 9000));
-      race_request(handle, request, segments, lead[round], 2);
+      fork race_request(handle, request, segments, lead[round], 2); join
       plan[handle].active = 1;
 
       // empty the window for the next round
@@ -2681,7 +2681,7 @@ module ddp_tb;
       segments.delete();
       segments.push_back(segment_at(handle, 300, 200));
       segments.push_back(segment_at(handle, 500, 200));
-      race_request(handle, request, segments, near[round], 1);
+      fork race_request(handle, request, segments, near[round], 1); join
       load_flow(handle, random_base());
       wait_idle();
     end
@@ -2721,10 +2721,252 @@ module ddp_tb;
     note(text);
   endtask
 
-  task automatic run_ecc();
+  // Single and double errors in the page table
+  task automatic ecc_page_errors(int slice);
+    bit [8:0] handle;
+    // inject a page table single error
+    arm(GROUP_PAGE, slice, 0);
+    handle = handle_of(slice, 2);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 4000), 2);
+    status_round("page table single error");
+
+    // Inject a page table double error. The segment on a bad page is
+    // cancelled, and the one behind it takes its own read.
+    arm(GROUP_PAGE, slice, 1);
+    handle = handle_of(slice, 4);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 9000, 100), 2);
+    wait_cycles(40);
+    send(0, segment_at(handle, 0, 50));
+    wait_cycles(40);
+    send(0, segment_at(handle, 9100, 50));
+    wait_idle();
+    evict_flow(handle);
+    status_round("page table double error");
+
+    // Cancel a forwarding entry. Z is placed on a good page, A touches bad
+    // page 1 and is cancelled, and B must merge with the result of Z.
+    arm(GROUP_PAGE, slice, 1);
+    handle = handle_of(slice, 6);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 10000, 100));
+    send(0, segment_at(handle, 8000, 2000));
+    send(0, segment_at(handle, 9900, 100));
+    wait_cycles(40);
+    send(0, segment_at(handle, 10050, 11));
+    wait_cycles(40);
+    send(0, segment_at(handle, 10100, 100));
+    wait_cycles(40);
+    send(0, segment_at(handle, 9899, 1));
+    wait_idle();
+    evict_flow(handle);
+    status_round("cancelled forwarding entry");
+
+    // Cancel a forwarding entry that is two merges old. Another flow's
+    // segment sits between A and C, and C must take its own read.
+    arm(GROUP_PAGE, slice, 1);
+    handle = handle_of(slice, 22);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 10000, 100));
+    send(0, segment_at(handle, 8000, 2000));
+    send(0, segment_at(handle_of(slice, 0), 100 + 100 * slice, 100));
+    send(0, segment_at(handle, 9900, 100));
+    wait_cycles(40);
+    send(0, segment_at(handle, 10050, 11));
+    wait_idle();
+    evict_flow(handle);
+    status_round("cancelled forwarding entry, two merges old");
+  endtask
+
+  // Single and double errors in the interval list
+  task automatic ecc_interval_errors(int slice);
     bit [8:0] handle;
     bit [8:0] other;
+    // inject an interval single error
+    handle = handle_of(slice, 8);
+    load_flow(handle, random_base());
+    arm(GROUP_INTERVAL, slice, 0);
+    send(0, segment_at(handle, 0, 100));
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(handle, 200, 100), 2, 1);
+    status_round("interval list single error");
+
+    // overwrite an interval double error
+    handle = handle_of(slice, 10);
+    load_flow(handle, random_base());
+    arm(GROUP_INTERVAL, slice, 1);
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 100), 2, 1);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 200, 100));
+    wait_idle();
+
+    // read an interval double error
+    arm(GROUP_INTERVAL, slice, 1);
+    send(0, segment_at(handle, 300, 100));
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 400, 100));
+    send(0, segment_at(handle, 500, 100), 2, 1);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 400, 100));
+    wait_idle();
+    evict_flow(handle);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    status_round("interval list double error");
+
+    // Read an interval double error four cycles ahead of the flow's next
+    // segment, which takes the older forwarding entry and its error bit.
+    handle = handle_of(slice, 24);
+    other = handle_of(slice, 26);
+    load_flow(handle, random_base());
+    load_flow(other, random_base());
+    arm(GROUP_INTERVAL, slice, 1);
+    send(0, segment_at(handle, 0, 100));
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(other, 0, 100), 2);
+    send(0, segment_at(handle, 200, 100), 2);
+    wait_idle();
+    evict_flow(handle);
+    status_round("interval double error, next segment four cycles behind");
+
+    // overwrite a double error from the older entry
+    handle = handle_of(slice, 28);
+    load_flow(handle, random_base());
+    arm(GROUP_INTERVAL, slice, 1);
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(other, 100, 100), 2);
+    send(0, segment_at(handle, 100, 100), 2, 1);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 200, 100));
+    wait_idle();
+    evict_flow(handle);
+    evict_flow(other);
+    status_round("interval double error overwritten from the older entry");
+  endtask
+
+  // Single and double errors in the context word
+  task automatic ecc_context_errors(int slice);
+    bit [8:0] handle;
+    // inject a context single error
+    arm(GROUP_CONTEXT, slice, 0);
+    handle = handle_of(slice, 12);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 100), 2);
+    wait_idle();
+    evict_flow(handle);
+    status_round("context word single error");
+
+    // inject a context double error
+    arm(GROUP_CONTEXT, slice, 1);
+    handle = handle_of(slice, 14);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    send(0, segment_at(handle, 100, 100), 2);
+    wait_sent(0);
+    wait_cycles(40);
+    send(0, segment_at(handle, 200, 100));
+    wait_idle();
+    evict_flow(handle);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    status_round("context word double error");
+  endtask
+
+  // Single and double errors in the completion queue
+  task automatic ecc_queue_errors(int slice);
+    bit [8:0] handle;
+    // inject a queue single error
+    handle = handle_of(slice, 16);
+    load_flow(handle, random_base());
+    arm(GROUP_QUEUE, slice, 0);
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+    reference.fixed_must = 1;
+    reference.fixed_may = 1;
+    arm(GROUP_QUEUE, slice, 0);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(handle, 200, 100), 2);
+    wait_idle();
+    reference.fixed_may = 1;
+    status_round("completion queue single error");
+
+    // lose a record to a queue double error
+    handle = handle_of(slice, 18);
+    load_flow(handle, random_base());
+    lost_seen[slice] = 0;
+    lost_flow[slice] = handle;
+    arm(GROUP_QUEUE, slice, 1);
+    send(0, segment_at(handle, 0, 100));
+    wait_idle();
+    if (lost_seen[slice] != 1)
+      error($sformatf("%0d lost records after a double error in a completion queue word", lost_seen[slice]));
+    reference.failed_must = 1;
+    reference.failed_may = 1;
+    arm(GROUP_QUEUE, slice, 1);
+    send(0, segment_at(handle, 100, 100));
+    send(0, segment_at(handle, 200, 100), 2);
+    wait_idle();
+    note($sformatf("queue double error with a second update behind: %0d lost records", lost_seen[slice] - 1));
+    if (lost_seen[slice] > 2)
+      error("more than one record lost from one injected error");
+    lost_flow[slice] = -1;
+    evict_flow(handle);
+    status_round("completion queue double error");
+
+    // lose an exception's first word
+    handle = handle_of(slice, 30);
+    load_flow(handle, random_base());
+    lost_seen[slice] = 0;
+    lost_flow[slice] = handle;
+    arm(GROUP_QUEUE, slice, 1);
+    send(0, segment_at(handle, 0, 0));
+    /*verilator unroll_disable*/
+    for (int k = 1; k < 4; k++)
+      send(1, segment_at(handle_of((slice + k) % 4, ABSENT_INDEX), 0, 10));
+    send(0, segment_at(handle, 0, 100), 2);
+    wait_idle();
+    if (lost_seen[slice] != 1)
+      error($sformatf("%0d lost records after a double error in an exception's first word", lost_seen[slice]));
+    reference.failed_must = 1;
+    reference.failed_may = 1;
+    lost_flow[slice] = -1;
+    evict_flow(handle);
+    status_round("completion queue double error in an exception's first word");
+  endtask
+
+  // An armed error keeps its group and kind when the fields change.
+  task automatic ecc_armed_fields(int slice);
+    bit [8:0] handle;
     int next;
+    next = (slice + 1) % 4;
+    arm(GROUP_PAGE, slice, 1);
+    reg_write(REG_ECC_INJECT, 32'(GROUP_CONTEXT) | (32'(next) << 2));
+    handle = handle_of(next, 20);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 0, 100));
+    handle = handle_of(slice, 20);
+    load_flow(handle, random_base());
+    send(0, segment_at(handle, 9000, 100));
+    send(0, segment_at(handle, 0, 100), 2);
+    wait_idle();
+    evict_flow(handle);
+    status_round("fields changed after arming");
+  endtask
+
+  task automatic ecc_steps();
     /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++)
       load_flow(handle_of(slice, 0), random_base());
@@ -2737,231 +2979,12 @@ module ddp_tb;
 
     /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
-      next = (slice + 1) % 4;
       note($sformatf("errors injected in slice %0d", slice));
-
-      // inject a page table single error
-      arm(GROUP_PAGE, slice, 0);
-      handle = handle_of(slice, 2);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      send(0, segment_at(handle, 100, 4000), 2);
-      status_round("page table single error");
-
-      // Inject a page table double error. The segment on a bad page is
-      // cancelled, and the one behind it takes its own read.
-      arm(GROUP_PAGE, slice, 1);
-      handle = handle_of(slice, 4);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      send(0, segment_at(handle, 9000, 100), 2);
-      wait_cycles(40);
-      send(0, segment_at(handle, 0, 50));
-      wait_cycles(40);
-      send(0, segment_at(handle, 9100, 50));
-      wait_idle();
-      evict_flow(handle);
-      status_round("page table double error");
-
-      // Cancel a forwarding entry. Z is placed on a good page, A touches bad
-      // page 1 and is cancelled, and B must merge with the result of Z.
-      arm(GROUP_PAGE, slice, 1);
-      handle = handle_of(slice, 6);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 10000, 100));
-      send(0, segment_at(handle, 8000, 2000));
-      send(0, segment_at(handle, 9900, 100));
-      wait_cycles(40);
-      send(0, segment_at(handle, 10050, 11));
-      wait_cycles(40);
-      send(0, segment_at(handle, 10100, 100));
-      wait_cycles(40);
-      send(0, segment_at(handle, 9899, 1));
-      wait_idle();
-      evict_flow(handle);
-      status_round("cancelled forwarding entry");
-
-      // Cancel a forwarding entry that is two merges old. Another flow's
-      // segment sits between A and C, and C must take its own read.
-      arm(GROUP_PAGE, slice, 1);
-      handle = handle_of(slice, 22);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 10000, 100));
-      send(0, segment_at(handle, 8000, 2000));
-      send(0, segment_at(handle_of(slice, 0), 100 + 100 * slice, 100));
-      send(0, segment_at(handle, 9900, 100));
-      wait_cycles(40);
-      send(0, segment_at(handle, 10050, 11));
-      wait_idle();
-      evict_flow(handle);
-      status_round("cancelled forwarding entry, two merges old");
-
-      // inject an interval single error
-      handle = handle_of(slice, 8);
-      load_flow(handle, random_base());
-      arm(GROUP_INTERVAL, slice, 0);
-      send(0, segment_at(handle, 0, 100));
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 100, 100));
-      send(0, segment_at(handle, 200, 100), 2, 1);
-      status_round("interval list single error");
-
-      // overwrite an interval double error
-      handle = handle_of(slice, 10);
-      load_flow(handle, random_base());
-      arm(GROUP_INTERVAL, slice, 1);
-      send(0, segment_at(handle, 0, 100));
-      send(0, segment_at(handle, 100, 100), 2, 1);
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 200, 100));
-      wait_idle();
-
-      // read an interval double error
-      arm(GROUP_INTERVAL, slice, 1);
-      send(0, segment_at(handle, 300, 100));
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 400, 100));
-      send(0, segment_at(handle, 500, 100), 2, 1);
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 400, 100));
-      wait_idle();
-      evict_flow(handle);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      status_round("interval list double error");
-
-      // Read an interval double error four cycles ahead of the flow's next
-      // segment, which takes the older forwarding entry and its error bit.
-      handle = handle_of(slice, 24);
-      other = handle_of(slice, 26);
-      load_flow(handle, random_base());
-      load_flow(other, random_base());
-      arm(GROUP_INTERVAL, slice, 1);
-      send(0, segment_at(handle, 0, 100));
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 100, 100));
-      send(0, segment_at(other, 0, 100), 2);
-      send(0, segment_at(handle, 200, 100), 2);
-      wait_idle();
-      evict_flow(handle);
-      status_round("interval double error, next segment four cycles behind");
-
-      // overwrite a double error from the older entry
-      handle = handle_of(slice, 28);
-      load_flow(handle, random_base());
-      arm(GROUP_INTERVAL, slice, 1);
-      send(0, segment_at(handle, 0, 100));
-      send(0, segment_at(other, 100, 100), 2);
-      send(0, segment_at(handle, 100, 100), 2, 1);
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 200, 100));
-      wait_idle();
-      evict_flow(handle);
-      evict_flow(other);
-      status_round("interval double error overwritten from the older entry");
-
-      // inject a context single error
-      arm(GROUP_CONTEXT, slice, 0);
-      handle = handle_of(slice, 12);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      send(0, segment_at(handle, 100, 100), 2);
-      wait_idle();
-      evict_flow(handle);
-      status_round("context word single error");
-
-      // inject a context double error
-      arm(GROUP_CONTEXT, slice, 1);
-      handle = handle_of(slice, 14);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      send(0, segment_at(handle, 100, 100), 2);
-      wait_sent(0);
-      wait_cycles(40);
-      send(0, segment_at(handle, 200, 100));
-      wait_idle();
-      evict_flow(handle);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      status_round("context word double error");
-
-      // inject a queue single error
-      handle = handle_of(slice, 16);
-      load_flow(handle, random_base());
-      arm(GROUP_QUEUE, slice, 0);
-      send(0, segment_at(handle, 0, 100));
-      wait_idle();
-      reference.fixed_must = 1;
-      reference.fixed_may = 1;
-      arm(GROUP_QUEUE, slice, 0);
-      send(0, segment_at(handle, 100, 100));
-      send(0, segment_at(handle, 200, 100), 2);
-      wait_idle();
-      reference.fixed_may = 1;
-      status_round("completion queue single error");
-
-      // lose a record to a queue double error
-      handle = handle_of(slice, 18);
-      load_flow(handle, random_base());
-      lost_seen[slice] = 0;
-      lost_flow[slice] = handle;
-      arm(GROUP_QUEUE, slice, 1);
-      send(0, segment_at(handle, 0, 100));
-      wait_idle();
-      if (lost_seen[slice] != 1)
-        error($sformatf("%0d lost records after a double error in a completion queue word", lost_seen[slice]));
-      reference.failed_must = 1;
-      reference.failed_may = 1;
-      arm(GROUP_QUEUE, slice, 1);
-      send(0, segment_at(handle, 100, 100));
-      send(0, segment_at(handle, 200, 100), 2);
-      wait_idle();
-      note($sformatf("queue double error with a second update behind: %0d lost records", lost_seen[slice] - 1));
-      if (lost_seen[slice] > 2)
-        error("more than one record lost from one injected error");
-      lost_flow[slice] = -1;
-      evict_flow(handle);
-      status_round("completion queue double error");
-
-      // lose an exception's first word
-      handle = handle_of(slice, 30);
-      load_flow(handle, random_base());
-      lost_seen[slice] = 0;
-      lost_flow[slice] = handle;
-      arm(GROUP_QUEUE, slice, 1);
-      send(0, segment_at(handle, 0, 0));
-      /*verilator unroll_disable*/
-      for (int k = 1; k < 4; k++)
-        send(1, segment_at(handle_of((slice + k) % 4, ABSENT_INDEX), 0, 10));
-      send(0, segment_at(handle, 0, 100), 2);
-      wait_idle();
-      if (lost_seen[slice] != 1)
-        error($sformatf("%0d lost records after a double error in an exception's first word", lost_seen[slice]));
-      reference.failed_must = 1;
-      reference.failed_may = 1;
-      lost_flow[slice] = -1;
-      evict_flow(handle);
-      status_round("completion queue double error in an exception's first word");
-
-      // An armed error keeps its group and kind when the fields change.
-      arm(GROUP_PAGE, slice, 1);
-      reg_write(REG_ECC_INJECT, 32'(GROUP_CONTEXT) | (32'(next) << 2));
-      handle = handle_of(next, 20);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 0, 100));
-      handle = handle_of(slice, 20);
-      load_flow(handle, random_base());
-      send(0, segment_at(handle, 9000, 100));
-      send(0, segment_at(handle, 0, 100), 2);
-      wait_idle();
-      evict_flow(handle);
-      status_round("fields changed after arming");
+      fork ecc_page_errors(slice); join
+      fork ecc_interval_errors(slice); join
+      fork ecc_context_errors(slice); join
+      fork ecc_queue_errors(slice); join
+      fork ecc_armed_fields(slice); join
     end
 
     // Clear STATUS bit 0 against corrected words. No port shows the cycle of
@@ -3394,12 +3417,12 @@ module ddp_tb;
     clear_status();
     /*verilator unroll_disable*/
     for (int slice = 0; slice < 4; slice++) begin
-      page_context_bits(slice);
-      interval_bits(slice);
+      fork page_context_bits(slice); join
+      fork interval_bits(slice); join
       status_round($sformatf("slice %0d: single errors in the slice's words", slice));
-      report_each(slice);
-      double_errors(slice);
-      queue_bits(slice);
+      fork report_each(slice); join
+      fork double_errors(slice); join
+      fork queue_bits(slice); join
     end
   endtask
 
@@ -3535,36 +3558,9 @@ module ddp_tb;
     note("freed slots taken again");
   endtask
 
-  task automatic run_exceptions();
-    bit [8:0] plain;
-    bit [8:0] ordered;
-    bit [8:0] masked;
-    bit [8:0] full;
-    bit [8:0] absent;
-    bit [8:0] paged;
-    bit [8:0] broken;
-    bit [31:0] data;
-    bit failed;
-    bit aborted;
-    int waits;
-    bit [11:0] unmapped [5];
+  // Send the directed segments
+  task automatic directed_segments(bit [8:0] plain, bit [8:0] ordered, bit [8:0] masked, bit [8:0] absent);
     bit [63:0] cases [256];
-    request_t request;
-    unmapped = '{12'h024, 12'h100, 12'hFFC, 12'h006, 12'h011};
-    plain = handle_of(0, 2);
-    ordered = handle_of(1, 4);
-    masked = handle_of(2, 6);
-    full = handle_of(3, 8);
-    absent = handle_of(1, 100);
-    paged = handle_of(0, 10);
-    broken = handle_of(3, 12);
-    load_flow(plain, random_base());
-    load_flow(ordered, random_base());
-    load_flow(masked, random_base(), 8'b1011_1101);
-    load_flow(full, random_base());
-    wait_idle();
-
-    // send the directed segments
     cases = '{default: 64'hFE00_0000_0000_0000};
     $readmemh("tests/cases/exception_segments.hex", cases);
     for (int i = 0; i < 256 && cases[i][63:56] != 8'hFE; i++) begin
@@ -3585,7 +3581,10 @@ module ddp_tb;
     end
     note($sformatf("directed segments done, exceptions %0d %0d %0d", reference.exceptions[1],
                    reference.exceptions[2], reference.exceptions[3]));
+  endtask
 
+  // Segments against a full interval list
+  task automatic list_full(bit [8:0] full);
     note("interval list full");
     for (int i = 0; i < reference.holes; i++)
       send(0, segment_at(full, 1000 + 2000 * i, 10));
@@ -3605,8 +3604,10 @@ module ddp_tb;
     send(0, segment_at(full, 5010, 990));
     send(0, segment_at(full, 17000, 4000));
     wait_idle();
-    slot_edges();
+  endtask
 
+  // Uncorrectable page and context words
+  task automatic uncorrectable_entries(bit [8:0] paged, bit [8:0] broken);
     note("uncorrectable page entries");
     arm(GROUP_PAGE, 0, 1);
     load_flow(paged, random_base());
@@ -3631,9 +3632,11 @@ module ddp_tb;
     evict_flow(broken);
     wait_idle();
     check_registers();
+  endtask
 
-    // Raise one code in several slices in the same cycle, from both ports
-    // sending back to back across the slices.
+  // Raise one code in several slices in the same cycle, from both ports
+  // sending back to back across the slices.
+  task automatic simultaneous_codes();
     note("exceptions of one code from several slices at once");
     load_traffic(1);
     for (int port = 0; port < 2; port++) begin
@@ -3655,8 +3658,10 @@ module ddp_tb;
       end
     end
     check_registers();
+  endtask
 
-    // raise one code in two slices at every offset
+  // Raise one code in two slices at every offset
+  task automatic code_pairs();
     note("exception pairs from two slices at every offset");
     /*verilator unroll_disable*/
     for (int code = 1; code <= 5; code++) begin
@@ -3680,10 +3685,12 @@ module ddp_tb;
       wait_idle();
       check_registers();
     end
+  endtask
 
-    // Clear the counters against exceptions. A counter then holds at least
-    // the exceptions accepted after the access and at most those whose
-    // records had not left before it.
+  // Clear the counters against exceptions. A counter then holds at least
+  // the exceptions accepted after the access and at most those whose
+  // records had not left before it.
+  task automatic counter_clears();
     note("counter clears against exceptions in every slot");
     /*verilator unroll_disable*/
     for (int trial = 0; trial < 3; trial++) begin
@@ -3720,21 +3727,32 @@ module ddp_tb;
       end
     end
     check_registers();
+  endtask
 
-    // carry a counter past 2,048
+  // Carry the counters past 2,048
+  task automatic counter_carries();
     note("not-resident exceptions past 2,048");
     for (int i = 0; i < 2100; i++)
       send(i % 2, plan_segment(handle_of((i / 2) % 4, ABSENT_INDEX + i % 2), 0, 10));
     wait_idle();
     check_registers();
 
-    // carry the code 5 counter past 2,048 too
+    // carry the code 5 counter too
     note("uncorrectable-context exceptions past 2,048");
     for (int i = 0; i < 2100; i++)
       send(i % 2, code_segment(5, (i / 2) % 4, i % 2, 0));
     wait_idle();
     check_registers();
+  endtask
 
+  // Counter clear and register map
+  task automatic register_map(bit [8:0] absent);
+    bit [31:0] data;
+    bit failed;
+    bit aborted;
+    int waits;
+    bit [11:0] unmapped [5];
+    unmapped = '{12'h024, 12'h100, 12'hFFC, 12'h006, 12'h011};
     note("counter clear");
     reg_write(REG_CONTROL, 32'h1);
     reg_expect(REG_CONTROL, 0);
@@ -3763,7 +3781,12 @@ module ddp_tb;
         error($sformatf("write of unmapped %h without pslverr", address));
     end
     check_registers();
+  endtask
 
+  // Malformed context requests and a busy hub
+  task automatic context_requests(bit [8:0] plain, bit [8:0] absent);
+    bit [31:0] data;
+    request_t request;
     note("context requests");
     request = '0;
     request.kind = REQUEST_RAW;
@@ -3800,15 +3823,48 @@ module ddp_tb;
     check_registers();
     clear_status();
     check_status();
+  endtask
+
+  task automatic exceptions_steps();
+    bit [8:0] plain;
+    bit [8:0] ordered;
+    bit [8:0] masked;
+    bit [8:0] full;
+    bit [8:0] absent;
+    bit [8:0] paged;
+    bit [8:0] broken;
+    plain = handle_of(0, 2);
+    ordered = handle_of(1, 4);
+    masked = handle_of(2, 6);
+    full = handle_of(3, 8);
+    absent = handle_of(1, 100);
+    paged = handle_of(0, 10);
+    broken = handle_of(3, 12);
+    load_flow(plain, random_base());
+    load_flow(ordered, random_base());
+    load_flow(masked, random_base(), 8'b1011_1101);
+    load_flow(full, random_base());
+    wait_idle();
+
+    fork directed_segments(plain, ordered, masked, absent); join
+    fork list_full(full); join
+    fork slot_edges(); join
+    fork uncorrectable_entries(paged, broken); join
+    fork simultaneous_codes(); join
+    fork code_pairs(); join
+    fork counter_clears(); join
+    fork counter_carries(); join
+    fork register_map(absent); join
+    fork context_requests(plain, absent); join
 
     note("page mask spans");
-    page_spans();
+    fork page_spans(); join
     note("slot reuse after an in-order merge");
-    slot_reuse();
+    fork slot_reuse(); join
   endtask
 
   // Pass 16,384 commands of one slice while a record waits
-  task automatic run_tag_wrap();
+  task automatic tag_wrap_steps();
     bit [8:0] waiting;
     bit [8:0] handle;
     longint start;
@@ -4001,5 +4057,54 @@ module ddp_tb;
       end
     end
   end
+
+  // Run each test, and the larger steps within one, as a forked process.
+  // Every task is inlined into its caller, but a forked process becomes a
+  // coroutine of its own in the C++ model, which keeps each function small
+  // enough to compile in seconds. The caller waits at the join, so the
+  // order of events is unchanged.
+  task automatic run_workload();
+    fork workload_steps(); join
+  endtask
+
+  task automatic run_latency();
+    fork latency_steps(); join
+  endtask
+
+  task automatic run_one_slice();
+    fork one_slice_steps(); join
+  endtask
+
+  task automatic run_stalls();
+    fork stalls_steps(); join
+  endtask
+
+  task automatic run_core_reset();
+    fork core_reset_steps(); join
+  endtask
+
+  task automatic run_apb_reset();
+    fork apb_reset_steps(); join
+  endtask
+
+  task automatic run_evict();
+    fork evict_steps(); join
+  endtask
+
+  task automatic run_ecc();
+    fork ecc_steps(); join
+  endtask
+
+  task automatic run_exceptions();
+    fork exceptions_steps(); join
+  endtask
+
+  task automatic run_tag_wrap();
+    fork tag_wrap_steps(); join
+  endtask
+
+  task automatic run_test_mode();
+    fork test_mode_steps(); join
+  endtask
 
 endmodule
