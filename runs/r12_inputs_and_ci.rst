@@ -1,0 +1,117 @@
+Run 12: the top's input hold at its cause, and a faster bench build
+====================================================================
+
+Run 12 kept run 11's build folder. The slice's signed-off result stood, and
+``u_cmpl`` went through detailed routing again from its kept clock tree. The
+top was rebuilt from its floorplan on views of the partitions' clock-tree
+databases (``4_cts``), with ``NUM_CORES`` 4, so its figures below are
+estimates on those views.
+
+CI
+--
+
+The CI run of run 11's last commit failed in the top's early check on the
+synthesized netlist, which has no scan flops yet::
+
+    FAIL  sdc          20 of 21 items passed, 97 s
+            fail read/func: constraints/ddp_top/func.sdc:18: pin '*/SI' not found
+
+The false path to the ``SI`` pins is now set only where scan flops exist, as
+the scan-port multicycle paths already were. The early check of a fresh
+clone passes (``make ci-top-early``, 273 s after the slice's placement).
+
+The same CI run took 2,256 s. Each of its two bench builds spent about 27
+minutes compiling one C++ file, ``Vbench_ddp_tb__0.cpp`` (14.5 MB), which
+held a single coroutine of 212,863 lines: Verilator had inlined every task
+of the testbench into its main ``initial`` block. The tests and their larger
+steps now run as forked processes, each a coroutine of its own, and the
+largest one has 15,573 lines. The order of events is unchanged, and all 11
+runs print the same logs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bench build, make -j 4, this machine
+     - Before
+     - After
+   * - Verilator conversion
+     - 63 to 95 s
+     - 30 to 47 s
+   * - C++ compile
+     - 1,636 s
+     - 49 s
+   * - Bench check in ``signoff run`` (lock, design, bench, coverage)
+     - 1,938 s (CI machine)
+     - 256 s (-j 4)
+   * - Mutants check
+     - 2,254 s (CI machine, -j 10)
+     - 925 s (-j 4, beside two detailed routes)
+
+Coverage reads 99.85% of lines and 98.87% of branches. The CI run's 98.88%
+came from the RTL before run 11's top change, and the old bench on the
+current RTL hits the same coverage points.
+
+Top inputs
+----------
+
+Run 11 put the descriptor misses down to the holding registers' gated
+clusters. The paths show another cause. Each descriptor pin drives the
+port's overflow register and, through the load multiplexer, the four
+holding banks. The hold repair buffered the pin's net five deep for the
+overflow register, ahead of the fork, so the holding banks paid for it too::
+
+    dsc0_data[51] (in)                                        298.6   fast corner, hold
+    hold11018/Y ... hold10402/Y (five BUFx2 and the port buffer) 395.3
+    u_ingress0.u_overflow.data[51]$_DFF_P_/D                  395.7   slack 46.0
+    clock at the input budget's reference register            296.2
+    clock at u_ingress0.u_overflow                            335.0
+
+The overflow register needs about 50 ps of hold delay at the fast corner,
+because its clock and the reference register's clock take the full 5% OCV
+with no common path credited between them, while the holding banks 50 um
+further east need none. The tree stage now gives every port register on
+an input net shared with logic its own delay on its own branch, counted
+from its hold slack before the repair. The repair then finds those
+registers met and leaves the trunk alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, slow corner, flow figures
+     - Run 11, build 3
+     - Run 12
+   * - Worst setup after the tree (ps)
+     - -41.3
+     - -0.4
+   * - Total negative setup after the tree (ps)
+     - -306
+     - -0.4
+   * - Worst setup at global route (ps)
+     - -13.6
+     - -7.7
+   * - Total negative setup at global route (ps)
+     - -56
+     - -13.0
+   * - Worst hold at global route (ps)
+     - +10.0
+     - +10.0
+   * - Delay cells from the tree stage (port branches, hold repair)
+     - 0, 2,421
+     - 862, 2,039
+
+The new branches take 862 buffers on 172 inputs, and the hold repair
+inserts 382 fewer than before, so the tree stage adds 480 cells more than
+in run 11.
+
+A1 mapping
+----------
+
+The slice's A1 mapping had stopped with ``ABC failed with status B``, a
+segmentation fault of ``yosys-abc``. Yosys passes each Liberty file to ABC
+on its own, and after the ``-dont_use`` filter the INVBUF and AO files kept
+fewer than three cell classes, which ABC drops without an error. What was
+left held no inverter or buffer, and ABC's ``&nf`` mapper crashed on it. The
+mapping now reads one Liberty file of the spare types that the ECO writes at
+run time. It maps the trim to 577 spare gates (249 NAND2xp5, 182 NOR2xp33,
+103 INVx1, 34 AO22x1, 9 XOR2xp5 and one SDFHx1) against 91 free of each type
+on the routed slice, so the trim still does not fit.
