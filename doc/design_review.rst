@@ -384,9 +384,16 @@ whose fix is not yet shown by a run says so.
      - run 11: ``.ci/run`` from an empty build folder, 9 of 9 jobs in
        2,259 s on a machine shared with layout runs (load 8 to 27 on 15
        cores), against 4,064 s for the old structure on the same machine.
-       The CI machine took 2,130 s for the old structure, so about 20
-       minutes is expected there. Open: not timed on the CI machine or on
-       a quiet one.
+       The CI machine then took 2,256 s, and failed in the top's early
+       check (a false path to scan pins that the synthesized netlist lacks).
+       Each bench build had spent 27 minutes compiling one C++ function of
+       212,863 lines, since Verilator inlined every task of the testbench
+       into its main process. Run 12: the tests and their larger steps run
+       as forked processes, the compile takes 49 s, the bench and coverage
+       checks take about 270 s and the mutants 925 s at -j 4 beside two
+       detailed routes, and the top's early check passes in a fresh clone
+       (273 s after the slice's placement, which took 820 s). Open: not
+       timed on the CI machine.
 
 Review of the top's hops
 ========================

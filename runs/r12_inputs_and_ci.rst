@@ -115,3 +115,83 @@ mapping now reads one Liberty file of the spare types that the ECO writes at
 run time. It maps the trim to 577 spare gates (249 NAND2xp5, 182 NOR2xp33,
 103 INVx1, 34 AO22x1, 9 XOR2xp5 and one SDFHx1) against 91 free of each type
 on the routed slice, so the trim still does not fit.
+
+Most of those gates rebuild logic behind ``in_order``, ``overlap`` and
+``full``, whose terms change together. The planner (commit 91a9455) now
+rewires A0 nets: a new term replaces an A0 net on all loads of its buffer
+tree at once, a load can be held low from a spare tie, and each move is
+checked on a second stimulus that it was not found on. Each plan is proved
+equivalent to the patched RTL between the registers by a miter of the two
+gate models (Yosys ``miter -equiv``, ABC ``iprove``, about 4,650 inputs
+and 4,695 compared outputs); an undecided proof counts as a failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plan
+     - NAND2xp5
+     - NOR2xp33
+     - INVx1
+     - AO22x1
+     - XOR2xp5
+     - SDFHx1
+     - Proof
+   * - Cones rebuilt (7e4e43b)
+     - 249
+     - 182
+     - 103
+     - 34
+     - 9
+     - 1
+     - not run
+   * - Rewired, proved
+     - 98
+     - 157
+     - 59
+     - 321
+     - 36
+     - 1
+     - equivalent (88 s)
+   * - Rewired, best unproved
+     - 73
+     - 6
+     - 1
+     - 89
+     - 9
+     - 1
+     - failed at ``entry0_list[15]``
+
+Each type has 91 free spares. In the proved plan, 579 of its 748 generic
+gates rebuild ``s5_code``, because that search never held ``below`` low in
+the overlap logic. The plans that did fit every type failed the second
+stimulus or the proof. The plan has not been bound to spares, routed or
+timed, and the planner still ends with status 0 when a plan does not fit,
+leaving the stop to the layout step's spare check.
+
+M6 bends
+--------
+
+Run 10b's sign-off found 22 M6 bends at y 422.65 um, by the north pins. The
+routed dev top of run 12 has one non-rectangular M6 polygon in its GDS: the
+top's last M6 stripe (y 422.649 to 422.937 um) with 17 notches 24 nm deep
+along its lower edge. The stripe straddles the core's north edge (the last
+row ends at 422.82 um), where the M5 stripes end at 422.867 um. Each M5 to
+M6 via array there is centred 47 nm below the stripe's centre, to stay on
+the M5 stripe, and its M6 enclosure (242 nm tall in the GDS) reaches below
+the stripe::
+
+    VIA_VIA56_3_2_66_58  174.128 422.625 174.232 422.867
+    stripe               1.320   422.649 176.168 422.937
+
+The M6 stripes now start 1.0 um into the core instead of 0.513 um, so that
+the last pair ends at 413.008 um, well inside the core, and every M5 to M6
+via is centred on its stripe (0 of 882 off centre in the new floorplan,
+against 17 of 899 in the routed dev top). The sign-off DRC of the dev top
+could not run, because ``u_cmpl`` had no GDS of this run::
+
+    ERROR drc          0 of 1 items passed, 45 s
+            error run: macro ddp_cmpl: there is no file build/ddp_cmpl/6_final.gds
+
+The dev top passes the sign-off placement check (every cell within 30 um of
+a tap) and the grid check (every supply pin on its net), both of which run
+10b failed.

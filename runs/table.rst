@@ -330,3 +330,36 @@ beside this table.
      - -
      - -
      - r11_top_rework
+   * - 12, dev top
+     - 6c8a2f0
+     - ``ddp_top``
+     - clock tree, on the partitions' clock-tree views
+     - -0.4
+     - -0.4
+     - +9.8
+     - -
+     - -
+     - -
+     - r12_inputs_and_ci
+   * - 12, dev top
+     - 6c8a2f0
+     - ``ddp_top``
+     - global route, on the partitions' clock-tree views
+     - -7.7
+     - -13
+     - +10.0
+     - 0
+     - -
+     - -
+     - r12_inputs_and_ci
+   * - 12, dev top
+     - 6c8a2f0
+     - ``ddp_top``
+     - GDS, extracted, on the partitions' clock-tree views
+     - -64.7
+     - -1,134
+     - +2.5
+     - 0
+     - 0
+     - -
+     - r12_inputs_and_ci

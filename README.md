@@ -20,39 +20,41 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Both partitions are signed off; the top is not, and A1 is not built. Run 11
-(runs/r11_top_rework.rst; the slice's figures come from the flow of commit
-f419e8b and the top's from commit 85800aa) started from an empty build
-folder and built both partitions again from the committed flow. The slice came out exactly as before (18,739 cells,
-53.28% utilization, port registers within 13.1 ps of their mean), and
-`signoff run` gives it SIGNOFF PASS again with run 10's figures (setup
-+19.0 ps, hold +4.4 ps, IR drop 0.65%, mutants 30 of 30, the record's 16
-items unchanged). `u_cmpl` was still in detailed routing when this
-was written, so its SIGNOFF PASS is that of run 10 (setup +10.7 ps, hold
-+4.7 ps), on a database that this run rebuilds with the same flow.
+Both partitions are signed off; the top is not, and A1 is not built. The
+slice's SIGNOFF PASS comes from run 11 (commit f419e8b, setup +19.0 ps, hold
++4.4 ps, IR drop 0.65%), and `u_cmpl`'s from run 10 (setup +10.7 ps, hold
++4.7 ps). Run 12 (runs/r12_inputs_and_ci.rst) routed `u_cmpl` again from its
+kept clock tree, but its two timing ECO passes and its sign-off were not run
+in run 12, so the top could not be built on final views of both
+partitions.
 
-The top's sign-off misses of run 10b were taken at their causes and the top
-was rebuilt three times on views of the partitions' clock-tree databases:
-the tree's long-wire clock repeaters were never connected to the supplies
-(global_connect skips dont_touch cells), the channel pockets had no taps,
-the register file had followed the APB bridge to the north pins, the
-response register looped through its own multiplexer, and the ingress clock
-gates took their enables from the pins. After the tree, the functional
-constraints now miss at 27 descriptor inputs by up to 39.9 ps, and global
-route reads -13.6 ps in the flow's figures, against -118.2 ps there in run
-10b and 58 endpoints at -129.7 ps at its sign-off (estimates on the
-partitions' clock-tree views). The top has not been routed or signed off
-again, so run 10b's sign-off stands for it. Flat timing was not run again.
-CI was restructured (mutants in a job of their own, the completion
-partition through its floorplan only) and took 2,259 s on this loaded
-machine against 4,064 s before.
+Run 12 rebuilt the top on views of the partitions' clock-tree databases (an
+estimate) and routed it to GDS with no router violation. Two causes were
+found and fixed in the flow. The descriptor pins' hold buffers had been put
+ahead of the fork to the holding banks, which cost them 27 setup misses;
+the port registers now get their hold delay on their own branch, and the
+top's setup after the tree went from -41.3 ps to -0.4 ps (commit 6c8a2f0).
+The M6 bends of run 10b came from the last M6 stripe straddling the core's
+north edge, whose M5-M6 vias then reached below it; the stripes now start
+so that none does (commit 7ad6f0a). The routed dev top passes the sign-off
+placement check (taps) and the grid check (every supply pin connected),
+which run 10b failed. Its setup with extracted parasitics is -64.7 ps at 60
+endpoints, against -7.7 ps at global route, because repeater-to-repeater
+nets of up to 215 um run on M2 and M3 along the partitions and take 290 ps
+where the estimate gave 174 ps. Flat timing was not run again.
+
+CI failed on run 11's last commit in the top's early check (a false path to
+scan pins that the synthesized netlist does not have yet, fixed in commit
+b927c09). Its bench builds each spent 27 minutes compiling one C++ function
+of 212,863 lines; the testbench now runs its tests as forked processes, and
+the compile takes 49 s (commit fb7edfc).
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b), -39.9 ps at 27 endpoints after run 11's tree and -13.6 ps at its global route (estimates on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10 and 11 |
-| Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a); flat -63.0 ps in run 6 | run 10 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10, 11 and 12 |
+| Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10 and 12 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
 | Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
@@ -60,7 +62,7 @@ machine against 4,064 s before.
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
 | Port registers within the skew bound of their mean | slice 13.1 ps (run 11) and completion partition 23.5 ps at sign-off; top 119.2 ps at run 10b's sign-off at a spare flop (bound 41.7 ps), every functional register within it; 19.9 ps after run 11's tree (own bound 30 ps, placement estimate) | runs 10 and 11 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement, without taps and fillers (slice 18,739 each and completion partition 33,621 in run 9, top 12,465 in run 8), and 36 SRAMs | runs 9 and 8 (counted by scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | all runs pass at every level; coverage passes; mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20), top 29 of 30 (19 of 20) | CI run of commit 6b389af, before run 11's top RTL change (the bench passes on it); mutant runs at commit 9e32f9e |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes (top 99.85% of lines, 98.87% of branches); mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20), top 29 of 30 (19 of 20) | top: `signoff run` of commit fb7edfc in run 12 (bench, coverage, mutants); partitions' mutant runs at commit 9e32f9e |
 
 ## RTL freeze
 
@@ -89,25 +91,37 @@ gate enables on the top's worst paths.
   -129.7 ps at 58 endpoints, hold -24.0 ps on two spare-flop hops, three
   spare flops beyond the port-register bound, 116 slew misses, supply pins
   of the tree's repeaters off the supply nets, channel pockets without taps
-  and 22 M6 bends at y 422.65 um by the north pins. Run 11 fixes the first
-  six at their causes in the flow and the RTL, but the top was only built
-  to its tree and global route on views of the partitions' clock-tree
-  databases. Its remaining misses there are 27 descriptor inputs into the
-  ingress holding registers (up to 39.9 ps after the tree), whose paths
-  carry hold buffers because the registers' gated clusters are early at the
-  slow corner and late at the fast one. The M6 bends have no fix yet,
-  since no routed top of run 11 showed their cause.
+  and 22 M6 bends at y 422.65 um by the north pins. Runs 11 and 12 fix each
+  of these at its cause in the flow and the RTL. Run 12's dev top, routed
+  on the partitions' clock-tree views, passes the sign-off placement and
+  grid checks. Its DRC, LVS, IR and timing checks were not run, since
+  `u_cmpl` had no GDS of this run.
+- The routed dev top misses setup by 64.7 ps at 60 endpoints (total
+  -1.13 ns) with extracted parasitics, against -7.7 ps at global route.
+  Long repeater-to-repeater nets run on M2 and M3 along the partitions
+  (up to 215 um, 290 ps against 174 ps in the estimate), and the top has no
+  timing ECO stage on its routed database yet, as the partitions have.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
-- CI was not timed on the CI machine since its rework. From the two runs on
-  this machine, about 20 minutes is expected there.
+- CI was not timed on the CI machine since the bench build was fixed. On
+  this machine, beside two detailed routes, the slice's placement took
+  820 s, the top's early check 273 s after it, the mutants 925 s at -j 4 and
+  the bench and coverage about 270 s. About 20 minutes is expected on the CI
+  machine, which was not measured.
 - The A1 overlap trim does not fit the slice's spares or the reserve of the
   merge cycle: its logic maps to 578 spare gates against 91 free of each
   type, and the routed slice keeps 13.9 to 106.7 ps at the trim's endpoints
-  where a chain of spare cells needs 332 ps (run 10). In run 11 the same
-  ECO stopped in ABC's mapping onto the spare types (status B), with the
-  cause not found. The A1 sign-off configurations exist but were never run,
+  where a chain of spare cells needs 332 ps (run 10). Run 11's stop in
+  ABC's mapping (status B) was a crash on a library without an inverter or
+  buffer, fixed in run 12, and the mapping now gives 577 spare gates (249
+  NAND2xp5, 182 NOR2xp33, 103 INVx1 over their 91). A planner that rewires
+  A0 nets and proves its plan equivalent to the patched RTL (commit
+  91a9455) gave one proved plan still over in three types (157 NOR2xp33,
+  321 AO22x1, 98 NAND2xp5), because it rebuilt `s5_code`; its plans that fit
+  every type failed their second stimulus or the proof. No plan has been
+  bound, routed or timed, and the planner ends with status 0 when a plan
+  does not fit. The A1 sign-off configurations exist but were never run,
   since no A1 database exists.
 - Mutant survivors: slice 100 and the completion partition's 27 change only
   states that the RTL never reaches (`entry1` is read only in the other slot
