@@ -51,7 +51,7 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
   $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 
-.PHONY: all abstract synth floorplan place cts route finish timing congestion image final_image clock_cts clock_final clean
+.PHONY: all abstract synth floorplan place cts route finish eco timing congestion image final_image clock_cts clock_final clean
 all: timing congestion image clock_cts clock_final
 
 # Partition databases: the last stage that the partition flow copied out.
@@ -127,6 +127,38 @@ $(1): $($(1)_after)
 	fi
 endef
 $(foreach stage,synth floorplan place cts route finish,$(eval $(call stage_rule,$(stage))))
+
+# Timing ECO on the routed top, with the partitions' eco.tcl. It repairs
+# with the extracted parasitics, routes every signal net again and writes
+# the variant eco. It is not part of the layout yet: on run 12's dev top it
+# took the extracted setup from -64.7 ps to -129.4 ps, because the long
+# north-south nets on M2 and M3 came back with the new buffers at one end,
+# and the repair's estimate of such a net reads about 60% of its extracted
+# delay.
+eco_results := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
+eco_settings := FLOW_VARIANT=eco ECO_SOURCE=base BLOCK_SDC=$(PROJECT_DIR)/constraints/ddp_top/flow.sdc \
+  SLACK_REPORT_TCL=$(PROJECT_DIR)/flow/common/slack_report.tcl ECO_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(PROJECT_DIR)/flow/ddp_top/eco_route.tcl
+eco_variables := $(finish_variables) ECO_SCRIPT ECO_SOURCE BLOCK_SDC SLACK_REPORT_TCL
+
+eco: finish
+	@$(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_eco $(eco_settings) \
+	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables)" STAMP_KEY=$(STAMPS)/eco.next \
+	  STAMP_PREVIOUS=$(STAMPS)/finish.key > /dev/null
+	@if cmp -s $(STAMPS)/eco.next $(STAMPS)/eco.key && \
+	    cd $(WORK)/results/asap7/ddp_top/eco && ls $(eco_results) > /dev/null 2>&1; then \
+	  echo "ddp_top eco: inputs unchanged, keeping $(WORK)/results/asap7/ddp_top/eco" && \
+	  cp $(eco_results) $(WORK)/; \
+	else \
+	  echo "ddp_top eco: running" && \
+	  rm -f $(STAMPS)/eco.key && \
+	  $(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=6_eco $(eco_settings) && \
+	  $(orfs) do-6_report do-gds $(eco_settings) && \
+	  cd $(WORK)/results/asap7/ddp_top/eco && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(WORK)/ && \
+	  mv $(STAMPS)/eco.next $(STAMPS)/eco.key && \
+	  mv $(STAMPS)/eco.next.inputs $(STAMPS)/eco.key.inputs && \
+	  echo "ddp_top eco: done"; \
+	fi
 
 # Clock arrivals at the port registers and the partitions, after the tree and
 # on the final layout with its extracted parasitics
