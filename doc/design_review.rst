@@ -216,7 +216,9 @@ whose fix is not yet shown by a run says so.
        (rows T1 to T8).
      - run 8, top placement and global route on the partitions' clock-tree
        views: setup -53.4 ps at global route (run 6: -392.8 ps), no
-       overflow. Open: the top was not routed again.
+       overflow. Run 12, the same views: -0.4 ps after the tree, -7.7 ps
+       at global route and -64.7 ps routed and extracted, where the
+       north band's hops to the hub run on M2 and M3. Open.
    * - C2
      - high
      - The ``pclk`` scan chain was timed against ``clk``. ``scan_in[15]``

@@ -195,3 +195,64 @@ could not run, because ``u_cmpl`` had no GDS of this run::
 The dev top passes the sign-off placement check (every cell within 30 um of
 a tap) and the grid check (every supply pin on its net), both of which run
 10b failed.
+
+Routed dev top
+--------------
+
+The dev top routed with no router violation in 1 h 40 min on 4 threads.
+Its setup with extracted parasitics is far from the global route's
+figure (flow constraints, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Worst setup (ps)
+     - Total negative setup (ps)
+     - Worst hold (ps)
+   * - After the tree
+     - -0.4
+     - -0.4
+     - +9.8
+   * - Global route
+     - -7.7
+     - -13
+     - +10.0
+   * - Routed, extracted
+     - -64.7
+     - -1,134
+     - +2.5
+   * - Timing ECO, routed again, extracted
+     - -129.4
+     - -4,598
+     - +2.6
+
+The misses run between the north band and the hub: the reset into
+``u_ctx_port``, and ``u_ctx_port`` into ``u_ctx_hub`` and its clock gates.
+Each crosses a repeater-to-repeater net of about 210 um that the router put
+on M2 and M3 in the 4.75 um strip west of ``u_slice0`` or the channel
+beside it::
+
+    net12778  M3 (4.149, 213.525) to (4.149, 385.785), M2 42 um
+    wire12779/Y (BUFx16f_ASAP7_75t_R)  46.3 fF    31.9   926.2
+    wire12778/Y (BUFx16f_ASAP7_75t_SL)            290.0  1216.2
+
+The placement estimate gives that hop 173.8 ps (39.4 fF), and the flow's
+repairs all work on estimates, so none of them buffers it. The extracted
+net has 6.8 kOhm and 43.9 fF.
+
+The partitions' timing ECO (``eco.tcl``) was then run on the routed dev top
+through a new target, ``make -C flow/ddp_top eco``, with the top's routing
+layers (``eco_route.tcl``). It fixed 121 slew misses with 110 buffers and
+read +20.6 ps after its repair, but the new buffers stood at one end of
+the long nets, the rerouted nets came back on M2 and M3, and the extracted
+result was worse: ``u_ctx_port.word_valid_q`` to ``u_ctx_hub.answer``
+misses by 129.4 ps, 347.2 ps of it on one 47.1 fF net. The target stays
+out of ``make layout``. The next step is to keep such hops off M2 and M3
+or to bound the unbuffered length of the top's nets in its repairs, and to
+judge the result on extracted parasitics before the full route.
+
+``u_cmpl``'s detailed route was at 92 violations after its fifth iteration
+when this record was written (about 4 h 25 min of routing on 8 threads,
+beside the dev top's runs). Its finish, its two ECO passes and its
+sign-off were not run in run 12.

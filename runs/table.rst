@@ -363,3 +363,14 @@ beside this table.
      - 0
      - -
      - r12_inputs_and_ci
+   * - 12, dev top
+     - fb6d59f
+     - ``ddp_top``
+     - timing ECO, routed again, extracted, on the partitions' clock-tree views
+     - -129.4
+     - -4,598
+     - +2.6
+     - 0
+     - 0
+     - -
+     - r12_inputs_and_ci

@@ -41,7 +41,8 @@ placement check (taps) and the grid check (every supply pin connected),
 which run 10b failed. Its setup with extracted parasitics is -64.7 ps at 60
 endpoints, against -7.7 ps at global route, because repeater-to-repeater
 nets of up to 215 um run on M2 and M3 along the partitions and take 290 ps
-where the estimate gave 174 ps. Flat timing was not run again.
+where the estimate gave 174 ps. A timing ECO on the routed dev top made it
+worse (-129.4 ps). Flat timing was not run again.
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
@@ -99,8 +100,10 @@ gate enables on the top's worst paths.
 - The routed dev top misses setup by 64.7 ps at 60 endpoints (total
   -1.13 ns) with extracted parasitics, against -7.7 ps at global route.
   Long repeater-to-repeater nets run on M2 and M3 along the partitions
-  (up to 215 um, 290 ps against 174 ps in the estimate), and the top has no
-  timing ECO stage on its routed database yet, as the partitions have.
+  (up to 215 um, 290 ps against 174 ps in the estimate). The partitions'
+  timing ECO, tried on the routed dev top (`make -C flow/ddp_top eco`),
+  fixed 121 slew misses but made setup worse (-129.4 ps), since the
+  rerouted long nets came back on M2 and M3; it is not part of the layout.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
