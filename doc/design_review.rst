@@ -394,8 +394,10 @@ whose fix is not yet shown by a run says so.
        as forked processes, the compile takes 49 s, the bench and coverage
        checks take about 270 s and the mutants 925 s at -j 4 beside two
        detailed routes, and the top's early check passes in a fresh clone
-       (273 s after the slice's placement, which took 820 s). Open: not
-       timed on the CI machine.
+       (273 s after the slice's placement, which took 820 s). A full
+       ``.ci/run`` of commit 2a62e4d from a fresh clone with an empty HOME
+       passed 9 of 9 jobs in 993 s beside a detailed route on 8 threads.
+       Open: not timed on the CI machine.
 
 Review of the top's hops
 ========================

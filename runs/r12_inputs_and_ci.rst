@@ -47,6 +47,16 @@ runs print the same logs.
      - 2,254 s (CI machine, -j 10)
      - 925 s (-j 4, beside two detailed routes)
 
+A full ``.ci/run`` of commit 2a62e4d from a fresh clone, with an empty
+HOME, then passed beside ``u_cmpl``'s detailed route on 8 threads::
+
+    ci: function passed in 150 s, 626 s of processor time
+    ci: mutants passed in 518 s, 3003 s of processor time
+    ci: slice-place passed in 716 s, 1028 s of processor time
+    ci: top-early passed in 277 s, 351 s of processor time
+    ci: all jobs ended after 993 s
+    9 passed, 0 failed
+
 Coverage reads 99.85% of lines and 98.87% of branches. The CI run's 98.88%
 came from the RTL before run 11's top change, and the old bench on the
 current RTL hits the same coverage points.

@@ -48,7 +48,8 @@ CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
 b927c09). Its bench builds each spent 27 minutes compiling one C++ function
 of 212,863 lines; the testbench now runs its tests as forked processes, and
-the compile takes 49 s (commit fb7edfc).
+the compile takes 49 s (commit fb7edfc). A full CI run from a fresh clone
+then passed in 993 s on this machine.
 
 | Target | Measured | Source |
 |---|---|---|
@@ -107,11 +108,11 @@ gate enables on the top's worst paths.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
-- CI was not timed on the CI machine since the bench build was fixed. On
-  this machine, beside two detailed routes, the slice's placement took
-  820 s, the top's early check 273 s after it, the mutants 925 s at -j 4 and
-  the bench and coverage about 270 s. About 20 minutes is expected on the CI
-  machine, which was not measured.
+- CI was not timed on the CI machine since the bench build was fixed. A
+  full `.ci/run` of commit 2a62e4d from a fresh clone with an empty HOME
+  passed 9 of 9 jobs in 993 s on this machine, beside `u_cmpl`'s detailed
+  route on 8 threads (slice placement 716 s, then the top's early check
+  277 s; mutants 518 s; bench and coverage 150 s).
 - The A1 overlap trim does not fit the slice's spares or the reserve of the
   merge cycle: its logic maps to 578 spare gates against 91 free of each
   type, and the routed slice keeps 13.9 to 106.7 ps at the trim's endpoints
