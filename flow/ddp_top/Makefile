@@ -33,10 +33,10 @@ finish_after      := route
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
 floorplan_variables := $(synth_variables) SCAN_EXCLUDE
-place_variables     := $(synth_variables) HOOK_SOURCED_FILES SPARE_SHARE SCAN_CHAINS SCAN_SEGMENTS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER SCAN_UNCHAINED
+place_variables     := $(synth_variables) TOP_MAX_WIRE_LENGTH PRE_RESIZE_TCL HOOK_SOURCED_FILES SPARE_SHARE SCAN_CHAINS SCAN_SEGMENTS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER SCAN_UNCHAINED
 cts_variables       := $(place_variables) TOP_FLOW_SDC CLOCK_DELAY_BUFFER CLOCK_COLLAPSE_TCL CLOCK_COLLAPSE_SINKS \
                        CLOCK_COLLAPSE_BUFFER CLOCK_COLLAPSE_LARGE CLOCK_COLLAPSE_SPLIT
-route_variables     := $(place_variables)
+route_variables     := $(place_variables) ENABLE_RESISTANCE_AWARE
 finish_variables    := $(place_variables)
 
 # ORFS lists the settings of the route stage under global and detailed

@@ -57,7 +57,8 @@ export SCAN_SEGMENTS        = $(WORK_HOME)/../ddp_slice/scan_chains.txt $(WORK_H
 export SCAN_UNCHAINED       = ^spare_
 
 # Files that the hooks after synthesis source, for the stage stamps
-export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
+export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/wire_length.tcl \
+                            $(FLOW_DIR)/ddp_top/transport_registers.tcl \
                             $(FLOW_DIR)/ddp_top/test_mode_tree.tcl \
                             $(FLOW_DIR)/ddp_top/spare_cells.tcl \
                             $(SCAN_SEGMENTS) \
@@ -68,6 +69,11 @@ export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/transport_registers.tcl \
 
 # Timing repair at both corners
 export HOLD_SLACK_MARGIN = 10
+# No net of the top runs more than 100 um unbuffered (wire_length.tcl): on
+# M3 that is about 3.6 kOhm and 15 fF, against 6.8 kOhm and 46 fF on the
+# 210 um hops whose extracted slew was 1.7 times its estimate.
+export TOP_MAX_WIRE_LENGTH = 100
+export PRE_RESIZE_TCL      = $(FLOW_DIR)/ddp_top/wire_length.tcl
 # Repair slew and capacitance to 80% of their limits. Run 10b's sign-off
 # found 116 pins over the slew limit on long wires that the flow's estimate
 # had passed (worst 660.7 ps against 320 ps).
@@ -98,6 +104,10 @@ export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/ddp_top/route_layers.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 50 -congestion_report_iter_step 5 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ddp_top/check_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+# Route timing-critical nets on the layers of least resistance. The long
+# hops between the north band and the hub went onto M2 and M3, the most
+# resistive layers, in run 12's dev top.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # Finish
 export PRE_FINAL_REPORT_TCL  = $(FLOW_DIR)/ddp_top/final_obstructions.tcl

@@ -10,6 +10,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Released $released fixed registers"
 
+source $::env(FLOW_DIR)/ddp_top/wire_length.tcl
+
 # The test_mode tree first: repair_design stops on inconsistent parasitics
 # (EST-0104) once the spare cells have been created.
 source $::env(FLOW_DIR)/ddp_top/test_mode_tree.tcl

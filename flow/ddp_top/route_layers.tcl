@@ -1,6 +1,7 @@
 # Global route layers
 
 source $::env(FLOW_DIR)/ddp_top/legalize.tcl
+source $::env(FLOW_DIR)/ddp_top/wire_length.tcl
 
 # Note the start, so that the checks after routing read only this run's
 # congestion reports
