@@ -58,6 +58,7 @@ export SCAN_UNCHAINED       = ^spare_
 
 # Files that the hooks after synthesis source, for the stage stamps
 export HOOK_SOURCED_FILES = $(FLOW_DIR)/ddp_top/wire_length.tcl \
+                            $(FLOW_DIR)/common/scan_stitch.tcl \
                             $(FLOW_DIR)/ddp_top/transport_registers.tcl \
                             $(FLOW_DIR)/ddp_top/test_mode_tree.tcl \
                             $(FLOW_DIR)/ddp_top/spare_cells.tcl \
@@ -73,7 +74,9 @@ export HOLD_SLACK_MARGIN = 10
 # M3 that is about 3.6 kOhm and 15 fF, against 6.8 kOhm and 46 fF on the
 # 210 um hops whose extracted slew was 1.7 times its estimate.
 export TOP_MAX_WIRE_LENGTH = 100
-export PRE_RESIZE_TCL      = $(FLOW_DIR)/ddp_top/wire_length.tcl
+# The resize hook stitches the scan chains as in the partitions, after it
+# has bounded the wire length.
+export PRE_RESIZE_TCL      = $(FLOW_DIR)/ddp_top/resize.tcl
 # Repair slew and capacitance to 80% of their limits. Run 10b's sign-off
 # found 116 pins over the slew limit on long wires that the flow's estimate
 # had passed (worst 660.7 ps against 320 ps).
