@@ -1367,6 +1367,15 @@ is taken from a far slice that is still leaving its own reset. The buses of
 both far slices pass under ``u_cmpl`` and through the west end of the south
 strip together, which the next section counts.
 
+Every net of the top is buffered to at most 100 um (``TOP_MAX_WIRE_LENGTH``).
+The repairs judge a net by an estimate whose error grows with the net's
+length: on a routed top, a 210 um repeater hop on M3 read 331 ps of slew in
+the estimate and 576 ps with extracted parasitics. At 100 um an M3 net has
+about 3.6 kOhm and 15 fF. A net that crosses a partition cannot be buffered
+over it, so it keeps the partition's height (up to 175 um) between its
+buffers at the two edges. Global routing is resistance-aware, so that such
+nets can take M5 and M7.
+
 Routing layers and the south strip
 ----------------------------------
 
