@@ -1228,6 +1228,8 @@ def plan_once(arguments, work, a0, a1, library, compiled, groups_of, variable_in
         counts[kind] = counts.get(kind, 0) + 1
     say("mapped: " + ", ".join(f"{counts.get(kind, 0)} {kind}" for kind in SPARE_TYPES)
         + f", {len(new_registers)} SDFHx1, longest new chain {chain_length(cells_mapped)} gates")
+    counts["SDFHx1"] = len(new_registers)
+    stop_unless_fit(counts, free)
 
     # Check the rewired netlist with the mapped logic on both stimuli
     def rewired_points(a0_values, a1_values):
@@ -1517,6 +1519,16 @@ def prove(arguments, work, a0, a1, library, points, labels, new_registers, cells
         flips = rng.random(len(pattern)) < 0.01
         patterns.append([level ^ int(flip) for level, flip in zip(pattern, flips)])
     return patterns
+
+
+# Stop when a plan needs more spares of a type than the level holds free
+def stop_unless_fit(counts, free):
+    over = [f"{kind} ({counts.get(kind, 0)} needed, {free.get(kind, 0)} free)" for kind in SPARE_TYPES + ["SDFHx1"]
+            if counts.get(kind, 0) > free.get(kind, 0)]
+    if over:
+        raise SystemExit("a1_logic: PLAN DOES NOT FIT the free spares of " + ", ".join(over))
+    say("every spare type fits: " + ", ".join(f"{counts.get(kind, 0)} of {free.get(kind, 0)} {kind}"
+                                             for kind in SPARE_TYPES + ["SDFHx1"]))
 
 
 if __name__ == "__main__":
