@@ -10,8 +10,9 @@ builds=$(dirname "$out")
 tree=$(realpath -m "${A1_TREE:-build/a1/tree}")
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 export FLOW_HOME
+patch=()
 case $level in
-  ddp_slice) top_layer=M6 sdc=constraints/ddp_slice/func.sdc ;;
+  ddp_slice) top_layer=M6 sdc=constraints/ddp_slice/func.sdc patch=(--patch eco/a1_overlap_trim.eco) ;;
   ddp_top) top_layer=M7 sdc=constraints/ddp_top/func.sdc ;;
   *) echo "a1_eco: no A1 change for $level"; exit 1 ;;
 esac
@@ -69,7 +70,7 @@ echo "a1_eco: netlists"
 A1_LEVEL=$level A1_TREE="$tree" A1_OUT="$out/logic" A1_A0_NETLIST="$source_dir/6_final.v" A1_ABSTRACTS="$abstracts" \
   yosys -q -l "$out/logic/netlists.log" -c scripts/a1_netlists.tcl
 echo "a1_eco: plan"
-A1_ABSTRACTS="$abstracts" python3 scripts/a1_logic.py --level "$level" --dir "$out/logic" | tee "$out/logic/plan.log"
+A1_ABSTRACTS="$abstracts" python3 scripts/a1_logic.py --level "$level" --dir "$out/logic" "${patch[@]}" | tee "$out/logic/plan.log"
 
 # Bind, route and write the A1 database
 echo "a1_eco: layout"

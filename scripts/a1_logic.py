@@ -8,6 +8,7 @@ import json
 import os
 import re
 import subprocess
+import time
 
 import numpy as np
 
@@ -613,6 +614,7 @@ def main():
     parser.add_argument("--flavour", default="R")
     parser.add_argument("--yosys", default="yosys")
     parser.add_argument("--abc", default="yosys-abc")
+    parser.add_argument("--patch")
     arguments = parser.parse_args()
     work = arguments.dir
     mask = (1 << PATTERNS) - 1
@@ -734,6 +736,10 @@ def main():
                                 .get("type", "").startswith("TIE") for bit in inputs):
             free[kind] += 1
     say("free spares: " + ", ".join(f"{count} {kind}" for kind, count in free.items()))
+    if arguments.patch:
+        plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_index, register_variable,
+                   points, labels, new_registers, spare_library, ties, free, mask)
+        return
 
     # Patterns from failed checks, carried into the next search
     extra_patterns = []
@@ -1529,6 +1535,481 @@ def stop_unless_fit(counts, free):
         raise SystemExit("a1_logic: PLAN DOES NOT FIT the free spares of " + ", ".join(over))
     say("every spare type fits: " + ", ".join(f"{counts.get(kind, 0)} of {free.get(kind, 0)} {kind}"
                                              for kind in SPARE_TYPES + ["SDFHx1"]))
+
+
+PATCH_PINS = {"NAND2xp5": ("A", "B"), "NOR2xp33": ("A", "B"), "INVx1": ("A",),
+              "AO22x1": ("A1", "A2", "B1", "B2"), "XOR2xp5": ("A", "B")}
+SIGNAL_TOKEN = re.compile(r"[A-Za-z_][\w.$]*(?:\[\d+\])?")
+
+
+# Plan from a patch description. The description names A1 nets, which are
+# found on A0 nets by their levels in two stimuli, builds the new terms
+# from spare gates, and says which A0 loads take them. Every step is checked
+# on both stimuli, and the whole plan is proved at the end.
+def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_index, register_variable,
+               points, labels, new_registers, spare_library, ties, free, mask):
+    states = [stimulus(groups_of, np.random.default_rng(1)), stimulus(groups_of, np.random.default_rng(2))]
+    a1_values = [a1.simulate(compiled, state, variable_index, register_variable, mask) for state in states]
+    a0_values = [a0.simulate(compiled, state, variable_index, register_variable, mask) for state in states]
+
+    def point_level(values, bit):
+        return values[bit] if not isinstance(bit, str) else (mask if bit == "1" else 0)
+
+    sims = [Rewiring(a0, compiled, dict(values), points,
+                     {key: point_level(a1_level, bit) for key, bit in points.items()}, mask)
+            for values, a1_level in zip(a0_values, a1_values)]
+    search, check = sims
+    wrong = search.wrong()
+    say(f"patch {arguments.patch}: {len(wrong)} points differ from A1 before it")
+    tie_net = next((bit for bit, (instance, pin) in a0.driver_pin.items() if instance == ties[0]), None) \
+        if ties else None
+
+    a1_bits = {}
+    for name, net in a1.module_netnames.items():
+        offset = net.get("offset", 0)
+        for index, bit in enumerate(net["bits"]):
+            a1_bits[name if len(net["bits"]) == 1 else f"{name}[{offset + index}]"] = bit
+            if len(net["bits"]) == 1:
+                a1_bits[f"{name}[{offset}]"] = bit
+    flop_q = {}
+    for register in new_registers:
+        connections = a1.cells[a1.registers[register]]["connections"]
+        flop_q[register] = connections["Q"][0] if "Q" in connections else None
+
+    signals = {}
+    gates = {}
+    order = []
+    sources = {}
+    flops = {}
+    version = [0]
+    index_cache = {}
+
+    def fail(text):
+        raise SystemExit(f"a1_logic: {arguments.patch}: {text}")
+
+    def strength(bit):
+        instance = a0.driver_pin[bit][0]
+        found = re.search(r"x(\d+)", a0.cells[instance]["type"]) if instance in a0.cells else None
+        return int(found.group(1)) if found else 0
+
+    def normal(value):
+        return (value ^ mask, 1) if value & 1 else (value, 0)
+
+    # A0 nets by their level in the search stimulus, rebuilt after each
+    # rewiring. Spare outputs and nets behind rewired pins are left out.
+    def a0_index():
+        if version[0] not in index_cache:
+            index_cache.clear()
+            tainted = search.downstream({name for name, pin in search.forced})
+            found = {}
+            for bit, level in search.value.items():
+                if isinstance(bit, str) or bit not in a0.driver_pin or bit in tainted \
+                        or re.match(r"^spare_\d+_", a0.driver_pin[bit][0]):
+                    continue
+                key, polarity = normal(level)
+                found.setdefault(key, []).append((bit, polarity))
+            index_cache[version[0]] = found
+        return index_cache[version[0]]
+
+    # Levels of a named value in both stimuli: a signal of the description,
+    # the Q of a new register, or an A1 net
+    def levels(name):
+        if name in signals:
+            return signals[name]
+        if name in flop_q and flop_q[name] is not None:
+            return tuple(values[flop_q[name]] for values in a1_values)
+        if name in a1_bits and not isinstance(a1_bits[name], str):
+            return tuple(values[a1_bits[name]] for values in a1_values)
+        fail(f"no A1 net {name}")
+
+    def expression(text):
+        names = []
+
+        def slot(match):
+            names.append(match.group(0))
+            return f"v[{len(names) - 1}]"
+
+        code = SIGNAL_TOKEN.sub(slot, text)
+        result = []
+        for stimulus_index in range(2):
+            v = [levels(name)[stimulus_index] for name in names]
+            result.append(eval(code, {}, {"v": v}) & mask)
+        return tuple(result)
+
+    def gate_levels(kind, pins):
+        names, code = python_function(spare_library[f"{kind}_ASAP7_75t_{arguments.flavour}"][1]["Y"])
+        return tuple(eval(code, {}, {"MASK": mask, **{pin: operand_levels(pins[pin])[stimulus_index]
+                                                       for pin in names}}) & mask
+                     for stimulus_index in range(2))
+
+    def operand_levels(operand):
+        if operand[0] == "const":
+            return (0, 0)
+        if operand[0] == "gate":
+            return gates[operand[1]]["levels"]
+        if operand[0] == "flop":
+            return tuple(~level & mask for level in levels(operand[1]))
+        return tuple(sim.value[operand[1]] for sim in sims)
+
+    def add_gate(name, kind, pins):
+        if name in gates:
+            fail(f"gate {name} given twice")
+        if kind not in PATCH_PINS or sorted(pins) != sorted(PATCH_PINS[kind]):
+            fail(f"gate {name}: {kind} takes pins {' '.join(PATCH_PINS.get(kind, ()))}")
+        gates[name] = {"kind": kind, "pins": pins, "levels": gate_levels(kind, pins)}
+        order.append(name)
+        return ("gate", name)
+
+    # An A0 net that carries a value in both stimuli, else its inverse
+    # through a spare inverter
+    def find_net(want):
+        key, polarity = normal(want[0])
+        choices = [(bit, found ^ polarity) for bit, found in a0_index().get(key, [])
+                   if check.value[bit] == want[1] ^ (mask if found ^ polarity else 0)]
+        choices.sort(key=lambda item: (item[1], a0.driver_pin[item[0]][0] == "port", -strength(item[0]), item[0]))
+        return choices
+
+    def operand(text):
+        if text == "0":
+            return ("const",)
+        inverted = text.startswith("~")
+        name = text.lstrip("~")
+        if name in gates:
+            if not inverted:
+                return ("gate", name)
+            return inverse(("gate", name), name)
+        if name in flop_q:
+            return ("flop", name) if inverted else inverse(("flop", name), name)
+        want = levels(name)
+        if inverted:
+            want = tuple(level ^ mask for level in want)
+        choices = find_net(want)
+        if choices and choices[0][1] == 0:
+            return ("a0", choices[0][0])
+        if choices:
+            return inverse(("a0", choices[0][0]), name.replace(".", "_").replace("[", "_").replace("]", ""))
+        fail(f"no A0 net carries {text}")
+
+    def inverse(source, label):
+        if source[0] == "gate" and gates[source[1]]["kind"] == "INVx1":
+            return gates[source[1]]["pins"]["A"]
+        for name, gate in gates.items():
+            if gate["kind"] == "INVx1" and gate["pins"]["A"] == source:
+                return ("gate", name)
+        name = "inv_" + re.sub(r"\W", "_", label)
+        while name in gates:
+            name += "_"
+        return add_gate(name, "INVx1", {"A": source})
+
+    def describe(operand_value):
+        kind = operand_value[0]
+        if kind == "a0":
+            instance, pin = a0.driver_pin[operand_value[1]]
+            return f"A0 net {instance}/{pin}"
+        return {"gate": lambda: f"gate {operand_value[1]}", "flop": lambda: f"QN of {operand_value[1]}",
+                "const": lambda: "a tie"}[kind]()
+
+    def rewire(changes):
+        for sim, stimulus_index in ((search, 0), (check, 1)):
+            sim.apply({pin: operand_levels(source)[stimulus_index] for pin, source in changes.items()})
+        sources.update(changes)
+        version[0] += 1
+
+    # Wrong pattern bits a change puts right in the search stimulus; None
+    # when it breaks a point there or in the check stimulus
+    def trial(changes):
+        new, reached = search.propagate({pin: operand_levels(source)[0] for pin, source in changes.items()})
+        gain, broken = search.score(reached)
+        if broken:
+            return None
+        new, reached = check.propagate({pin: operand_levels(source)[1] for pin, source in changes.items()})
+        check_gain, check_broken = check.score(reached)
+        if check_broken or check_gain < 0:
+            return None
+        return gain
+
+    repeaters = {}
+    for name in a0.comb:
+        functions = library[a0.cells[name]["type"]][1]
+        if len(functions) == 1:
+            text = next(iter(functions.values())).replace(" ", "")
+            if re.fullmatch(r"\(?[A-Z]\w*\)?", text):
+                repeaters[name] = 0
+            elif re.fullmatch(r"!\(?[A-Z]\w*\)?", text):
+                repeaters[name] = 1
+
+    def toggled(pin):
+        name, port = pin
+        bits = a0.cells[name]["connections"].get(port)
+        return search.value[bits[0]] ^ mask if bits and not isinstance(bits[0], str) else mask
+
+    # Loads of the A0 nets that carry a value take a new source, in groups
+    # of the pins that reach the same points, then one at a time
+    def replace(name, positive, negative, every=False):
+        want = levels(name.lstrip("~"))
+        if name.startswith("~"):
+            want = tuple(level ^ mask for level in want)
+        key, polarity = normal(want[0])
+        family = {}
+        for bit, found in list(a0_index().get(key, [])):
+            if check.value[bit] == want[1] ^ (mask if found ^ polarity else 0):
+                family[bit] = found ^ polarity
+        pins = {}
+        for bit, flip in family.items():
+            for load, pin, index in search.loads.get(bit, []):
+                if load == "port" or (load, pin) in search.forced:
+                    continue
+                if load in repeaters and a0.comb[load][1][0] in family:
+                    continue
+                pins[(load, pin)] = flip
+        say(f"{'move' if every else 'replace'} {name}: {len(family)} A0 nets, {len(pins)} loads")
+        if every:
+            changes = {pin: negative() if flip else positive for pin, flip in sorted(pins.items())}
+            if not changes:
+                fail(f"move {name}: no load found")
+            rewire(changes)
+            for pin, source in sorted(changes.items()):
+                say(f"  {pin[0]}/{pin[1]} takes {describe(source)}")
+            return
+        taken = 0
+        while True:
+            open_pins = {pin: flip for pin, flip in pins.items() if pin not in search.forced}
+            # A pin whose move is masked in these patterns still joins the
+            # pins that reach the same points when it toggles.
+            groups = {}
+            for pin, flip in open_pins.items():
+                new, reached = search.propagate({pin: search.read_point(pin + (0,)) ^ mask
+                                                 if pin + (0,) in search.points else toggled(pin)})
+                if reached:
+                    groups.setdefault(frozenset(reached), []).append(pin)
+            progress = False
+            for group in sorted(groups.values(), key=lambda group: (-len(group), sorted(group))):
+                tries = [group] + ([[pin] for pin in group] if len(group) > 1 else [])
+                for pin_set in tries:
+                    if any(pin in search.forced for pin in pin_set):
+                        continue
+                    changes = {pin: negative() if open_pins[pin] else positive for pin in pin_set}
+                    gain = trial(changes)
+
+                    # Show every trial when A1_DEBUG is set
+                    if os.environ.get("A1_DEBUG"):
+                        new, reached = search.propagate({pin: operand_levels(source)[0] for pin, source in changes.items()})
+                        say(f"    try {sorted(changes)}: gain {gain}, {search.score(reached)[1]}, "
+                            f"{[labels[key] for key in reached][:6]}")
+                    if gain is None or gain <= 0:
+                        continue
+                    rewire(changes)
+                    taken += len(changes)
+                    progress = True
+                    for pin, source in sorted(changes.items()):
+                        say(f"  {pin[0]}/{pin[1]} takes {describe(source)}")
+                    say(f"    {gain} pattern bits put right")
+                    break
+            if not progress:
+                break
+        if taken == 0:
+            fail(f"replace {name}: no load took the new source")
+
+    def register_cell(register):
+        if register not in a0.registers:
+            fail(f"no A0 register {register}")
+        return a0.registers[register]
+
+    # Read the description
+    with open(arguments.patch) as handle:
+        lines = handle.read().splitlines()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        kind = words[0]
+        if kind == "signal" and len(words) >= 4 and words[2] == "=":
+            if words[1] in a1_bits or words[1] in gates:
+                fail(f"line {number}: {words[1]} names an A1 net or a gate already")
+            signals[words[1]] = expression(" ".join(words[3:]))
+        elif kind == "gate" and len(words) >= 5 and len(words) % 2 == 1:
+            if words[1] in a1_bits:
+                fail(f"line {number}: gate {words[1]} shares its name with an A1 net")
+            add_gate(words[1], words[2], {pin: operand(text) for pin, text in zip(words[3::2], words[4::2])})
+        elif kind in ("replace", "move") and len(words) in (3, 4):
+            positive = operand(words[2])
+            negative_text = words[3] if len(words) == 4 else None
+            cached = []
+
+            def negative(text=negative_text, source=positive, cached=cached):
+                if not cached:
+                    cached.append(operand(text) if text else
+                                  inverse(source, "const_one" if source[0] == "const" else source[-1]
+                                          if source[0] == "gate" else words[2].lstrip("~")))
+                return cached[0]
+
+            if positive[0] == "const" and tie_net is None:
+                fail(f"line {number}: no spare tie for {words[2]}")
+            replace(words[1], positive, negative, kind == "move")
+        elif kind == "connect" and len(words) == 4:
+            cell = register_cell(words[1])
+            source = operand(words[3])
+            rewire({(cell, words[2]): source})
+            say(f"connect {words[1]}/{words[2]} to {describe(source)}")
+        elif kind == "flop" and len(words) == 4 and words[2] == "D":
+            if words[1] not in new_registers:
+                fail(f"line {number}: {words[1]} is no new register of A1")
+            flops[words[1]] = operand(words[3])
+        else:
+            fail(f"line {number}: cannot read '{line.strip()}'")
+
+    # Every gate must still see the levels that it was built on, and no
+    # rewired pin may lie in front of the nets its source reads
+    failures = []
+    for name in order:
+        gate = gates[name]
+        if gate_levels(gate["kind"], gate["pins"]) != gate["levels"]:
+            failures.append(f"the inputs of gate {name} changed after it was built")
+
+    def cone_inputs(source, seen):
+        if source[0] == "a0":
+            seen.add(source[1])
+        elif source[0] == "gate":
+            for each in gates[source[1]]["pins"].values():
+                cone_inputs(each, seen)
+        return seen
+
+    for (name, pin), source in sources.items():
+        if search.downstream({name}) & cone_inputs(source, set()):
+            failures.append(f"{name}/{pin} closes a loop through its new source")
+    for register in new_registers:
+        if register not in flops:
+            failures.append(f"no flop line for the new register {register}")
+            continue
+        d_levels = operand_levels(flops[register])
+        expected = tuple(values[d_bit(a1, register)] for values in a1_values)
+        if d_levels != expected:
+            failures.append(f"the D input of {register} differs from A1")
+    for name, sim in (("search", search), ("check", check)):
+        wrong = sim.wrong()
+        for key in sorted(wrong, key=lambda key: labels[key])[:12]:
+            say(f"  {name} stimulus, still differs: {labels[key]} in {wrong[key].bit_count()} patterns")
+        if wrong:
+            failures.append(f"{len(wrong)} points differ from A1 in the {name} stimulus")
+    if failures:
+        fail("; ".join(failures))
+    say(f"every point matches A1 in both stimuli, {len(sources)} pins rewired, {len(gates)} gates")
+
+    # Drop gates that nothing reads, then count the spares
+    used = set()
+    stack = [source for source in list(sources.values()) + list(flops.values())]
+    while stack:
+        source = stack.pop()
+        if source[0] == "gate" and source[1] not in used:
+            used.add(source[1])
+            stack.extend(gates[source[1]]["pins"].values())
+    for name in [name for name in order if name not in used]:
+        say(f"gate {name} is read by nothing and is left out")
+    order = [name for name in order if name in used]
+    counts = {kind: 0 for kind in SPARE_TYPES}
+    for name in order:
+        counts[gates[name]["kind"]] += 1
+    counts["SDFHx1"] = len(flops)
+    driver = {("gate", name): name for name in order}
+
+    def depth(source):
+        if source[0] != "gate":
+            return 0
+        return 1 + max(depth(each) for each in gates[source[1]]["pins"].values())
+
+    say("planned: " + ", ".join(f"{counts[kind]} {kind}" for kind in SPARE_TYPES + ["SDFHx1"])
+        + f", longest new chain {max([depth(('gate', name)) for name in order] or [0])} gates")
+    stop_unless_fit(counts, free)
+
+    # Write the plan for the layout stage
+    def reference(source):
+        if source[0] == "gate":
+            return f"new a1_net_{source[1]}"
+        if source[0] == "flop":
+            return f"flop {{{source[1]}}}"
+        if source[0] == "const" or source[1] == tie_net:
+            return "const 0"
+        instance, pin = a0.driver_pin[source[1]]
+        return f"port {pin}" if instance == "port" else f"pin {{{instance}}} {pin}"
+
+    plan = [f"# Generated by scripts/a1_logic.py from {arguments.patch}: A1 logic ECO plan",
+            "# gate NAME TYPE PIN NET ..., flop REGISTER D NET, connect INSTANCE PIN NET, where a NET is",
+            "# 'new NAME', 'pin INSTANCE PIN' (the net that pin drives), 'port NAME', 'flop REGISTER'",
+            "# (the QN of the spare flop taken for it) or 'const 0' (a spare tie nearby)"]
+    for name in order:
+        gate = gates[name]
+        pins = " ".join(f"{pin} {{{reference(source)}}}" for pin, source in sorted(gate["pins"].items()))
+        plan.append(f"gate a1_{name} {gate['kind']} {pins} Y {{{reference(('gate', name))}}}")
+    for register, source in sorted(flops.items()):
+        plan.append(f"flop {{{register}}} D {{{reference(source)}}}")
+    for (name, pin), source in sorted(sources.items()):
+        plan.append(f"connect {{{name}}} {pin} {{{reference(source)}}}")
+    with open(os.path.join(work, "a1_plan.txt"), "w") as handle:
+        handle.write("\n".join(plan) + "\n")
+    say(f"wrote {os.path.join(work, 'a1_plan.txt')}")
+
+    # Hand the plan to the proof in the form of a mapped plan
+    suffix = f"_ASAP7_75t_{arguments.flavour}"
+    inputs = []
+    input_name = {}
+    cuts = {}
+    port_bits = {}
+    bit_of = {}
+    counter = [0]
+
+    def fresh():
+        counter[0] += 1
+        return counter[0]
+
+    def mapped_bit(source):
+        if source[0] == "const":
+            return "0"
+        if source[0] == "gate":
+            return bit_of[source]
+        key = source
+        if key not in bit_of:
+            cuts[key] = ("net", a0.driver_pin[source[1]], 0, source[1]) if source[0] == "a0" \
+                else ("flop", source[1], True)
+            input_name[key] = f"i{len(inputs)}"
+            inputs.append(key)
+            bit_of[key] = fresh()
+            port_bits[input_name[key]] = bit_of[key]
+        return bit_of[key]
+
+    for name in order:
+        bit_of[("gate", name)] = fresh()
+    cells_mapped = {}
+    for name in order:
+        gate = gates[name]
+        connections = {pin: [mapped_bit(source)] for pin, source in gate["pins"].items()}
+        connections["Y"] = [bit_of[("gate", name)]]
+        cells_mapped[name] = {"type": gate["kind"] + suffix, "connections": connections}
+    root_index = {}
+    proof_sources = {}
+    for (name, pin), source in sources.items():
+        if source[0] == "a0":
+            proof_sources[(name, pin)] = ("a0", source[1], 0)
+        elif source[0] == "const":
+            proof_sources[(name, pin)] = ("a0", tie_net, 0)
+        else:
+            root = (source, 0)
+            if root not in root_index:
+                root_index[root] = len(root_index)
+                port_bits[f"o{root_index[root]}"] = mapped_bit(source)
+            proof_sources[(name, pin)] = ("a1", source, 0)
+    for register, source in flops.items():
+        root = (d_bit(a1, register), 0)
+        root_index[root] = len(root_index)
+        port_bits[f"o{root_index[root]}"] = mapped_bit(source)
+
+    # Prove the rewired netlist equivalent to A1 between the registers
+    started = time.time()
+    result = prove(arguments, work, a0, a1, library, points, labels, new_registers, cells_mapped, port_bits, inputs,
+                   input_name, cuts, proof_sources, root_index, spare_library, variable_index, register_variable,
+                   groups_of)
+    say(f"proof took {time.time() - started:.0f} s")
+    if result is not None:
+        raise SystemExit("a1_logic: PROOF FAILED, the plan is not equivalent to A1")
 
 
 if __name__ == "__main__":
