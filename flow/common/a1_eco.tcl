@@ -567,7 +567,7 @@ foreach connect $connects {
   if {[[[find_inst $name] getMaster] isSequential]} {
     lappend endpoints $target
   } else {
-    lappend endpoints {*}[get_pins [all_fanout -from $target -endpoints_only -flat]]
+    lappend endpoints {*}[get_fanout -from $target -endpoints_only -flat]
   }
 }
 dict for {register inst} $flop_of {
