@@ -1618,7 +1618,7 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
             return signals[name]
         if name in flop_q and flop_q[name] is not None:
             return tuple(values[flop_q[name]] for values in a1_values)
-        if name in a1_bits and not isinstance(a1_bits[name], str):
+        if name in a1_bits and not isinstance(a1_bits[name], str) and a1_bits[name] in a1_values[0]:
             return tuple(values[a1_bits[name]] for values in a1_values)
         fail(f"no A1 net {name}")
 
@@ -1745,7 +1745,7 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
 
     # Loads of the A0 nets that carry a value take a new source, in groups
     # of the pins that reach the same points, then one at a time
-    def replace(name, positive, negative, every=False):
+    def replace(name, positive, negative, every=False, buffered=False):
         want = levels(name.lstrip("~"))
         if name.startswith("~"):
             want = tuple(level ^ mask for level in want)
@@ -1771,7 +1771,7 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
             for pin, source in sorted(changes.items()):
                 say(f"  {pin[0]}/{pin[1]} takes {describe(source)}")
             return
-        taken = 0
+        before = set(sources)
         while True:
             open_pins = {pin: flip for pin, flip in pins.items() if pin not in search.forced}
             # A pin whose move is masked in these patterns still joins the
@@ -1799,7 +1799,6 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
                     if gain is None or gain <= 0:
                         continue
                     rewire(changes)
-                    taken += len(changes)
                     progress = True
                     for pin, source in sorted(changes.items()):
                         say(f"  {pin[0]}/{pin[1]} takes {describe(source)}")
@@ -1807,8 +1806,63 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
                     break
             if not progress:
                 break
-        if taken == 0:
+        taken = {pin: source for pin, source in sources.items() if pin not in before}
+        if not taken:
             fail(f"replace {name}: no load took the new source")
+        if buffered:
+            drive_through_buffers(family, taken)
+
+    # Where most loads of an A0 buffer took the new source, the buffer's
+    # input takes it in their place, and its other loads and the new gates
+    # that read it go to the net in front of it. The levels stay as they
+    # are, and the buffer keeps driving the long wires.
+    def drive_through_buffers(family, taken):
+        changed = True
+        while changed:
+            changed = False
+            for inner, flip in sorted(family.items()):
+                changed |= drive_through_buffer(family, taken, inner, flip)
+
+    def drive_through_buffer(family, taken, inner, flip):
+        buffer = a0.driver.get(inner)
+        if buffer is None or repeaters.get(buffer) != 0:
+            return False
+        cell = a0.cells[buffer]
+        input_pin = next(pin for pin, direction in cell["port_directions"].items() if direction == "input")
+        outer = cell["connections"][input_pin][0]
+        if family.get(outer) != flip or (buffer, input_pin) in search.forced:
+            return False
+        loads = search.loads.get(inner, [])
+        if any(load == "port" or load in repeaters and a0.comb[load][1][0] in family
+               and (load, pin) not in search.forced for load, pin, index in loads):
+            return False
+        moved = [(load, pin) for load, pin, index in loads if (load, pin) in taken]
+        kept = [(load, pin) for load, pin, index in loads if (load, pin) not in search.forced]
+        sources_moved = {taken[pin] for pin in moved}
+        if len(moved) < 2 or 2 * len(moved) < len(moved) + len(kept) or len(sources_moved) != 1:
+            return False
+        source = sources_moved.pop()
+        for sim, stimulus_index in ((search, 0), (check, 1)):
+            for pin in moved:
+                del sim.forced[pin]
+            level = operand_levels(source)[stimulus_index]
+            sim.forced[(buffer, input_pin)] = level
+            sim.value[inner] = level
+            for pin in kept:
+                sim.forced[pin] = sim.value[outer]
+        for pin in moved:
+            del sources[pin]
+        sources[(buffer, input_pin)] = source
+        for pin in kept:
+            sources[pin] = ("a0", outer)
+        for gate in gates.values():
+            for pin, each in gate["pins"].items():
+                if each == ("a0", inner):
+                    gate["pins"][pin] = ("a0", outer)
+        version[0] += 1
+        say(f"  {buffer}/{input_pin} takes {describe(source)} for {len(moved)} loads, "
+            f"{len(kept)} other loads go to {describe(('a0', outer))}")
+        return True
 
     def register_cell(register):
         if register not in a0.registers:
@@ -1831,7 +1885,10 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
             if words[1] in a1_bits:
                 fail(f"line {number}: gate {words[1]} shares its name with an A1 net")
             add_gate(words[1], words[2], {pin: operand(text) for pin, text in zip(words[3::2], words[4::2])})
-        elif kind in ("replace", "move") and len(words) in (3, 4):
+        elif kind in ("replace", "move") and len(words) in (3, 4, 5):
+            buffered = words[-1] == "buffered"
+            if buffered:
+                words = words[:-1]
             positive = operand(words[2])
             negative_text = words[3] if len(words) == 4 else None
             cached = []
@@ -1845,7 +1902,7 @@ def plan_patch(arguments, work, a0, a1, library, compiled, groups_of, variable_i
 
             if positive[0] == "const" and tie_net is None:
                 fail(f"line {number}: no spare tie for {words[2]}")
-            replace(words[1], positive, negative, kind == "move")
+            replace(words[1], positive, negative, kind == "move", buffered)
         elif kind == "connect" and len(words) == 4:
             cell = register_cell(words[1])
             source = operand(words[3])
