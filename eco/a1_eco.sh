@@ -84,7 +84,7 @@ grep -q "^A1 ECO PASS" "$out/a1_eco.log" || { echo "a1_eco: $level failed, see $
 echo "a1_eco: GDS"
 work="$out/work"
 results="$work/results/asap7/$level/base"
-mkdir -p "$results"
+mkdir -p "$results" "$work/logs/asap7/$level/base"
 cp "$out/6_final.def" "$out/6_final.odb" "$results/"
 extra=()
 if [ "$level" = ddp_top ]; then
