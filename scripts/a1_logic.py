@@ -1478,8 +1478,10 @@ def prove(arguments, work, a0, a1, library, points, labels, new_registers, cells
     cex = os.path.join(folder, "cex.txt")
     if os.path.exists(cex):
         os.remove(cex)
+    # ABC runs in the proof folder, because iprove leaves cecmiter.aig in
+    # its working directory.
     command = f"read_aiger {folder}/miter.aig; strash; print_stats; iprove -v; write_cex -n {cex}"
-    run = subprocess.run([arguments.abc, "-c", command], capture_output=True, text=True)
+    run = subprocess.run([arguments.abc, "-c", command], capture_output=True, text=True, cwd=folder)
     with open(os.path.join(folder, "abc.log"), "w") as handle:
         handle.write(run.stdout + run.stderr)
     text = run.stdout
