@@ -374,3 +374,14 @@ beside this table.
      - 0
      - -
      - r12_inputs_and_ci
+   * - 13, A1
+     - 6cf77b8
+     - ``ddp_slice``
+     - A1 ECO, routed, extracted, new paths only
+     - -368.7
+     - -
+     - -
+     - -
+     - 0
+     - 3,328
+     - r13_a1_slice_eco

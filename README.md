@@ -20,7 +20,7 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Both partitions are signed off; the top is not, and A1 is not built. The
+Both partitions are signed off; the top is not, and A1 is not signed off. The
 slice's SIGNOFF PASS comes from run 11 (commit f419e8b, setup +19.0 ps, hold
 +4.4 ps, IR drop 0.65%), and `u_cmpl`'s from run 10 (setup +10.7 ps, hold
 +4.7 ps). Run 12 (runs/r12_inputs_and_ci.rst) routed `u_cmpl` again from its
@@ -43,6 +43,15 @@ endpoints, against -7.7 ps at global route, because repeater-to-repeater
 nets of up to 215 um run on M2 and M3 along the partitions and take 290 ps
 where the estimate gave 174 ps. A timing ECO on the routed dev top made it
 worse (-129.4 ps). Flat timing was not run again.
+
+Run 13 (runs/r13_a1_slice_eco.rst) made the A1 overlap trim fit the slice's
+spare cells and routed it on the signed-off A0 slice. A patch description
+(eco/a1_overlap_trim.eco) builds the trim from 133 spare gates and one spare
+flop, and its plan is proved equivalent to the patched RTL. `make
+a1-slice-eco` binds and routes it with no router violation (A1 ECO PASS),
+but the new paths miss setup by up to 368.7 ps. That database was removed
+by a repeat of the target, which the host stopped during routing, so no A1
+database is on disk.
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
@@ -113,20 +122,16 @@ gate enables on the top's worst paths.
   passed 9 of 9 jobs in 993 s on this machine, beside `u_cmpl`'s detailed
   route on 8 threads (slice placement 716 s, then the top's early check
   277 s; mutants 518 s; bench and coverage 150 s).
-- The A1 overlap trim does not fit the slice's spares or the reserve of the
-  merge cycle: its logic maps to 578 spare gates against 91 free of each
-  type, and the routed slice keeps 13.9 to 106.7 ps at the trim's endpoints
-  where a chain of spare cells needs 332 ps (run 10). Run 11's stop in
-  ABC's mapping (status B) was a crash on a library without an inverter or
-  buffer, fixed in run 12, and the mapping now gives 577 spare gates (249
-  NAND2xp5, 182 NOR2xp33, 103 INVx1 over their 91). A planner that rewires
-  A0 nets and proves its plan equivalent to the patched RTL (commit
-  91a9455) gave one proved plan still over in three types (157 NOR2xp33,
-  321 AO22x1, 98 NAND2xp5), because it rebuilt `s5_code`; its plans that fit
-  every type failed their second stimulus or the proof. No plan has been
-  bound, routed or timed, and the planner ends with status 0 when a plan
-  does not fit. The A1 sign-off configurations exist but were never run,
-  since no A1 database exists.
+- The A1 slice database misses setup on the trim's new paths at the slow
+  corner with extracted parasitics (run 13): -368.7 ps at `s5_first`,
+  -303.8 ps at `entry0_list` and -266.7 ps at `exc_code`, where A0 keeps
+  +19.0 to +406.0 ps. The merge's `below` reaches the spare gates at about
+  750 ps, and the free spares near the merge logic run out, so single hops
+  of a NOR2xp33 or XOR2xp5 take 200 to 290 ps. Run 10's reserve check
+  predicted the miss (13.9 to 106.7 ps kept against 332 ps for a chain of
+  spare cells). The plan itself fits (133 of 455 spare gates, one of 91
+  spare flops) and is proved. Hold at the fast corner, the A1 bench and
+  sign-off, the layout XOR against A0 and the top's A1 ECO were not run.
 - Mutant survivors: slice 100 and the completion partition's 27 change only
   states that the RTL never reaches (`entry1` is read only in the other slot
   phase, and `ahead` never exceeds 2), the top's 95 needs 260,096 code-5
