@@ -104,9 +104,10 @@ into a ``logs`` folder that the ECO's work folder did not have. The ECO now
 creates it (commit f9ea0ee), and ``do-gds`` then wrote the GDS of that
 database in 9 s. The whole target was started again to show it passing end
 to end, and that run removed the earlier build folder at its start. Its
-detailed route was stopped by the host at 10% of the first pass (SIGSTOP,
-with 7 GB of 47 GB free beside two other routing runs of about 19 GB and
-17 GB) and had not resumed when this record was written. The figures above
+detailed route was held at 10% of the first pass (SIGSTOP) whenever less
+than 9 GB of the machine's 47 GB were free, to keep the two other detailed
+routes (about 19 GB and 17 GB) from running out of memory, and it had not
+ended when this record was written. The figures above
 and below come from the logs and reports kept from the passing run.
 
 Timing

@@ -50,8 +50,8 @@ spare cells and routed it on the signed-off A0 slice. A patch description
 flop, and its plan is proved equivalent to the patched RTL. `make
 a1-slice-eco` binds and routes it with no router violation (A1 ECO PASS),
 but the new paths miss setup by up to 368.7 ps. That database was removed
-by a repeat of the target, which the host stopped during routing, so no A1
-database is on disk.
+by a repeat of the target, whose route was held back while two other
+detailed routes took the memory, so no A1 database is on disk.
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
