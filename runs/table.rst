@@ -385,3 +385,14 @@ beside this table.
      - 0
      - 3,328
      - r13_a1_slice_eco
+   * - 13, dev top
+     - 8500231
+     - ``ddp_top``
+     - global route, on the partitions' clock-tree views
+     - +2.4
+     - 0
+     - +10.1
+     - 0
+     - -
+     - -
+     - r13_top_wire_length

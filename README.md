@@ -44,7 +44,19 @@ nets of up to 215 um run on M2 and M3 along the partitions and take 290 ps
 where the estimate gave 174 ps. A timing ECO on the routed dev top made it
 worse (-129.4 ps). Flat timing was not run again.
 
-Run 13 (runs/r13_a1_slice_eco.rst) made the A1 overlap trim fit the slice's
+Run 13 (runs/r13_top_wire_length.rst) bounds every net of the top to
+100 um unbuffered in each repair and routes its critical nets
+resistance-aware, because the repairs' estimate of a long net fell far short
+of its extraction (331 ps of slew against 576 ps on a 210 um M3 hop). On the
+same clock-tree views the dev top reads -15.5 ps after the tree at one
+endpoint and +2.4 ps at global route (run 12: -7.7 ps), with hold +10.1 ps.
+Its detailed route had come down to 7 violations after about 3 h on 4
+threads when this was written and had not ended, so its extracted setup,
+the figure that run 12 missed by 64.7 ps, is still unmeasured.
+`u_cmpl` was routed again for the whole session (8 threads) and had not
+finished when the figures here were written.
+
+Run 13 (runs/r13_a1_slice_eco.rst) also made the A1 overlap trim fit the slice's
 spare cells and routed it on the signed-off A0 slice. A patch description
 (eco/a1_overlap_trim.eco) builds the trim from 133 spare gates and one spare
 flop, and its plan is proved equivalent to the patched RTL. `make
@@ -64,7 +76,7 @@ then passed in 993 s on this machine.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); flat -429.6 ps in run 6, not run again | runs 10, 11 and 12 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; flat -429.6 ps in run 6, not run again | runs 10, 11, 12 and 13 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10 and 12 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
@@ -107,13 +119,23 @@ gate enables on the top's worst paths.
   on the partitions' clock-tree views, passes the sign-off placement and
   grid checks. Its DRC, LVS, IR and timing checks were not run, since
   `u_cmpl` had no GDS of this run.
-- The routed dev top misses setup by 64.7 ps at 60 endpoints (total
+- Run 13 bounds the top's unbuffered wires to 100 um and reads +2.4 ps at
+  global route on the clock-tree views, but its route had not ended at 7
+  violations when this was written, so whether extraction now agrees with
+  the estimate is not known. Nets that cross a partition still run up to
+  175 um between buffers at its edges.
+- The routed dev top of run 12 missed setup by 64.7 ps at 60 endpoints (total
   -1.13 ns) with extracted parasitics, against -7.7 ps at global route.
   Long repeater-to-repeater nets run on M2 and M3 along the partitions
   (up to 215 um, 290 ps against 174 ps in the estimate). The partitions'
   timing ECO, tried on the routed dev top (`make -C flow/ddp_top eco`),
   fixed 121 slew misses but made setup worse (-129.4 ps), since the
   rerouted long nets came back on M2 and M3; it is not part of the layout.
+- `u_cmpl`'s detailed route takes about five hours on 8 threads beside the
+  other runs. Its first passes start at 22,919 violations, and the second
+  and third each take about 8 hours of processor time. Neither run 12 nor
+  run 13 finished it, so its stage was never written, and its ECO passes
+  and sign-off wait on it.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
