@@ -218,7 +218,9 @@ whose fix is not yet shown by a run says so.
        views: setup -53.4 ps at global route (run 6: -392.8 ps), no
        overflow. Run 12, the same views: -0.4 ps after the tree, -7.7 ps
        at global route and -64.7 ps routed and extracted, where the
-       north band's hops to the hub run on M2 and M3. Open.
+       north band's hops to the hub run on M2 and M3. Run 13, every top
+       net buffered to at most 100 um: -15.5 ps after the tree and +2.4 ps
+       at global route; its route had not ended, so not extracted. Open.
    * - C2
      - high
      - The ``pclk`` scan chain was timed against ``clk``. ``scan_in[15]``
@@ -337,8 +339,10 @@ whose fix is not yet shown by a run says so.
        at 20 um hops. The reserve is not met: the merge's in-order select
        keeps 13.9 to 106.7 ps where the chain needs 332 ps, and the trim's
        S5 compare ends 18 ps late. No A0 change has been made for it yet.
-     - run 9, the reserve check on the routed slice; open (pending row
-       ``a1_merge_reserve``)
+     - run 9, the reserve check on the routed slice; run 13, the trim
+       bound and routed on the signed-off slice (133 spare gates, proved):
+       -368.7 ps at ``s5_first`` with extracted parasitics; open (pending
+       row ``a1_merge_reserve``)
    * - C10
      - medium
      - Eight mutant survivors were argued, not tested. Error injection
