@@ -41,7 +41,7 @@ floorplan_variables := $(synth_variables) SCAN_EXCLUDE SRAM_KEEPOUTS
 place_variables     := $(synth_variables) SCAN_ENABLE_TCL SCAN_ENABLE_FANOUT SCAN_ENABLE_TILE SCAN_ENABLE_LEAF SCAN_ENABLE_BUFFER SPARE_SHARE SPARE_SETS_PER_POINT SPARE_CLUSTERS SPARE_COVER SCAN_CHAINS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER
 cts_variables       := $(synth_variables) BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL SCAN_HOLD_TCL SCAN_HOLD_MARGIN \
                        CLOCK_COLLAPSE_TCL CLOCK_COLLAPSE_SINKS CLOCK_COLLAPSE_BUFFER CLOCK_COLLAPSE_LARGE CLOCK_COLLAPSE_SPLIT
-route_variables     := $(synth_variables) SLACK_REPORT_TCL SCAN_HOLD_TCL SCAN_HOLD_MARGIN
+route_variables     := $(synth_variables) ROUTE_LAYERS_TCL SLACK_REPORT_TCL SCAN_HOLD_TCL SCAN_HOLD_MARGIN
 finish_variables    := $(synth_variables) CLOCK_REPORT_TCL SLACK_REPORT_TCL
 
 # Repair margins after the tree. The floorplan stage reads them too, so they
@@ -96,7 +96,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 eco_script    := $(CURDIR)/common/eco.tcl
 eco_steps     := do-6_report do-gds
 eco_results   := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
-eco_variables := $(synth_variables) ECO_SCRIPT ECO_SOURCE BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
+eco_variables := $(synth_variables) ROUTE_LAYERS_TCL ECO_SCRIPT ECO_SOURCE BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
 
 # $(1) level, $(2) variant, $(3) the variant it starts from, $(4) that
 # variant's target and stamp

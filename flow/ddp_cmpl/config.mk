@@ -20,6 +20,10 @@ export MACRO_ROWS_HALO_X   = 0
 export MACRO_ROWS_HALO_Y   = 1.08
 export SRAM_KEEPOUTS       = fakeram_256x64 2.16
 
+# Global routing: the common layers, then u_cmpl's own rules
+export ROUTE_LAYERS_TCL     = $(FLOW_DIR)/common/route_prepare.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/ddp_cmpl/route_prepare.tcl
+
 # Placement
 export PLACE_DENSITY = 0.60
 
