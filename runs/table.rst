@@ -396,3 +396,36 @@ beside this table.
      - -
      - -
      - r13_top_wire_length
+   * - 14
+     - 4d9fb73
+     - ``ddp_cmpl``
+     - routed, finished, extracted
+     - -57.2
+     - -496.0
+     - -28.5
+     - 0
+     - 0
+     - -
+     - r14_cmpl_route
+   * - 14
+     - 4d9fb73
+     - ``ddp_cmpl``
+     - first timing ECO, routed again, extracted
+     - -20.8
+     - -45.7
+     - -5.2
+     - 0
+     - 0
+     - -
+     - r14_cmpl_route
+   * - 14, dev top
+     - 09b78f7
+     - ``ddp_top``
+     - routed, extracted, on the slice's final and ``u_cmpl``'s clock-tree views
+     - -88.1
+     - -595.5
+     - -17.1
+     - 0
+     - 9
+     - -
+     - r14_cmpl_route

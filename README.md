@@ -65,6 +65,21 @@ but the new paths miss setup by up to 368.7 ps. That database was removed
 by a repeat of the target, whose route was held back while two other
 detailed routes took the memory, so no A1 database is on disk.
 
+Run 14 (runs/r14_cmpl_route.rst) found why `u_cmpl`'s detailed route took
+five hours: the tree builder had given 566 gated-tree nets a double-spacing
+rule of their own, and M3 was the busiest layer. Its own global-route hook
+now takes the rule off the gated trees and keeps more of M3 free (commit
+4d9fb73), and its detailed route took 77 min with 0 violations, against
+about 5.3 h. Routed and extracted, it reads -57.2 ps setup and -28.5 ps
+hold at the slow corner; its first timing ECO brought that to -20.8 ps and
+-5.2 ps (0 router violations). Its second ECO pass and its sign-off were
+still to run when these figures were written, so run 10's sign-off stands
+for it. A dev top of commit 09b78f7 on the slice's final views and `u_cmpl`'s
+clock-tree views met setup at global route (+0.1 ps) but read -88.1 ps routed and
+extracted (hold -17.1 ps at the fast corner), and its detailed route ended
+at 9 violations in the channel between `u_slice0` and `u_slice1`, where the
+wire-length repeaters stand in rows. Both causes are open.
+
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
 b927c09). Its bench builds each spent 27 minutes compiling one C++ function
@@ -76,7 +91,7 @@ then passed in 993 s on this machine.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; flat -429.6 ps in run 6, not run again | runs 10, 11, 12 and 13 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; flat -429.6 ps in run 6, not run again | runs 10 to 14 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10 and 12 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
