@@ -117,8 +117,17 @@ the same place with 7.
 The worst setup path runs from ``u_core_reset_sync.sync_stage2`` to
 ``u_ctx_port.word_index_q[1]`` through two hops of 46 and 51 fF, whose
 loads see 247 ps and 458 ps of slew (81 ps and 152 ps of wire). The estimate
-at global route had this path met. Its nets' routes were not read in this
-run.
+at global route had this path met. Both hops cross ``u_slice0`` (y 213.9 to
+384.0 um), over which no repeater can stand::
+
+    net13744: wire13745 (88.1, 209.0)  ->  wire9001 (45.8, 386.4)      about 219 um
+    net13737: wire13738 (69.8, 387.5)  ->  word_index_q[1] (47.0, 201.7)  about 209 um
+
+The path's start and end lie south of ``u_slice0``, but its AND gate
+(``_09891_``) was placed in the north band, so the path crosses the
+partition twice. The bound of 100 um cannot hold on a net that crosses a
+partition, and the placer does not see such a crossing as a cost. This is
+one path read in full; the other 8 hold and setup misses were not read.
 
 Not done
 --------
@@ -126,5 +135,5 @@ Not done
 - ``u_cmpl``'s second ECO pass and its sign-off had not run when this was
   written.
 - The top on both partitions' final views, its sign-off and flat timing.
-- The cause of the dev top's extracted miss and of the channel's 9 router
-  violations.
+- A fix for logic that the placer puts across a partition from both ends of
+  its path, and the cause of the channel's 9 router violations.
