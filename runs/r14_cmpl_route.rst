@@ -137,3 +137,12 @@ Not done
 - The top on both partitions' final views, its sign-off and flat timing.
 - A fix for logic that the placer puts across a partition from both ends of
   its path, and the cause of the channel's 9 router violations.
+
+CI
+--
+
+``.ci/run`` of commit 06e6951 from a fresh clone, with an empty HOME, beside
+``u_cmpl``'s second ECO pass on 8 threads::
+
+    ci: all jobs ended after 1018 s
+    9 passed, 0 failed
