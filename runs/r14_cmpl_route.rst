@@ -71,7 +71,30 @@ in 82.4 min (19,951, 2,468, 1,574, 81, 7, 7, 0). Its extracted timing::
     slow       -20.8 ps     -45.7 ps      -5.2 ps      -5.2 ps
     fast         0.0 ps       0.0 ps       0.0 ps       0.0 ps
 
-The second pass (``eco2``) starts from this result.
+The sign-off command's timing groups on this result (``signoff run
+signoff/ddp_cmpl.toml --only timing``, a partial run)::
+
+    PASS  parasitics   3 of 3 items passed
+    FAIL  electrical   11 of 13 items passed
+            fail slew/func/FF: 11 pins over; worst _34635_/C 0.3345 ns (at most 0.32)
+    FAIL  slack        47 of 48 items passed
+            fail setup/func/SS: -0.020813 ns (at least 0), g_slice[1].u_hold.read_select[6]$_SDFFE_PN1P_/QN
+            to g_slice[1].u_queue.exec_slot[4]$_DFF_P_/D; 21 of 21220 endpoints miss, by 0.06585 ns in all
+    PASS  corners, exceptions, clocks, constrained, sdc
+    figures: setup_slack_ns=-0.020813 hold_slack_ns=0.002105
+
+The clocks group passes, so the gated trees' drivers and the scan-enable
+tree of finding 8 hold there. The worst setup path is again the hold FIFO's
+read select into the queue's execution slot (finding 7).
+
+The second pass (``eco2``) started from this result and stopped in its
+setup repair, on a net whose global route the repair could not rebuild::
+
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_37806_/Y'
+      and net '_21631_' at grid (40185, 32775): found route to 1 pins, expected 4
+
+Its cause was not found in this run. The stage fails there, as it should,
+and ``u_cmpl`` has no ``eco2`` result.
 
 Dev top on the slice's final views
 ----------------------------------
@@ -132,8 +155,8 @@ one path read in full; the other 8 hold and setup misses were not read.
 Not done
 --------
 
-- ``u_cmpl``'s second ECO pass and its sign-off had not run when this was
-  written.
+- ``u_cmpl``'s second ECO pass stopped (RSZ-0074), and its full sign-off was
+  not run.
 - The top on both partitions' final views, its sign-off and flat timing.
 - A fix for logic that the placer puts across a partition from both ends of
   its path, and the cause of the channel's 9 router violations.

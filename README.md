@@ -72,9 +72,11 @@ now takes the rule off the gated trees and keeps more of M3 free (commit
 4d9fb73), and its detailed route took 77 min with 0 violations, against
 about 5.3 h. Routed and extracted, it reads -57.2 ps setup and -28.5 ps
 hold at the slow corner; its first timing ECO brought that to -20.8 ps and
--5.2 ps (0 router violations). Its second ECO pass and its sign-off were
-still to run when these figures were written, so run 10's sign-off stands
-for it. A dev top of commit 09b78f7 on the slice's final views and `u_cmpl`'s
+-5.2 ps (0 router violations). The sign-off command's timing groups on that result
+read -20.8 ps setup at 21 endpoints, hold +2.1 ps and 11 pins at 334.5 ps of
+slew at the fast corner (limit 320 ps); its clocks group passes. Its second
+ECO pass stopped in setup repair (RSZ-0074), so run 10's sign-off stands for
+it. A dev top of commit 09b78f7 on the slice's final views and `u_cmpl`'s
 clock-tree views met setup at global route (+0.1 ps) but read -88.1 ps routed and
 extracted (hold -17.1 ps at the fast corner), and its detailed route ended
 at 9 violations in the channel between `u_slice0` and `u_slice1`, where the
