@@ -34,7 +34,7 @@ finish_after      := route
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
 floorplan_variables := $(synth_variables) SCAN_EXCLUDE
 place_variables     := $(synth_variables) TOP_MAX_WIRE_LENGTH PRE_RESIZE_TCL HOOK_SOURCED_FILES SPARE_SHARE SCAN_CHAINS SCAN_SEGMENTS SCAN_CHAIN_REPORT SCAN_PORT_BUFFER SCAN_UNCHAINED
-cts_variables       := $(place_variables) TOP_FLOW_SDC CLOCK_DELAY_BUFFER CLOCK_COLLAPSE_TCL CLOCK_COLLAPSE_SINKS \
+cts_variables       := $(place_variables) TOP_FLOW_SDC TOP_CLOCK_OFFSETS CLOCK_DELAY_BUFFER CLOCK_COLLAPSE_TCL CLOCK_COLLAPSE_SINKS \
                        CLOCK_COLLAPSE_BUFFER CLOCK_COLLAPSE_LARGE CLOCK_COLLAPSE_SPLIT
 route_variables     := $(place_variables) ENABLE_RESISTANCE_AWARE
 finish_variables    := $(place_variables)

@@ -127,9 +127,38 @@ proc functional {pins} {
   return $kept
 }
 
+# Correction of each branch from the tree's estimate to the routed and
+# extracted layout (ps, the same at both corners). The tree is balanced on
+# placement parasitics, and on run 14's dev top the branches came out of the
+# route earlier than that estimate by different amounts: the hub's ungated
+# flops by 63 ps, its clock gates by 38 ps, the strip's by 44 ps and 33 ps,
+# u_slice2 and u_slice3 by 29 ps, and the north band by 2 to 7 ps (the mean
+# of the functional flops at the slow and the fast corner, from the clock
+# report after the tree and on the final layout). The shift is nearly the
+# same at both corners, so it lies in the wires, and it is largest where a
+# branch's delay is long wires rather than delay buffers. The worst paths
+# of that layout ran from the strip's and the band's registers into the
+# hub's (-88.1 ps and -44.5 ps), launched 110 ps and 158 ps after their
+# capture. Each branch's estimate is corrected by its shift before the
+# branches and groups are balanced. Neither a global-route estimate (the
+# hub 5 ps behind the band, against 70 ps routed) nor wire values fitted to
+# the extracted clock nets (17 ps) predicted the difference.
+set ::branch_offset [dict create]
+if {[info exists ::env(TOP_CLOCK_OFFSETS)]} {
+  foreach {branch offset} $::env(TOP_CLOCK_OFFSETS) {
+    dict set ::branch_offset $branch $offset
+  }
+}
+proc branch_offset {branch} {
+  if {[dict exists $::branch_offset $branch]} {
+    return [dict get $::branch_offset $branch]
+  }
+  return 0.0
+}
+
 # Arrival of each branch at the slow corner, at the 90th percentile of its
 # flops so that a few early groups do not set it, with the partitions' view
-# latency added
+# latency added and the branch's routed correction
 proc branch_arrivals {{corner slow}} {
   sta::worst_slack -max
   sta::worst_slack -min
@@ -144,7 +173,7 @@ proc branch_arrivals {{corner slow}} {
     }
     if {[llength $times]} {
       set times [lsort -real $times]
-      dict set arrivals $branch [lindex $times [expr {int(0.9 * ([llength $times] - 1))}]]
+      dict set arrivals $branch [expr {[lindex $times [expr {int(0.9 * ([llength $times] - 1))}]] + [branch_offset $branch]}]
     }
   }
   return $arrivals
@@ -321,7 +350,9 @@ for {set round 1} {$round <= 2} {incr round} {
       if {!$count} {
         continue
       }
-      set buffers [group_buffers [expr {$target - $slow_sum / $count}] [expr {$fast_target - $fast_sum / $count}] \
+      set offset [branch_offset $branch]
+      set buffers [group_buffers [expr {$target - $slow_sum / $count - $offset}] \
+        [expr {$fast_target - $fast_sum / $count - $offset}] \
         $step $fast_step]
       if {$buffers > 0} {
         lappend moves [list [dict get $group anchor] $buffers]

@@ -98,6 +98,11 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/ddp_top/clock_trunk.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/ddp_top/clock_tree.tcl
+# Each branch's shift from the tree's estimate to the routed and extracted
+# layout, in ps, measured on run 14's dev top (clock_tree.tcl says how)
+export TOP_CLOCK_OFFSETS      = hub_flops -63 hub_gates -38 strip_flops -44 strip_gates -33 \
+                                band_flops -7 band_gates -2 u_cmpl -11 u_slice0 -9 u_slice1 -10 \
+                                u_slice2 -29 u_slice3 -29
 export CLOCK_DELAY_BUFFER     = BUFx4f_ASAP7_75t_L
 
 # Routing
