@@ -875,8 +875,26 @@ less between the corners than a chain of buffers. Spare flops are not
 counted. A delay ahead of a leaf buffer moves them with their leaf. The
 repair after the tree leaves every clock buffer as it is.
 
-The targets below are for the slow corner with placement parasitics. You
-measure them with ``make clock_cts``, which reports every branch. The common
+The tree is balanced on placement parasitics, and the routed and extracted
+layout reaches some branches earlier than that estimate says. On run 14's
+dev top the hub's ungated flops came 63 ps earlier, its clock gates 38 ps,
+the strip's flops and gates 44 ps and 33 ps, ``u_slice2`` and ``u_slice3``
+29 ps, ``u_cmpl``, ``u_slice0`` and ``u_slice1`` 9 to 11 ps, and the north
+band 2 to 7 ps (mean of the functional flops, nearly the same at both
+corners, so the shift lies in the wires). The branches whose delay is long
+wires moved most, those made of delay buffers least. The strip's and the
+band's registers then launched 110 ps and 158 ps after the hub's registers
+that captured them, which made that layout's worst paths (-88.1 ps and
+-44.5 ps). The balancing therefore adds each branch's measured shift
+(``TOP_CLOCK_OFFSETS``) to its estimate, at both corners, for the branches
+and for the groups inside them. Neither a global-route estimate nor wire
+values fitted to the extracted clock nets predicted the shift (they put the
+hub 5 ps and 17 ps before the band, against 70 ps routed). The shifts are
+measured again on each routed top with ``make clock_final``.
+
+The targets below are for the slow corner with placement parasitics and the
+shifts added. You measure them with ``make clock_cts``, which reports every
+branch without the shifts. The common
 insertion delay is set by the latest branch, about 510 ps with the routed
 partitions' views. Skew is the spread of arrivals at
 the flops of one branch.

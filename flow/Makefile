@@ -94,20 +94,23 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 # from the first pass's routed and extracted result, for the few paths that
 # the full route moved past the first pass's margin.
 eco_script    := $(CURDIR)/common/eco.tcl
+eco2_script   := $(CURDIR)/common/eco2.tcl
 eco_steps     := do-6_report do-gds
 eco_results   := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
 eco_variables := $(synth_variables) ROUTE_LAYERS_TCL ECO_SCRIPT ECO_SOURCE BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
 
 # $(1) level, $(2) variant, $(3) the variant it starts from, $(4) that
-# variant's target and stamp
+# variant's target and stamp, $(5) the variant's script, $(6) settings of
+# the variant's own. The second pass's script sources the first's, whose
+# content its stamp takes through the first pass's stamp.
 define eco_rule
 .PHONY: $(1)-$(2)
 $(1)-$(2): $(1)-$(4)
 	@mkdir -p $(BUILD_DIR)/$(1)/stamps
 	@exec 9> $(BUILD_DIR)/$(1)/stamps/lock && flock 9 && \
 	$(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_$(2) \
-	  FLOW_VARIANT=$(2) ECO_SCRIPT=$(eco_script) ECO_SOURCE=$(3) \
-	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables)" \
+	  FLOW_VARIANT=$(2) ECO_SCRIPT=$(5) ECO_SOURCE=$(3) $(6) \
+	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables) $(foreach setting,$(6),$(firstword $(subst =, ,$(setting))))" \
 	  STAMP_KEY=$(BUILD_DIR)/$(1)/stamps/$(2).next STAMP_PREVIOUS=$(BUILD_DIR)/$(1)/stamps/$(4).key > /dev/null && \
 	if cmp -s $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
 	    cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(2) && ls $(eco_results) > /dev/null 2>&1; then \
@@ -116,17 +119,21 @@ $(1)-$(2): $(1)-$(4)
 	else \
 	  echo "$(1) $(2): running" && \
 	  rm -f $(BUILD_DIR)/$(1)/stamps/$(2).key && \
-	  $(call orfs,$(1)) run RUN_SCRIPT=$(eco_script) RUN_LOG_NAME_STEM=6_eco \
-	    FLOW_VARIANT=$(2) ECO_SCRIPT=$(eco_script) ECO_SOURCE=$(3) && \
-	  $(call orfs,$(1)) $(eco_steps) FLOW_VARIANT=$(2) ECO_SCRIPT=$(eco_script) ECO_SOURCE=$(3) && \
+	  $(call orfs,$(1)) run RUN_SCRIPT=$(5) RUN_LOG_NAME_STEM=6_eco \
+	    FLOW_VARIANT=$(2) ECO_SCRIPT=$(5) ECO_SOURCE=$(3) $(6) && \
+	  $(call orfs,$(1)) $(eco_steps) FLOW_VARIANT=$(2) ECO_SCRIPT=$(5) ECO_SOURCE=$(3) $(6) && \
 	  cd $(BUILD_DIR)/$(1)/results/asap7/$(1)/$(2) && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(BUILD_DIR)/$(1)/ && \
 	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next $(BUILD_DIR)/$(1)/stamps/$(2).key && \
 	  mv $(BUILD_DIR)/$(1)/stamps/$(2).next.inputs $(BUILD_DIR)/$(1)/stamps/$(2).key.inputs && \
 	  echo "$(1) $(2): done"; \
 	fi
 endef
-$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco,base,finish)))
-$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco2,eco,eco)))
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco,base,finish,$(eco_script))))
+# Nets whose wires the global router cannot turn into routes when the second
+# pass opens (RSZ-0074, see common/eco2.tcl)
+ddp_cmpl_eco_unread_nets := _21631_
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco2,eco,eco,$(eco2_script),\
+  $(if $($(level)_eco_unread_nets),ECO_UNREAD_NETS="$($(level)_eco_unread_nets)"))))
 
 # Floorplan and scan targets on the placed database
 .PHONY: $(addsuffix -check,$(LEVELS))
