@@ -121,12 +121,12 @@ ci-top-early: ci-slice-place ci-cmpl-floorplan
 # Every level to GDS: the partitions side by side, the slice through its
 # timing ECO, then the top
 layout:
-	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco3
+	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco4
 	$(MAKE) -C flow/ddp_top finish
 
 # Timing ECO of the partitions, in the variant eco beside the base
 eco:
-	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco3
+	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco4
 
 # Final database of a level
 final_odb = $(BUILD)/$(1)/6_final.odb

@@ -96,6 +96,7 @@ $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(eval $(call stage_rule,$(l
 eco_script    := $(CURDIR)/common/eco.tcl
 eco2_script   := $(CURDIR)/common/eco2.tcl
 eco_vt_script := $(CURDIR)/common/eco_vt.tcl
+eco_slew_script := $(CURDIR)/common/eco_slew.tcl
 eco_steps     := do-6_report do-gds
 eco_results   := 6_final.odb 6_final.gds 6_final.spef 6_final.v 6_final.sdc
 eco_variables := $(synth_variables) ROUTE_LAYERS_TCL ECO_SCRIPT ECO_SOURCE BLOCK_SDC CLOCK_REPORT_TCL SLACK_REPORT_TCL
@@ -139,6 +140,10 @@ $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco2,eco,eco,$(eco2_sc
 # The Vt swap after the second pass, on the paths within 8 ps of a miss
 # (common/eco_vt.tcl). It moves nothing, so only the finish steps follow.
 $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco3,eco2,eco2,$(eco_vt_script),ECO_VT_MARGIN=8)))
+
+# The slew split after the Vt swap (common/eco_slew.tcl), routing only the
+# split nets again
+$(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco4,eco3,eco3,$(eco_slew_script))))
 
 # Floorplan and scan targets on the placed database
 .PHONY: $(addsuffix -check,$(LEVELS))
