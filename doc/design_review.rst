@@ -220,7 +220,12 @@ whose fix is not yet shown by a run says so.
        at global route and -64.7 ps routed and extracted, where the
        north band's hops to the hub run on M2 and M3. Run 13, every top
        net buffered to at most 100 um: -15.5 ps after the tree and +2.4 ps
-       at global route; its route had not ended, so not extracted. Open.
+       at global route; its route had not ended, so not extracted. Run 14
+       on the slice's final views: -88.1 ps routed and extracted. Run 15
+       found that the worst of those paths came from the tree, not the
+       hops: the routed hub branches arrive 38 to 63 ps earlier than the
+       estimate that the tree was balanced on, the band's 2 to 7 ps (row
+       C4). Open.
    * - C2
      - high
      - The ``pclk`` scan chain was timed against ``clk``. ``scan_in[15]``
@@ -272,7 +277,11 @@ whose fix is not yet shown by a run says so.
        long-wire repeaters off the supplies. Run 11 takes the spare flops
        off the scan chains and connects the repeaters before they are kept
        from the repair (port registers within 19.6 ps slow and 24.6 ps fast
-       after the tree, placement estimate). Open: not signed off since.
+       after the tree, placement estimate). Run 15: the balance adds each
+       branch's shift from the estimate to the routed extraction, measured
+       on run 14's dev top (plan, Clock tree of the top); its dev top met
+       setup after the tree and at global route. Open: not signed off
+       since.
    * - C5
      - medium
      - The top's spares took 10.75% of its cell area and still left a cell
@@ -316,7 +325,10 @@ whose fix is not yet shown by a run says so.
        split no longer among the worst paths). Run 10: ``u_cmpl``'s ECO
        removes the ``cmd*_data`` hold buffers that the routed tree no longer
        needs and repairs the decode path in two passes, and its sign-off
-       passes (setup +10.7 ps, SIGNOFF PASS).
+       passes (setup +10.7 ps, SIGNOFF PASS). Run 15, on run 14's new
+       route of ``u_cmpl``: two ECO passes, a Vt swap of 16 cells and a
+       slew split of one net, and its sign-off passes (setup +8.6 ps, hold
+       +4.6 ps, SIGNOFF PASS).
    * - C8
      - medium
      - 72 scan-enable pins of ``u_cmpl`` were over the 320 ps slew limit

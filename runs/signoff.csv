@@ -1,18 +1,18 @@
 name,figure,value
 ddp_cmpl,bench_latency_cycles,14
 ddp_cmpl,bench_port_mpps,600.2
-ddp_cmpl,cell_area_um2,6752.46
+ddp_cmpl,cell_area_um2,6754.14
 ddp_cmpl,core_area_um2,17037.8
 ddp_cmpl,die_area_um2,17326.5
 ddp_cmpl,excepted_endpoints,0
 ddp_cmpl,exceptions,4
-ddp_cmpl,hold_slack_ns,0.004728
+ddp_cmpl,hold_slack_ns,0.00455
 ddp_cmpl,period_ns,0.833
-ddp_cmpl,power_mw,31.9838
-ddp_cmpl,setup_slack_ns,0.010746
+ddp_cmpl,power_mw,32.0097
+ddp_cmpl,setup_slack_ns,0.008634
 ddp_cmpl,synth_cells,32002
 ddp_cmpl,timed_endpoints,42852
-ddp_cmpl,wire_length_um,365098
+ddp_cmpl,wire_length_um,368389
 ddp_slice,bench_latency_cycles,14
 ddp_slice,bench_port_mpps,600.2
 ddp_slice,cell_area_um2,3277.69

@@ -429,3 +429,47 @@ beside this table.
      - 9
      - -
      - r14_cmpl_route
+   * - 15
+     - 27d623a
+     - ``ddp_cmpl``
+     - second timing ECO, routed again, extracted
+     - -4.4
+     - -5.4
+     - 4.5
+     - 0
+     - 0
+     - -
+     - r15_clock_and_eco
+   * - 15
+     - 343231f
+     - ``ddp_cmpl``
+     - Vt swap of 16 cells, extracted
+     - 8.1
+     - 0.0
+     - 4.5
+     - 0
+     - 0
+     - -
+     - r15_clock_and_eco
+   * - 15
+     - 06ce009
+     - ``ddp_cmpl``
+     - slew split of one net, routed, extracted; SIGNOFF PASS (setup +8.6, hold +4.6)
+     - 8.1
+     - 0.0
+     - 4.5
+     - 0
+     - 0
+     - 6754
+     - r15_clock_and_eco
+   * - 15, dev top
+     - a567236
+     - ``ddp_top``
+     - global route, branch shifts added to the tree's estimate
+     - -0.0
+     - 0.0
+     - 10.0
+     - 0
+     - -
+     - -
+     - r15_clock_and_eco

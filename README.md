@@ -22,11 +22,10 @@ left empty for the packet-buffer controller.
 
 Both partitions are signed off; the top is not, and A1 is not signed off. The
 slice's SIGNOFF PASS comes from run 11 (commit f419e8b, setup +19.0 ps, hold
-+4.4 ps, IR drop 0.65%), and `u_cmpl`'s from run 10 (setup +10.7 ps, hold
-+4.7 ps). Run 12 (runs/r12_inputs_and_ci.rst) routed `u_cmpl` again from its
-kept clock tree, but its two timing ECO passes and its sign-off were not run
-in run 12, so the top could not be built on final views of both
-partitions.
++4.4 ps, IR drop 0.65%), and `u_cmpl`'s from run 15 (commit 06ce009, setup
++8.6 ps, hold +4.6 ps, port registers 25.1 ps from their mean, clock slew
+45.5 ps, IR drop 0.39%), on the database that run 14 routed and run 15
+closed with three ECO passes (runs/r15_clock_and_eco.rst).
 
 Run 12 rebuilt the top on views of the partitions' clock-tree databases (an
 estimate) and routed it to GDS with no router violation. Two causes were
@@ -75,12 +74,30 @@ hold at the slow corner; its first timing ECO brought that to -20.8 ps and
 -5.2 ps (0 router violations). The sign-off command's timing groups on that result
 read -20.8 ps setup at 21 endpoints, hold +2.1 ps and 11 pins at 334.5 ps of
 slew at the fast corner (limit 320 ps); its clocks group passes. Its second
-ECO pass stopped in setup repair (RSZ-0074), so run 10's sign-off stands for
-it. A dev top of commit 09b78f7 on the slice's final views and `u_cmpl`'s
+ECO pass stopped in setup repair (RSZ-0074). A dev top of commit 09b78f7 on the slice's final views and `u_cmpl`'s
 clock-tree views met setup at global route (+0.1 ps) but read -88.1 ps routed and
 extracted (hold -17.1 ps at the fast corner), and its detailed route ended
 at 9 violations in the channel between `u_slice0` and `u_slice1`, where the
 wire-length repeaters stand in rows. Both causes are open.
+
+Run 15 (runs/r15_clock_and_eco.rst) closed `u_cmpl`. Its second ECO pass
+had stopped because the global router builds its routes from the routed
+wires, and one net's wires gave a route to 1 of its 4 loads; that net's
+wires are now taken out before the router opens (commit 27d623a). The pass
+ended at -4.4 ps in the flow's report, a swap of 16 cells to SLVT on the
+paths within 8 ps of a miss took that to +8.1 ps without moving a cell
+(commit 343231f), and a split of the one net left over the slew limit
+(71 loads, 342 ps at the fast corner) routed to 0 violations (commit
+06ce009). `signoff run` on it gave SIGNOFF PASS. Run 14's dev top was read
+again: its worst paths ran from registers of the strip and the north band
+into the hub's, launched 110 ps and 158 ps after their capture, because
+the routed and extracted tree reached the hub's branches 38 to 63 ps and
+the strip's 33 to 44 ps earlier than the estimate that the tree was
+balanced on, while the band moved 2 to 7 ps. The top's balancing now adds
+each branch's measured shift to its estimate (commit a567236). A dev top of
+that commit, on the same views, met setup after the tree (0.0 ps) and at
+global route (-0.0 ps, hold +10.2 ps) with 867 hold buffers after the tree
+against run 14's 2,010; its routed figures are in the run record.
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
@@ -93,16 +110,16 @@ then passed in 993 s on this machine.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +10.7 ps at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; flat -429.6 ps in run 6, not run again | runs 10 to 14 |
-| Hold met at every level and flat | slice +4.4 ps and completion partition +4.7 ps at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10 and 12 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +8.6 ps (run 15) at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; run 15's dev top (branch shifts added) 0.0 ps after the tree and -0.0 ps at global route; flat -429.6 ps in run 6, not run again | runs 10 to 15 |
+| Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps (run 15) at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10, 12 and 15 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
-| SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0%; top 13.1% in run 6 | runs 9 and 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
+| SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0% (11.1% of core cells after run 15's Vt swap, counted by its script); top 13.1% in run 6 | runs 9, 15 and 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (run 15) (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind; top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9 and 11 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps (run 11) and completion partition 23.5 ps at sign-off; top 119.2 ps at run 10b's sign-off at a spare flop (bound 41.7 ps), every functional register within it; 19.9 ps after run 11's tree (own bound 30 ps, placement estimate) | runs 10 and 11 |
+| Port registers within the skew bound of their mean | slice 13.1 ps (run 11) and completion partition 25.1 ps at sign-off (run 15); top 119.2 ps at run 10b's sign-off at a spare flop (bound 41.7 ps), every functional register within it; 19.9 ps after run 11's tree (own bound 30 ps, placement estimate) | runs 10 and 11 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement, without taps and fillers (slice 18,739 each and completion partition 33,621 in run 9, top 12,465 in run 8), and 36 SRAMs | runs 9 and 8 (counted by scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | all runs pass at every level; coverage passes (top 99.85% of lines, 98.87% of branches); mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20), top 29 of 30 (19 of 20) | top: `signoff run` of commit fb7edfc in run 12 (bench, coverage, mutants); partitions' mutant runs at commit 9e32f9e |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes (top 99.85% of lines, 98.87% of branches); mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20; again in run 15's sign-off), top 29 of 30 (19 of 20) | top: `signoff run` of commit fb7edfc in run 12 (bench, coverage, mutants); partitions' mutant runs at commit 9e32f9e; `u_cmpl` run 15 |
 
 ## RTL freeze
 
@@ -148,11 +165,6 @@ gate enables on the top's worst paths.
   timing ECO, tried on the routed dev top (`make -C flow/ddp_top eco`),
   fixed 121 slew misses but made setup worse (-129.4 ps), since the
   rerouted long nets came back on M2 and M3; it is not part of the layout.
-- `u_cmpl`'s detailed route takes about five hours on 8 threads beside the
-  other runs. Its first passes start at 22,919 violations, and the second
-  and third each take about 8 hours of processor time. Neither run 12 nor
-  run 13 finished it, so its stage was never written, and its ECO passes
-  and sign-off wait on it.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
