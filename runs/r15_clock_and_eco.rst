@@ -124,3 +124,78 @@ driver to SLVT; after run 14's first pass, with the LVT driver, the same
 pins read up to 334.5 ps. The Vt swap does not check slew, which is a
 weakness of the script, and the slew split after it carries the net.
 
+The top's clock tree against its routed extraction
+--------------------------------------------------
+
+Run 14's dev top missed setup by 88.1 ps routed and extracted, and its worst
+paths were read again here. The two worst classes ran into the hub's
+registers: from ``u_core_reset_sync.sync_stage2`` at the west end of the
+strip to ``u_ctx_port.word_index_q`` (-88.1 ps) and from
+``u_ctx_port.word_valid_q`` in the north band to ``u_ctx_hub`` (-44.5 ps,
+17 endpoints with its clock gates). Their launch clocks arrived 110 ps and
+158 ps after their capture clocks. The own clock report, after the tree
+(placement estimate) and on the final layout (extracted), gave for the mean
+of the functional flops of each branch (slow corner)::
+
+    branch        after the tree   routed   shift
+    hub_flops          493.8        430.7   -63.1
+    strip_flops        508.2        464.3   -43.9
+    band_flops         504.2        500.4    -3.8
+    hub_gates          504.0        466.9   -37.1   (report means)
+    strip_gates        514.1        481.2   -32.9
+    band_gates         499.2        499.9    +0.7
+    u_slice2/3         517.7/502.2  488.5/472.3   -29.2/-29.9
+
+The fast corner shifted by nearly the same amounts (hub_flops -62.4 ps), so
+the shift lies in the wires rather than the cells, and it is largest where a
+branch's delay is long wires (the hub's and the strip's trees span up to
+214 um) and least where it is delay buffers (the band). Two estimates were
+tried on the same databases and predicted neither the size nor the order:
+the global-route estimate (hub 515.3, band 519.6, strip 521.7) and wire
+values fitted to the extracted clock nets (0.137 fF and 22 ohm per um
+against the platform's 0.172 fF and 19 ohm for M5; hub 464.6, band 481.8,
+strip 487.2). The cause of the shift was not found.
+
+The top's balancing now adds each branch's measured shift to its estimate
+at both corners, for the branches and for the groups inside them
+(``TOP_CLOCK_OFFSETS``, commit a567236). A dev top of that commit was built
+again from its placement on the same views: the tree's target fell from
+501.9 ps to 438.9 ps, it met setup after the tree (0.0 ps, hold +11.9 ps)
+with 867 hold buffers against 2,010, and at global route (-0.0 ps, hold
++10.0 ps, no overflow). Routed (8 violations after 64 iterations, at the
+same spots as run 14: the east edge of ``u_slice0`` at x 87.534 um and the
+west edge of ``u_slice1`` at x 97.536 um, y 291 to 304 um) and extracted,
+read with the functional sign-off constraints at the slow corner by a
+probe of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 14
+     - Run 15
+   * - register-to-register endpoints that fail
+     - 27 (TNS -595.7 ps)
+     - 4 (TNS -246.6 ps)
+   * - worst, into ``u_ctx_port.word_index_q``
+     - -88.1 ps
+     - -120.0 ps
+   * - worst into ``u_ctx_hub``
+     - -44.5 ps
+     - -16.3 ps
+   * - routed hub_flops, band_flops, strip_flops (mean)
+     - 430.7, 500.4, 464.3 ps
+     - 429.7, 423.2, 468.3 ps
+
+The band now lies within 7 ps of the hub (70 ps before), but the strip's
+flops still arrive 39 ps after the hub's, and the band shifted by 15 ps
+more than in run 14, since its branch took fewer delay buffers: the shift
+of a branch is not a constant of the floorplan, and a correction measured on
+one run does not carry exactly to the next. The port endpoints were not
+judged by this probe, whose constraints take the raw arrivals rather than
+sign-off's port budgets. The reset path was placed as in run 14: its data
+part takes 688 ps (the AND gate ``_09891_`` stands in the north band while
+both ends lie south of ``u_slice0``) and it launches 142 ps after its
+capture (with the 5% derates), so it needs its own fix in the placement or
+the reset's distribution, not in the tree. No sign-off run was made on this
+top.

@@ -473,3 +473,14 @@ beside this table.
      - -
      - -
      - r15_clock_and_eco
+   * - 15, dev top
+     - a567236
+     - ``ddp_top``
+     - routed, extracted (own probe, register endpoints only)
+     - -120.0
+     - -246.6
+     - -
+     - 0
+     - 8
+     - -
+     - r15_clock_and_eco

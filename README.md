@@ -97,7 +97,13 @@ balanced on, while the band moved 2 to 7 ps. The top's balancing now adds
 each branch's measured shift to its estimate (commit a567236). A dev top of
 that commit, on the same views, met setup after the tree (0.0 ps) and at
 global route (-0.0 ps, hold +10.2 ps) with 867 hold buffers after the tree
-against run 14's 2,010; its routed figures are in the run record.
+against run 14's 2,010. Routed and extracted, 4 register-to-register
+endpoints fail (run 14: 27), the worst into `u_ctx_hub` is -16.3 ps (run
+14: -44.5 ps), and the band's flops lie within 7 ps of the hub's; but the
+strip's still arrive 39 ps after them, and the reset path from the strip to
+`u_ctx_port`, placed as in run 14 with its gate across `u_slice0`, reads
+-120.0 ps. Its route ended at 8 violations at the same edges of `u_slice0`
+and `u_slice1` as run 14's. The top was not signed off.
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
@@ -110,7 +116,7 @@ then passed in 993 s on this machine.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +8.6 ps (run 15) at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; run 15's dev top (branch shifts added) 0.0 ps after the tree and -0.0 ps at global route; flat -429.6 ps in run 6, not run again | runs 10 to 15 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +8.6 ps (run 15) at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; run 15's dev top (branch shifts added) 0.0 ps after the tree, -0.0 ps at global route and -120.0 ps routed and extracted at 4 register endpoints (own probe, ports not judged); flat -429.6 ps in run 6, not run again | runs 10 to 15 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps (run 15) at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10, 12 and 15 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0% (11.1% of core cells after run 15's Vt swap, counted by its script); top 13.1% in run 6 | runs 9, 15 and 6 |
@@ -165,6 +171,20 @@ gate enables on the top's worst paths.
   timing ECO, tried on the routed dev top (`make -C flow/ddp_top eco`),
   fixed 121 slew misses but made setup worse (-129.4 ps), since the
   rerouted long nets came back on M2 and M3; it is not part of the layout.
+- The top's tree is balanced on an estimate that the routed extraction
+  moves by branch (run 15: hub 38 to 63 ps earlier, strip 33 to 44 ps,
+  band 2 to 7 ps in run 14 and 15 ps more in run 15). The measured shifts
+  are now added to the balance, but they do not carry exactly from one run
+  to the next: run 15's strip still arrives 39 ps after the hub. The
+  reset path from `u_core_reset_sync.sync_stage2` to `u_ctx_port` (-120.0 ps
+  routed in run 15) has its gate placed across `u_slice0` and needs a fix of
+  its own. The top's route ends at 8 violations at the facing edges of
+  `u_slice0` and `u_slice1` (x 87.5 and 97.5 um, y 291 to 304 um).
+- `u_cmpl`'s signed-off database was made with the second ECO pass's script
+  as it stood before commit 27d623a, which named the unread net on the
+  command line; the committed script does the same from the flow, but its
+  stamp differs, so the next `make` runs `u_cmpl`'s ECO passes again and
+  its sign-off must follow.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
