@@ -199,3 +199,13 @@ both ends lie south of ``u_slice0``) and it launches 142 ps after its
 capture (with the 5% derates), so it needs its own fix in the placement or
 the reset's distribution, not in the tree. No sign-off run was made on this
 top.
+
+A1 slice database and its layout XOR
+------------------------------------
+
+``make a1-slice-eco`` was run again on the signed-off A0 slice (2 threads,
+53 min), since run 13's database had been removed: A1 ECO PASS, 0 router
+violations, 75 untouched nets routed again. ``scripts/layout_xor.py`` on
+the A0 and A1 slice GDS: 11 of 34 layers differ, all at M1 and above (M5
+35.9 um2, M6 3.4 um2, V5 0.06 um2 among them), "LAYOUT XOR PASS". Its
+timing, the A1 sign-off and the top's A1 ECO were not run.
