@@ -384,7 +384,7 @@ are held stable meanwhile and cross without a synchronizer.
      - ``pclk``
      - held from the acknowledge until the request falls, read after the
        synchronized acknowledge
-   * - ``u_core_reset_sync.sync_stage2`` (core reset state)
+   * - ``u_core_reset_sync.sync_copy[0].sync_stage2`` (core reset state)
      - ``pclk``
      - ``u_core_state_sync``, which asserts at once and releases on
        ``pclk``

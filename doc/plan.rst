@@ -819,6 +819,19 @@ the top's synchronized ``rst_n`` through its own ``ddp_reset_sync``. The core
 reset state is carried into ``pclk`` by the same structure. In ``test_mode``
 the synchronizers pass the raw input.
 
+The top's core reset synchronizer (``ddp_top_reset_sync``) keeps its last
+stage in 17 copies, each taking the same stage before it, so that all hold
+the same value in every cycle. One copy drives the partitions' ``rst_n`` pins
+and ``u_core_state_sync`` and stands at the west end of the strip; each
+other copy drives one group of the top's own registers (an ingress port, an
+arbiter, a transport register, the context port, the context hub, the
+register file, or the ports' ready delay), and the placer stands it beside
+its loads. With one last stage for the whole top, the run 15 dev top
+placed the context port's reset gate in the north band, 333 um from the
+stage, and its path into ``u_ctx_port.word_index_q`` took 688 ps of data
+(-120.0 ps routed and extracted). The copies change no cycle of the reset
+sequence below.
+
 A ``ddp_reset_sync`` lowers its output two clock edges after its input falls
 and raises it four edges after its input rises. The top therefore enters reset
 two ``clk`` cycles after ``rst_n`` falls and the partitions two cycles after

@@ -36,7 +36,20 @@ module ddp_top (
   output [15:0]  scan_out
 );
 
-  wire         core_rst_n;
+  // Copies of the synchronized core reset, one for each group of loads
+  localparam RST_PARTITIONS = 0;   // the partitions and u_core_state_sync
+  localparam RST_DELAY      = 1;   // partition_reset_delay
+  localparam RST_INGRESS0   = 2;
+  localparam RST_INGRESS1   = 3;
+  localparam RST_ARBITER0   = 4;   // to 7, one for each arbiter
+  localparam RST_TRANSPORT2 = 8;   // req, cmd and rsp transports of u_slice2
+  localparam RST_TRANSPORT3 = 11;  // and of u_slice3
+  localparam RST_CTX_PORT   = 14;
+  localparam RST_CTX_HUB    = 15;
+  localparam RST_REGS       = 16;
+  localparam RST_COPIES     = 17;
+
+  wire [RST_COPIES-1:0] core_rst_n;
   wire         apb_rst_n;
   wire         core_active;
   reg  [3:0]   partition_reset_delay;
@@ -115,7 +128,7 @@ module ddp_top (
   wire         response_error;
 
   // Reset synchronizers
-  ddp_reset_sync u_core_reset_sync (
+  ddp_top_reset_sync #(.COPIES(RST_COPIES)) u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
     .test_mode (test_mode),
@@ -132,7 +145,7 @@ module ddp_top (
   // Carry the core reset state into pclk
   ddp_reset_sync u_core_state_sync (
     .clk       (pclk),
-    .rst_n_in  (core_rst_n),
+    .rst_n_in  (core_rst_n[RST_PARTITIONS]),
     .test_mode (test_mode),
     .rst_n_out (core_active)
   );
@@ -141,7 +154,7 @@ module ddp_top (
   // Each partition synchronizes core_rst_n again and leaves reset four cycles
   // after the top, so the descriptor and context readies wait as long.
   always @(posedge clk) begin
-    if (!core_rst_n)
+    if (!core_rst_n[RST_DELAY])
       partition_reset_delay <= 4'b0000;
     else
       partition_reset_delay <= {partition_reset_delay[2:0], 1'b1};
@@ -152,7 +165,7 @@ module ddp_top (
   // Descriptor ports
   ddp_top_ingress_port u_ingress0 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RST_INGRESS0]),
     .scan_en      (scan_en),
     .ready_enable (partitions_up),
     .dsc_valid    (dsc0_valid),
@@ -166,7 +179,7 @@ module ddp_top (
 
   ddp_top_ingress_port u_ingress1 (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (core_rst_n[RST_INGRESS1]),
     .scan_en      (scan_en),
     .ready_enable (partitions_up),
     .dsc_valid    (dsc1_valid),
@@ -181,7 +194,7 @@ module ddp_top (
   // Slice request arbiters
   ddp_top_arbiter #(.SLICE(2'd0)) u_arbiter0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RST_ARBITER0]),
     .port0_valid   (hold_valid0[0]),
     .port0_waiting (hold_waiting0[0]),
     .port0_data    (hold_data0[84:0]),
@@ -201,7 +214,7 @@ module ddp_top (
 
   ddp_top_arbiter #(.SLICE(2'd1)) u_arbiter1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RST_ARBITER0 + 1]),
     .port0_valid   (hold_valid0[1]),
     .port0_waiting (hold_waiting0[1]),
     .port0_data    (hold_data0[169:85]),
@@ -221,7 +234,7 @@ module ddp_top (
 
   ddp_top_arbiter #(.SLICE(2'd2)) u_arbiter2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RST_ARBITER0 + 2]),
     .port0_valid   (hold_valid0[2]),
     .port0_waiting (hold_waiting0[2]),
     .port0_data    (hold_data0[254:170]),
@@ -241,7 +254,7 @@ module ddp_top (
 
   ddp_top_arbiter #(.SLICE(2'd3)) u_arbiter3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RST_ARBITER0 + 3]),
     .port0_valid   (hold_valid0[3]),
     .port0_waiting (hold_waiting0[3]),
     .port0_data    (hold_data0[339:255]),
@@ -283,7 +296,7 @@ module ddp_top (
   // Transport registers of the far slices
   ddp_top_transport #(.WIDTH(118)) u_req_transport2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_TRANSPORT2]),
     .scan_en   (scan_en),
     .in_valid  (arbiter_valid[2]),
     .in_ready  (arbiter_ready[2]),
@@ -295,7 +308,7 @@ module ddp_top (
 
   ddp_top_skid #(.WIDTH(120)) u_cmd_transport2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_TRANSPORT2 + 1]),
     .scan_en   (scan_en),
     .in_valid  (slice_cmd_valid[2]),
     .in_ready  (slice_cmd_ready[2]),
@@ -307,7 +320,7 @@ module ddp_top (
 
   ddp_top_transport #(.WIDTH(34)) u_rsp_transport2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_TRANSPORT2 + 2]),
     .scan_en   (scan_en),
     .in_valid  (slice_rsp_valid[2]),
     .in_ready  (slice_rsp_ready[2]),
@@ -322,7 +335,7 @@ module ddp_top (
 
   ddp_top_transport #(.WIDTH(118)) u_req_transport3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_TRANSPORT3]),
     .scan_en   (scan_en),
     .in_valid  (arbiter_valid[3]),
     .in_ready  (arbiter_ready[3]),
@@ -334,7 +347,7 @@ module ddp_top (
 
   ddp_top_skid #(.WIDTH(120)) u_cmd_transport3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_TRANSPORT3 + 1]),
     .scan_en   (scan_en),
     .in_valid  (slice_cmd_valid[3]),
     .in_ready  (slice_cmd_ready[3]),
@@ -346,7 +359,7 @@ module ddp_top (
 
   ddp_top_transport #(.WIDTH(34)) u_rsp_transport3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_TRANSPORT3 + 2]),
     .scan_en   (scan_en),
     .in_valid  (slice_rsp_valid[3]),
     .in_ready  (slice_rsp_ready[3]),
@@ -362,7 +375,7 @@ module ddp_top (
   // Slices
   ddp_slice u_slice0 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_PARTITIONS]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (8'd0),
@@ -386,7 +399,7 @@ module ddp_top (
 
   ddp_slice u_slice1 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_PARTITIONS]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (8'd0),
@@ -410,7 +423,7 @@ module ddp_top (
 
   ddp_slice u_slice2 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_PARTITIONS]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (8'd0),
@@ -434,7 +447,7 @@ module ddp_top (
 
   ddp_slice u_slice3 (
     .clk       (clk),
-    .rst_n     (core_rst_n),
+    .rst_n     (core_rst_n[RST_PARTITIONS]),
     .scan_en   (scan_en),
     .test_mode (test_mode),
     .scan_in   (8'd0),
@@ -459,7 +472,7 @@ module ddp_top (
   // Completion partition
   ddp_cmpl u_cmpl (
     .clk        (clk),
-    .rst_n      (core_rst_n),
+    .rst_n      (core_rst_n[RST_PARTITIONS]),
     .scan_en    (scan_en),
     .test_mode  (test_mode),
     .scan_in    (8'd0),
@@ -494,7 +507,7 @@ module ddp_top (
   // Context port and hub
   ddp_top_ctx_port u_ctx_port (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RST_CTX_PORT]),
     .scan_en       (scan_en),
     .ready_enable  (partitions_up),
     .ctx_req_valid (ctx_req_valid),
@@ -513,7 +526,7 @@ module ddp_top (
 
   ddp_top_ctx_hub u_ctx_hub (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (core_rst_n[RST_CTX_HUB]),
     .scan_en       (scan_en),
     .word_valid    (word_valid),
     .word_index    (word_index),
@@ -555,7 +568,7 @@ module ddp_top (
 
   ddp_top_regs u_regs (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (core_rst_n[RST_REGS]),
     .scan_en          (scan_en),
     .request          (request),
     .request_addr     (request_addr),

@@ -145,7 +145,7 @@ reason = "asynchronous APB reset into u_apb_reset_sync, released on pclk"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.sync_stage2"]
+from = ["u_core_reset_sync.sync_copy[0].sync_stage2"]
 modes = ["func"]
 reason = "core reset state carried into pclk by u_core_state_sync, which asserts at once and releases on pclk"
 

@@ -64,12 +64,13 @@ dict for {inst ports} $pins_of {
 }
 puts "Fixed $moved port registers at their pins for global placement"
 
-# Stand the core reset's last synchronizer stage, which drives the
-# synchronous reset of every register in the top and the partitions, at the
-# west end of the strip under the inner corner. From there it reaches
-# u_slice3 in about 165 um and u_slice0 in at most 333 um, within the cycle,
-# and it stays out of the channels. The stage is found as the register that
-# the partitions' rst_n pins hang on.
+# Stand the copy of the core reset's last synchronizer stage that drives the
+# partitions' rst_n pins (and u_core_state_sync) at the west end of the strip
+# under the inner corner. From there it reaches u_slice3 in about 165 um and
+# u_slice0 in at most 333 um, within the cycle, and it stays out of the
+# channels. The stage is found as the register that the partitions' rst_n
+# pins hang on. The other copies, one for each group of the top's own
+# registers, are left to the placer, which stands each beside its loads.
 set inner_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set reset_pins {}
 set strip_top [$die yMax]
