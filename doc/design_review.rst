@@ -225,7 +225,10 @@ whose fix is not yet shown by a run says so.
        found that the worst of those paths came from the tree, not the
        hops: the routed hub branches arrive 38 to 63 ps earlier than the
        estimate that the tree was balanced on, the band's 2 to 7 ps (row
-       C4). Open.
+       C4). Run 16 gave the core reset's last stage a copy for each group
+       of registers (plan, Clocks, resets and modes): its dev top, routed
+       and extracted, fails at 3 register endpoints (-34.1 ps, TNS
+       -47.9 ps; run 15: 4, -246.6 ps), none of them a reset path. Open.
    * - C2
      - high
      - The ``pclk`` scan chain was timed against ``clk``. ``scan_in[15]``
@@ -280,8 +283,11 @@ whose fix is not yet shown by a run says so.
        after the tree, placement estimate). Run 15: the balance adds each
        branch's shift from the estimate to the routed extraction, measured
        on run 14's dev top (plan, Clock tree of the top); its dev top met
-       setup after the tree and at global route. Open: not signed off
-       since.
+       setup after the tree and at global route. Run 16's dev top,
+       routed and extracted (own clock report): the branches' means within
+       11 ps of one another and the port registers within 22.0 ps slow and
+       15.0 ps fast of their mean, but the groups inside the hub's branch
+       spread over 126 ps. Open: not signed off since.
    * - C5
      - medium
      - The top's spares took 10.75% of its cell area and still left a cell

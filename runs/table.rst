@@ -484,3 +484,47 @@ beside this table.
      - 8
      - -
      - r15_clock_and_eco
+   * - 16
+     - d54a7c4
+     - ``ddp_slice``
+     - rebuilt from an empty build folder: timing ECO, GDS, SIGNOFF PASS (setup +19.0, hold +4.4)
+     - 19.0
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 3,278
+     - r16_rebuild_and_reset
+   * - 16
+     - d54a7c4
+     - ``ddp_cmpl``
+     - rebuilt from an empty build folder through ``eco4``, SIGNOFF PASS (setup +8.6, hold +4.6)
+     - 8.6
+     - 0
+     - 4.6
+     - 0
+     - 0
+     - 6,754
+     - r16_rebuild_and_reset
+   * - 16, dev top
+     - 345387a
+     - ``ddp_top``
+     - global route, reset copies
+     - 1.0
+     - 0.0
+     - 9.5
+     - 0
+     - -
+     - -
+     - r16_rebuild_and_reset
+   * - 16, dev top
+     - 345387a
+     - ``ddp_top``
+     - routed, extracted (own probe, register endpoints only)
+     - -34.1
+     - -47.9
+     - -
+     - 0
+     - 9
+     - -
+     - r16_rebuild_and_reset

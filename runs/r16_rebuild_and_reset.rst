@@ -1,0 +1,159 @@
+Run 16: both partitions rebuilt from the checkout, and the top's reset copies
+============================================================================
+
+Run 16 began with an empty build folder, so every result below was built
+again from committed files (commit d54a7c4 for the partitions, whose inputs
+the later commits of this run do not touch). The partitions ran side by side
+with ``make -C flow -j 2 ddp_slice-eco ddp_cmpl-eco4`` (``NUM_CORES`` 4 for
+the slice and 8 for ``u_cmpl``, as their configurations pin them).
+
+Partitions rebuilt
+------------------
+
+Each stage gave the figures of the run that first made it, so the flow
+repeats at these thread counts:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and stage
+     - Earlier run
+     - Run 16
+   * - slice, base finish (flow report)
+     - -13.7 ps, TNS -101.5 ps (run 9)
+     - -13.7 ps, TNS -101.5 ps
+   * - slice, ECO (flow report)
+     - 0.0 ps (runs 10 and 11)
+     - 0.0 ps
+   * - ``u_cmpl``, base finish
+     - -57.2 ps, TNS -496.1 ps (run 14)
+     - -57.2 ps, TNS -496.1 ps
+   * - ``u_cmpl``, first ECO pass
+     - -20.8 ps, TNS -45.7 ps (run 14)
+     - -20.8 ps, TNS -45.7 ps
+   * - ``u_cmpl``, second pass (``eco2``)
+     - -4.4 ps, TNS -5.4 ps (run 15)
+     - -4.4 ps, TNS -5.4 ps
+   * - ``u_cmpl``, Vt swap and slew split (``eco3``, ``eco4``)
+     - 0.0 ps (run 15)
+     - 0.0 ps
+
+The second pass now takes the unread net from the flow's setting and prints
+"wires of _21631_ taken out before the router opens"; run 15's database
+was made with the net named on the command line, and the result is the
+same. The slice took 1 h 13 min from synthesis through its ECO, and
+``u_cmpl`` 3 h 01 min through ``eco4`` (route 51 min, first pass 41 min,
+second pass 41 min, Vt swap 1 min, slew split 16 min), far less than the
+same stages in runs 13 to 15, which had shared the machine with other
+detailed routes.
+
+``signoff run signoff/ddp_slice.toml -j 4 --record`` on the rebuilt slice:
+SIGNOFF PASS, setup +19.0 ps, hold +4.4 ps, every figure as in run 11
+(runs/signoff.csv unchanged by the record).
+
+``signoff run signoff/ddp_cmpl.toml -j 8 --record`` on the rebuilt
+``u_cmpl``, whose ECO passes now all ran from the flow with their stamps:
+SIGNOFF PASS, setup +8.6 ps, hold +4.6 ps, every figure as in run 15
+(runs/signoff.csv unchanged by the record). The caveat of run 15, that its
+signed-off database came from a script that the checkout no longer holds,
+is closed: the committed scripts give the same database figures and the
+same sign-off.
+
+``make a1-slice-eco`` on the rebuilt slice: A1 ECO PASS, 0 router
+violations, 75 untouched nets routed again (23.9 min on 2 threads), worst
+A1 setup -368.7 ps as in runs 13 and 15; ``scripts/layout_xor.py`` against
+the A0 slice: 11 of 34 layers differ, LAYOUT XOR PASS.
+
+The top's core reset in copies
+------------------------------
+
+Run 15's dev top missed setup by 120.0 ps, routed and extracted, from
+``u_core_reset_sync.sync_stage2`` to ``u_ctx_port.word_index_q``: the one
+last stage of the core reset synchronizer stood at the west end of the
+strip, where the flow fixes it for the partitions' ``rst_n`` pins, and the
+context port's reset gate stood in the north band, 333 um away. The
+synchronizer of the top is now ``ddp_top_reset_sync``, whose last stage is
+kept in 17 copies (commit 345387a): one for the partitions' ``rst_n`` pins
+and ``u_core_state_sync``, fixed where the single stage stood, and one for
+each group of the top's own registers (each ingress port, each arbiter,
+each transport register, the context port, the context hub, the register
+file and the ports' ready delay), which the placer stands beside its
+loads. Every copy takes the same stage before it, so all hold the same
+value in every cycle and the reset sequence keeps its cycles. Synthesis
+merges equal flops, so each copy's process carries ``keep``; a ``keep`` on
+the register alone did not stop the merge (tried on a four-copy case,
+which came out with one flop). The slice's select copies of run 9 had
+been merged in the same way.
+
+On the RTL: bench 15 of 15, coverage passed, mutants 29 of 30 (control 19
+of 20) with the same two survivors as before (9 and 95); a mutant of the
+new module (copy 6 stuck at 0) was caught.
+
+Placed in dev top 16 (below), the copies stand beside their loads: the
+context port's copy at (51.5, 196.3) um in the north band with its worst
+path +200.0 ps at placement, the partitions' copy at the inner corner
+(183.7, 34.6) um, and the others in the hub region and the strip.
+
+Dev top 16
+----------
+
+A dev top of commit 345387a was built from synthesis in a folder of its own
+(``NUM_CORES`` 4) on the rebuilt slice's final database and ``u_cmpl``'s
+clock-tree database of this run, as runs 14 and 15 were, with the branch
+shifts of run 15 in its balance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 15
+     - Run 16
+   * - tree target, setup and hold after the tree
+     - 438.9 ps, 0.0 ps, +11.9 ps
+     - 448.8 ps, +0.1 ps, +9.0 ps (2,050 hold buffers; run 15: 867)
+   * - global route
+     - -0.0 ps, hold +10.0 ps, no overflow
+     - +1.0 ps, hold +9.5 ps, no overflow
+   * - detailed route
+     - 8 violations after 64 iterations
+     - 9 violations after 64 iterations (1 h 30 min)
+   * - register endpoints failing, routed and extracted (own probe)
+     - 4 (TNS -246.6 ps)
+     - 3 (TNS -47.9 ps), hold at the fast corner none
+   * - worst
+     - -120.0 ps, reset into ``u_ctx_port.word_index_q``
+     - -34.1 ps, ``u_ctx_hub.u_header.data[7]`` to ``u_ingress0.ready``
+   * - branch means routed: hub, strip, band flops
+     - 429.7, 468.3, 423.2 ps
+     - 431.8, 441.2, 442.6 ps
+   * - port registers from their mean, routed (own bound 30 ps)
+     - not measured
+     - 22.0 ps slow, 15.0 ps fast (38.3 ps and 47.0 ps after the tree)
+
+No reset path fails any more. The branches' means now lie within 11 ps of
+one another (gates' branches 440.2 to 461.0 ps, the partitions' flops 449.0
+to 463.3 ps), so the shifts of run 15 carried to this tree better than run
+14's had carried to run 15's. What is left lies inside the hub's region:
+the worst path launches at 481.2 ps from the context hub's header bank
+(``hub_gates`` branch, through the bank's clock gate) and is captured at
+398.7 ps by ``u_ingress0.ready`` (``hub_flops``), 82.5 ps against it, with
+752 ps of data through three placement buffers. The ``hub_flops`` branch
+spans 335.7 to 461.7 ps routed (126.0 ps; 155.5 ps after the tree) and
+``band_flops`` 412.9 to 594.8 ps, so the tree's groups inside a branch,
+not the branches, are the next cause. The probe's port endpoints (118 at
+the fast corner, worst -9.4 ps hold at ``ctx_rsp_ready``) are not judged:
+its constraints take raw arrivals rather than the sign-off's port budgets.
+
+Every one of the 9 route violations lies on M6 at the facing edges of
+``u_slice0`` (x 87.534 um) and ``u_slice1`` (x 97.536 um), y 286 to 310 um:
+4 shorts, 3 spacing and 2 end-of-line misses between a top net and the
+M1-to-M6 obstruction that covers each partition's abstract. Each of the 7
+nets is a net between two of the top's wire-length repeaters in the channel,
+none a partition pin: the router lands the channel's vertical wires on M6
+against the partition's edge.
+
+A route repair for these edges (flow/ddp_top/route_edges.tcl) was tried on
+this routed database: it stands a 0.2 um M6 obstruction outside each side
+edge of every partition, takes out the wires of the nets that the route's
+report names, routes them again and removes the obstructions. Its result
+had not come when this was written.

@@ -25,7 +25,13 @@ slice's SIGNOFF PASS comes from run 11 (commit f419e8b, setup +19.0 ps, hold
 +4.4 ps, IR drop 0.65%), and `u_cmpl`'s from run 15 (commit 06ce009, setup
 +8.6 ps, hold +4.6 ps, port registers 25.1 ps from their mean, clock slew
 45.5 ps, IR drop 0.39%), on the database that run 14 routed and run 15
-closed with three ECO passes (runs/r15_clock_and_eco.rst).
+closed with three ECO passes (runs/r15_clock_and_eco.rst). Run 16
+(runs/r16_rebuild_and_reset.rst) began with an empty build folder and
+rebuilt both partitions from the checkout of commit d54a7c4: every stage
+gave the same figures as before, and `signoff run` gave SIGNOFF PASS on
+both again with the same figures (slice setup +19.0 ps and hold +4.4 ps,
+`u_cmpl` +8.6 ps and +4.6 ps), `u_cmpl`'s ECO passes now all run by the
+flow from committed scripts.
 
 Run 12 rebuilt the top on views of the partitions' clock-tree databases (an
 estimate) and routed it to GDS with no router violation. Two causes were
@@ -105,6 +111,24 @@ strip's still arrive 39 ps after them, and the reset path from the strip to
 -120.0 ps. Its route ended at 8 violations at the same edges of `u_slice0`
 and `u_slice1` as run 14's. The top was not signed off.
 
+Run 16 (runs/r16_rebuild_and_reset.rst) gave the top's core reset
+synchronizer 17 copies of its last stage, one for the partitions and one
+for each group of the top's own registers, which the placer stands beside
+its loads (commit 345387a; bench, coverage and mutants as before). A dev top
+of that commit, on the rebuilt slice's final views and `u_cmpl`'s
+clock-tree views, met setup after the tree (+0.1 ps) and at global route
+(+1.0 ps, hold +9.5 ps, no overflow). Routed and extracted (own probe,
+register endpoints), 3 endpoints fail (TNS -47.9 ps; run 15: 4 and
+-246.6 ps) and no reset path; the worst, -34.1 ps, runs between two
+registers of the hub region whose clocks differ by 82.5 ps, because the
+tree's groups inside the hub's branch spread over 126 ps, while the
+branches' means now lie within 11 ps of one another and the port
+registers within 22.0 ps of their mean (own bound 30 ps). Its route
+ended at 9 violations, all on M6 where repeater nets in the channel meet
+the facing edges of `u_slice0` and `u_slice1`.A repair stage for those edges
+(flow/ddp_top/route_edges.tcl) was being tried on that database when this
+was written.
+
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
 b927c09). Its bench builds each spent 27 minutes compiling one C++ function
@@ -116,16 +140,16 @@ then passed in 993 s on this machine.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | 600.2 Mpps | bench run workload |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench run latency |
-| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +8.6 ps (run 15) at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; run 15's dev top (branch shifts added) 0.0 ps after the tree, -0.0 ps at global route and -120.0 ps routed and extracted at 4 register endpoints (own probe, ports not judged); flat -429.6 ps in run 6, not run again | runs 10 to 15 |
+| Setup met at every level and flat | slice +19.0 ps (runs 10 and 11) and completion partition +8.6 ps (run 15) at sign-off (SIGNOFF PASS); top -129.7 ps at sign-off (run 10b); run 12's dev top -0.4 ps after the tree, -7.7 ps at global route and -64.7 ps at 60 endpoints routed and extracted (estimates on clock-tree views); run 13's dev top with wires bounded to 100 um -15.5 ps after the tree and +2.4 ps at global route, not yet extracted; run 14's dev top (slice final views) +0.1 ps at global route and -88.1 ps routed and extracted; `u_cmpl` of run 14 -57.2 ps routed and -20.8 ps after its first timing ECO; run 15's dev top (branch shifts added) 0.0 ps after the tree, -0.0 ps at global route and -120.0 ps routed and extracted at 4 register endpoints (own probe, ports not judged); run 16's dev top (reset copies) +0.1 ps after the tree, +1.0 ps at global route and -34.1 ps routed and extracted at 3 register endpoints (own probe, ports not judged); both partitions again at sign-off in run 16 with the same figures; flat -429.6 ps in run 6, not run again | runs 10 to 16 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps (run 15) at sign-off; top -24.0 ps at sign-off (run 10b; -84.0 ps in run 10a), run 12's dev top +2.5 ps routed and extracted (flow figures, clock-tree views); flat -63.0 ps in run 6 | runs 10, 12 and 15 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (routed, for information: slice 54.9%, completion partition 56.5%) | run 9 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 10.0% (11.1% of core cells after run 15's Vt swap, counted by its script); top 13.1% in run 6 | runs 9, 15 and 6 |
 | Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (run 15) (ideal supplies at the M6 pins); top 1.39% in run 6 (its run 10a IR check stopped on the netlist name clash) | runs 10 and 6 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind; top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9 and 11 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps (run 11) and completion partition 25.1 ps at sign-off (run 15); top 119.2 ps at run 10b's sign-off at a spare flop (bound 41.7 ps), every functional register within it; 19.9 ps after run 11's tree (own bound 30 ps, placement estimate) | runs 10 and 11 |
+| Port registers within the skew bound of their mean | slice 13.1 ps (run 11) and completion partition 25.1 ps at sign-off (run 15); top 119.2 ps at run 10b's sign-off at a spare flop (bound 41.7 ps), every functional register within it; 19.9 ps after run 11's tree (own bound 30 ps, placement estimate); run 16's dev top 22.0 ps slow and 15.0 ps fast routed and extracted (own clock report, not a sign-off) | runs 10, 11 and 16 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement, without taps and fillers (slice 18,739 each and completion partition 33,621 in run 9, top 12,465 in run 8), and 36 SRAMs | runs 9 and 8 (counted by scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | all runs pass at every level; coverage passes (top 99.85% of lines, 98.87% of branches); mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20; again in run 15's sign-off), top 29 of 30 (19 of 20) | top: `signoff run` of commit fb7edfc in run 12 (bench, coverage, mutants); partitions' mutant runs at commit 9e32f9e; `u_cmpl` run 15 |
+| Testbench, coverage, mutants | all runs pass at every level; coverage passes (top 99.85% of lines, 98.87% of branches); mutants: slice 30 of 30 (control 19 of 20), completion partition 29 of 30 (20 of 20; again in run 15's sign-off), top 29 of 30 (19 of 20) | top: `signoff run` of commit 345387a in run 16 (bench, coverage, mutants); partitions' mutant runs at commit 9e32f9e, and again in run 16's sign-offs; `u_cmpl` run 15 |
 
 ## RTL freeze
 
@@ -141,7 +165,9 @@ the sign-off reports of run 6 put their fan-out on each partition's worst
 path. In run 11 the top's register response moved into a gated bank and the
 ingress holding registers load whenever they are free, because run 10's
 sign-off reports put the response's hold multiplexer and the ingress clock
-gate enables on the top's worst paths.
+gate enables on the top's worst paths. In run 16 the top's core reset
+synchronizer took copies of its last stage, because run 15's routed dev top
+put the reset into `u_ctx_port` on its worst path (-120.0 ps).
 
 | Partition | Placed cells | Cell area | SRAM area | Core |
 |---|---|---|---|---|
@@ -175,16 +201,13 @@ gate enables on the top's worst paths.
   moves by branch (run 15: hub 38 to 63 ps earlier, strip 33 to 44 ps,
   band 2 to 7 ps in run 14 and 15 ps more in run 15). The measured shifts
   are now added to the balance, but they do not carry exactly from one run
-  to the next: run 15's strip still arrives 39 ps after the hub. The
-  reset path from `u_core_reset_sync.sync_stage2` to `u_ctx_port` (-120.0 ps
-  routed in run 15) has its gate placed across `u_slice0` and needs a fix of
-  its own. The top's route ends at 8 violations at the facing edges of
-  `u_slice0` and `u_slice1` (x 87.5 and 97.5 um, y 291 to 304 um).
-- `u_cmpl`'s signed-off database was made with the second ECO pass's script
-  as it stood before commit 27d623a, which named the unread net on the
-  command line; the committed script does the same from the flow, but its
-  stamp differs, so the next `make` runs `u_cmpl`'s ECO passes again and
-  its sign-off must follow.
+  to the next: run 15's strip still arrived 39 ps after the hub. In run
+  16 the branches' means lie within 11 ps, but the groups inside the hub's
+  branch spread over 126 ps and the band's over 182 ps routed, which gives
+  the dev top's remaining -34.1 ps. The reset path of run 15 (-120.0 ps)
+  no longer fails, with the reset's last stage in copies. The top's route
+  ends at 8 or 9 violations on M6 at the facing edges of `u_slice0` and
+  `u_slice1` (x 87.5 and 97.5 um, y 286 to 310 um).
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
