@@ -1428,6 +1428,17 @@ every 10.8 um, take 7.5% of the M6 tracks with their spacing, which leaves
 40 um, which leaves 10 um for the pin access of the transport registers and
 repeaters that stand in it. A strip of 20 um would offer only 470 tracks.
 
+A partition's abstract obstructs M1 to M6 over its whole outline. In the
+10 um channels the detailed router lands the vertical wires of the
+channel on M6 against a partition's east or west edge and leaves a few
+such landings in short or spacing to the obstruction after its last
+iteration (8 and 9 on the routed tops of runs 15 and 16, none at a
+partition pin). The top's flow therefore has a stage ``edges`` between
+the route and the finish (flow/ddp_top/route_edges.tcl): on the routed
+database it stands a 0.2 um M6 obstruction outside each side edge of every
+partition, takes out the wires of the nets that the route's report names,
+routes them again and removes the obstructions.
+
 Power grid and IR drop
 ======================
 

@@ -155,5 +155,51 @@ against the partition's edge.
 A route repair for these edges (flow/ddp_top/route_edges.tcl) was tried on
 this routed database: it stands a 0.2 um M6 obstruction outside each side
 edge of every partition, takes out the wires of the nets that the route's
-report names, routes them again and removes the obstructions. Its result
-had not come when this was written.
+report names, routes them again and removes the obstructions. The 7 nets
+were routed again with 0 router violations in 48.7 min on 4 threads (the
+detailed router's first iterations read 436, 410 and 418 violations, as
+other nets' wires met the new obstructions, and it then cleared them). It
+is now the top flow's stage ``edges`` between the route and the finish
+(commit below).
+
+The top on both partitions' final views
+---------------------------------------
+
+Once ``u_cmpl``'s ``eco4`` was done, the top itself was built in the build
+folder from synthesis (``make -C flow/ddp_top finish``, ``NUM_CORES`` 8,
+commit 345387a), on the final views of both signed-off partitions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - tree target, after the tree
+     - 490.0 ps; setup +1.3 ps, hold +10.0 ps (1,110 hold buffers)
+   * - global route
+     - +1.1 ps, hold +15.8 ps, no overflow
+   * - detailed route
+     - 8 violations after 64 iterations (1 h 06 min), all of the M6 edge
+       class above, at x 87.534 and 97.536 um, y 291 to 312 um
+   * - register endpoints failing, routed and extracted (own probe)
+     - 12 (TNS -110.6 ps), hold at the fast corner none
+   * - worst
+     - -26.1 ps, ``u_ctx_hub.u_header.data[8]`` to ``u_ctx_hub.marker_done``
+   * - branch means routed: hub, strip, band flops; gates
+     - 468.0, 490.0, 465.5 ps; 491.8, 498.5, 489.1 ps
+   * - partitions' flops
+     - 494.0 to 505.2 ps
+   * - port registers from their mean (own bound 30 ps)
+     - 26.9 ps slow, 17.4 ps fast
+
+Every failing endpoint is launched by bit 7 or 8 of the context hub's
+header bank, which stands behind a clock gate on the ``hub_gates`` branch,
+and captured by a register of the hub or the ingress ports on
+``hub_flops``. With both partitions' final views the tree's target rose
+from 448.8 to 490.0 ps, and the hub's and the band's flops now arrive
+24 ps and 26 ps before the gates' branches and the partitions, so the
+measured shift of ``hub_flops`` (-63 ps in ``TOP_CLOCK_OFFSETS``) overshoots
+on this tree, as the strip's had on run 15's. The probe's 106 port
+endpoints at the fast corner (worst -12.0 ps hold at ``ctx_req_data[126]``)
+are not judged, as above. The top was not signed off: its route repair
+and finish were running when this record was written.

@@ -28,7 +28,7 @@ floorplan_after   := synth
 place_after       := floorplan
 cts_after         := place
 route_after       := cts
-finish_after      := route
+finish_after      := edges
 
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
@@ -51,7 +51,7 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
   $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 
-.PHONY: all abstract synth floorplan place cts route finish eco timing congestion image final_image clock_cts clock_final clean
+.PHONY: all abstract synth floorplan place cts route edges finish eco timing congestion image final_image clock_cts clock_final clean
 all: timing congestion image clock_cts clock_final
 
 # Partition databases: the last stage that the partition flow copied out.
@@ -127,6 +127,31 @@ $(1): $($(1)_after)
 	fi
 endef
 $(foreach stage,synth floorplan place cts route finish,$(eval $(call stage_rule,$(stage))))
+
+# Route repair at the partitions' side edges (route_edges.tcl), between the
+# route and the finish. It reads the route's database and its violation
+# report and writes the database that the finish stage reads. Its stamp
+# takes the route's stamp, the route's settings and the script itself.
+edges_variables := $(route_variables) EDGE_SCRIPT EDGE_STRIP
+edges_settings  := EDGE_SCRIPT=$(CURDIR)/route_edges.tcl EDGE_STRIP=0.2 EDGE_SOURCE=$(WORK)/5_route.odb \
+  EDGE_SDC=$(WORK)/5_route.sdc EDGE_DRC_REPORT=$(WORK)/5_route_drc.rpt EDGE_OUTPUT=$(WORK)/5_edges.odb
+
+edges: route
+	@$(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_edges $(edges_settings) \
+	  STAMP_STAGE="grt route" STAMP_VARIABLES="$(edges_variables)" STAMP_KEY=$(STAMPS)/edges.next \
+	  STAMP_PREVIOUS=$(STAMPS)/route.key > /dev/null
+	@if cmp -s $(STAMPS)/edges.next $(STAMPS)/edges.key && test -f $(WORK)/5_edges.odb; then \
+	  echo "ddp_top edges: inputs unchanged, keeping $(WORK)/5_edges.odb"; \
+	else \
+	  echo "ddp_top edges: running" && \
+	  rm -f $(STAMPS)/edges.key && \
+	  cp $(WORK)/reports/asap7/ddp_top/base/5_route_drc.rpt $(WORK)/5_route_drc.rpt && \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/route_edges.tcl RUN_LOG_NAME_STEM=5_edges $(edges_settings) && \
+	  mv $(STAMPS)/edges.next $(STAMPS)/edges.key && \
+	  mv $(STAMPS)/edges.next.inputs $(STAMPS)/edges.key.inputs && \
+	  echo "ddp_top edges: done"; \
+	fi
+	@cp $(WORK)/5_edges.odb $(RESULTS)/5_route.odb
 
 # Timing ECO on the routed top, with the partitions' eco.tcl. It repairs
 # with the extracted parasitics, routes every signal net again and writes

@@ -125,9 +125,19 @@ tree's groups inside the hub's branch spread over 126 ps, while the
 branches' means now lie within 11 ps of one another and the port
 registers within 22.0 ps of their mean (own bound 30 ps). Its route
 ended at 9 violations, all on M6 where repeater nets in the channel meet
-the facing edges of `u_slice0` and `u_slice1`.A repair stage for those edges
-(flow/ddp_top/route_edges.tcl) was being tried on that database when this
-was written.
+the facing edges of `u_slice0` and `u_slice1`.A repair stage on the routed database
+(flow/ddp_top/route_edges.tcl, now the top flow's stage `edges` before the
+finish) stands a thin M6 obstruction beside each partition's side edges and
+routes the named nets again: on that dev top it left 0 violations (48.7
+min on 4 threads). The top itself, built in the build folder on the final
+views of both signed-off partitions, met setup after the tree (+1.3 ps) and
+at global route (+1.1 ps, hold +15.8 ps); its route ended at 8 violations of
+the same class, and routed and extracted 12 register endpoints fail (TNS
+-110.6 ps, worst -26.1 ps), every one launched from the context hub's header
+bank on the gates' branch and captured on the hub's flops, which arrive
+24 ps before the other branches (port registers 26.9 ps from their mean,
+own bound 30 ps). Its edge repair and finish were running when this was
+written; it was not signed off.
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
@@ -204,10 +214,15 @@ put the reset into `u_ctx_port` on its worst path (-120.0 ps).
   to the next: run 15's strip still arrived 39 ps after the hub. In run
   16 the branches' means lie within 11 ps, but the groups inside the hub's
   branch spread over 126 ps and the band's over 182 ps routed, which gives
-  the dev top's remaining -34.1 ps. The reset path of run 15 (-120.0 ps)
+  the dev top's remaining -34.1 ps. On both partitions' final views the
+  tree's target rose to 490.0 ps and the hub's flops arrive 24 ps before
+  the gates' branches (-26.1 ps at 12 endpoints from the context hub's
+  header bank), so the hub's measured shift overshoots on that tree. The reset path of run 15 (-120.0 ps)
   no longer fails, with the reset's last stage in copies. The top's route
   ends at 8 or 9 violations on M6 at the facing edges of `u_slice0` and
-  `u_slice1` (x 87.5 and 97.5 um, y 286 to 310 um).
+  `u_slice1` (x 87.5 and 97.5 um, y 286 to 312 um), which the new `edges`
+  stage cleared on the dev top; on the top of the final views it was still
+  running at this commit.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
