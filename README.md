@@ -11,9 +11,10 @@ level with four hardened slices (128 flows each) and a completion partition,
 
 ![Routed top with its partitions](runs/ddp_top_layout.png)
 
-The picture shows the routed top of run 10b with the partitions' own layouts
-merged, drawn from its GDS by scripts/layout_picture.py (signal metals M2 to
-M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
+The picture shows the routed top of run 16 (on both signed-off partitions'
+final views, before its edge repair stage; not signed off) with the
+partitions' own layouts merged, drawn from its GDS by
+scripts/layout_picture.py (signal metals M2 to M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
 `u_slice1` at the inner corner, `u_slice2` and `u_slice3` under the notch, and
 the hub region, the north band and the south strip around them. The notch is
 left empty for the packet-buffer controller.
