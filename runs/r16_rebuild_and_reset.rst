@@ -140,7 +140,10 @@ the worst path launches at 481.2 ps from the context hub's header bank
 752 ps of data through three placement buffers. The ``hub_flops`` branch
 spans 335.7 to 461.7 ps routed (126.0 ps; 155.5 ps after the tree) and
 ``band_flops`` 412.9 to 594.8 ps, so the tree's groups inside a branch,
-not the branches, are the next cause. The probe's port endpoints (118 at
+not the branches, are the next cause. The probe (committed after the run as flow/ddp_top/paths.tcl, target
+``paths_final``) reads the finished top with its extracted parasitics and
+the functional constraints; its guard against a list cut off at 400
+endpoints has not been seen to fail. Its port endpoints (118 at
 the fast corner, worst -9.4 ps hold at ``ctx_rsp_ready``) are not judged:
 its constraints take raw arrivals rather than the sign-off's port budgets.
 
@@ -191,6 +194,36 @@ commit 345387a), on the final views of both signed-off partitions:
      - 494.0 to 505.2 ps
    * - port registers from their mean (own bound 30 ps)
      - 26.9 ps slow, 17.4 ps fast
+
+An excerpt of the own clock report on that top (flow/ddp_top/clock_report.tcl
+with its extracted parasitics, slow corner)::
+
+    Corner slow
+      clk  all top registers: 2794, mean 490.4, from 359.3 to 578.3
+      pclk all top registers: 64, mean 179.4, from 173.8 to 187.0
+
+      port registers       clock  registers earliest   latest     mean worst skew
+      west dsc0_* dsc1_*   clk          866    468.7    512.4    497.0       26.9
+      north ctx_*          clk          171    478.0    491.3    488.8       17.7
+      south dma_* cpl_*    clk            1    502.7    502.7    502.7        7.0
+      north apb_*          pclk          54    173.8    187.0    179.6        7.4
+      clk port registers: mean 495.6, worst skew 26.9 against a bound of 30.0
+
+      branch     registers earliest   latest     mean     skew
+      hub_flops        247    359.3    509.4    468.0    150.1
+      strip_flops        52    454.6    511.9    490.0     57.3
+      strip_gates       480    495.2    507.0    498.5     11.8
+      u_cmpl             1    502.7    502.7    502.7      0.0
+      hub_gates       1818    468.9    512.4    491.8     43.5
+      band_flops        34    428.7    578.3    465.5    149.6
+      band_gates       163    487.0    491.3    489.1      4.3
+      u_slice0           1    500.6    500.6    500.6      0.0
+      u_slice1           1    494.0    494.0    494.0      0.0
+      u_slice2           1    505.2    505.2    505.2      0.0
+      u_slice3           1    494.3    494.3    494.3      0.0
+
+      partition   clock pin   view latency   at flops against mean
+      u_cmpl          209.9          292.8      502.7          7.0
 
 Every failing endpoint is launched by bit 7 or 8 of the context hub's
 header bank, which stands behind a clock gate on the ``hub_gates`` branch,

@@ -528,3 +528,25 @@ beside this table.
      - 9
      - -
      - r16_rebuild_and_reset
+   * - 16
+     - 345387a
+     - ``ddp_top``
+     - global route, on both partitions' final views
+     - 1.1
+     - 0.0
+     - 15.8
+     - 0
+     - -
+     - -
+     - r16_rebuild_and_reset
+   * - 16
+     - 345387a
+     - ``ddp_top``
+     - routed, extracted before the edge repair (own probe, register endpoints only)
+     - -26.1
+     - -110.6
+     - -
+     - 0
+     - 8
+     - -
+     - r16_rebuild_and_reset

@@ -51,7 +51,7 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
   $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 
-.PHONY: all abstract synth floorplan place cts route edges finish eco timing congestion image final_image clock_cts clock_final clean
+.PHONY: all abstract synth floorplan place cts route edges finish eco timing congestion image final_image clock_cts clock_final paths_final clean
 all: timing congestion image clock_cts clock_final
 
 # Partition databases: the last stage that the partition flow copied out.
@@ -194,6 +194,11 @@ clock_cts: cts
 clock_final: finish
 	$(orfs) run RUN_SCRIPT=$(CURDIR)/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  CLOCK_DATABASE=$(WORK)/6_final.odb CLOCK_SPEF=$(WORK)/6_final.spef CLOCK_REPORT=$(WORK)/clock_final.rpt
+
+# Failing endpoints of the finished top, extracted (paths.tcl)
+paths_final: finish
+	$(orfs) run RUN_SCRIPT=$(CURDIR)/paths.tcl RUN_LOG_NAME_STEM=6_paths \
+	  PATHS_DATABASE=$(WORK)/6_final.odb PATHS_SPEF=$(WORK)/6_final.spef
 
 # Setup paths of the placed design in the functional mode, at the slow corner
 timing: place
