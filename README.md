@@ -59,7 +59,7 @@ endpoint and +2.4 ps at global route (run 12: -7.7 ps), with hold +10.1 ps.
 Its detailed route had come down to 7 violations after about 3 h on 4
 threads when this was written and had not ended, so its extracted setup,
 the figure that run 12 missed by 64.7 ps, is still unmeasured.
-`u_cmpl` was routed again for the whole session (8 threads) and had not
+`u_cmpl` was routed again through the rest of the run (8 threads) and had not
 finished when the figures here were written.
 
 Run 13 (runs/r13_a1_slice_eco.rst) also made the A1 overlap trim fit the slice's
