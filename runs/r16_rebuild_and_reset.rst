@@ -234,5 +234,12 @@ from 448.8 to 490.0 ps, and the hub's and the band's flops now arrive
 measured shift of ``hub_flops`` (-63 ps in ``TOP_CLOCK_OFFSETS``) overshoots
 on this tree, as the strip's had on run 15's. The probe's 106 port
 endpoints at the fast corner (worst -12.0 ps hold at ``ctx_req_data[126]``)
-are not judged, as above. The top was not signed off: its route repair
-and finish were running when this record was written.
+are not judged, as above.
+
+With the ``edges`` stage (commit 4295832) the same top's 8 nets were routed
+again with 0 router violations in 31.5 min on 8 threads, and the finish ran
+again on that database. Routed and extracted (``paths_final``): 11 failing
+register endpoints (TNS -106.7 ps), worst -25.8 ps from
+``u_ctx_hub.u_header.data[8]`` to ``u_ctx_hub.marker_done``, no hold miss at
+the fast corner among registers, 104 port endpoints not judged. The top was
+not signed off: no ``signoff run`` was made on it.

@@ -550,3 +550,14 @@ beside this table.
      - 8
      - -
      - r16_rebuild_and_reset
+   * - 16
+     - 4295832
+     - ``ddp_top``
+     - edge repair stage, finish, extracted (own probe, register endpoints only)
+     - -25.8
+     - -106.7
+     - -
+     - 0
+     - 0
+     - -
+     - r16_rebuild_and_reset

@@ -12,7 +12,7 @@ level with four hardened slices (128 flows each) and a completion partition,
 ![Routed top with its partitions](runs/ddp_top_layout.png)
 
 The picture shows the routed top of run 16 (on both signed-off partitions'
-final views, before its edge repair stage; not signed off) with the
+final views, after its edge repair stage; not signed off) with the
 partitions' own layouts merged, drawn from its GDS by
 scripts/layout_picture.py (signal metals M2 to M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
 `u_slice1` at the inner corner, `u_slice2` and `u_slice3` under the notch, and
@@ -137,8 +137,10 @@ the same class, and routed and extracted 12 register endpoints fail (TNS
 -110.6 ps, worst -26.1 ps), every one launched from the context hub's header
 bank on the gates' branch and captured on the hub's flops, which arrive
 24 ps before the other branches (port registers 26.9 ps from their mean,
-own bound 30 ps). Its edge repair and finish were running when this was
-written; it was not signed off.
+own bound 30 ps). Its `edges` stage then routed the 8 nets again with 0
+violations (31.5 min on 8 threads), and after the finish 11 register
+endpoints fail (TNS -106.7 ps, worst -25.8 ps). It was not signed off (no
+`signoff run` on it).
 
 CI failed on run 11's last commit in the top's early check (a false path to
 scan pins that the synthesized netlist does not have yet, fixed in commit
@@ -222,8 +224,7 @@ put the reset into `u_ctx_port` on its worst path (-120.0 ps).
   no longer fails, with the reset's last stage in copies. The top's route
   ends at 8 or 9 violations on M6 at the facing edges of `u_slice0` and
   `u_slice1` (x 87.5 and 97.5 um, y 286 to 312 um), which the new `edges`
-  stage cleared on the dev top; on the top of the final views it was still
-  running at this commit.
+  stage cleared on both run 16 tops.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
