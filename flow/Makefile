@@ -132,8 +132,9 @@ $(1)-$(2): $(1)-$(4)
 endef
 $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco,base,finish,$(eco_script))))
 # Nets whose wires the global router cannot turn into routes when the second
-# pass opens (RSZ-0074, see common/eco2.tcl)
-ddp_cmpl_eco_unread_nets := _21631_
+# pass opens (RSZ-0074, see common/eco2.tcl). None is listed for the current
+# netlists; a net name holds for one netlist only.
+ddp_cmpl_eco_unread_nets :=
 $(foreach level,$(LEVELS),$(eval $(call eco_rule,$(level),eco2,eco,eco,$(eco2_script),\
   $(if $($(level)_eco_unread_nets),ECO_UNREAD_NETS="$($(level)_eco_unread_nets)"))))
 

@@ -107,6 +107,10 @@ module ddp_cmpl (
       wire         head_valid;
       wire [117:0] head_word;
       wire         head_command;
+      wire         next_valid;
+      wire [117:0] next_word;
+      wire         next_command;
+      wire         next_offer;
       wire         hold_push;
       wire         hold_room;
       wire [89:0]  hold_word;
@@ -126,14 +130,21 @@ module ddp_cmpl (
         .cmd_ready  (cmd_ready[s]),
         .head_valid (head_valid),
         .head_word  (head_word),
-        .pop        (dma_grant[s] | hold_push)
+        .next_valid (next_valid),
+        .next_word  (next_word),
+        .pop        (dma_grant[s] | hold_push),
+        .pop_next   (dma_grant[s] & hold_push)
       );
 
-      // Commands go to dma_, everything else leaves at once for the hold FIFO
+      // Commands go to dma_, everything else leaves at once for the hold FIFO.
+      // A command right behind a leaving record is offered in the same cycle,
+      // since the record takes the pending count before the command's grant.
       assign head_command = head_word[117:116] == 2'b00;
-      assign dma_request[s] = head_valid & head_command & dma_room;
+      assign next_command = next_word[117:116] == 2'b00;
       assign hold_push = head_valid & ~head_command & hold_room;
-      assign command_flat[s*116 +: 116] = head_word[115:0];
+      assign next_offer = hold_push & next_valid & next_command;
+      assign dma_request[s] = (head_valid & head_command | next_offer) & dma_room;
+      assign command_flat[s*116 +: 116] = head_command ? head_word[115:0] : next_word[115:0];
 
       // Exception records keep the flow index in another field
       assign hold_word[89:88] = head_word[117:116];

@@ -8,7 +8,10 @@ module ddp_cmpl_infifo (
   output reg     cmd_ready,
   output         head_valid,
   output [117:0] head_word,
-  input          pop
+  output         next_valid,
+  output [117:0] next_word,
+  input          pop,
+  input          pop_next
 );
 
   reg         in_valid;
@@ -23,7 +26,8 @@ module ddp_cmpl_infifo (
   wire        entry1_clk;
   wire        fifo_empty;
   wire        fifo_full;
-  wire        direct;
+  wire [1:0]  entry_pops;
+  wire        in_taken;
   wire        push;
   wire        in_stay;
   wire [2:0]  next_total;
@@ -41,15 +45,20 @@ module ddp_cmpl_infifo (
   end
 
   // The input register is the head while the FIFO is empty, which keeps the
-  // path from the pins to dma_ at two cycles.
+  // path from the pins to dma_ at two cycles. The word behind the head can
+  // leave in the same cycle, so that a record at the head does not cost its
+  // slice the command offer behind it.
   assign fifo_empty = count == 2'd0;
   assign fifo_full = count == 2'd2;
-  assign direct = pop & fifo_empty;
-  assign push = in_valid & ~direct & ~fifo_full;
-  assign in_stay = in_valid & ~direct & fifo_full;
+  assign entry_pops = fifo_empty ? 2'd0 : {1'b0, pop} + {1'b0, pop_next & fifo_full};
+  assign in_taken = fifo_empty ? pop : pop_next & ~fifo_full;
+  assign push = in_valid & ~in_taken & ~fifo_full;
+  assign in_stay = in_valid & ~in_taken & fifo_full;
 
   assign head_valid = in_valid | ~fifo_empty;
   assign head_word = fifo_empty ? in_word : (read_select ? entry1 : entry0);
+  assign next_valid = fifo_full | (~fifo_empty & in_valid);
+  assign next_word = fifo_full ? (read_select ? entry0 : entry1) : in_word;
 
   // FIFO entries
   ddp_clock_gate u_entry0_gate (
@@ -76,7 +85,7 @@ module ddp_cmpl_infifo (
 
   // Assume a transfer whenever ready is high, so the pin's valid is not
   // needed to compute the next ready.
-  assign next_total = {1'b0, count} + {2'b0, in_valid} + {2'b0, cmd_ready} - {2'b0, pop};
+  assign next_total = {1'b0, count} + {2'b0, in_valid} + {2'b0, cmd_ready} - {2'b0, pop} - {2'b0, pop_next};
 
   always @(posedge clk) begin
     if (!rst_n) begin
@@ -87,9 +96,9 @@ module ddp_cmpl_infifo (
       cmd_ready <= 1'b0;
     end else begin
       in_valid <= (cmd_valid & cmd_ready) | in_stay;
-      count <= count + {1'b0, push} - {1'b0, pop & ~fifo_empty};
+      count <= count + {1'b0, push} - entry_pops;
       write_select <= write_select ^ push;
-      read_select <= read_select ^ (pop & ~fifo_empty);
+      read_select <= read_select ^ entry_pops[0];
       cmd_ready <= next_total < 3'd3;
     end
   end

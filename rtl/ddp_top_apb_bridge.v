@@ -43,9 +43,11 @@ module ddp_top_apb_bridge (
   // which also covers a request cut short by presetn.
   assign start = apb_psel & ~ready & ~pending & core_active & ~ack_synced;
 
-  // End at once with an error while the clk domain is in reset
-  assign refuse = ~core_active & ((apb_psel & ~ready) | pending);
-  assign finish = pending & core_active & ack_synced;
+  // End an access at once with an error while the clk domain is seen in
+  // reset. A request already made waits for the acknowledge, which tells
+  // whether the clk side performed or refused it.
+  assign refuse = apb_psel & ~ready & ~pending & ~core_active;
+  assign finish = pending & ack_synced;
 
   always @(posedge pclk) begin
     if (!rst_n) begin
@@ -54,7 +56,7 @@ module ddp_top_apb_bridge (
       error <= 1'b0;
       rdata <= 32'd0;
     end else begin
-      pending <= start | (pending & ~refuse & ~finish);
+      pending <= start | (pending & ~finish);
       ready <= refuse | finish;
       error <= refuse | (finish & response_error);
       if (refuse | finish)

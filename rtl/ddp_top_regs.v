@@ -35,7 +35,6 @@ module ddp_top_regs (
   localparam [11:0] ADDR_EXC_COUNT5 = 12'h020;
   localparam [31:0] ID_VALUE = 32'h4444_5000;
 
-  reg         armed;
   reg         ack_q;
   wire [31:0] rdata;
   wire        error;
@@ -52,6 +51,7 @@ module ddp_top_regs (
 
   wire        request_synced;
   wire        perform;
+  wire        refusal;
   wire        write;
   wire        read;
   wire [8:0]  select;
@@ -73,23 +73,21 @@ module ddp_top_regs (
     .q   (request_synced)
   );
 
-  // Perform a request once, and after a reset only once it was seen low
-  assign perform = request_synced & armed & ~ack_q;
+  // Perform a request once. A request seen during a reset is refused with
+  // an acknowledge of its own, so the bridge reports what this side did, and
+  // a request left over from before the reset is never performed after it.
+  assign perform = request_synced & ~ack_q & rst_n;
+  assign refusal = request_synced & ~ack_q & ~rst_n;
   assign write = perform & request_write;
   assign read = perform & ~request_write;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      armed <= 1'b0;
+    if (!rst_n)
+      ack_q <= request_synced;
+    else if (perform)
+      ack_q <= 1'b1;
+    else if (!request_synced)
       ack_q <= 1'b0;
-    end else begin
-      if (!request_synced)
-        armed <= 1'b1;
-      if (perform)
-        ack_q <= 1'b1;
-      else if (!request_synced)
-        ack_q <= 1'b0;
-    end
   end
 
   // Decode the address
@@ -117,11 +115,11 @@ module ddp_top_regs (
                    | ({32{select[7]}} & count4)
                    | ({32{select[8]}} & count5);
 
-  // Hold the response in a gated bank, loaded by each request and by reset.
-  // Held by a multiplexer, each bit's loop ran through the wire to the APB
-  // bridge and missed setup by 129.7 ps (run 10b).
-  assign response_load = perform | ~rst_n;
-  assign response_next = rst_n ? {~(|select), read ? read_data : 32'd0} : 33'd0;
+  // Hold the response in a gated bank, loaded as the acknowledge rises and
+  // kept through a reset. Held by a multiplexer, each bit's loop ran through
+  // the wire to the APB bridge and missed setup by 129.7 ps (run 10b).
+  assign response_load = perform | refusal;
+  assign response_next = {refusal | ~(|select), read ? read_data : 32'd0};
 
   ddp_top_bank #(.WIDTH(33)) u_response (
     .clk     (clk),

@@ -21,6 +21,7 @@ module ddp_top_reset_sync #(
   reg async_stage1;
   reg async_stage2;
   reg sync_stage1;
+  reg sync_stage2;
 
   // Assert at once, release on the clock
   always @(posedge clk or negedge rst_n_in) begin
@@ -35,8 +36,15 @@ module ddp_top_reset_sync #(
 
   // Delay the assertion by two plain flops so that the synchronous resets
   // downstream see it on a clock edge, never as an asynchronous event.
-  always @(posedge clk)
+  always @(posedge clk) begin
     sync_stage1 <= async_stage2;
+    sync_stage2 <= sync_stage1;
+  end
+
+  // Hold the copies low for three edges at least, so that the top is still
+  // in reset at the first edge at which the partitions' own synchronizers
+  // reset them, also after a pulse of rst_n shorter than a cycle.
+  wire sync_held = sync_stage1 & sync_stage2;
 
   genvar copy;
   generate
@@ -45,7 +53,7 @@ module ddp_top_reset_sync #(
 
       (* keep *)
       always @(posedge clk)
-        sync_stage2 <= sync_stage1;
+        sync_stage2 <= sync_held;
 
       assign rst_n_out[copy] = test_mode ? rst_n_in : sync_stage2;
     end
