@@ -438,10 +438,10 @@ left out of the scan chains. The functional flops take a synchronous reset.
        core in reset
      - about four ``clk`` and four ``pclk`` cycles after ``rst_n`` rises
 
-The descriptor and context ports can still take a transfer at the first three
-rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and ``cpl_`` at the
-first five. The core reset then discards everything that the block holds,
-those transfers included.
+The descriptor ports, ``ctx_req`` and ``ctx_rsp`` can still transfer at the
+first three rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and
+``cpl_`` at the first five. The core reset then discards everything that
+the block holds, those transfers included.
 
 The constraints give each reset pin the clock of its domain with no input
 delay and bound it to one ``clk`` period from the pin to the synchronizer,

@@ -177,7 +177,9 @@ raises valid, it keeps valid high and the data stable until the transfer. The
 receiver may raise or lower ready at any time. The block keeps the sender rule
 on all of its outputs. Only a core reset lowers ``dma_valid``, ``cpl_valid``
 and ``ctx_rsp_valid`` without a transfer, and the words they offered are then
-lost.
+lost. Your senders may likewise lower ``dsc0_valid``, ``dsc1_valid`` and
+``ctx_req_valid`` without a transfer from the fall of ``rst_n`` until the
+port's ready rises again after the reset.
 
 The data outputs (``dma_data``, ``cpl_data``, ``ctx_rsp_data``) carry no
 meaning while their valid is low, nor ``apb_prdata`` and ``apb_pslverr`` while
@@ -234,8 +236,9 @@ Each slot has a valid bit and the offsets ``first`` and ``last`` (inclusive) of
 a received interval above ``rcv_nxt``. Valid slots never overlap or touch each
 other or ``rcv_nxt``, and the slots are not kept in order. A load sets the
 window base and clears the interval list. The window does not slide. Once
-``rcv_nxt`` reaches 32,768 every further segment of the flow is out of window
-until you load the flow again with a new base.
+``rcv_nxt`` reaches 32,768 every further segment of the flow ends in an
+exception (code 3 unless checks 1 to 3 give another) until you load the flow
+again with a new base.
 
 Checks
 ------
@@ -411,17 +414,21 @@ Releases are coalesced. While a flow's last release record still waits in the
 completion queue of its slice, a new release of the flow overwrites the
 sequence number of that record instead of adding one. The record is closed,
 and a later release starts a new record, when the record is read from the
-queue for sending, when an exception record of the flow is queued, or when
-the flow is evicted. You can therefore check the records of one flow as
-follows. Take the flow's releases and exceptions in the order in which its
-slice produced them, and split the releases into runs at every exception and
-evict. The flow's records on ``cpl_`` are then, in order, a subsequence of the
-releases that contains the last release of every run, with each exception in
-its place. The order between records of different flows is free.
+queue for sending, when an exception record of the flow is queued, or when the
+flow is evicted. At most six words of a slice have been read from its queue
+and not yet transferred on ``cpl_``. Four of them can be in the queue's
+prefetch buffer or on their way into it, and two in the ``cpl_`` port register
+and its skid entry, which the slices share. You can therefore check the
+records of one flow as follows. Take the flow's releases and exceptions in the
+order in which its slice produced them, and split the releases into runs at
+every exception and evict. The flow's records on ``cpl_`` are then, in order,
+a subsequence of the releases that contains the last release of every run,
+with each exception in its place. The order between records of different flows
+is free.
 
 A record never leaves before its commands. Every release or exception record
-leaves on ``cpl_`` only after every placement command that its slice produced
-before it has been accepted on ``dma_``.
+is transferred on ``cpl_`` only at a later ``clk`` edge than the acceptance on
+``dma_`` of every placement command that its slice produced before it.
 
 A lost record word takes the place of exactly one queued word. When the second
 word of an exception is lost, the lost word still follows the first word
@@ -722,24 +729,28 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Each
 may be asserted asynchronously and is released through a synchronizer in its
-own domain. After power-up you must apply both.
+own domain. After power-up you must apply both, and hold ``presetn`` low until
+``pclk`` has given three rising edges. The bridge takes ``presetn`` only on
+``pclk`` edges, so its outputs, ``apb_pready`` included, keep their power-up
+values until the third of these edges. ``pclk`` may stop while no access is
+in progress.
 
 Core reset
 ----------
 
 ``rst_n`` reaches the logic through the top's synchronizer and then through a
 second one in each partition, so the block enters reset in two steps. The
-descriptor and context ports can still take a transfer at the first three
-rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and ``cpl_`` at the
-first five. From then on, while the core is in reset, no port accepts a
+descriptor ports, ``ctx_req`` and ``ctx_rsp`` can still transfer at the first
+three rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and ``cpl_`` at
+the first five. From then on, while the core is in reset, no port accepts a
 transfer and no output is valid. ``dsc0_ready``, ``dsc1_ready`` and
 ``ctx_req_ready`` are low, and ``dma_valid``, ``cpl_valid`` and
 ``ctx_rsp_valid`` are low. A core reset discards every descriptor, command,
 record and context request in the block, including those taken at the first
-edges above. A context request in progress gets no response. Every flow becomes
-not resident and not in error. The SRAMs keep their contents, but nothing
-stored in them is used until the flow is loaded again. The registers take their
-reset values.
+edges above, and drops every armed injection. A context request in progress
+gets no response. Every flow becomes not resident and not in error. The SRAMs
+keep their contents, but nothing stored in them is used until the flow is
+loaded again. The registers take their reset values.
 
 After ``rst_n`` is released, ``dsc0_ready``, ``dsc1_ready`` and
 ``ctx_req_ready`` stay low until every part of the block has left reset, and
@@ -891,9 +902,11 @@ must average at most two such words each to keep the rate.
 
 The rate is that of a source that keeps a schedule of one descriptor every two
 cycles and sends back to back to catch up after ``ready`` was low, as a parser
-with its own descriptor queue does. With random handles on both ports such a
-source falls at most five slots behind its schedule (seeds 1 to 12 of the
-bench's workload). A source that drops a slot
-whenever ``ready`` is low gets between 593 and 595 Mpps, because two
-descriptors in a row from both ports to one slice wait for its holding
-registers.
+with its own descriptor queue does. A source is k slots behind when k of the
+descriptors due by the end of a slot have not been accepted. With random
+handles on both ports such a source falls at most five slots behind its
+schedule (seeds 1 to 12 of the bench's workload). A dropping source instead
+offers each descriptor at the start of its slot and holds it until it is
+taken, and a slot that starts while it still waits is lost. It gets between
+593 and 595 Mpps, because two descriptors in a row from both ports to one
+slice wait for its holding registers.
