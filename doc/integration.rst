@@ -382,12 +382,14 @@ are held stable meanwhile and cross without a synchronizer.
        synchronized request
    * - ``u_regs.rdata``, ``u_regs.error``
      - ``pclk``
-     - held from the acknowledge until the request falls, read after the
-       synchronized acknowledge
+     - loaded as the acknowledge rises and held until the next
+       acknowledge, also through a core reset, read after the synchronized
+       acknowledge
    * - ``u_core_reset_sync.sync_copy[0].sync_stage2`` (core reset state)
      - ``pclk``
-     - ``u_core_state_sync``, which asserts at once and releases on
-       ``pclk``
+     - ``u_core_state_sync``, a ``ddp_reset_sync`` whose output falls at the
+       second ``pclk`` edge after its input falls and rises at the fourth
+       edge after it rises
 
 The constraints bound each path between the two clocks to one ``clk``
 period (833 ps) without clock latency and drop its hold check. The held buses
@@ -406,10 +408,13 @@ are active low and may be asserted asynchronously. After power-up you must
 apply both. A reset of one domain alone leaves the other untouched (the
 interface, section Resets).
 
-Each reset passes a ``ddp_reset_sync`` in its own domain. Its first two
-flops assert asynchronously and release on the clock, and two plain flops
-follow, so the logic behind it sees the assertion on a clock edge as well as
-the release. Only those first two flops reset asynchronously, and they are
+Each reset passes a synchronizer in its own domain. Its first two flops
+assert asynchronously and release on the clock, and two plain flops follow,
+so the logic behind it sees the assertion on a clock edge as well as the
+release. The top's core synchronizer (``ddp_top_reset_sync``) keeps its
+output low for three ``clk`` edges at least, so the top is still in reset at
+the first edge at which the partitions' own synchronizers reset them, also
+after an ``rst_n`` pulse shorter than one cycle. Only those first two flops reset asynchronously, and they are
 left out of the scan chains. The functional flops take a synchronous reset.
 
 .. list-table::
@@ -425,7 +430,7 @@ left out of the scan chains. The functional flops take a synchronous reset.
        partition
      - top two ``clk`` cycles after ``rst_n`` falls, partitions two cycles
        later
-     - top four and partitions eight cycles after ``rst_n`` rises, port
+     - top five and partitions nine cycles after ``rst_n`` rises, port
        readies within 12 cycles after ``rst_n`` is first sampled high
    * - ``presetn``
      - ``u_apb_reset_sync``
@@ -434,9 +439,11 @@ left out of the scan chains. The functional flops take a synchronous reset.
        access from the fifth
    * - core reset state in ``pclk``
      - ``u_core_state_sync``
-     - each access ends with ``apb_pslverr`` while the bridge sees the
-       core in reset
-     - about four ``clk`` and four ``pclk`` cycles after ``rst_n`` rises
+     - from the second ``pclk`` edge after the top enters reset, the
+       bridge refuses every access that it has not passed to the ``clk``
+       side
+     - at the fourth ``pclk`` edge after the top leaves reset, which is
+       five ``clk`` cycles after ``rst_n`` rises
 
 The descriptor ports, ``ctx_req`` and ``ctx_rsp`` can still transfer at the
 first three rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and

@@ -739,7 +739,8 @@ Core reset
 ----------
 
 ``rst_n`` reaches the logic through the top's synchronizer and then through a
-second one in each partition, so the block enters reset in two steps. The
+second one in each partition, so the block enters reset in two steps. A pulse
+of ``rst_n`` of any width resets the whole block. The
 descriptor ports, ``ctx_req`` and ``ctx_rsp`` can still transfer at the first
 three rising ``clk`` edges after ``rst_n`` falls, and ``dma_`` and ``cpl_`` at
 the first five. From then on, while the core is in reset, no port accepts a
@@ -758,15 +759,19 @@ they rise within 12 ``clk`` cycles after ``rst_n`` is first sampled high. The
 first descriptor accepted after that is checked against the cleared state, so
 a segment of a flow that was resident before the reset ends in code 1.
 
-The bridge sees the core reset through a synchronizer in ``pclk``. While it
-sees the core in reset, every access ends within two ``pclk`` cycles of the
-start of its access phase with ``apb_pslverr``, read data 0 and no effect.
-An access that is waiting when the core enters reset ends the same way, unless
-the ``clk`` side performed it just before its own reset. That access ends
-normally, and the reset then undoes a write.
+The bridge sees the core reset through a synchronizer in ``pclk``. It sees
+the core in reset from the second rising ``pclk`` edge after the second rising
+``clk`` edge after ``rst_n`` falls, and sees the end of the reset from the
+fourth rising ``pclk`` edge after the fifth rising ``clk`` edge after ``rst_n``
+rises. While it sees the core in reset, every access that it has not yet
+passed to the ``clk`` side ends within two ``pclk`` cycles of the start of its
+access phase with ``apb_pslverr``, read data 0 and no effect. An access that
+it has passed to the ``clk`` side ends as that side decided, whatever the
+timing of the reset. If the ``clk`` side performed it before its own reset,
+the access ends normally and the reset then undoes a write. Otherwise it ends
+with ``apb_pslverr``, read data 0 and no effect.
 
-The bridge sees the end of a core reset about four ``clk`` cycles and four
-``pclk`` cycles after ``rst_n`` rises. An access whose setup phase ends at one
+An access whose setup phase ends at one
 of the first four rising ``pclk`` edges after ``rst_n`` rises ends with
 ``apb_pslverr``. One whose setup phase ends at the seventh edge or later is
 performed. At the fifth and sixth edges either can occur. A request left over

@@ -635,7 +635,9 @@ bits 117:116. A grant needs a free skid entry at the ``dma_`` port register.
 
 A completion update, exception record or evict marker at the head leaves the
 FIFO at once, without taking a ``dma_`` cycle, into a hold FIFO of three
-entries. Each entry notes how many commands of its slice were granted and not
+entries. When the word behind it is a placement command, that command is
+offered to the ``dma_`` arbiter in the same cycle, so a record never costs its
+slice a command offer. The record takes its count before that command's grant. Each entry notes how many commands of its slice were granted and not
 yet seen accepted on ``dma_`` when it entered. That is at most three (the port
 register, its skid entry and one accepted command that is counted a cycle
 late). The count falls with each accepted command of the slice, and the head
@@ -1106,7 +1108,8 @@ cases (0.12%).
 The ``dma_`` port takes one command per cycle, 1,200.5 M/s. Both ports at the
 minimum frame rate need 2 x 595.2 x 1.0012 = 1,191.9 M commands/s, which is
 99.3% of the port. Completion updates and exception records take no ``dma_``
-cycle. The margin is 0.7%, so the port rate is kept only while ``dma_ready``
+cycle, because the command behind a record is offered in the cycle in which
+the record leaves its input FIFO. The margin is 0.7%, so the port rate is kept only while ``dma_ready``
 is high in at least 99.3% of the cycles.
 
 One slice alone at the port rate sends a command and an update for every

@@ -156,7 +156,7 @@ reason = "held from the request until the acknowledge returns, and read in clk o
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.rdata", "u_regs.error"]
-reason = "held in clk from the acknowledge onwards, and taken in pclk only after the synchronized acknowledge"
+reason = "loaded in clk only as the acknowledge rises, for a performed or a refused request, and held until the next acknowledge, also through a core reset; taken in pclk only after the synchronized acknowledge"
 
 # Resets
 [[crossing]]
@@ -175,7 +175,7 @@ reason = "asynchronous APB reset into u_apb_reset_sync, released on pclk"
 scheme = "reset"
 from = ["u_core_reset_sync.sync_copy[0].sync_stage2"]
 modes = ["func"]
-reason = "core reset state carried into pclk by u_core_state_sync, which asserts at once and releases on pclk"
+reason = "core reset state carried into pclk by u_core_state_sync, a ddp_reset_sync whose first two flops take it asynchronously and whose output falls two pclk edges after it and rises four edges after it; the bridge only uses it to refuse accesses that it has not passed to clk"
 
 # Constant partition outputs
 [[crossing]]
