@@ -54,7 +54,7 @@
       "+test=latency",
       "+test=one_slice",
       "+test=stalls",
-      "+test=core_reset",
+      "+test=core_reset,apb_core_reset,short_reset",
       "+test=apb_reset",
       "+test=evict",
       "+test=ecc",

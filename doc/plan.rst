@@ -1628,19 +1628,26 @@ Verification
 ============
 
 The reference model and the top-level testbench are written from this
-specification by someone other than the RTL's author. The bench runs are the
-following.
+specification by someone other than the RTL's author. The bench's tests are
+the following. A run can name several tests separated by commas, and each
+test after the first starts from a core reset. The run
+``core_reset,apb_core_reset,short_reset`` holds three of them, because the
+sign-off command allows twelve runs and the A1 bench adds one of its own.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 84
 
-   * - Run
+   * - Test
      - Covers
    * - workload
      - both ports at one segment every two cycles, random handles over all
        four slices, in-order and out-of-order segments, prints
-       ``FIGURE port_mpps`` for the lower port
+       ``FIGURE port_mpps`` for the lower port. Then 6-byte in-order segments
+       of 32 flows, eight in each slice, at 595.2 Mpps from a source that
+       catches up and from one that drops slots, and at 600.2 Mpps, which
+       print ``frame_backlog_slots``, ``frame_dropping_mpps``,
+       ``frame_backlog_600_slots`` and ``frame_600_mpps``
    * - latency
      - no contention, prints ``FIGURE latency_cycles``, the longest time from
        acceptance to the first ``dma_valid``
@@ -1654,6 +1661,14 @@ following.
      - ``rst_n`` alone in mid-traffic, a descriptor of a formerly resident
        flow in the first cycle after, APB accesses during and right after the
        reset
+   * - apb_core_reset
+     - ``rst_n`` across ID reads and between two ``pclk`` edges before an
+       ECC_INJECT write, each access ending with ``apb_pslverr`` and no
+       effect or normally and performed
+   * - short_reset
+     - ``rst_n`` pulses shorter than one ``clk`` cycle while exceptions of
+       codes 1, 4 and 5 arrive on both ports, the counters and STATUS at 0
+       afterwards, and no output from before a pulse
    * - apb_reset
      - ``presetn`` alone in mid-traffic and mid-access, registers and traffic
        untouched, an access in the first cycle after

@@ -128,7 +128,7 @@
      // Process a segment in arrival order. A segment that closely follows the
 --- a/tb/ddp_tb.sv
 +++ b/tb/ddp_tb.sv
-@@ -3844,6 +3844,367 @@
+@@ -4338,6 +4338,367 @@
      evict_flow(waiting);
    endtask
  
@@ -496,19 +496,19 @@
    initial begin
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
-@@ -3976,6 +4337,7 @@
-       "stalls": run_stalls();
-       "core_reset": run_core_reset();
-       "apb_reset": run_apb_reset();
-+      "overflow": run_overflow();
-       "evict": run_evict();
-       "ecc": run_ecc();
-       "exceptions": run_exceptions();
+@@ -4483,6 +4844,7 @@
+         "stalls": run_stalls();
+         "core_reset": run_core_reset();
+         "apb_reset": run_apb_reset();
++        "overflow": run_overflow();
+         "evict": run_evict();
+         "ecc": run_ecc();
+         "exceptions": run_exceptions();
 --- a/design.json
 +++ b/design.json
 @@ -56,6 +56,7 @@
        "+test=stalls",
-       "+test=core_reset",
+       "+test=core_reset,apb_core_reset,short_reset",
        "+test=apb_reset",
 +      "+test=overflow",
        "+test=evict",

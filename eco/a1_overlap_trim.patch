@@ -182,13 +182,14 @@
          result.command[result.count] = command_word(host, s.pb + 32'(command_first - first),
 --- a/tb/ddp_tb.sv
 +++ b/tb/ddp_tb.sv
-@@ -3981,11 +3981,366 @@
-       "exceptions": run_exceptions();
-       "tag_wrap": run_tag_wrap();
-       "test_mode": run_test_mode();
-+      "trim": run_trim();
-       default: error({"unknown test ", test_name});
-     endcase
+@@ -4490,12 +4490,367 @@
+         "test_mode": run_test_mode();
+         "apb_core_reset": run_apb_core_reset();
+         "short_reset": run_short_reset();
++        "trim": run_trim();
+         default: error({"unknown test ", tests[part]});
+       endcase
+     end
      finish_run();
    end
  

@@ -19,6 +19,14 @@ module ddp_tb;
   localparam int LATENCY_MAX = 14;
   localparam int BACKLOG_MAX = 5;
 
+  // Minimum-size segment runs. One slot in FRAME_SLOT_GAP stays empty for
+  // 595.2 Mpps.
+  localparam int FRAME_SLOTS = 12000;
+  localparam int FRAME_SLOTS_600 = 6000;
+  localparam int FRAME_SLOT_GAP = 120;
+  localparam int FRAME_BACKLOG_MAX = 8;
+  localparam real FRAME_DROPPING_MPPS_MIN = 593.0;
+
   localparam bit [1:0] REQUEST_LOAD = 2'd0;
   localparam bit [1:0] REQUEST_EVICT = 2'd1;
   localparam bit [1:0] REQUEST_RAW = 2'd2;
@@ -74,6 +82,7 @@ module ddp_tb;
 
   // Run options
   string test_name;
+  string tests [$];
   int seed;
   real period_ns;
   int holes;
@@ -200,6 +209,13 @@ module ddp_tb;
   bit schedule;
   longint generate_due [2];
   longint backlog_most [2];
+  bit dropping;
+  int slot_gap;
+  longint slot_base;
+  longint slot_count;
+  longint slot_accepted [2];
+  longint slots_behind_most [2];
+  longint slots_lost [2];
   int idle_permille;
   longint generate_limit [2];
   int exception_permille;
@@ -614,18 +630,23 @@ module ddp_tb;
   // Check the port readies after rst_n rises. They stay low until the
   // partitions leave reset, eight clk edges after rst_n is first sampled
   // high, and rise within 12 cycles. The test-mode bypass has no such delay.
+  // A reset shorter than three cycles releases before the third edge after
+  // its fall, at which the ports may still take a transfer, so the check
+  // starts after that edge.
   int release_edges;
+  int reset_edges = 0;
   bit [2:0] ready_seen;
 
   always @(posedge clk) begin
     if (!rst_n) begin
+      reset_edges = release_edges > 0 ? 1 : reset_edges + 1;
       release_edges = 0;
       ready_seen = 0;
     end else if (test_mode) begin
       release_edges = 13;
     end else if (release_edges < 13) begin
       release_edges++;
-      if (release_edges <= 8 && (dsc_ready != 0 || ctx_req_ready))
+      if (release_edges <= 8 && reset_edges + release_edges > 3 && (dsc_ready != 0 || ctx_req_ready))
         error($sformatf("port ready high %0d clk edges after rst_n rose (dsc %b, ctx_req %b)", release_edges,
                         dsc_ready, ctx_req_ready));
       ready_seen |= {ctx_req_ready, dsc_ready};
@@ -648,6 +669,50 @@ module ddp_tb;
     held_dma_data = dma_data;
     held_cpl_data = cpl_data;
     held_rsp_data = ctx_rsp_data;
+  endfunction
+
+  // Follow the slot schedule of a source. Slots are generate_spacing cycles
+  // long from slot_base, and every slot_gap-th slot carries no descriptor.
+  function automatic bit slot_open(longint at);
+    longint slot;
+    if (at < slot_base || (at - slot_base) % generate_spacing != 0)
+      return 0;
+    slot = (at - slot_base) / generate_spacing;
+    return slot_gap == 0 || slot % slot_gap != slot_gap - 1;
+  endfunction
+
+  function automatic longint next_slot(longint due);
+    due += generate_spacing;
+    if (!slot_open(due))
+      due += generate_spacing;
+    return due;
+  endfunction
+
+  function automatic bit source_due(int port);
+    if (dropping)
+      return slot_open(cycle + 1);
+    if (schedule)
+      return cycle + 1 >= generate_due[port];
+    return cycle + 1 >= last_accept[port] + generate_spacing;
+  endfunction
+
+  // Count at the end of each slot the descriptors due by then that are not
+  // yet accepted
+  function automatic void count_behind();
+    longint ended;
+    longint due;
+    longint behind;
+    if (cycle < slot_base || (cycle - slot_base) % generate_spacing != generate_spacing - 1)
+      return;
+    ended = (cycle - slot_base) / generate_spacing + 1;
+    due = ended - (slot_gap > 0 ? ended / slot_gap : 0);
+    if (due > slot_count)
+      due = slot_count;
+    for (int port = 0; port < 2; port++) begin
+      behind = due - (accepted[port] - slot_accepted[port]);
+      if (generate_on[port] && behind > slots_behind_most[port])
+        slots_behind_most[port] = behind;
+    end
   endfunction
 
   // Handle transfers, drivers and responders
@@ -707,7 +772,7 @@ module ddp_tb;
           if (schedule && generate_on[port]) begin
             if ((cycle - generate_due[port]) / generate_spacing > backlog_most[port])
               backlog_most[port] = (cycle - generate_due[port]) / generate_spacing;
-            generate_due[port] += generate_spacing;
+            generate_due[port] = next_slot(generate_due[port]);
           end
         end
         if (dsc_fire[port] || !dsc_valid[port]) begin
@@ -719,8 +784,7 @@ module ddp_tb;
               item = dsc_items[port].pop_front();
               ready_to_send = 1;
             end
-          end else if (generate_on[port] && accepted[port] < generate_limit[port] &&
-                       cycle + 1 >= (schedule ? generate_due[port] : last_accept[port] + generate_spacing) &&
+          end else if (generate_on[port] && accepted[port] < generate_limit[port] && source_due(port) &&
                        random_below(1000) >= idle_permille) begin
             ready_to_send = generate_segment(port, item);
           end
@@ -732,8 +796,13 @@ module ddp_tb;
           end else begin
             dsc_valid[port] <= 0;
           end
+        end else if (dropping && generate_on[port] && accepted[port] < generate_limit[port] &&
+                     slot_open(cycle + 1)) begin
+          slots_lost[port]++;
         end
       end
+      if (schedule)
+        count_behind();
 
       // accept and present request words
       if (request_fire) begin
@@ -987,6 +1056,11 @@ module ddp_tb;
     generate_spacing = spacing;
     generate_due = '{cycle + 1, cycle + 1};
     backlog_most = '{0, 0};
+    slot_base = cycle + 1;
+    slot_count = count;
+    slot_accepted = accepted;
+    slots_behind_most = '{0, 0};
+    slots_lost = '{0, 0};
     generate_limit[0] = accepted[0] + count;
     generate_limit[1] = accepted[1] + count;
     generate_on = 2'b11;
@@ -1392,6 +1466,47 @@ module ddp_tb;
     queue_words = '{0, 0, 0, 0};
   endtask
 
+  // Split a comma-separated list of test names
+  function automatic void split_names(string list, output string names [$]);
+    int start;
+    names.delete();
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        names.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  // Start the next test of a run from a core reset, with the traffic
+  // settings at their start values
+  task automatic restart_core();
+    wait_idle();
+    check_registers();
+    note("core reset before the next test");
+    #0.3ns;
+    core_reset_start();
+    test_mode = 0;
+    set_ready(READY_DMA, READY_ALWAYS);
+    set_ready(READY_CPL, READY_ALWAYS);
+    set_ready(READY_RSP, READY_ALWAYS);
+    short_segments = 0;
+    hot_size = 0;
+    hot_step = 1;
+    exception_permille = 0;
+    fill_permille = 0;
+    skip_permille = 0;
+    idle_permille = 0;
+    schedule = 0;
+    dropping = 0;
+    slot_gap = 0;
+    wait_cycles(30);
+    #0.3ns;
+    core_reset_end();
+    core_settle();
+  endtask
+
   // Finish the run
   task automatic finish_run();
     wait_idle();
@@ -1596,6 +1711,93 @@ module ddp_tb;
     if (backlog_most[0] > BACKLOG_MAX || backlog_most[1] > BACKLOG_MAX)
       error($sformatf("a descriptor fell more than %0d slots behind its schedule", BACKLOG_MAX));
     both_ports_one_flow();
+    fork frame_rates(); join
+  endtask
+
+  // Run one kind of source on both ports for a number of descriptors
+  task automatic frame_run(bit drop, int gap, int count);
+    dropping = drop;
+    schedule = !drop;
+    slot_gap = gap;
+    start_measure(accepted[0] + 200);
+    start_traffic(2, count);
+    finish_traffic();
+    measuring = 0;
+    schedule = 0;
+    dropping = 0;
+    wait_idle();
+  endtask
+
+  // Run 6-byte segments of 32 flows, eight in each slice and each in order,
+  // on both ports with dma_ready and cpl_ready high. Every segment gives one
+  // placement command and one release.
+  task automatic frame_rates();
+    bit [8:0] handle;
+    real rate [2];
+    longint worst;
+    generate_on = 0;
+    wait_idle();
+    traffic[0].delete();
+    traffic[1].delete();
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 4; j++) begin
+      /*verilator unroll_disable*/
+      for (int slice = 0; slice < 4; slice++) begin
+        /*verilator unroll_disable*/
+        for (int port = 0; port < 2; port++) begin
+          handle = handle_of(slice, 2 * j + port);
+          evict_flow(handle);
+          load_flow(handle, random_base());
+          traffic[port].push_back(handle);
+        end
+      end
+    end
+    wait_idle();
+    short_segments = 1;
+    hot_size = 0;
+    exception_permille = 0;
+    fill_permille = 0;
+    skip_permille = 0;
+    idle_permille = 0;
+
+    // catch up at 595.2 Mpps
+    note($sformatf("minimum-size segments at 595.2 Mpps, catching-up source, %0d slots", FRAME_SLOTS));
+    frame_run(0, FRAME_SLOT_GAP, FRAME_SLOTS);
+    rate[0] = rate_mpps(0);
+    rate[1] = rate_mpps(1);
+    worst = slots_behind_most[0] > slots_behind_most[1] ? slots_behind_most[0] : slots_behind_most[1];
+    note($sformatf("port 0 %0.1f Mpps, port 1 %0.1f Mpps, at most %0d and %0d slots behind", rate[0], rate[1],
+                   slots_behind_most[0], slots_behind_most[1]));
+    $display("FIGURE frame_backlog_slots %0d", worst);
+    if (worst > FRAME_BACKLOG_MAX)
+      error($sformatf("catching-up source at 595.2 Mpps fell %0d slots behind, more than %0d", worst,
+                      FRAME_BACKLOG_MAX));
+
+    // drop slots at 595.2 Mpps
+    note($sformatf("minimum-size segments at 595.2 Mpps, dropping source, %0d descriptors", FRAME_SLOTS));
+    frame_run(1, FRAME_SLOT_GAP, FRAME_SLOTS);
+    rate[0] = rate_mpps(0);
+    rate[1] = rate_mpps(1);
+    note($sformatf("port 0 %0.1f Mpps, port 1 %0.1f Mpps, %0d and %0d slots lost", rate[0], rate[1], slots_lost[0],
+                   slots_lost[1]));
+    $display("FIGURE frame_dropping_mpps %0.1f", rate[0] < rate[1] ? rate[0] : rate[1]);
+    for (int port = 0; port < 2; port++) begin
+      if (rate[port] < FRAME_DROPPING_MPPS_MIN)
+        error($sformatf("dropping source at 595.2 Mpps gets %0.1f Mpps on port %0d, below %0.1f", rate[port], port,
+                        FRAME_DROPPING_MPPS_MIN));
+    end
+
+    // Catch up at 600.2 Mpps. Only the figures are printed, as no bound is
+    // set for this traffic at the full slot rate.
+    note($sformatf("minimum-size segments at 600.2 Mpps, catching-up source, %0d slots", FRAME_SLOTS_600));
+    frame_run(0, 0, FRAME_SLOTS_600);
+    rate[0] = rate_mpps(0);
+    rate[1] = rate_mpps(1);
+    worst = slots_behind_most[0] > slots_behind_most[1] ? slots_behind_most[0] : slots_behind_most[1];
+    note($sformatf("port 0 %0.1f Mpps, port 1 %0.1f Mpps, at most %0d and %0d slots behind", rate[0], rate[1],
+                   slots_behind_most[0], slots_behind_most[1]));
+    $display("FIGURE frame_backlog_600_slots %0d", worst);
+    $display("FIGURE frame_600_mpps %0.1f", rate[0] < rate[1] ? rate[0] : rate[1]);
   endtask
 
   // Measure the latency without contention
@@ -2509,6 +2711,242 @@ module ddp_tb;
     start_recycling(5);
     finish_traffic();
     stop_recycling();
+  endtask
+
+  // Wait for the port readies and then for the APB bridge after a core reset
+  task automatic core_settle();
+    longint start;
+    start = cycle;
+    while (dsc_ready != 2'b11 || !ctx_req_ready) begin
+      @(posedge clk);
+      if (cycle - start > 40) begin
+        error("port readies not up 40 cycles after a core reset");
+        break;
+      end
+    end
+    repeat (8) @(posedge pclk);
+  endtask
+
+  // Reset the core across APB accesses. Each access must end as the clk
+  // side left it, with pslverr and no effect or normally and performed.
+  task automatic apb_core_reset_steps();
+    int refused;
+    int performed;
+    int wrong;
+
+    // Let rst_n fall 10 to 28 ns into the access phase of an ID read, after
+    // the clk side has read the register, and rise 2 to 22 cycles later.
+    note("core reset during ID reads");
+    refused = 0;
+    performed = 0;
+    wrong = 0;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 82; trial++) begin
+      bit done;
+      bit [31:0] data;
+      bit failed;
+      real fall_ns;
+      int low_cycles;
+      fall_ns = 10.0 + 0.45 * real'(trial % 41);
+      low_cycles = 2 + (5 * trial + 3 * (trial / 41)) % 21;
+      done = 0;
+      fork
+        begin
+          bit aborted;
+          int waits;
+          apb_access(0, REG_ID, 0, data, failed, aborted, waits);
+          done = 1;
+        end
+      join_none
+      wait (apb_psel && apb_penable);
+      #(fall_ns - 1.0);
+      core_reset_start();
+      #(real'(low_cycles) * period_ns);
+      core_reset_end();
+      wait (done);
+      if (failed && data == 0) begin
+        refused++;
+      end else if (!failed && data == ID_VALUE) begin
+        performed++;
+      end else begin
+        wrong++;
+        note($sformatf("read %0d, rst_n low %0.2f ns into the access for %0d cycles: pslverr %b, data %h", trial,
+                       fall_ns, low_cycles, failed, data));
+      end
+      core_settle();
+    end
+    note($sformatf("ID reads across a core reset: %0d with pslverr and 0, %0d with the ID, %0d with neither",
+                   refused, performed, wrong));
+    if (wrong > 0)
+      error($sformatf("%0d of 82 ID reads across a core reset ended with neither pslverr and 0 nor the ID", wrong));
+
+    // Pulse rst_n for 6 to 10 cycles between two rising pclk edges, and
+    // write ECC_INJECT with a setup phase that ends at the first or second
+    // rising pclk edge after rst_n rises.
+    note("core reset between two pclk edges before an ECC_INJECT write");
+    refused = 0;
+    performed = 0;
+    wrong = 0;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 40; trial++) begin
+      bit done;
+      bit failed;
+      bit read_failed;
+      bit aborted;
+      int waits;
+      bit [31:0] value;
+      bit [31:0] data;
+      int low_cycles;
+      bit second;
+      real low_ns;
+      real lead_ns;
+      low_cycles = 6 + trial % 5;
+      second = (trial / 5) % 2 == 1;
+      value = 32'(1 + trial % 31);
+      low_ns = real'(low_cycles) * period_ns;
+      lead_ns = 0.5 + (9.0 - low_ns) * real'((3 * trial) % 8) / 7.0;
+      done = 0;
+      @(posedge pclk);
+      #0.5ns;
+      if (!second) begin
+        fork
+          begin
+            bit [31:0] ignored;
+            bit cut;
+            int count;
+            apb_access(1, REG_ECC_INJECT, value, ignored, failed, cut, count);
+            done = 1;
+          end
+        join_none
+      end
+      @(posedge pclk);
+      #0.2ns;
+      if (second) begin
+        fork
+          begin
+            bit [31:0] ignored;
+            bit cut;
+            int count;
+            apb_access(1, REG_ECC_INJECT, value, ignored, failed, cut, count);
+            done = 1;
+          end
+        join_none
+      end
+      #(lead_ns - 0.2);
+      core_reset_start();
+      #(low_ns);
+      core_reset_end();
+      wait (done);
+      core_settle();
+      apb_access(0, REG_ECC_INJECT, 0, data, read_failed, aborted, waits);
+      if (read_failed)
+        error("ECC_INJECT read after a core reset ended with pslverr");
+      if (failed && data == 0) begin
+        refused++;
+      end else if (!failed && data == value) begin
+        performed++;
+      end else begin
+        wrong++;
+        note($sformatf("write %0d of %h, rst_n low %0d cycles, setup ends at pclk edge %0d after: pslverr %b, reads %h",
+                       trial, value, low_cycles, second ? 2 : 1, failed, data));
+      end
+      inject_register = data;
+    end
+    note($sformatf("ECC_INJECT writes after a core reset: %0d with pslverr and no effect, %0d performed, %0d neither",
+                   refused, performed, wrong));
+    if (wrong > 0)
+      error($sformatf("%0d of 40 ECC_INJECT writes after a core reset ended unlike what the register shows", wrong));
+  endtask
+
+  // Pulse rst_n for 1/8 to 7/8 of a cycle between two rising clk edges,
+  // while segments of codes 1, 4 and 5 arrive on both ports at full rate
+  // for every slice. The reset discards everything from before it, so the
+  // counters and STATUS must read 0 and no output may follow.
+  task automatic short_reset_steps();
+    int left;
+    note("core reset pulses shorter than one clk cycle");
+    left = 0;
+    /*verilator unroll_disable*/
+    for (int trial = 0; trial < 32; trial++) begin
+      real low_ns;
+      real lead_ns;
+      string text;
+      longint start;
+      low_ns = period_ns * (0.125 + 0.75 * real'(trial) / 31.0);
+      lead_ns = 0.01 + (period_ns - low_ns - 0.02) * real'((13 * trial) % 32) / 31.0;
+      load_traffic(0);
+
+      // queue exceptions and a context load
+      for (int k = 0; k < 200; k++) begin
+        for (int port = 0; port < 2; port++) begin
+          int pick;
+          pick = (k + port) % 3;
+          send(port, code_segment(pick == 0 ? 1 : (pick == 1 ? 4 : 5), k % 4, port, k % 90), 1);
+        end
+      end
+      wait_cycles(random_range(30, 150));
+      push_request(load_request(handle_of(trial % 4, 40), random_base(), 8'hFF));
+      wait_cycles(random_range(0, 12));
+
+      // Pulse between two edges. The bench ignores the ports for the five
+      // edges at which dma_ and cpl_ may still move, and its books are empty
+      // from then on, so any later output fails.
+      @(posedge clk);
+      #(lead_ns);
+      core_reset_start();
+      #(low_ns);
+      rst_n = 1;
+      repeat (5) @(posedge clk);
+      #0.1ns;
+      core_reset_end();
+
+      // wait for the readies, due 12 cycles after rst_n is first sampled high
+      start = reset_since + 1;
+      while (dsc_ready != 2'b11 || !ctx_req_ready) begin
+        @(posedge clk);
+        if (cycle - start > 12) begin
+          error($sformatf("port readies dsc %b ctx_req %b 12 cycles after a short core reset", dsc_ready,
+                          ctx_req_ready));
+          break;
+        end
+      end
+      repeat (8) @(posedge pclk);
+
+      // read the counters and STATUS
+      text = "";
+      /*verilator unroll_disable*/
+      for (int index = 0; index < 6; index++) begin
+        bit [11:0] address;
+        bit [31:0] data;
+        bit failed;
+        bit aborted;
+        int waits;
+        string name;
+        address = index < 5 ? REG_EXC_COUNT1 + 12'(4 * index) : REG_STATUS;
+        name = index < 5 ? $sformatf("EXC_COUNT%0d", index + 1) : "STATUS";
+        apb_access(0, address, 0, data, failed, aborted, waits);
+        if (failed)
+          text = {text, $sformatf(" %s pslverr", name)};
+        else if (data != 0)
+          text = {text, $sformatf(" %s %h", name, data)};
+      end
+      if (text != "") begin
+        left++;
+        note($sformatf("reset %0d, low %0.3f ns from %0.3f ns after a clk edge:%s", trial, low_ns, lead_ns, text));
+      end
+    end
+    note($sformatf("%0d of 32 short core resets left a counter or STATUS other than 0", left));
+    if (left > 0)
+      error($sformatf("%0d of 32 core reset pulses shorter than one cycle left exceptions from before them", left));
+
+    // End with a full core reset, so that the last register check of the
+    // run starts from the reset values.
+    #0.3ns;
+    core_reset_start();
+    wait_cycles(30);
+    #0.3ns;
+    core_reset_end();
+    core_settle();
   endtask
 
   // Evict against waiting outputs
@@ -3956,6 +4394,13 @@ module ddp_tb;
     schedule = 0;
     generate_due = '{0, 0};
     backlog_most = '{0, 0};
+    dropping = 0;
+    slot_gap = 0;
+    slot_base = 0;
+    slot_count = 0;
+    slot_accepted = '{0, 0};
+    slots_behind_most = '{0, 0};
+    slots_lost = '{0, 0};
     idle_permille = 0;
     generate_limit = '{0, 0};
     exception_permille = 0;
@@ -4025,20 +4470,29 @@ module ddp_tb;
     wait_cycles(20);
     bridge_watched = 1;
 
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "one_slice": run_one_slice();
-      "stalls": run_stalls();
-      "core_reset": run_core_reset();
-      "apb_reset": run_apb_reset();
-      "evict": run_evict();
-      "ecc": run_ecc();
-      "exceptions": run_exceptions();
-      "tag_wrap": run_tag_wrap();
-      "test_mode": run_test_mode();
-      default: error({"unknown test ", test_name});
-    endcase
+    // Run the tests of a comma-separated list in turn, each one after the
+    // first from a core reset
+    split_names(test_name, tests);
+    foreach (tests[part]) begin
+      if (part > 0)
+        restart_core();
+      case (tests[part])
+        "workload": run_workload();
+        "latency": run_latency();
+        "one_slice": run_one_slice();
+        "stalls": run_stalls();
+        "core_reset": run_core_reset();
+        "apb_reset": run_apb_reset();
+        "evict": run_evict();
+        "ecc": run_ecc();
+        "exceptions": run_exceptions();
+        "tag_wrap": run_tag_wrap();
+        "test_mode": run_test_mode();
+        "apb_core_reset": run_apb_core_reset();
+        "short_reset": run_short_reset();
+        default: error({"unknown test ", tests[part]});
+      endcase
+    end
     finish_run();
   end
 
@@ -4105,6 +4559,14 @@ module ddp_tb;
 
   task automatic run_test_mode();
     fork test_mode_steps(); join
+  endtask
+
+  task automatic run_apb_core_reset();
+    fork apb_core_reset_steps(); join
+  endtask
+
+  task automatic run_short_reset();
+    fork short_reset_steps(); join
   endtask
 
 endmodule
