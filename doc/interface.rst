@@ -211,10 +211,10 @@ Descriptor
      - reserved, ignored
 
 Each port can take one descriptor in every cycle for a short burst. A port
-keeps one holding register for each slice and one overflow register. An
-accepted descriptor goes into the holding register of its slice, or into the
-overflow register when that holding register is still occupied. The port's
-ready stays low while its overflow register is occupied. A holding register
+keeps two holding registers for each slice, in a queue, and one overflow
+register. An accepted descriptor goes into the queue of its slice, or into the
+overflow register when both of that queue's registers are still occupied. The
+port's ready stays low while its overflow register is occupied. A register
 whose descriptor is taken by the slice in the same cycle counts as free.
 Descriptors of one port for one slice are processed in the order in which they
 were accepted.

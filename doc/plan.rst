@@ -727,15 +727,20 @@ Ingress hub
 -----------
 
 Each descriptor port is captured in the cycle of its transfer into its own
-holding register for the target slice, or into the port's overflow register
-when that holding register is occupied. The port's ready is a flop that is low
-while the overflow register is occupied. The overflow register moves into its
-holding register as soon as that one is free. With one holding register per
-port and slice, a descriptor waiting for a busy slice does not block the next
-descriptor for another slice.
+queue of two holding registers for the target slice, or into the port's
+overflow register when both are occupied. The slice's arbiter reads the
+queue's head, and the second register moves into the head as the head is
+taken. The port's ready is a flop that is low while the overflow register is
+occupied. The overflow register moves into its queue as soon as that has room.
+With a queue per port and slice, a descriptor waiting for a busy slice does
+not block the next descriptor for another slice. A second register per queue
+is needed for in-order minimum-size segments, which hold their slice's
+``cmd_`` bus for two cycles each. With one register, a slice that had taken
+both ports' descriptors for a while left the other slices without work, and
+both ports at 595.2 Mpps then fell behind without bound.
 
-Each slice's input is arbitrated round-robin among port 0's holding register,
-port 1's holding register and the context hub, at most one request every two
+Each slice's input is arbitrated round-robin among the heads of port 0's and
+port 1's queues and the context hub, at most one request every two
 cycles. This also spaces the words of a load two cycles apart. A grant to the
 context hub for a load is kept until the load's last word. ``u_slice2`` and
 ``u_slice3`` are reached through one transport register each way (``req_`` to
@@ -1040,7 +1045,7 @@ Latency
 =======
 
 A descriptor enters its holding register directly at the edge of its
-transfer, or the port's overflow register when the holding register is taken.
+transfer, or the port's overflow register when its queue is full.
 Without contention it goes straight into the holding register, and the
 registers that it passes on its way to ``dma_`` are counted below.
 
@@ -1117,9 +1122,9 @@ in-order segment, which is 2.0012 x 595.2 = 1,191.2 M words/s on its ``cmd_``
 bus, again 99.2% of one word per cycle. The 0.8% of slots without a segment
 drain the extra words of segments that cross a page, through the four-entry
 S5 to S6 buffer. With handles spread over four slices each slice carries a
-quarter of the traffic of both ports, and the round-robin input and the two
-holding registers per slice absorb the bursts in which several descriptors
-name one slice.
+quarter of the traffic of both ports, and the round-robin input and the four
+holding registers per slice (two queues of two) absorb the bursts in which
+several descriptors name one slice.
 
 A completion queue does one access per cycle. A slice writes at most one
 record word per slot for releases, which leaves half its cycles for reads.

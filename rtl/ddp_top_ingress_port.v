@@ -15,18 +15,23 @@ module ddp_top_ingress_port (
 
   reg         ready;
   reg  [3:0]  valid;
+  reg  [3:0]  second_valid;
   reg         overflow_valid;
 
   wire        accept;
   wire [3:0]  target;
   wire [3:0]  overflow_target;
   wire [3:0]  free;
+  wire [3:0]  room;
+  wire [3:0]  to_head;
   wire [3:0]  capture;
   wire [3:0]  move;
+  wire [3:0]  enter;
   wire        spill;
   wire        overflow_next;
   wire [84:0] load_data;
   wire [86:0] overflow_data;
+  wire [339:0] second_data;
 
   // Decode the target slice
   assign accept = dsc_valid & ready;
@@ -39,13 +44,19 @@ module ddp_top_ingress_port (
   assign overflow_target[2] = overflow_data[86:85] == 2'd2;
   assign overflow_target[3] = overflow_data[86:85] == 2'd3;
 
-  // A holding register taken by its slice in this cycle can be loaded at the
-  // same edge, so a port streaming to one slice never needs the overflow.
+  // Each slice has a queue of two holding registers, the head that its
+  // arbiter reads and a second behind it. With one, a slice that takes both
+  // ports' descriptors for a while leaves the overflow waiting and the port's
+  // other slices without work, and dma_ idles. An entry taken by its slice in
+  // this cycle can be loaded again at the same edge.
   assign free = ~valid | hold_taken;
+  assign room = ~second_valid | hold_taken;
+  assign to_head = free & ~second_valid;
 
-  assign capture = {4{accept}} & target & free;
-  assign move = {4{overflow_valid}} & overflow_target & free;
-  assign spill = accept & ~(|(target & free));
+  assign capture = {4{accept}} & target & room;
+  assign move = {4{overflow_valid}} & overflow_target & room;
+  assign enter = capture | move;
+  assign spill = accept & ~(|(target & room));
   assign overflow_next = overflow_valid ? ~(|move) : spill;
 
   // Ready never rises in a cycle where the overflow drains, so the pin and the
@@ -57,10 +68,12 @@ module ddp_top_ingress_port (
     if (!rst_n) begin
       ready <= 1'b0;
       valid <= 4'b0;
+      second_valid <= 4'b0;
       overflow_valid <= 1'b0;
     end else begin
       ready <= ~overflow_next & ready_enable;
-      valid <= capture | move | (valid & ~hold_taken);
+      valid <= enter | second_valid | (valid & ~hold_taken);
+      second_valid <= (enter & ~to_head) | (second_valid & ~hold_taken);
       overflow_valid <= overflow_next;
     end
   end
@@ -68,7 +81,8 @@ module ddp_top_ingress_port (
   // Holding registers
   // Each loads whenever it is free and the overflow whenever it is empty,
   // and the valid flops say which words are kept. Decoded from the pins,
-  // the clock gate enables missed setup by up to 102 ps (run 10a).
+  // the clock gate enables missed setup by up to 102 ps (run 10a). A head
+  // that is free takes the second entry while that one is valid.
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_hold
@@ -76,8 +90,16 @@ module ddp_top_ingress_port (
         .clk     (clk),
         .scan_en (scan_en),
         .load    (free[s]),
-        .in_data (load_data),
+        .in_data (second_valid[s] ? second_data[85*s +: 85] : load_data),
         .data    (hold_data[85*s +: 85])
+      );
+
+      ddp_top_bank #(.WIDTH(85)) u_second (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .load    (room[s]),
+        .in_data (load_data),
+        .data    (second_data[85*s +: 85])
       );
     end
   endgenerate
