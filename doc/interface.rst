@@ -896,22 +896,25 @@ that no other request is waiting for or passing through the descriptor's
 slice, no other slice has commands waiting for ``dma_``, and ``dma_ready`` is
 high.
 
-Each descriptor port sustains one descriptor every two cycles (600 Mpps, above
-the 595 Mpps of minimum-size frames on a 400 Gb/s link). This holds with both
-ports at that rate and handles spread over the four slices, and for all the
-traffic of one port on one slice, while ``dma_ready`` and ``cpl_ready`` stay
-high. Traffic of both ports on one slice shares that slice's rate of one
-segment every two cycles. A segment that touches several pages holds the slice
-for one cycle per placement command and release, so segments of one slice
-must average at most two such words each to keep the rate.
+Each descriptor port sustains 595.2 Mpps, the rate of minimum-size frames on
+a 400 Gb/s link, with both ports at that rate and handles spread over the four
+slices, and one descriptor every two cycles (600.2 Mpps) for all the traffic
+of one port on one slice, while ``dma_ready`` and ``cpl_ready`` stay high.
+Traffic of both ports on one slice shares that slice's rate of one segment
+every two cycles. A segment that touches several pages holds the slice for one
+cycle per placement command and release, so segments of one slice must average
+at most two such words each to keep the rate.
 
-The rate is that of a source that keeps a schedule of one descriptor every two
-cycles and sends back to back to catch up after ``ready`` was low, as a parser
-with its own descriptor queue does. A source is k slots behind when k of the
-descriptors due by the end of a slot have not been accepted. With random
-handles on both ports such a source falls at most five slots behind its
-schedule (seeds 1 to 12 of the bench's workload). A dropping source instead
-offers each descriptor at the start of its slot and holds it until it is
-taken, and a slot that starts while it still waits is lost. It gets between
-593 and 595 Mpps, because two descriptors in a row from both ports to one
-slice wait for its holding registers.
+The rate is that of a source that keeps a schedule of one descriptor a slot
+and sends back to back to catch up after ``ready`` was low, as a parser with
+its own descriptor queue does. A source is k slots behind when k of the
+descriptors due by the end of a slot have not been accepted. With both ports
+at 595.2 Mpps, minimum-size segments in order (one placement command and one
+release each) and random handles, such a source falls at most 40 slots behind
+its schedule. At 600.2 Mpps with one placement command per segment, ``dma_``
+needs every cycle, so a cycle lost while descriptors wait is never made up,
+and no bound is given. A dropping source instead offers each descriptor at the
+start of its slot and holds it until it is taken, and a slot that starts while
+it still waits is lost. With the same traffic at 595.2 Mpps it gets at least
+593 Mpps, because descriptors in a row from both ports to one slice wait for
+its holding registers.
