@@ -13,6 +13,10 @@ ddp_cmpl,setup_slack_ns,0.008634
 ddp_cmpl,synth_cells,32002
 ddp_cmpl,timed_endpoints,42852
 ddp_cmpl,wire_length_um,368389
+ddp_slice,bench_frame_600_mpps,596.8
+ddp_slice,bench_frame_backlog_600_slots,44
+ddp_slice,bench_frame_backlog_slots,23
+ddp_slice,bench_frame_dropping_mpps,594.2
 ddp_slice,bench_latency_cycles,14
 ddp_slice,bench_port_mpps,600.2
 ddp_slice,cell_area_um2,3277.69
@@ -22,7 +26,7 @@ ddp_slice,excepted_endpoints,0
 ddp_slice,exceptions,4
 ddp_slice,hold_slack_ns,0.004399
 ddp_slice,period_ns,0.833
-ddp_slice,power_mw,44.3272
+ddp_slice,power_mw,45.317
 ddp_slice,setup_slack_ns,0.019011
 ddp_slice,synth_cells,17733
 ddp_slice,timed_endpoints,17200
