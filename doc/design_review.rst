@@ -76,9 +76,12 @@ are settled in the same way.
        took effect after the reset, because nothing on ``pclk`` knew of the
        reset. Software that releases the reset over the same bus deadlocks.
      - The core reset state is synchronized into ``pclk``. While it is set the
-       bridge ends every access with ``apb_pslverr``, and after it the
-       ``clk`` side takes a request only once it has seen the request low.
-     - core_reset, apb_reset
+       bridge ends with ``apb_pslverr`` every access that it has not passed
+       to ``clk``. The ``clk`` side acknowledges every request, as performed
+       or, when it sees the request during its reset, as refused, and the
+       bridge reports that outcome. A request left over from before a reset
+       is refused, never performed.
+     - core_reset, apb_reset, apb_core_reset
    * - R7
      - medium
      - The A1 trim moves a segment's first placed byte. In A0 the first
