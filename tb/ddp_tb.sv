@@ -630,12 +630,13 @@ module ddp_tb;
       error($sformatf("valid high during core reset (dma %b, cpl %b, ctx_rsp %b)", dma_valid, cpl_valid, ctx_rsp_valid));
   endfunction
 
-  // Check the port readies after rst_n rises. They stay low until the
-  // partitions leave reset, eight clk edges after rst_n is first sampled
-  // high, and rise within 12 cycles. The test-mode bypass has no such delay.
-  // A reset shorter than three cycles releases before the third edge after
-  // its fall, at which the ports may still take a transfer, so the check
-  // starts after that edge.
+  // Check the port readies after rst_n rises. The partitions leave reset
+  // nine cycles after rst_n rises, so the readies must be low at the first
+  // nine edges that sample rst_n high, and must rise within 12 cycles. The
+  // test-mode bypass has no such delay. A reset shorter than three cycles
+  // releases before the third edge after its fall, at which the ports may
+  // still take a transfer, so the check starts after that edge.
+  localparam int PARTITION_RELEASE_EDGES = 9;
   int release_edges;
   int reset_edges = 0;
   bit [2:0] ready_seen;
@@ -649,7 +650,7 @@ module ddp_tb;
       release_edges = 13;
     end else if (release_edges < 13) begin
       release_edges++;
-      if (release_edges <= 8 && reset_edges + release_edges > 3 && (dsc_ready != 0 || ctx_req_ready))
+      if (release_edges <= PARTITION_RELEASE_EDGES && reset_edges + release_edges > 3 && (dsc_ready != 0 || ctx_req_ready))
         error($sformatf("port ready high %0d clk edges after rst_n rose (dsc %b, ctx_req %b)", release_edges,
                         dsc_ready, ctx_req_ready));
       ready_seen |= {ctx_req_ready, dsc_ready};
