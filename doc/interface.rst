@@ -754,7 +754,8 @@ keep their contents, but nothing stored in them is used until the flow is
 loaded again. The registers take their reset values.
 
 After ``rst_n`` is released, ``dsc0_ready``, ``dsc1_ready`` and
-``ctx_req_ready`` stay low until every part of the block has left reset, and
+``ctx_req_ready`` stay low until every part of the block has left reset, which
+the partitions do at the ninth rising ``clk`` edge after ``rst_n`` rises, and
 they rise within 12 ``clk`` cycles after ``rst_n`` is first sampled high. The
 first descriptor accepted after that is checked against the cleared state, so
 a segment of a flow that was resident before the reset ends in code 1.
