@@ -561,3 +561,36 @@ beside this table.
      - 0
      - -
      - r16_rebuild_and_reset
+   * - 17
+     - d4ecd3b
+     - ``ddp_slice``
+     - rebuilt from an empty build folder (RTL as in run 16): timing ECO, GDS, SIGNOFF PASS (setup +19.0, hold +4.4)
+     - 19.0
+     - 0
+     - 4.4
+     - 0
+     - 0
+     - 3,278
+     - r17_rate_and_reset_mends
+   * - 17
+     - c2a378e
+     - ``ddp_cmpl``
+     - new input FIFOs: base finish (flow report)
+     - -43.2
+     - -4,849.4
+     - -0.5
+     - 0
+     - 0
+     - -
+     - r17_rate_and_reset_mends
+   * - 17
+     - c2a378e
+     - ``ddp_cmpl``
+     - first timing ECO pass (flow report)
+     - -31.3
+     - -168.0
+     - 2.8
+     - 0
+     - 0
+     - -
+     - r17_rate_and_reset_mends
