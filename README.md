@@ -29,7 +29,7 @@ another run. Earlier runs are recorded in runs/table.rst and beside it.
 | Level | State |
 |---|---|
 | `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, IR drop 0.65%), on a rebuild from an empty build folder; its RTL is that of runs 11 to 16 |
-| `ddp_cmpl` | CMPL_STATE |
+| `ddp_cmpl` | signed off on the RTL of commit efdfc7e (SIGNOFF PASS in runs 15 and 16, setup +8.6 ps, hold +4.6 ps); not yet signed off on run 17's RTL, whose layout was in its second timing ECO pass when this was written (first pass -31.3 ps, TNS -168.0 ps in the flow's report) |
 | `ddp_top` | not signed off; its last layout is run 16's (RTL of commit 4295832, before run 17's changes of the register file, the bridge, the core reset synchronizer and the ingress ports); run 17 built no top layout |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
@@ -65,16 +65,16 @@ flops, which arrive 24 ps before the other branches. Its port registers lie
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, run 17 |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 17 |
-| Setup met at every level and flat | slice +19.0 ps and completion partition CMPL_SETUP at sign-off; top not signed off (run 16's routed top -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 16 and 6 |
-| Hold met at every level and flat | slice +4.4 ps and completion partition CMPL_HOLD at sign-off; top: run 16's routed top has no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 16 and 6 |
-| Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (run 9); run 17's completion partition CMPL_UTIL | runs 9 and 17 |
+| Setup met at every level and flat | slice +19.0 ps and completion partition +8.6 ps at sign-off (runs 15 and 16, RTL of commit efdfc7e; run 17's RTL -31.3 ps after its first ECO pass, flow report); top not signed off (run 16's routed top -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 16 and 6 |
+| Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps at sign-off (runs 15 and 16); top: run 16's routed top has no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 16 and 6 |
+| Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (run 9); run 17's completion partition not measured | runs 9 and 17 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.1% (run 15); top 13.1% in run 6 | runs 9, 15 and 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition CMPL_IR at sign-off (ideal supplies at the M6 pins); top 1.39% in run 6 | runs 17 and 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (run 15) (ideal supplies at the M6 pins); top 1.39% in run 6 | runs 17 and 6 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind; top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9 and 11 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps and completion partition CMPL_SKEW at sign-off; top 26.9 ps slow and 17.4 ps fast on run 16's routed top (own clock report, own bound 30 ps, not a sign-off) | runs 17 and 16 |
+| Port registers within the skew bound of their mean | slice 13.1 ps and completion partition 25.1 ps at sign-off (run 15); top 26.9 ps slow and 17.4 ps fast on run 16's routed top (own clock report, own bound 30 ps, not a sign-off) | runs 17 and 16 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement in runs 8 and 9, without taps and fillers, and 36 SRAMs; run 17 adds 680 holding flops to the top's ingress ports and changes `u_cmpl`, and was not counted again | runs 9 and 8 (scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants TOP_MUTANTS; slice: SIGNOFF PASS includes bench, coverage and mutants (SLICE_MUTANTS); completion partition CMPL_MUTANTS | run 17 |
+| Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants 28 of 30 (control 19 of 20) before the bench's check of commit 50a4821, which kills survivor 14; slice: SIGNOFF PASS includes bench, coverage and mutants (mutants 29 of 30, control 19 of 20); completion partition 29 of 30 in run 16's sign-off (RTL of commit efdfc7e) | run 17 |
 
 ## RTL freeze
 
@@ -97,7 +97,7 @@ top), and run 17 made the three mends above.
 | ddp_slice | 18,437 | 3,066 um2 with taps | 4,254 um2 (8 SRAMs) | 81.7 x 169.0 um |
 | ddp_cmpl | 32,918 | 6,218 um2 with taps | 2,809 um2 (4 SRAMs) | 107.1 x 159.0 um |
 
-The table is run 5's placement. Run 17's completion partition has CMPL_CELLS.
+The table is run 5's placement. Run 17's completion partition was not counted.
 
 ## Open items
 
@@ -124,7 +124,14 @@ The table is run 5's placement. Run 17's completion partition has CMPL_CELLS.
   reserve. The A1 patches apply to run 17's RTL and give A1 the same mends
   (`make a1-rtl`); the A1 sign-off, the top's A1 ECO and the hand-off were
   not run.
-- Mutant survivors: SURVIVORS
+- Mutant survivors: slice 100 changes a state that the RTL never reaches
+  (`entry1` is read only in the other slot phase), the top's 95 needs
+  260,096 code-5 exceptions, beyond the bench's time, and the top's 9
+  changes the priority of a waiting overflow, whose order between the ports
+  the specification leaves free. The top's 14 (the port readies' reset
+  delay) survived run 17's mutant run; the bench's check of commit 50a4821
+  fails on it in a simulation of the mutated RTL, but the mutant run was not
+  repeated.
 - Weakness of the bench: in the `ecc` test's counter clear against
   exceptions, the upper bound of trials 1 and 2 compares counts from
   different starting points and wraps, so only trial 0 checks it. The rate
