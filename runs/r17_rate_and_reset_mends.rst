@@ -101,3 +101,59 @@ Results
 
 Bench on the RTL of commit d4ecd3b: 15 of 15 runs pass; the four-state
 simulation of the RTL passes.
+
+Partitions on the mended RTL
+----------------------------
+
+The slice's RTL is untouched, and its rebuild gave run 16's figures at every
+stage (base finish -13.7 ps, ECO 0.0 ps in the flow's report). ``signoff run
+signoff/ddp_slice.toml -j 4 --record`` with the testbench of commit d4ecd3b:
+SIGNOFF PASS, setup +19.0 ps, hold +4.4 ps, mutants 29 of 30 (survivor 100
+as before), power 45.3 mW from the new workload's activity (44.3 mW before).
+A first run with the testbench of commit f4dcaad failed its bench, coverage,
+power and IR items on the rate test's placeholder bound of 8 slots.
+
+``u_cmpl`` was built again from synthesis on the new input FIFOs. Its second
+ECO pass no longer lists a net to take out before the router opens
+(``_21631_`` named a net of the netlist of commit efdfc7e, at which that
+setting still runs), and it did not stop.
+
+.. list-table:: ``u_cmpl``, flow reports at the slow corner
+   :header-rows: 1
+
+   * - Stage
+     - Run 16 (efdfc7e)
+     - Run 17
+   * - global route
+     - not recorded
+     - -55.3 ps
+   * - base finish
+     - -57.2 ps, TNS -496.1 ps
+     - -43.2 ps, TNS -4,849.4 ps
+   * - first ECO pass
+     - -20.8 ps, TNS -45.7 ps
+     - -31.3 ps, TNS -168.0 ps
+   * - second ECO pass
+     - -4.4 ps, TNS -5.4 ps
+     - -18.1 ps, TNS -52.8 ps
+   * - Vt swap (20 cells, 9 endpoints under 8 ps)
+     - +8.1 ps
+     - +4.4 ps, hold +4.9 ps at the fast corner
+
+The worst paths stay those of earlier runs (the hold FIFO's read select into
+``u_queue.exec_slot``), and the first pass's repair also met the new input
+FIFO's input gate (``u_infifo.u_in_gate``) on its list.
+
+The slew split (``eco4``) was still routing its split nets when this record
+was written, and ``u_cmpl`` was not signed off on the mended RTL.
+
+Not run
+-------
+
+No top layout of run 17's RTL was finished: a dev top on the slice's final
+views and ``u_cmpl``'s clock-tree views was stopped in placement to leave the
+machine to ``u_cmpl``'s ECO passes. Flat timing, the top's sign-off, the A1
+ECOs and sign-off were not run. ``make a1-bench`` passed on both A1
+configurations (the A1 patches apply to the mended RTL). The mutant run of
+the top (28 of 30, control 19 of 20) came before the bench check of commit
+50a4821 that kills survivor 14, and was not repeated.

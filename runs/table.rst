@@ -594,3 +594,14 @@ beside this table.
      - 0
      - -
      - r17_rate_and_reset_mends
+   * - 17
+     - c2a378e
+     - ``ddp_cmpl``
+     - second ECO pass, then Vt swap (flow reports); slew split not finished, not signed off
+     - 4.4
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - -
+     - r17_rate_and_reset_mends

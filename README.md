@@ -29,7 +29,7 @@ another run. Earlier runs are recorded in runs/table.rst and beside it.
 | Level | State |
 |---|---|
 | `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, IR drop 0.65%), on a rebuild from an empty build folder; its RTL is that of runs 11 to 16 |
-| `ddp_cmpl` | signed off on the RTL of commit efdfc7e (SIGNOFF PASS in runs 15 and 16, setup +8.6 ps, hold +4.6 ps); not yet signed off on run 17's RTL, whose layout was in its second timing ECO pass when this was written (first pass -31.3 ps, TNS -168.0 ps in the flow's report) |
+| `ddp_cmpl` | signed off on the RTL of commit efdfc7e (SIGNOFF PASS in runs 15 and 16, setup +8.6 ps, hold +4.6 ps); not signed off on run 17's RTL: its layout met setup (+4.4 ps) and hold (+4.9 ps) in the flow's report after the Vt swap, and its slew split (`eco4`) had not ended and no `signoff run` was made when this was written |
 | `ddp_top` | not signed off; its last layout is run 16's (RTL of commit 4295832, before run 17's changes of the register file, the bridge, the core reset synchronizer and the ingress ports); run 17 built no top layout |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
@@ -65,7 +65,7 @@ flops, which arrive 24 ps before the other branches. Its port registers lie
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, run 17 |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 17 |
-| Setup met at every level and flat | slice +19.0 ps and completion partition +8.6 ps at sign-off (runs 15 and 16, RTL of commit efdfc7e; run 17's RTL -31.3 ps after its first ECO pass, flow report); top not signed off (run 16's routed top -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 16 and 6 |
+| Setup met at every level and flat | slice +19.0 ps and completion partition +8.6 ps at sign-off (runs 15 and 16, RTL of commit efdfc7e; run 17's RTL +4.4 ps after its Vt swap, flow report, not signed off); top not signed off (run 16's routed top -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 16 and 6 |
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps at sign-off (runs 15 and 16); top: run 16's routed top has no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 16 and 6 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (run 9); run 17's completion partition not measured | runs 9 and 17 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.1% (run 15); top 13.1% in run 6 | runs 9, 15 and 6 |
@@ -110,6 +110,9 @@ The table is run 5's placement. Run 17's completion partition was not counted.
   and the band's branches the groups spread over 150 ps. Run 10b's
   `signoff run` on the top is the last (-129.7 ps), and the causes it found
   were fixed in runs 11 to 16.
+- `u_cmpl` is not signed off on run 17's RTL. Its ECO passes ran to the Vt
+  swap (+4.4 ps setup, +4.9 ps hold in the flow's report); the slew split
+  and `signoff run signoff/ddp_cmpl.toml` are next.
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
