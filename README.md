@@ -28,7 +28,7 @@ another run. Earlier runs are recorded in runs/table.rst and beside it.
 
 | Level | State |
 |---|---|
-| `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, IR drop 0.65%), on a rebuild from an empty build folder; its RTL is that of runs 11 to 16 |
+| `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, static IR check passed), on a rebuild from an empty build folder; its RTL is that of runs 11 to 16 |
 | `ddp_cmpl` | signed off on the RTL of commit efdfc7e (SIGNOFF PASS in runs 15 and 16, setup +8.6 ps, hold +4.6 ps); not signed off on run 17's RTL: its layout met setup (+4.4 ps) and hold (+4.9 ps) in the flow's report after the Vt swap, and its slew split (`eco4`) had not ended and no `signoff run` was made when this was written |
 | `ddp_top` | not signed off; its last layout is run 16's (RTL of commit 4295832, before run 17's changes of the register file, the bridge, the core reset synchronizer and the ingress ports); run 17 built no top layout |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
