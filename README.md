@@ -69,7 +69,7 @@ flops, which arrive 24 ps before the other branches. Its port registers lie
 | Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps at sign-off (runs 15 and 16); top: run 16's routed top has no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 16 and 6 |
 | Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (run 9); run 17's completion partition not measured | runs 9 and 17 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.1% (run 15); top 13.1% in run 6 | runs 9, 15 and 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65%, completion partition 0.39% at sign-off (run 15) (ideal supplies at the M6 pins); top 1.39% in run 6 | runs 17 and 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15) at sign-off, with ideal supplies at the M6 pins; top 1.39% in run 6 | runs 11, 15, 17 and 6 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind; top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9 and 11 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
 | Port registers within the skew bound of their mean | slice 13.1 ps and completion partition 25.1 ps at sign-off (run 15); top 26.9 ps slow and 17.4 ps fast on run 16's routed top (own clock report, own bound 30 ps, not a sign-off) | runs 17 and 16 |
