@@ -1,18 +1,22 @@
 name,figure,value
+ddp_cmpl,bench_frame_600_mpps,596.8
+ddp_cmpl,bench_frame_backlog_600_slots,44
+ddp_cmpl,bench_frame_backlog_slots,23
+ddp_cmpl,bench_frame_dropping_mpps,594.2
 ddp_cmpl,bench_latency_cycles,14
 ddp_cmpl,bench_port_mpps,600.2
-ddp_cmpl,cell_area_um2,6754.14
+ddp_cmpl,cell_area_um2,7025.05
 ddp_cmpl,core_area_um2,17037.8
 ddp_cmpl,die_area_um2,17326.5
 ddp_cmpl,excepted_endpoints,0
 ddp_cmpl,exceptions,4
-ddp_cmpl,hold_slack_ns,0.00455
+ddp_cmpl,hold_slack_ns,0.004943
 ddp_cmpl,period_ns,0.833
-ddp_cmpl,power_mw,32.0097
-ddp_cmpl,setup_slack_ns,0.008634
-ddp_cmpl,synth_cells,32002
-ddp_cmpl,timed_endpoints,42852
-ddp_cmpl,wire_length_um,368389
+ddp_cmpl,power_mw,36.301
+ddp_cmpl,setup_slack_ns,0.013425
+ddp_cmpl,synth_cells,34727
+ddp_cmpl,timed_endpoints,42866
+ddp_cmpl,wire_length_um,383051
 ddp_slice,bench_frame_600_mpps,596.8
 ddp_slice,bench_frame_backlog_600_slots,44
 ddp_slice,bench_frame_backlog_slots,23
