@@ -59,7 +59,7 @@
       "+test=evict",
       "+test=ecc",
       "+test=exceptions",
-      "+test=tag_wrap",
+      "+test=tag_wrap,hold_pending",
       "+test=test_mode"
     ]
   },

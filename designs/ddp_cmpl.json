@@ -47,7 +47,7 @@
       "+test=evict",
       "+test=ecc",
       "+test=exceptions",
-      "+test=tag_wrap",
+      "+test=tag_wrap,hold_pending",
       "+test=test_mode"
     ],
     "instance": "dut.u_cmpl"

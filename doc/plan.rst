@@ -1695,6 +1695,11 @@ sign-off command allows twelve runs and the A1 bench adds one of its own.
    * - tag_wrap
      - more than 16,384 commands of one slice granted while ``cpl_ready`` is
        low, then every record leaves
+   * - hold_pending
+     - segments of slice 1 with ``dma_ready`` high for single cycles between
+       low runs of up to 16 cycles, so that records wait behind one or two
+       commands of their slice, no record before its commands, then lone
+       exceptions with ``dma_`` idle, each of which must leave
    * - test_mode
      - ``rst_n`` pulsed with ``test_mode`` at 1, then loads, placements,
        releases and evicts with ``test_mode`` still at 1, then traffic again

@@ -23,7 +23,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
 # Run the named tests, or all of them
 tests=("$@")
 if [ ${#tests[@]} -eq 0 ]; then
-  tests=(workload latency one_slice stalls core_reset,apb_core_reset,short_reset apb_reset evict ecc exceptions tag_wrap test_mode)
+  tests=(workload latency one_slice stalls core_reset,apb_core_reset,short_reset apb_reset evict ecc exceptions tag_wrap,hold_pending test_mode)
 fi
 status=0
 for test in "${tests[@]}"; do

@@ -37,6 +37,7 @@ module ddp_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_BURSTS = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_PULSES = 4;
 
   // Generator flows use indices below these. A full flow keeps every slot
   // used, a broken flow has an uncorrectable context word, and the last two
@@ -608,6 +609,15 @@ module ddp_tb;
       READY_ALWAYS: return 1;
       READY_LOW: return 0;
       READY_RANDOM: return random_below(100) < ready_percent[which];
+      // one cycle high after each low run of 1 to percent cycles
+      READY_PULSES: begin
+        if (ready_run[which] <= 0) begin
+          ready_run[which] = random_range(1, ready_percent[which]);
+          return 1;
+        end
+        ready_run[which]--;
+        return 0;
+      end
       default: begin
         if (ready_run[which] <= 0) begin
           ready_level[which] = !ready_level[which];
@@ -2305,6 +2315,59 @@ module ddp_tb;
         error("updates behind a stalled cpl_ were not merged into one record");
     end
     plan[handle].cursor = 1600;
+  endtask
+
+  // Hold the records of slice 1 behind the slice's own commands. Single-cycle
+  // pulses of dma_ready let one command out at a time, so most records enter
+  // the completion partition with one or two commands of their slice still
+  // in the dma_ port. The exceptions sent alone at the end enter with none.
+  task automatic hold_pending_steps();
+    bit [8:0] flows [8];
+    bit [8:0] handle;
+    longint commands_before;
+    longint records_before;
+    int count;
+
+    /*verilator unroll_disable*/
+    for (int j = 0; j < 8; j++) begin
+      flows[j] = handle_of(1, 2 * j);
+      load_flow(flows[j], random_base());
+    end
+    wait_idle();
+
+    // Send segments of one command and one release, with an overlap
+    // exception in every seventh slot once each flow has data
+    count = 900;
+    commands_before = commands_of_slice[1];
+    records_before = records_total;
+    set_ready(READY_DMA, READY_PULSES, 16);
+    note($sformatf("%0d segments of slice 1 with dma_ready pulsed after low runs of 1 to 16 cycles", count));
+    for (int i = 0; i < count; i++) begin
+      handle = flows[i % 8];
+      if (i >= 8 && i % 7 == 6)
+        send(0, plan_segment(handle, 0, 6), 2);
+      else
+        send(0, next_segment(handle, 6), 2);
+    end
+    while (dsc_items[0].size() > 0) begin
+      wait_cycles(2000);
+      note($sformatf("%0d commands of slice 1 and %0d records so far", commands_of_slice[1] - commands_before,
+                     records_total - records_before));
+    end
+    wait_sent(0);
+    set_ready(READY_DMA, READY_ALWAYS);
+    wait_idle(5000);
+    note($sformatf("%0d commands of slice 1 and %0d records with dma_ready pulsed",
+                   commands_of_slice[1] - commands_before, records_total - records_before));
+
+    // Send exceptions one at a time with dma_ idle. Each one must leave
+    // before the next is sent.
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 6; i++) begin
+      send(0, plan_segment(handle_of(1, ABSENT_INDEX), 0, 10));
+      wait_idle(2000);
+    end
+    note("exceptions of slice 1 sent alone");
   endtask
 
   // Reset the clk domain in mid-traffic
@@ -4504,6 +4567,7 @@ module ddp_tb;
         "ecc": run_ecc();
         "exceptions": run_exceptions();
         "tag_wrap": run_tag_wrap();
+        "hold_pending": run_hold_pending();
         "test_mode": run_test_mode();
         "apb_core_reset": run_apb_core_reset();
         "short_reset": run_short_reset();
@@ -4584,6 +4648,10 @@ module ddp_tb;
 
   task automatic run_short_reset();
     fork short_reset_steps(); join
+  endtask
+
+  task automatic run_hold_pending();
+    fork hold_pending_steps(); join
   endtask
 
 endmodule
