@@ -605,3 +605,47 @@ beside this table.
      - 0
      - -
      - r17_rate_and_reset_mends
+   * - 18
+     - 103eeb2
+     - ``ddp_cmpl``
+     - slew split (``eco4``), GDS, SIGNOFF PASS (setup +13.4, hold +4.9)
+     - 13.4
+     - 0
+     - 4.9
+     - 0
+     - 0
+     - 7,025
+     - r18_signoff_on_mended_rtl
+   * - 18, first top
+     - 103eeb2
+     - ``ddp_top``
+     - after the tree, branch shifts from run 16's routed means (flow report); stopped
+     - -17.7
+     - -
+     - -64.2
+     - -
+     - -
+     - -
+     - r18_signoff_on_mended_rtl
+   * - 18
+     - 103eeb2
+     - ``ddp_top``
+     - after the tree, run 16's branch shifts (flow report)
+     - -40.9
+     - -171.3
+     - -55.1
+     - -
+     - -
+     - -
+     - r18_signoff_on_mended_rtl
+   * - 18
+     - 103eeb2
+     - ``ddp_top``
+     - global route (flow report)
+     - -0.3
+     - -0.8
+     - 10.0
+     - 0
+     - -
+     - -
+     - r18_signoff_on_mended_rtl

@@ -22,15 +22,15 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Figures below come from run 17 (runs/r17_rate_and_reset_mends.rst) on the
-RTL of commit 103eeb2 and the testbench of commit d4ecd3b, unless a row names
+Figures below come from run 18 (runs/r18_signoff_on_mended_rtl.rst) on the
+RTL of commit 103eeb2 and the testbench of commit 2bda5cc, unless a row names
 another run. Earlier runs are recorded in runs/table.rst and beside it.
 
 | Level | State |
 |---|---|
-| `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, static IR check passed), on a rebuild from an empty build folder; its RTL is that of runs 11 to 16 |
-| `ddp_cmpl` | signed off on the RTL of commit efdfc7e (SIGNOFF PASS in runs 15 and 16, setup +8.6 ps, hold +4.6 ps); not signed off on run 17's RTL: its layout met setup (+4.4 ps) and hold (+4.9 ps) in the flow's report after the Vt swap, and its slew split (`eco4`) had not ended and no `signoff run` was made when this was written |
-| `ddp_top` | not signed off; its last layout is run 16's (RTL of commit 4295832, before run 17's changes of the register file, the bridge, the core reset synchronizer and the ingress ports); run 17 built no top layout |
+| `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, static IR check passed); its RTL is that of runs 11 to 18 |
+| `ddp_cmpl` | SIGNOFF PASS in run 18 on the mended RTL (setup +13.4 ps, hold +4.9 ps, mutants 29 of 30); the own targets script fails its utilization (54.88% against 53%) and port-register skew (32.6 ps against 30 ps) |
+| `ddp_top` | not signed off; run 18 built it from synthesis on the mended RTL and both partitions' final views, and it met setup within 0.3 ps and hold at global route with no overflow; its detailed route had not ended when this was written, and no `signoff run` was made on it. The last routed top is run 16's, on older RTL |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
 Run 17 mended three defects of the RTL and added a test of each to the
@@ -52,29 +52,32 @@ testbench, each seen to fail on the RTL of commit efdfc7e:
   the counters. The top's core reset now lasts three edges at least (test
   `short_reset`: 16 of 32 pulses wrong before, none after).
 
-The last top layout, run 16's on both partitions' final views of that run,
-met setup after the tree (+1.3 ps) and at global route (+1.1 ps, hold
-+15.8 ps), routed with 0 violations after its edge repair stage, and routed
-and extracted missed setup at 11 register endpoints (TNS -106.7 ps, worst
--25.8 ps, own probe), all from the context hub's header bank into the hub's
-flops, which arrive 24 ps before the other branches. Its port registers lie
-26.9 ps (slow) and 17.4 ps (fast) from their mean, against the own bound of
-30 ps. No `signoff run` was made on it.
+Run 18's top, built on the mended RTL and both partitions' final views with
+run 16's branch shifts, read -40.9 ps setup and -55.1 ps hold (fast corner)
+after the tree, on scan inputs and on descriptor-pin paths padded for hold,
+and its port registers (1,554 on the west edge with the ingress queues,
+against 866) stood 46.7 ps (slow) and 56.8 ps (fast) from their mean, against
+the own bound of 30 ps. The global route's repair took it to -0.3 ps setup
+and +10.0 ps hold with no overflow. Its detailed route started at 12,571
+violations and stood at 7,043 after its first pass when this was written,
+slower than run 16's. A correction of the branch shifts by run 16's routed
+means (the hub's flops -85 ps) was tried first and dropped after the tree
+(-17.7 ps setup, -64.2 ps hold that the repair could not pad).
 
 | Target | Measured | Source |
 |---|---|---|
-| Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, run 17 |
-| Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 17 |
-| Setup met at every level and flat | slice +19.0 ps and completion partition +8.6 ps at sign-off (runs 15 and 16, RTL of commit efdfc7e; run 17's RTL +4.4 ps after its Vt swap, flow report, not signed off); top not signed off (run 16's routed top -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 16 and 6 |
-| Hold met at every level and flat | slice +4.4 ps and completion partition +4.6 ps at sign-off (runs 15 and 16); top: run 16's routed top has no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 16 and 6 |
-| Partition utilization 53%, after detailed placement | slice 53.3%, completion partition 53.4% (run 9); run 17's completion partition not measured | runs 9 and 17 |
-| SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.1% (run 15); top 13.1% in run 6 | runs 9, 15 and 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15) at sign-off, with ideal supplies at the M6 pins; top 1.39% in run 6 | runs 11, 15, 17 and 6 |
-| Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind; top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9 and 11 |
+| Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, runs 17 and 18 |
+| Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 18 |
+| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top not signed off (run 18's top -0.3 ps at global route, flow report; run 16's routed top, older RTL, -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 18 and 6 |
+| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top: run 18's top +10.0 ps at global route (flow report), run 16's routed top no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 18 and 6 |
+| Partition utilization 53%, after detailed placement | slice 53.28%; completion partition 54.88%, a miss (own targets script) | run 18 |
+| SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.9%; top 13.1% in run 6 | runs 18 and 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15; its IR check passes again in run 18) at sign-off, with ideal supplies at the M6 pins; top 1.39% in run 6 | runs 11, 15, 17, 18 and 6 |
+| Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind (spare report passes again on both in run 18); top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9, 11 and 18 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps and completion partition 25.1 ps at sign-off (run 15); top 26.9 ps slow and 17.4 ps fast on run 16's routed top (own clock report, own bound 30 ps, not a sign-off) | runs 17 and 16 |
-| About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement in runs 8 and 9, without taps and fillers, and 36 SRAMs; run 17 adds 680 holding flops to the top's ingress ports and changes `u_cmpl`, and was not counted again | runs 9 and 8 (scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants 28 of 30 (control 19 of 20) before the bench's check of commit 50a4821, which kills survivor 14; slice: SIGNOFF PASS includes bench, coverage and mutants (mutants 29 of 30, control 19 of 20); completion partition 29 of 30 in run 16's sign-off (RTL of commit efdfc7e) | run 17 |
+| Port registers within the skew bound of their mean | slice 13.1 ps; completion partition 32.6 ps at the slow corner, a miss (own bound 30 ps; sign-off's clocks check passes); top 46.7 ps slow and 56.8 ps fast after run 18's tree (placement estimate, own clock balance report, own bound 30 ps), 26.9 ps and 17.4 ps on run 16's routed top | runs 18 and 16 |
+| About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement in runs 8 and 9, without taps and fillers, and 36 SRAMs; in run 18 the completion partition places 35,908 cells (32,918 in run 5) and the top has 688 more port registers in its ingress queues, and the total was not counted again | runs 9, 8 and 18 (scripts/measure_targets.tcl) |
+| Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants 29 of 30 (survivor 9), control 19 of 20 (survivor 95), through `signoff run --only` in run 18; slice: SIGNOFF PASS includes bench, coverage and mutants (mutants 29 of 30, control 19 of 20); completion partition 29 of 30 in run 18's sign-off | runs 17 and 18 |
 
 ## RTL freeze
 
@@ -97,22 +100,26 @@ top), and run 17 made the three mends above.
 | ddp_slice | 18,437 | 3,066 um2 with taps | 4,254 um2 (8 SRAMs) | 81.7 x 169.0 um |
 | ddp_cmpl | 32,918 | 6,218 um2 with taps | 2,809 um2 (4 SRAMs) | 107.1 x 159.0 um |
 
-The table is run 5's placement. Run 17's completion partition was not counted.
+The table is run 5's placement. On the mended RTL (run 18) the completion partition places 35,908 cells and 6,541 um2 of cells after detailed placement, and the slice 18,739 cells.
 
 ## Open items
 
-- The top is not signed off. No layout of the top has run 17's RTL. Its last
-  layout (run 16) misses setup by 25.8 ps at 11 register endpoints routed and
-  extracted, because the tree is balanced on placement estimates that the
-  route moves by branch: each branch's measured shift is added to the
-  balance, but the shifts measured on run 14's tree do not carry exactly to
-  the final views' tree (the hub's flops 24 ps early), and inside the hub's
-  and the band's branches the groups spread over 150 ps. Run 10b's
-  `signoff run` on the top is the last (-129.7 ps), and the causes it found
-  were fixed in runs 11 to 16.
-- `u_cmpl` is not signed off on run 17's RTL. Its ECO passes ran to the Vt
-  swap (+4.4 ps setup, +4.9 ps hold in the flow's report); the slew split
-  and `signoff run signoff/ddp_cmpl.toml` are next.
+- The top is not signed off. Run 18's top on the mended RTL met timing at global
+  route (-0.3 ps setup, +10.0 ps hold, no overflow), but its detailed route had
+  not ended when this was written (7,043 violations after its first pass).
+  After its tree the port registers stood up to 56.8 ps from their mean
+  (own bound 30 ps), since the ingress queues' second holding registers
+  take the descriptor pins too. The last routed top (run 16, older RTL)
+  missed setup by 25.8 ps at 11 register endpoints, where the hub's flops
+  arrived 24 ps before the other branches. Run 10b's `signoff run` on the
+  top is the last (-129.7 ps), and the causes it found were fixed in runs 11
+  to 16.
+- `u_cmpl` on the mended RTL places 54.88% of its core after detailed
+  placement against the target of 53% within half a point, since the input
+  FIFOs' second word and command offer added about 270 um2 of cells inside
+  the locked outline. Its south and west port registers stand up to 32.6 ps
+  from the mean of its registers at the slow corner, against the own bound
+  of 30 ps (sign-off's clocks check passes).
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
@@ -124,27 +131,31 @@ The table is run 5's placement. Run 17's completion partition was not counted.
   at `s5_first`, where A0 keeps +19.0 ps or more. The merge's `below`
   reaches the spare gates at about 750 ps, and single hops of spare gates
   take 200 to 290 ps. It needs an A0 change that leaves the merge more
-  reserve. The A1 patches apply to run 17's RTL and give A1 the same mends
+  reserve. The A1 patches apply to the mended RTL and give A1 the same mends
   (`make a1-rtl`); the A1 sign-off, the top's A1 ECO and the hand-off were
   not run.
 - Mutant survivors: slice 100 changes a state that the RTL never reaches
-  (`entry1` is read only in the other slot phase), the top's 95 needs
+  (`entry1` is read only in the other slot phase), completion partition 27
+  changes the step of a hold FIFO count from 3, which the count never holds
+  (it is loaded with at most 2 and only counts down), the top's 95 needs
   260,096 code-5 exceptions, beyond the bench's time, and the top's 9
   changes the priority of a waiting overflow, whose order between the ports
-  the specification leaves free. The top's 14 (the port readies' reset
-  delay) survived run 17's mutant run; the bench's check of commit 50a4821
-  fails on it in a simulation of the mutated RTL, but the mutant run was not
-  repeated.
-- Weakness of the bench: in the `ecc` test's counter clear against
+  the specification leaves free.
+- Weaknesses of the bench: in the `ecc` test's counter clear against
   exceptions, the upper bound of trials 1 and 2 compares counts from
   different starting points and wraps, so only trial 0 checks it. The rate
-  bound of 40 slots rests on seeds 1 to 8 of one test.
+  bound of 40 slots rests on seeds 1 to 8 of one test. The scoreboard takes
+  a command's acceptance and a record on the same edge in that order, so a
+  record on the edge of its last command's acceptance would pass, where the
+  specification asks for a later edge (the RTL registers the acceptance, so
+  it cannot happen today). `hold_pending` catches an early record only if it
+  reaches `cpl_` within one low stretch of `dma_ready` (16 cycles at most).
 - The design came to 121,042 placed cells against the planned 117,000 at
-  the largest allowed HOLES (5), before run 17's 680 ingress flops. Nothing
-  was added or removed to reach it.
+  the largest allowed HOLES (5), before run 17's ingress queues and input
+  FIFO changes. Nothing was added or removed to reach it.
 - The net that `u_cmpl`'s second ECO pass took out before its router opened
   (`_21631_`, flow/Makefile) belongs to the netlist of commit efdfc7e, at
-  which that setting runs; run 17's netlist lists none.
+  which that setting runs; the mended RTL's netlist lists none.
 - The SRAMs of the kit have no layout, so their cells are empty in the GDS
   and the sign-off command takes them as their LEF pins.
 - signoff/pending lists each miss with its figure.
