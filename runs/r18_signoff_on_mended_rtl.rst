@@ -114,7 +114,8 @@ The top's function checks ran through ``signoff run signoff/ddp_top.toml
 2bda5cc: bench 15 of 15 items, coverage passes, mutants 29 of 30 (survivor
 9) and control 19 of 20 (survivor 95). Survivor 14, the readies' reset
 delay, which survived run 17's mutant run, is now caught. The A1 patches
-apply to the tree with the new test (``make a1-rtl``).
+apply to the tree with the new test, and both A1 benches pass on it
+(``make a1-bench``: slice 15 of 15 items, top 16 of 16).
 
 Not run
 -------
