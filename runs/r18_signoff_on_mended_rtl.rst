@@ -94,7 +94,7 @@ registers on the west edge, against 866.
      - -0.3 ps, +10.0 ps, no overflow
    * - detailed route
      - 8 violations after 64 iterations
-     - 12,571 violations at the first pass, 7,043 after the second; not ended when this was written
+     - 12,571, 7,043 and 6,910 violations after its first three passes (2 h 01 min), stopped
    * - routed and extracted (own probe, register endpoints)
      - -25.8 ps at 11 endpoints
      - not reached
@@ -104,10 +104,15 @@ arbiter and transport registers, and the worst setup paths ran from the
 descriptor pins through up to nine hold buffers into ``u_ingress1.valid``.
 The global route's repair met both.
 
-The detailed route ran slower than run 16's (its first optimization pass
-took about 35 minutes on 8 threads), and it had not ended when this record
-was written, so the edge repair, the finish, the own probes and the top's
-``signoff run`` were not reached. The top is not signed off.
+The detailed route did not converge. Its passes took 41, 25 and about 40
+minutes on 8 threads and left violations on every layer from M2 to M7
+(after the second pass: 1,442 end-of-line keep-out and 441 short violations
+on M4, 651 and 432 on M2, 540 and 344 on M3), where run 16's route of the
+same floorplan ended at 8 violations after 64 passes in 66 minutes. It was
+stopped after its third pass, so the edge repair, the finish, the own probes
+and the top's ``signoff run`` were not reached. The top is not signed off.
+Its cause was not found; the ingress queues' 688 more port registers and
+their clock gates in the hub region are the change against run 16.
 
 The top's function checks ran through ``signoff run signoff/ddp_top.toml
 --only lock,design,bench,coverage,mutants -j 6`` with the testbench of commit

@@ -649,3 +649,14 @@ beside this table.
      - -
      - -
      - r18_signoff_on_mended_rtl
+   * - 18
+     - 103eeb2
+     - ``ddp_top``
+     - detailed route, stopped after three passes (not converging)
+     - -
+     - -
+     - -
+     - 0
+     - 6,910
+     - -
+     - r18_signoff_on_mended_rtl

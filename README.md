@@ -30,7 +30,7 @@ another run. Earlier runs are recorded in runs/table.rst and beside it.
 |---|---|
 | `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, static IR check passed); its RTL is that of runs 11 to 18 |
 | `ddp_cmpl` | SIGNOFF PASS in run 18 on the mended RTL (setup +13.4 ps, hold +4.9 ps, mutants 29 of 30); the own targets script fails its utilization (54.88% against 53%) and port-register skew (32.6 ps against 30 ps) |
-| `ddp_top` | not signed off; run 18 built it from synthesis on the mended RTL and both partitions' final views, and it met setup within 0.3 ps and hold at global route with no overflow; its detailed route had not ended when this was written, and no `signoff run` was made on it. The last routed top is run 16's, on older RTL |
+| `ddp_top` | not signed off; run 18 built it from synthesis on the mended RTL and both partitions' final views, and it met setup within 0.3 ps and hold at global route with no overflow; its detailed route did not converge (6,910 violations after three passes in 2 h) and was stopped, and no `signoff run` was made on it. The last routed top is run 16's, on older RTL |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
 Run 17 mended three defects of the RTL and added a test of each to the
@@ -58,9 +58,10 @@ after the tree, on scan inputs and on descriptor-pin paths padded for hold,
 and its port registers (1,554 on the west edge with the ingress queues,
 against 866) stood 46.7 ps (slow) and 56.8 ps (fast) from their mean, against
 the own bound of 30 ps. The global route's repair took it to -0.3 ps setup
-and +10.0 ps hold with no overflow. Its detailed route started at 12,571
-violations and stood at 7,043 after its first pass when this was written,
-slower than run 16's. A correction of the branch shifts by run 16's routed
+and +10.0 ps hold with no overflow. Its detailed route did not converge:
+12,571, 7,043 and 6,910 violations after its first three passes (2 h on 8
+threads), on every layer from M2 to M7, where run 16's route ended at 8
+violations in 66 minutes. It was stopped. A correction of the branch shifts by run 16's routed
 means (the hub's flops -85 ps) was tried first and dropped after the tree
 (-17.7 ps setup, -64.2 ps hold that the repair could not pad).
 
@@ -105,8 +106,9 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
 ## Open items
 
 - The top is not signed off. Run 18's top on the mended RTL met timing at global
-  route (-0.3 ps setup, +10.0 ps hold, no overflow), but its detailed route had
-  not ended when this was written (7,043 violations after its first pass).
+  route (-0.3 ps setup, +10.0 ps hold, no overflow), but its detailed route did
+  not converge (6,910 violations on M2 to M7 after three passes in 2 h) and
+  was stopped; its cause was not found.
   After its tree the port registers stood up to 56.8 ps from their mean
   (own bound 30 ps), since the ingress queues' second holding registers
   take the descriptor pins too. The last routed top (run 16, older RTL)
