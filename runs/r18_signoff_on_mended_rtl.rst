@@ -111,8 +111,17 @@ on M4, 651 and 432 on M2, 540 and 344 on M3), where run 16's route of the
 same floorplan ended at 8 violations after 64 passes in 66 minutes. It was
 stopped after its third pass, so the edge repair, the finish, the own probes
 and the top's ``signoff run`` were not reached. The top is not signed off.
-Its cause was not found; the ingress queues' 688 more port registers and
-their clock gates in the hub region are the change against run 16.
+A probe of the global-routed database after the stop (flow/ddp_top/tile_density.tcl, cell area in 20 um
+tiles, fillers and taps left out) found the cause's likely place: the tiles
+at the west edge beside the descriptor pins hold 80.6% (x 0 to 20 um, y 140
+to 160 um), 76.2% (y 100 to 120 um) and 60.5% (y 120 to 140 um) of their
+area in cells, and no other tile more than 36%. Of the cells in x 0 to 20 um,
+y 100 to 160 um, the ingress ports' flops take 422.9 um2, the port
+registers' own hold buffers 61.2 um2, the repair's hold buffers 48.0 um2
+and the clock groups' delay buffers 30.4 um2 (a listing of the same
+database by instance name). The next top run needs that cluster spread along the edge
+(for example a partial placement blockage or a wider band for the port
+registers) before its route; the probe was not run on run 16's top.
 
 The top's function checks ran through ``signoff run signoff/ddp_top.toml
 --only lock,design,bench,coverage,mutants -j 6`` with the testbench of commit

@@ -108,7 +108,10 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
 - The top is not signed off. Run 18's top on the mended RTL met timing at global
   route (-0.3 ps setup, +10.0 ps hold, no overflow), but its detailed route did
   not converge (6,910 violations on M2 to M7 after three passes in 2 h) and
-  was stopped; its cause was not found.
+  was stopped. The cells beside the west descriptor pins fill 60 to 81% of
+  three 20 um tiles (no other tile over 36%), where the ingress ports' holding registers (423 um2 of flops there)
+  and their hold and clock delay buffers stand; that cluster
+  must be spread before the next route.
   After its tree the port registers stood up to 56.8 ps from their mean
   (own bound 30 ps), since the ingress queues' second holding registers
   take the descriptor pins too. The last routed top (run 16, older RTL)
