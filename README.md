@@ -190,6 +190,7 @@ package `rumur`) for the protocol models.
 | `make -C flow ddp_slice-final-image`, `make -C flow/ddp_top final_image` | pictures of the routed levels |
 | `make -C flow/ddp_top clock_final`, `make -C flow/ddp_top paths_final` | the top's clock arrivals by branch and its failing endpoints, on the finished top with its extracted parasitics (probes of the flow, not sign-off) |
 | `scripts/run_bench.sh` | a local Verilator build of the testbench |
+| `DENSITY_DATABASE=F openroad -no_init -exit flow/ddp_top/tile_density.tcl` | the fifteen densest 20 um tiles of a top database, in standard-cell area (a probe) |
 
 Make `build/` a link to a folder outside the checkout before you run the flow.
 Each stage runs again only when the content of its inputs changes.
