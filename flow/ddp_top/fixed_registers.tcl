@@ -36,32 +36,115 @@ foreach port [get_ports *] {
 # Stand each register just inside the outline at its pins, the registers of
 # one pin one behind the other. They stay fixed through global placement, so
 # that the rest of the logic is placed around them, and are legalized later.
-set depth [dict create]
-set moved 0
-dict for {inst ports} $pins_of {
-  set x 0
-  set y 0
-  foreach name $ports {
-    set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
-    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+# On the north and south edges the registers of a pin stand two rows apart.
+# Each west descriptor pin feeds nine registers (the overflow register and
+# the two holding registers of each slice), 1,554 registers beside 42 um of
+# edge: two rows apart they filled the 20 um beside the pins to 60 to 81%
+# with their muxes and hold buffers, and run 18's detailed route did not
+# converge there (flow/ddp_top/tile_density.tcl). So the registers of a west
+# pin spread east over a band of west_band um, the overflow register at the
+# pin, then the second and the head registers, which feed the arbiters
+# inside the hub region, and pins that share a row stand half a step apart.
+# The head registers of the far slices, last in each row, move to their
+# transport stage below, so seven of the nine stay within 46 um of the edge.
+# Each port's registers also stretch north to south over the span of all
+# its pins, the unused descriptor bits' pins included.
+set west_band [ord::microns_to_dbu 60.0]
+set pin_step [ord::microns_to_dbu 0.24]
+proc register_rank {inst} {
+  set name [$inst getName]
+  if {[string match *u_overflow* $name]} {
+    return 0
+  } elseif {[string match *u_second* $name]} {
+    return 1
+  } elseif {[string match *u_hold* $name]} {
+    return 2
   }
-  set x [expr {$x / [llength $ports]}]
-  set y [expr {$y / [llength $ports]}]
-  set key [lindex $ports 0]
-  dict incr depth $key
-  set inward [expr {[ord::microns_to_dbu 2.0] + ([dict get $depth $key] - 1) * 2 * $row_height}]
-  if {$x <= [$die xMin] + $inward} {
-    set x [expr {[$die xMin] + $inward}]
-  } elseif {$y >= [$die yMax] - $inward} {
-    set y [expr {[$die yMax] - $inward}]
-  } else {
-    set y [expr {[$die yMin] + $inward}]
-  }
-  $inst setLocation [expr {int($x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
-  $inst setPlacementStatus FIRM
-  incr moved
+  return 3
 }
+set groups [dict create]
+dict for {inst ports} $pins_of {
+  dict lappend groups [lindex $ports 0] [list [register_rank $inst] [$inst getName] $inst]
+}
+proc pin_y {name} {
+  set box [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]
+  return [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+proc port_prefix {name} {
+  regexp {^([a-z]+[0-9]*)_} $name - prefix
+  return $prefix
+}
+set west_edge [expr {[$die xMin] + [ord::microns_to_dbu 1.0]}]
+set all_y [dict create]
+set used_y [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] > $west_edge || ![regexp {^[a-z]+[0-9]*_} $name]} {
+    continue
+  }
+  set y [pin_y $name]
+  set prefix [port_prefix $name]
+  dict lappend all_y $prefix $y
+  if {[dict exists $groups $name]} {
+    dict lappend used_y $prefix $y
+  }
+}
+set stretch [dict create]
+dict for {prefix used} $used_y {
+  set all [lsort -real [dict get $all_y $prefix]]
+  set used [lsort -real $used]
+  set low [lindex $used 0]
+  set high [lindex $used end]
+  set scale [expr {$high > $low ? ([lindex $all end] - [lindex $all 0]) / ($high - $low) : 1.0}]
+  set base [expr {$high > $low ? [lindex $all 0] : $low}]
+  dict set stretch $prefix [list $low $base $scale]
+  puts [format "West port %s: registers of pins at y %.1f to %.1f stretched over %.1f to %.1f" $prefix \
+    [ord::dbu_to_microns [expr {int($low)}]] [ord::dbu_to_microns [expr {int($high)}]] \
+    [ord::dbu_to_microns [expr {int([lindex $all 0])}]] [ord::dbu_to_microns [expr {int([lindex $all end])}]]]
+}
+set moved 0
+set west 0
+dict for {key members} $groups {
+  set members [lsort -index 1 $members]
+  set members [lsort -integer -index 0 $members]
+  set count [llength $members]
+  set index 0
+  foreach member $members {
+    set inst [lindex $member 2]
+    set ports [dict get $pins_of $inst]
+    set x 0
+    set y 0
+    foreach name $ports {
+      set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set x [expr {$x / [llength $ports]}]
+    set y [expr {$y / [llength $ports]}]
+    set inward [expr {[ord::microns_to_dbu 2.0] + $index * 2 * $row_height}]
+    if {$x <= $west_edge} {
+      set step [expr {$west_band / max($count, 1)}]
+      set stagger [expr {(int(round($y / $pin_step)) % 2) * $step / 2}]
+      set prefix [port_prefix [lindex $ports 0]]
+      if {[dict exists $stretch $prefix]} {
+        lassign [dict get $stretch $prefix] low base scale
+        set y [expr {$base + ($y - $low) * $scale}]
+      }
+      set x [expr {[$die xMin] + [ord::microns_to_dbu 2.0] + $index * $step + $stagger}]
+      incr west
+    } elseif {$y >= [$die yMax] - $inward} {
+      set y [expr {[$die yMax] - $inward}]
+    } else {
+      set y [expr {[$die yMin] + $inward}]
+    }
+    $inst setLocation [expr {int($x / $site_width) * $site_width}] [expr {int($y / $row_height) * $row_height}]
+    $inst setPlacementStatus FIRM
+    incr moved
+    incr index
+  }
+}
+puts "Fixed $west of them in the west band"
 puts "Fixed $moved port registers at their pins for global placement"
 
 # Stand the copy of the core reset's last synchronizer stage that drives the
