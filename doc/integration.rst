@@ -380,7 +380,7 @@ are held stable meanwhile and cross without a synchronizer.
      - ``clk``
      - held from the request until the acknowledge, read after the
        synchronized request
-   * - ``u_regs.rdata``, ``u_regs.error``
+   * - ``u_regs.u_response.data`` (the response bank: read data and error)
      - ``pclk``
      - loaded as the acknowledge rises and held until the next
        acknowledge, also through a core reset, read after the synchronized

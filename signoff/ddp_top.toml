@@ -127,7 +127,7 @@ reason = "held from the request until the acknowledge returns, and read in clk o
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.rdata", "u_regs.error"]
+from = ["u_regs.u_response.data"]
 reason = "loaded in clk only as the acknowledge rises, for a performed or a refused request, and held until the next acknowledge, also through a core reset; taken in pclk only after the synchronized acknowledge"
 
 # Resets

@@ -28,7 +28,11 @@ floorplan_after   := synth
 place_after       := floorplan
 cts_after         := place
 route_after       := cts
-finish_after      := edges
+# EDGE_REPAIR=0 finishes from the route's own database, past the edge
+# repair stage (route_edges.tcl), whose router can stop with DRT-1231 on a
+# pin that it finds no access point for (run 19)
+EDGE_REPAIR       ?= 1
+finish_after      := $(if $(filter 0,$(EDGE_REPAIR)),route_kept,edges)
 
 # Settings of our own that ORFS does not list, by the stage that reads them
 synth_variables     := CORNERS SLOW_LIB_FILES FAST_LIB_FILES SOURCED_FILES
@@ -152,6 +156,13 @@ edges: route
 	  echo "ddp_top edges: done"; \
 	fi
 	@cp $(WORK)/5_edges.odb $(RESULTS)/5_route.odb
+
+# The route's own database for the finish, when the edge repair is skipped.
+# Its stamp is the route's.
+.PHONY: route_kept
+route_kept: route
+	@cp $(WORK)/5_route.odb $(RESULTS)/5_route.odb
+	@cp $(STAMPS)/route.key $(STAMPS)/route_kept.key
 
 # Timing ECO on the routed top, with the partitions' eco.tcl. It repairs
 # with the extracted parasitics, routes every signal net again and writes
