@@ -28,10 +28,11 @@ floorplan_after   := synth
 place_after       := floorplan
 cts_after         := place
 route_after       := cts
-# EDGE_REPAIR=0 finishes from the route's own database, past the edge
-# repair stage (route_edges.tcl), whose router can stop with DRT-1231 on a
-# pin that it finds no access point for (run 19)
-EDGE_REPAIR       ?= 1
+# The finish reads the route's own database. EDGE_REPAIR=1 puts the edge
+# repair stage (route_edges.tcl) between them; in run 19 its router stopped
+# with DRT-1231 on a pin that it found no access point for, on a net that it
+# had not touched, so the top of run 19 was finished without it.
+EDGE_REPAIR       ?= 0
 finish_after      := $(if $(filter 0,$(EDGE_REPAIR)),route_kept,edges)
 
 # Settings of our own that ORFS does not list, by the stage that reads them
