@@ -56,7 +56,7 @@ orfs := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)
   WORK_HOME=$(WORK) ABSTRACT_DIR=$(ABSTRACT_DIR) PARTITION_GDS="$(PARTITION_GDS)" \
   $(if $(RTL_DIR),RTL_DIR=$(abspath $(RTL_DIR)))
 
-.PHONY: all abstract synth floorplan place cts route edges finish eco timing congestion image final_image clock_cts clock_final paths_final clean
+.PHONY: all abstract synth floorplan place cts route edges finish eco fix timing congestion image final_image clock_cts clock_final paths_final clean
 all: timing congestion image clock_cts clock_final
 
 # Partition databases: the last stage that the partition flow copied out.
@@ -195,6 +195,33 @@ eco: finish
 	  mv $(STAMPS)/eco.next $(STAMPS)/eco.key && \
 	  mv $(STAMPS)/eco.next.inputs $(STAMPS)/eco.key.inputs && \
 	  echo "ddp_top eco: done"; \
+	fi
+
+# Timing and slew ECO on the finished top (eco_fix.tcl): repairs with the
+# extracted parasitics, legalizes only new and resized cells and routes only
+# their nets again, in the variant fix, whose results then stand as the
+# top's final files
+fix_settings := FLOW_VARIANT=fix ECO_SOURCE=base BLOCK_SDC=$(PROJECT_DIR)/constraints/ddp_top/flow.sdc \
+  SLACK_REPORT_TCL=$(PROJECT_DIR)/flow/common/slack_report.tcl ECO_SCRIPT=$(CURDIR)/eco_fix.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/eco_route.tcl ROUTE_DRC_REPORT=$(WORK)/reports/asap7/ddp_top/base/5_route_drc.rpt
+
+fix: finish
+	@$(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_fix $(fix_settings) \
+	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables)" STAMP_KEY=$(STAMPS)/fix.next \
+	  STAMP_PREVIOUS=$(STAMPS)/finish.key > /dev/null
+	@if cmp -s $(STAMPS)/fix.next $(STAMPS)/fix.key && \
+	    cd $(WORK)/results/asap7/ddp_top/fix && ls $(eco_results) > /dev/null 2>&1; then \
+	  echo "ddp_top fix: inputs unchanged, keeping $(WORK)/results/asap7/ddp_top/fix" && \
+	  cp $(eco_results) $(WORK)/; \
+	else \
+	  echo "ddp_top fix: running" && \
+	  rm -f $(STAMPS)/fix.key && \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco $(fix_settings) && \
+	  $(orfs) do-6_report do-gds $(fix_settings) && \
+	  cd $(WORK)/results/asap7/ddp_top/fix && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(WORK)/ && \
+	  mv $(STAMPS)/fix.next $(STAMPS)/fix.key && \
+	  mv $(STAMPS)/fix.next.inputs $(STAMPS)/fix.key.inputs && \
+	  echo "ddp_top fix: done"; \
 	fi
 
 # Clock arrivals at the port registers and the partitions, after the tree and
