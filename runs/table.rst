@@ -660,3 +660,36 @@ beside this table.
      - 6,910
      - -
      - r18_signoff_on_mended_rtl
+   * - 19
+     - 0549d34
+     - ``ddp_top``
+     - global route (flow report)
+     - 3.1
+     - 0.0
+     - 10.0
+     - 0
+     - -
+     - -
+     - r19_top_on_mended_rtl
+   * - 19
+     - adadb53
+     - ``ddp_top``
+     - finish from the route's own database, sign-off (not signed off)
+     - -7.5
+     - -12.2
+     - -12.4
+     - 0
+     - 2
+     - 3,222
+     - r19_top_on_mended_rtl
+   * - 19
+     - 251771c
+     - ``ddp_slice``
+     - sign-off of run 17's database again (SIGNOFF PASS)
+     - 19.0
+     - 0.0
+     - 4.4
+     - 0
+     - 0
+     - 3,278
+     - r19_top_on_mended_rtl

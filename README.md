@@ -11,10 +11,9 @@ level with four hardened slices (128 flows each) and a completion partition,
 
 ![Routed top with its partitions](runs/ddp_top_layout.png)
 
-The picture shows the routed top of run 16 (on both partitions' final views
-of that run, after its edge repair stage; not signed off, and older than run
-17's RTL) with the
-partitions' own layouts merged, drawn from its GDS by
+The picture shows the routed top of run 19 (on the RTL of commit 103eeb2 and
+both partitions' final views; not signed off) with the partitions' own
+layouts merged, drawn from its GDS by
 scripts/layout_picture.py (signal metals M2 to M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
 `u_slice1` at the inner corner, `u_slice2` and `u_slice3` under the notch, and
 the hub region, the north band and the south strip around them. The notch is
@@ -22,15 +21,16 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Figures below come from run 18 (runs/r18_signoff_on_mended_rtl.rst) on the
-RTL of commit 103eeb2 and the testbench of commit 2bda5cc, unless a row names
-another run. Earlier runs are recorded in runs/table.rst and beside it.
+Figures below come from runs 18 and 19 (runs/r18_signoff_on_mended_rtl.rst,
+runs/r19_top_on_mended_rtl.rst) on the RTL of commit 103eeb2 and the
+testbench of commit 2bda5cc, with the top's flow of commit adadb53, unless a
+row names another run. Earlier runs are recorded in runs/table.rst and beside it.
 
 | Level | State |
 |---|---|
-| `ddp_slice` | SIGNOFF PASS in run 17 (setup +19.0 ps, hold +4.4 ps, static IR check passed); its RTL is that of runs 11 to 18 |
+| `ddp_slice` | SIGNOFF PASS in runs 17 and 19 (setup +19.0 ps, hold +4.4 ps, static IR check passed); its RTL is that of runs 11 to 19 |
 | `ddp_cmpl` | SIGNOFF PASS in run 18 on the mended RTL (setup +13.4 ps, hold +4.9 ps, mutants 29 of 30); the own targets script fails its utilization (54.88% against 53%) and port-register skew (32.6 ps against 30 ps) |
-| `ddp_top` | not signed off; run 18 built it from synthesis on the mended RTL and both partitions' final views, and it met setup within 0.3 ps and hold at global route with no overflow; its detailed route did not converge (6,910 violations after three passes in 2 h) and was stopped, and no `signoff run` was made on it. The last routed top is run 16's, on older RTL |
+| `ddp_top` | not signed off; run 19 laid it out on the mended RTL and both partitions' final views, and its `signoff run` fails: setup -7.5 ps at 3 endpoints, hold -12.4 ps at 121 port endpoints at the fast corner, 16 pins over the slew limit (worst 407.8 ps), two router violations at `u_slice0`'s east edge, and a crossing entry that named the response bank by an old name (mended; the crossings check then passes alone). Its clocks, bench, coverage, mutants, gate-level simulation, power and IR checks pass. Its DRC (319 of 1,591 windows, as the command samples them), LVS and equivalence checks pass as well; 229.4 mW in all. Verdict: SIGNOFF FAIL (24 checks passed) |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
 Run 17 mended three defects of the RTL and added a test of each to the
@@ -52,33 +52,36 @@ testbench, each seen to fail on the RTL of commit efdfc7e:
   the counters. The top's core reset now lasts three edges at least (test
   `short_reset`: 16 of 32 pulses wrong before, none after).
 
-Run 18's top, built on the mended RTL and both partitions' final views with
-run 16's branch shifts, read -40.9 ps setup and -55.1 ps hold (fast corner)
-after the tree, on scan inputs and on descriptor-pin paths padded for hold,
-and its port registers (1,554 on the west edge with the ingress queues,
-against 866) stood 46.7 ps (slow) and 56.8 ps (fast) from their mean, against
-the own bound of 30 ps. The global route's repair took it to -0.3 ps setup
-and +10.0 ps hold with no overflow. Its detailed route did not converge:
-12,571, 7,043 and 6,910 violations after its first three passes (2 h on 8
-threads), on every layer from M2 to M7, where run 16's route ended at 8
-violations in 66 minutes. It was stopped. A correction of the branch shifts by run 16's routed
-means (the hub's flops -85 ps) was tried first and dropped after the tree
-(-17.7 ps setup, -64.2 ps hold that the repair could not pad).
+Run 19 laid out the top on the mended RTL. Run 18's detailed route had not
+converged because the ingress queues' 1,554 port registers stood packed in
+the 7 um beside the west descriptor pins (cells filled 60 to 81% of three 20
+um tiles there). flow/ddp_top/fixed_registers.tcl now spreads each west
+pin's registers along a band of up to 46 um and over each port's whole pin
+span: the densest tile at global route fell from 80.6% to 38.8%, the tree
+met timing (-0.4 ps setup, +9.9 ps hold), global route met it (+3.1 ps,
++10.0 ps, no overflow), and the detailed route converged to 2 violations in
+75 minutes. The edge repair stage, written for those two, stopped with
+DRT-1231 on a pin that it had not touched, so the top was finished from the
+route's own database. The routed port registers stand within 21.1 ps of
+their mean (own bound 30 ps; sign-off's clocks check passes). The ECO stage
+for the misses that sign-off found (flow/ddp_top/eco_fix.tcl, `make -C
+flow/ddp_top fix`) is written; its first try was stopped in its detailed
+route, and it has not produced a database.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, runs 17 and 18 |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 18 |
-| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top not signed off (run 18's top -0.3 ps at global route, flow report; run 16's routed top, older RTL, -25.8 ps at 11 register endpoints, own probe); flat -429.6 ps in run 6, not run again | runs 17, 18 and 6 |
-| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top: run 18's top +10.0 ps at global route (flow report), run 16's routed top no register hold miss at the fast corner (own probe, ports not judged); flat -63.0 ps in run 6 | runs 17, 18 and 6 |
+| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top -7.5 ps at 3 endpoints at sign-off (run 19), a miss; flat -429.6 ps in run 6, not run again | runs 17, 18, 19 and 6 |
+| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top -12.4 ps at the fast corner at 121 endpoints at sign-off, a miss (run 19; the own probe of the same database lists 122 functional hold misses, every one from a `ctx_` input pin into the context port, and no register-to-register miss; in shift mode one scan input misses by 0.06 ps); flat -63.0 ps in run 6 | runs 17, 18, 19 and 6 |
 | Partition utilization 53%, after detailed placement | slice 53.28%; completion partition 54.88%, a miss (own targets script) | run 18 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.9%; top 13.1% in run 6 | runs 18 and 6 |
-| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15; its IR check passes again in run 18) at sign-off, with ideal supplies at the M6 pins; top 1.39% in run 6 | runs 11, 15, 17, 18 and 6 |
+| Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15; its IR check passes again in run 18) at sign-off, with ideal supplies at the M6 pins; top 1.07% (VDD) and 1.05% (VSS) at sign-off in run 19, with ideal supplies at its M7 pins | runs 11, 15, 17, 18 and 19 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind (spare report passes again on both in run 18); top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9, 11 and 18 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps; completion partition 32.6 ps at the slow corner, a miss (own bound 30 ps; sign-off's clocks check passes); top 46.7 ps slow and 56.8 ps fast after run 18's tree (placement estimate, own clock balance report, own bound 30 ps), 26.9 ps and 17.4 ps on run 16's routed top | runs 18 and 16 |
+| Port registers within the skew bound of their mean | slice 13.1 ps; completion partition 32.6 ps at the slow corner, a miss (own bound 30 ps; sign-off's clocks check passes); top 21.1 ps slow and 18.5 ps fast on run 19's routed top (own clock report, extracted; own bound 30 ps), and sign-off's clocks check passes | runs 18 and 19 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement in runs 8 and 9, without taps and fillers, and 36 SRAMs; in run 18 the completion partition places 35,908 cells (32,918 in run 5) and the top has 688 more port registers in its ingress queues, and the total was not counted again | runs 9, 8 and 18 (scripts/measure_targets.tcl) |
-| Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants 29 of 30 (survivor 9), control 19 of 20 (survivor 95), through `signoff run --only` in run 18; slice: SIGNOFF PASS includes bench, coverage and mutants (mutants 29 of 30, control 19 of 20); completion partition 29 of 30 in run 18's sign-off | runs 17 and 18 |
+| Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants 29 of 30 (survivor 9), control 19 of 20 (survivor 95), in run 19's sign-off run of the top; slice: SIGNOFF PASS includes bench, coverage and mutants (mutants 29 of 30, control 19 of 20); completion partition 29 of 30 in run 18's sign-off | runs 17, 18 and 19 |
 
 ## RTL freeze
 
@@ -105,27 +108,29 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
 
 ## Open items
 
-- The top is not signed off. Run 18's top on the mended RTL met timing at global
-  route (-0.3 ps setup, +10.0 ps hold, no overflow), but its detailed route did
-  not converge (6,910 violations on M2 to M7 after three passes in 2 h) and
-  was stopped. The cells beside the west descriptor pins fill 60 to 81% of
-  three 20 um tiles (no other tile over 36%), where the ingress ports' holding registers (423 um2 of flops there)
-  and their hold and clock delay buffers stand; that cluster
-  must be spread before the next route.
-  After its tree the port registers stood up to 56.8 ps from their mean
-  (own bound 30 ps), since the ingress queues' second holding registers
-  take the descriptor pins too. The last routed top (run 16, older RTL)
-  missed setup by 25.8 ps at 11 register endpoints, where the hub's flops
-  arrived 24 ps before the other branches. Run 10b's `signoff run` on the
-  top is the last (-129.7 ps), and the causes it found were fixed in runs 11
-  to 16.
+- The top is not signed off. Run 19's `signoff run` on it fails its
+  setup (-7.5 ps at 3 endpoints, from `u_ctx_port.word_valid_q` into
+  `u_ctx_hub.word_select`), its hold at the fast corner (-12.4 ps at 121
+  endpoints, the `ctx_` input pins into the context port), 16 pins over the
+  320 ps slew limit on long repeater hops (worst 407.8 ps), and its routing
+  rules: two router violations where one net's M6 wire ends within 7 nm of
+  `u_slice0`'s east edge. The edge repair stage written for such violations
+  (flow/ddp_top/route_edges.tcl) stopped with DRT-1231 on a pin that it had
+  not touched, so the top was finished without it (`EDGE_REPAIR=0`, now the
+  default). The ECO stage flow/ddp_top/eco_fix.tcl (`make -C flow/ddp_top
+  fix`) is written for all of these; its first try buffered 286 routed nets
+  as too long by the placement estimate and was stopped in its detailed
+  route, and the committed version, which lifts that bound and reroutes the
+  edge net beside a local M6 strip, has not run. The clocks check failed
+  only on a pending row that no longer applies (removed).
 - `u_cmpl` on the mended RTL places 54.88% of its core after detailed
   placement against the target of 53% within half a point, since the input
   FIFOs' second word and command offer added about 270 um2 of cells inside
   the locked outline. Its south and west port registers stand up to 32.6 ps
   from the mean of its registers at the slow corner, against the own bound
   of 30 ps (sign-off's clocks check passes).
-- Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold).
+- Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold); it was
+  not run on run 19's top, which misses its own sign-off timing.
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
 - A descriptor source that drops a slot whenever ready is low gets 593.7 to
@@ -188,6 +193,8 @@ package `rumur`) for the protocol models.
 | `make a1-slice-eco`, `make a1-top-eco`, `make a1-signoff` | the A1 metal-only ECOs on A0's final databases, and `signoff run` on both A1 configurations from the patched copy |
 | `make signoff` | `make layout`, then `signoff run` on every level and the own scripts (four-state simulation, scan shift simulation, flat timing, target measurements, spare report and their failing cases), each step's verdict in `build/signoff-steps` |
 | `make -C flow ddp_slice-final-image`, `make -C flow/ddp_top final_image` | pictures of the routed levels |
+| `make -C flow/ddp_top fix` | the top's timing, slew and edge ECO on its finished database (flow/ddp_top/eco_fix.tcl), in the variant `fix`, whose results then stand as the top's final files; written in run 19 and not yet run to the end |
+| `make -C flow/ddp_top finish EDGE_REPAIR=1` | the top with its edge repair stage between the route and the finish |
 | `make -C flow/ddp_top clock_final`, `make -C flow/ddp_top paths_final` | the top's clock arrivals by branch and its failing endpoints, on the finished top with its extracted parasitics (probes of the flow, not sign-off) |
 | `scripts/run_bench.sh` | a local Verilator build of the testbench |
 | `DENSITY_DATABASE=F openroad -no_init -exit flow/ddp_top/tile_density.tcl` | the fifteen densest 20 um tiles of a top database, in standard-cell area (a probe) |
