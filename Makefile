@@ -119,10 +119,11 @@ ci-top-early: ci-slice-place ci-cmpl-floorplan
 	  $(SIGNOFF) run signoff/ddp_top.toml --early $(BUILD)/ddp_top/1_2_yosys.v -j 2 --out $(BUILD)/ci-top-early)
 
 # Every level to GDS: the partitions side by side, the slice through its
-# timing ECO, then the top
+# timing ECO, then the top through its timing and slew ECO (flow/ddp_top
+# fix), whose results stand as the top's final files
 layout:
 	$(MAKE) -C flow -j 2 ddp_slice-eco ddp_cmpl-eco4
-	$(MAKE) -C flow/ddp_top finish
+	$(MAKE) -C flow/ddp_top fix
 
 # Timing ECO of the partitions, in the variant eco beside the base
 eco:

@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/ddp_top/1_2_yosys.v"
-odb = "build/ddp_top/results/asap7/ddp_top/base/6_final.odb"
-gds = "build/ddp_top/results/asap7/ddp_top/base/6_final.gds"
+odb = "build/ddp_top/results/asap7/ddp_top/fix/6_final.odb"
+gds = "build/ddp_top/results/asap7/ddp_top/fix/6_final.gds"
 
 [[mode]]
 name = "func"

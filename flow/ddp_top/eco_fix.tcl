@@ -95,6 +95,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+# The placed ECO, kept for a probe of its placement (ECO_STOP=placed ends here)
+write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "placed"} {
+  exit
+}
 
 # Route the changed nets again, beside the other wires
 proc destroy_wires {names} {
@@ -147,8 +152,46 @@ foreach {- srcs x1 y1 x2 y2 metal} [regexp -all -inline \
 }
 set edge_nets [lsort -unique $edge_nets]
 destroy_wires $edge_nets
+
+# The router stopped with DRT-1231 on the SE pin of this register, which no
+# repair touches, in its second pass after loading the routed top: in run
+# 19's edge repair and in this stage's first run (run 20), then on the D
+# pin of an ingress holding register in its second run. Their nets are
+# routed afresh from the first pass, as every net was in the top's route.
+set fresh_nets {}
+foreach name {{u_regs.u_count5.value\[14\]$_SDFFE_PP0P_} {u_ingress0.g_hold\[3\].u_second.data\[19\]$_DFF_P_}} {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 945 "The register $name is not in the database."
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend fresh_nets [$net getName]
+    }
+  }
+}
+destroy_wires $fresh_nets
+puts "ECO route: [llength $fresh_nets] nets routed afresh: $fresh_nets"
 puts "ECO route: [llength $edge_nets] nets of the route's edge violations routed again beside [llength $aids] M6 strips: $edge_nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# The clock tree gave its 246 nets rules of double spacing on every layer
+# (CTS_NDR_*). Loaded from the database, their routed wires at the
+# registers' M1 and M2 clock pins stand closer than that to the rails: in
+# run 20's second try the router stood at 441 violations from its fifth
+# pass to its twelfth, when it was stopped, 368 of them on clock nets, most
+# of them spacing on M1 and M2. The rules are the tree's preference, not the
+# technology's: the route of this stage keeps them off, and the rules of the
+# technology LEF still hold.
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "ECO route: the double-spacing rule taken off $ndr_nets clock nets"
 
 # The router can stop with DRT-1231 on a pin of a cell that the ECO did not
 # touch (run 19's edge repair). Its nets then lose their wires too, and the
@@ -158,7 +201,7 @@ set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
 set log_files [glob -nocomplain $::env(LOG_DIR)/6_eco*.log]
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
-  if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+  if {![catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1} message]} {
     break
   }
   set pins {}
