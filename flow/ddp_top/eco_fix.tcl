@@ -115,11 +115,14 @@ destroy_wires [dict keys $changed]
 
 # The route's violations against a partition's edge (run 19: net14609's M6
 # wire within 7 nm of u_slice0's east edge). Each named net is routed again
-# with a 0.2 um M6 obstruction outside that edge, 3 um to either side of the
-# violation, which the route then keeps clear. The obstructions are routing
-# aids only and go again after the route. The edge repair stage put such
-# strips along every partition edge, and its router stopped on an untouched
-# pin (DRT-1231) after two passes of 24 min.
+# with a 0.2 um M6 obstruction outside that edge, over the whole span of the
+# net's cells along the edge and 3 um past the violation, which the route
+# then keeps clear. (With 3 um to either side of the violation only, run
+# 20's third try moved net14609's M6 jog to y 309.0 um, just past the
+# strip.) The obstructions are routing aids only and go again after the
+# route. The edge repair stage put such strips along every partition edge,
+# and its router stopped on an untouched pin (DRT-1231) after two passes of
+# 24 min.
 set aids {}
 set edge_nets {}
 set layer [[ord::get_db_tech] findLayer M6]
@@ -147,7 +150,20 @@ foreach {- srcs x1 y1 x2 y2 metal} [regexp -all -inline \
     set left [expr {[$box xMin] - $strip}]
     set right [$box xMin]
   }
-  lappend aids [odb::dbObstruction_create $block $layer $left [expr {$y - $reach}] $right [expr {$y + $reach}]]
+  set low [expr {$y - $reach}]
+  set high [expr {$y + $reach}]
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      set cell [[$iterm getInst] getBBox]
+      set low [expr {min($low, [$cell yMin])}]
+      set high [expr {max($high, [$cell yMax])}]
+    }
+  }
+  set low [expr {max($low, [$box yMin])}]
+  set high [expr {min($high, [$box yMax])}]
+  puts "ECO route: M6 strip beside [$inst getName] at x [ord::dbu_to_microns $left] um, y [ord::dbu_to_microns $low] to [ord::dbu_to_microns $high] um, for $net_name"
+  lappend aids [odb::dbObstruction_create $block $layer $left $low $right $high]
   lappend edge_nets $net_name
 }
 set edge_nets [lsort -unique $edge_nets]
@@ -258,6 +274,8 @@ puts $summary "Router violations  $violations"
 puts $summary [format "Run time           %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
+# The routed ECO, kept whatever its violations, for a probe of them
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
 if {$violations > 0} {
   utl::error FLW 943 "The ECO's routing has $violations violations, listed in $drc_report."
 }
