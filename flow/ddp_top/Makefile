@@ -199,15 +199,18 @@ eco: finish
 
 # Timing and slew ECO on the finished top (eco_fix.tcl): repairs with the
 # extracted parasitics, legalizes only new and resized cells and routes only
-# their nets again, in the variant fix, whose results then stand as the
+# their nets again, then mends what its route leaves against a partition's
+# edge (eco_edges.tcl), in the variant fix, whose results then stand as the
 # top's final files
 fix_settings := FLOW_VARIANT=fix ECO_SOURCE=base BLOCK_SDC=$(PROJECT_DIR)/constraints/ddp_top/flow.sdc \
   SLACK_REPORT_TCL=$(PROJECT_DIR)/flow/common/slack_report.tcl ECO_SCRIPT=$(CURDIR)/eco_fix.tcl \
-  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/eco_route.tcl ROUTE_DRC_REPORT=$(WORK)/reports/asap7/ddp_top/base/5_route_drc.rpt
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/eco_route.tcl ROUTE_DRC_REPORT=$(WORK)/reports/asap7/ddp_top/base/5_route_drc.rpt \
+  ECO_EDGES_SCRIPT=$(CURDIR)/eco_edges.tcl
+fix_variables := $(eco_variables) ECO_EDGES_SCRIPT
 
 fix: finish
 	@$(orfs) run RUN_SCRIPT=$(PROJECT_DIR)/flow/common/stamp.tcl RUN_LOG_NAME_STEM=stamp_fix $(fix_settings) \
-	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(eco_variables)" STAMP_KEY=$(STAMPS)/fix.next \
+	  STAMP_STAGE="grt route final" STAMP_VARIABLES="$(fix_variables)" STAMP_KEY=$(STAMPS)/fix.next \
 	  STAMP_PREVIOUS=$(STAMPS)/finish.key > /dev/null
 	@if cmp -s $(STAMPS)/fix.next $(STAMPS)/fix.key && \
 	    cd $(WORK)/results/asap7/ddp_top/fix && ls $(eco_results) > /dev/null 2>&1; then \
@@ -217,6 +220,7 @@ fix: finish
 	  echo "ddp_top fix: running" && \
 	  rm -f $(STAMPS)/fix.key && \
 	  $(orfs) run RUN_SCRIPT=$(CURDIR)/eco_fix.tcl RUN_LOG_NAME_STEM=6_eco $(fix_settings) && \
+	  $(orfs) run RUN_SCRIPT=$(CURDIR)/eco_edges.tcl RUN_LOG_NAME_STEM=6_eco_edges $(fix_settings) && \
 	  $(orfs) do-6_report do-gds $(fix_settings) && \
 	  cd $(WORK)/results/asap7/ddp_top/fix && cp 6_1_fill.sdc 6_final.sdc && cp $(eco_results) $(WORK)/ && \
 	  mv $(STAMPS)/fix.next $(STAMPS)/fix.key && \

@@ -274,14 +274,9 @@ puts $summary "Router violations  $violations"
 puts $summary [format "Run time           %.1f min" [expr {([clock seconds] - $start) / 60.0}]]
 close $summary
 puts [exec cat $::env(REPORTS_DIR)/6_eco.rpt]
-# The routed ECO, kept whatever its violations, for a probe of them
-write_db $::env(RESULTS_DIR)/6_eco_routed.odb
-if {$violations > 0} {
-  utl::error FLW 943 "The ECO's routing has $violations violations, listed in $drc_report."
-}
 if {![design_is_routed]} {
   utl::error FLW 944 "The ECO left nets unrouted."
 }
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+# The routed ECO, whatever its violations: the edge pass (eco_edges.tcl)
+# mends those against a partition's edge and writes the stage's database
+write_db $::env(RESULTS_DIR)/6_eco_routed.odb
