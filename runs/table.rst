@@ -693,3 +693,14 @@ beside this table.
      - 0
      - 3,278
      - r19_top_on_mended_rtl
+   * - 20
+     - 83e5687
+     - ``ddp_top``
+     - ECO of run 19's top (variant ``fix``), sign-off (not signed off: slew open)
+     - 6.0
+     - 0.0
+     - 4.9
+     - -
+     - 0
+     - -
+     - r20_top_eco

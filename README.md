@@ -11,8 +11,9 @@ level with four hardened slices (128 flows each) and a completion partition,
 
 ![Routed top with its partitions](runs/ddp_top_layout.png)
 
-The picture shows the routed top of run 19 (on the RTL of commit 103eeb2 and
-both partitions' final views; not signed off) with the partitions' own
+The picture shows the routed top of run 20 (run 19's top after its timing
+and slew ECO, on the RTL of commit 103eeb2 and both partitions' final views;
+not signed off) with the partitions' own
 layouts merged, drawn from its GDS by
 scripts/layout_picture.py (signal metals M2 to M6): `u_slice0` and `u_slice1` in the northwest quarter, `u_cmpl` under
 `u_slice1` at the inner corner, `u_slice2` and `u_slice3` under the notch, and
@@ -21,16 +22,17 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Figures below come from runs 18 and 19 (runs/r18_signoff_on_mended_rtl.rst,
-runs/r19_top_on_mended_rtl.rst) on the RTL of commit 103eeb2 and the
-testbench of commit 2bda5cc, with the top's flow of commit adadb53, unless a
-row names another run. Earlier runs are recorded in runs/table.rst and beside it.
+Figures below come from runs 18, 19 and 20 (runs/r18_signoff_on_mended_rtl.rst,
+runs/r19_top_on_mended_rtl.rst, runs/r20_top_eco.rst) on the RTL of commit
+103eeb2 and the testbench of commit 2bda5cc, with the top's flow of commit
+adadb53 and its ECO stage of commit 83e5687 (run 20), unless a row names
+another run. Earlier runs are recorded in runs/table.rst and beside it.
 
 | Level | State |
 |---|---|
 | `ddp_slice` | SIGNOFF PASS in runs 17 and 19 (setup +19.0 ps, hold +4.4 ps, static IR check passed); its RTL is that of runs 11 to 19 |
 | `ddp_cmpl` | SIGNOFF PASS in run 18 on the mended RTL (setup +13.4 ps, hold +4.9 ps, mutants 29 of 30); the own targets script fails its utilization (54.88% against 53%) and port-register skew (32.6 ps against 30 ps) |
-| `ddp_top` | not signed off; run 19 laid it out on the mended RTL and both partitions' final views, and its `signoff run` fails: setup -7.5 ps at 3 endpoints, hold -12.4 ps at 121 port endpoints at the fast corner, 16 pins over the slew limit (worst 407.8 ps), two router violations at `u_slice0`'s east edge, and a crossing entry that named the response bank by an old name (mended; the crossings check then passes alone). Its clocks, bench, coverage, mutants, gate-level simulation, power and IR checks pass. Its DRC (319 of 1,591 windows, as the command samples them), LVS and equivalence checks pass as well; 229.4 mW in all. Verdict: SIGNOFF FAIL (24 checks passed) |
+| `ddp_top` | not signed off; run 20's ECO of run 19's top meets timing at sign-off (setup +6.0 ps at the slow corner, hold +4.9 ps at the fast corner and in shift mode) and its router ends at 0 violations, but 17 pins stand over the 320 ps slew limit (worst 507.9 ps), an open item. Its `signoff run` also failed the slack and routing checks only on their pending rows, under which nothing failed any more (rows removed; see Open items). Bench, coverage, mutants, gate-level simulation, power, IR, LVS and equivalence pass; its DRC had not finished when this table was written. Verdict: SIGNOFF FAIL |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
 Run 17 mended three defects of the RTL and added a test of each to the
@@ -65,15 +67,28 @@ DRT-1231 on a pin that it had not touched, so the top was finished from the
 route's own database. The routed port registers stand within 21.1 ps of
 their mean (own bound 30 ps; sign-off's clocks check passes). The ECO stage
 for the misses that sign-off found (flow/ddp_top/eco_fix.tcl, `make -C
-flow/ddp_top fix`) is written; its first try was stopped in its detailed
-route, and it has not produced a database.
+flow/ddp_top fix`) is written.
+
+Run 20 ran that ECO on run 19's finished top: 31 slew buffers, 2 cells
+swapped to a faster threshold voltage and 240 hold buffers, with only their
+553 nets and the edge net routed again. Its router stopped twice with
+DRT-1231 on pins of untouched registers (their nets are now routed afresh),
+and once stood at 441 violations, 368 on clock nets, because the tree's
+double-spacing rules on 246 clock nets do not hold at the registers' clock
+pins once the routed wires are loaded; the stage now takes those rules off
+before its route, and the technology's rules still hold. A strip over the
+edge net's whole span along `u_slice0`'s edge then let the route end at 0
+violations in 34.8 minutes. Sign-off finds setup and hold met (+6.0 ps,
++4.9 ps) and the routing rules held, but 17 repeater inputs over the slew
+limit: each ends a hop of about 180 um along the strip west of `u_slice0`,
+which the ECO's slew repair judged from placement estimates.
 
 | Target | Measured | Source |
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, runs 17 and 18 |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 18 |
-| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top -7.5 ps at 3 endpoints at sign-off (run 19), a miss; flat -429.6 ps in run 6, not run again | runs 17, 18, 19 and 6 |
-| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top -12.4 ps at the fast corner at 121 endpoints at sign-off, a miss (run 19; the own probe of the same database lists 122 functional hold misses, every one from a `ctx_` input pin into the context port, and no register-to-register miss; in shift mode one scan input misses by 0.06 ps); flat -63.0 ps in run 6 | runs 17, 18, 19 and 6 |
+| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top +6.0 ps at sign-off after its ECO (run 20; -7.5 ps at 3 endpoints in run 19); flat -429.6 ps in run 6, not run again | runs 17, 18, 20 and 6 |
+| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top +4.9 ps at the fast corner, functional and shift, at sign-off after its ECO (run 20; run 19 missed by 12.4 ps at 121 `ctx_` input endpoints, and by 0.06 ps at one scan input); flat -63.0 ps in run 6 | runs 17, 18, 20 and 6 |
 | Partition utilization 53%, after detailed placement | slice 53.28%; completion partition 54.88%, a miss (own targets script) | run 18 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.9%; top 13.1% in run 6 | runs 18 and 6 |
 | Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15; its IR check passes again in run 18) at sign-off, with ideal supplies at the M6 pins; top 1.07% (VDD) and 1.05% (VSS) at sign-off in run 19, with ideal supplies at its M7 pins | runs 11, 15, 17, 18 and 19 |
@@ -108,21 +123,26 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
 
 ## Open items
 
-- The top is not signed off. Run 19's `signoff run` on it fails its
-  setup (-7.5 ps at 3 endpoints, from `u_ctx_port.word_valid_q` into
-  `u_ctx_hub.word_select`), its hold at the fast corner (-12.4 ps at 121
-  endpoints, the `ctx_` input pins into the context port), 16 pins over the
-  320 ps slew limit on long repeater hops (worst 407.8 ps), and its routing
-  rules: two router violations where one net's M6 wire ends within 7 nm of
-  `u_slice0`'s east edge. The edge repair stage written for such violations
-  (flow/ddp_top/route_edges.tcl) stopped with DRT-1231 on a pin that it had
-  not touched, so the top was finished without it (`EDGE_REPAIR=0`, now the
-  default). The ECO stage flow/ddp_top/eco_fix.tcl (`make -C flow/ddp_top
-  fix`) is written for all of these; its first try buffered 286 routed nets
-  as too long by the placement estimate and was stopped in its detailed
-  route, and the committed version, which lifts that bound and reroutes the
-  edge net beside a local M6 strip, has not run. The clocks check failed
-  only on a pending row that no longer applies (removed).
+- The top is not signed off. Run 20's `signoff run` on the top after its
+  ECO (`make -C flow/ddp_top fix`) finds 17 pins over the 320 ps slew limit
+  at the slow corner (16 at the typical and fast corners), worst 507.9 ps
+  at `wire14791/A` (run 19 had 16, worst 407.8 ps). Each is the input of a
+  repeater at the end of a hop of about 180 um along the strip west of
+  `u_slice0` (x 1 to 8 um, y 209 to 391 um), with no repeater between the
+  strip's ends. The ECO's slew repair split these nets but judged them
+  from placement estimates, not from their routed wires. The same run
+  failed its slack and routing checks only on the pending rows of run 19's
+  misses, under which nothing failed any more; the rows are removed, and
+  `signoff run --only slack,routing` on the same database passes both (36
+  of 36 and 6 of 6 items). The run's DRC had not finished when this was
+  written (run 19's top passed it).
+- The ECO's router stopped in run 20 with DRT-1231 ("does not have access
+  point") on a pin of a register that no repair had touched, after loading
+  the routed top, twice on two registers; the stage routes those two
+  registers' nets afresh. Another pin could stop a later ECO in the same way.
+- Run 19's edge repair stage (flow/ddp_top/route_edges.tcl,
+  `EDGE_REPAIR=1`) stopped with DRT-1231 and is not part of the layout; the
+  ECO's edge pass (flow/ddp_top/eco_edges.tcl) takes its place.
 - `u_cmpl` on the mended RTL places 54.88% of its core after detailed
   placement against the target of 53% within half a point, since the input
   FIFOs' second word and command offer added about 270 um2 of cells inside
@@ -130,7 +150,7 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
   from the mean of its registers at the slow corner, against the own bound
   of 30 ps (sign-off's clocks check passes).
 - Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold); it was
-  not run on run 19's top, which misses its own sign-off timing.
+  not run on run 19's or run 20's top (run 20's top is not signed off).
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
 - A descriptor source that drops a slot whenever ready is low gets 593.7 to
@@ -187,14 +207,14 @@ package `rumur`) for the protocol models.
 | `make model` | the Rumur models (outside CI, about 5 minutes) |
 | `make place` | both partitions through placement |
 | `make top-place` | the top level through placement, from the partitions' abstracts |
-| `make layout` | every level to GDS: both partitions side by side, the slice through its timing ECO stage, then their abstracts and the top |
+| `make layout` | every level to GDS: both partitions side by side, the slice through its timing ECO stage, then their abstracts and the top through its ECO (`make -C flow/ddp_top fix`) |
 | `make eco` | the timing ECO stage of both partitions, in the variant `eco` beside the base, whose results then stand as the level's final files |
 | `make a1-rtl`, `make a1-bench` | both A1 patches applied to a copy of the checkout in build/a1/tree, and the bench of the slice and the top on it |
 | `make a1-slice-eco`, `make a1-top-eco`, `make a1-signoff` | the A1 metal-only ECOs on A0's final databases, and `signoff run` on both A1 configurations from the patched copy |
 | `make signoff` | `make layout`, then `signoff run` on every level and the own scripts (four-state simulation, scan shift simulation, flat timing, target measurements, spare report and their failing cases), each step's verdict in `build/signoff-steps` |
 | `make -C flow ddp_slice-final-image`, `make -C flow/ddp_top final_image` | pictures of the routed levels |
-| `make -C flow/ddp_top fix` | the top's timing, slew and edge ECO on its finished database (flow/ddp_top/eco_fix.tcl), in the variant `fix`, whose results then stand as the top's final files; written in run 19 and not yet run to the end |
-| `make -C flow/ddp_top finish EDGE_REPAIR=1` | the top with its edge repair stage between the route and the finish |
+| `make -C flow/ddp_top fix` | the top's timing, slew and hold ECO on its finished database (flow/ddp_top/eco_fix.tcl), then its edge pass (flow/ddp_top/eco_edges.tcl), in the variant `fix`, whose results then stand as the top's final files (part of `make layout`); run 20 |
+| `make -C flow/ddp_top finish EDGE_REPAIR=1` | the top with its edge repair stage between the route and the finish (stopped with DRT-1231 in run 19; not part of the layout) |
 | `make -C flow/ddp_top clock_final`, `make -C flow/ddp_top paths_final` | the top's clock arrivals by branch and its failing endpoints, on the finished top with its extracted parasitics (probes of the flow, not sign-off) |
 | `scripts/run_bench.sh` | a local Verilator build of the testbench |
 | `DENSITY_DATABASE=F openroad -no_init -exit flow/ddp_top/tile_density.tcl` | the fifteen densest 20 um tiles of a top database, in standard-cell area (a probe) |
