@@ -134,11 +134,12 @@ commit 21db1c6, started while signoff/pending still held run 19's rows:
      - pass: bench 15 of 15, mutants 2 of 2 items (survivor 9, control
        survivor 95), crossings 9 of 9, clocks 16 of 16
    * - drc
-     - not finished when this record was written (run 19's top passed it,
-       on 319 of 1,591 windows, in 70 min)
+     - pass: 0 violations on 319 of the die's 1,591 windows, drawn by the
+       command (60 min)
    * - verdict
-     - SIGNOFF FAIL, since slack and routing failed on the stale rows and
-       electrical is open
+     - SIGNOFF FAIL: 26 checks passed; failed slack and routing (the stale
+       rows); open electrical. Power 229.4 mW, IR 1.07%, the top's own cell
+       area 3,249.5 um2 (3,222.2 um2 in run 19), router violations 0
 
 The slew misses come from the ECO's repair itself: it reads the routed
 parasitics but then estimates every net from placement (as the partitions'

@@ -41,17 +41,17 @@ ddp_top,bench_frame_backlog_slots,23
 ddp_top,bench_frame_dropping_mpps,594.2
 ddp_top,bench_latency_cycles,14
 ddp_top,bench_port_mpps,600.2
-ddp_top,cell_area_um2,3222.24
+ddp_top,cell_area_um2,3249.5
 ddp_top,core_area_um2,155113
 ddp_top,die_area_um2,156880
 ddp_top,excepted_endpoints,5388
 ddp_top,exceptions,15
-ddp_top,hold_slack_ns,-0.012363
+ddp_top,hold_slack_ns,0.004915
 ddp_top,max_delays_ns,10.833
 ddp_top,multicycles,23
 ddp_top,period_ns,0.833
-ddp_top,power_mw,229.424
-ddp_top,setup_slack_ns,-0.007495
+ddp_top,power_mw,229.428
+ddp_top,setup_slack_ns,0.005984
 ddp_top,synth_cells,10584
 ddp_top,timed_endpoints,13321
-ddp_top,wire_length_um,447229
+ddp_top,wire_length_um,447796

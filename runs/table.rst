@@ -702,5 +702,5 @@ beside this table.
      - 4.9
      - -
      - 0
-     - -
+     - 3,250
      - r20_top_eco

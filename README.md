@@ -32,7 +32,7 @@ another run. Earlier runs are recorded in runs/table.rst and beside it.
 |---|---|
 | `ddp_slice` | SIGNOFF PASS in runs 17 and 19 (setup +19.0 ps, hold +4.4 ps, static IR check passed); its RTL is that of runs 11 to 19 |
 | `ddp_cmpl` | SIGNOFF PASS in run 18 on the mended RTL (setup +13.4 ps, hold +4.9 ps, mutants 29 of 30); the own targets script fails its utilization (54.88% against 53%) and port-register skew (32.6 ps against 30 ps) |
-| `ddp_top` | not signed off; run 20's ECO of run 19's top meets timing at sign-off (setup +6.0 ps at the slow corner, hold +4.9 ps at the fast corner and in shift mode) and its router ends at 0 violations, but 17 pins stand over the 320 ps slew limit (worst 507.9 ps), an open item. Its `signoff run` also failed the slack and routing checks only on their pending rows, under which nothing failed any more (rows removed; see Open items). Bench, coverage, mutants, gate-level simulation, power, IR, LVS and equivalence pass; its DRC had not finished when this table was written. Verdict: SIGNOFF FAIL |
+| `ddp_top` | not signed off; run 20's ECO of run 19's top meets timing at sign-off (setup +6.0 ps at the slow corner, hold +4.9 ps at the fast corner and in shift mode) and its router ends at 0 violations, but 17 pins stand over the 320 ps slew limit (worst 507.9 ps), an open item. Its `signoff run` also failed the slack and routing checks only on their pending rows, under which nothing failed any more (rows removed; see Open items). Bench, coverage, mutants, gate-level simulation, power (229.4 mW), IR (1.07%), LVS and equivalence pass, and DRC passes on the 319 of 1,591 windows that the command draws. Verdict: SIGNOFF FAIL (26 checks passed) |
 | A1 | not signed off: the A1 slice ECO routes (A1 ECO PASS, layout XOR PASS in run 16) but misses setup by 368.7 ps on the trim's paths |
 
 Run 17 mended three defects of the RTL and added a test of each to the
@@ -134,8 +134,7 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
   failed its slack and routing checks only on the pending rows of run 19's
   misses, under which nothing failed any more; the rows are removed, and
   `signoff run --only slack,routing` on the same database passes both (36
-  of 36 and 6 of 6 items). The run's DRC had not finished when this was
-  written (run 19's top passed it).
+  of 36 and 6 of 6 items).
 - The ECO's router stopped in run 20 with DRT-1231 ("does not have access
   point") on a pin of a register that no repair had touched, after loading
   the routed top, twice on two registers; the stage routes those two
