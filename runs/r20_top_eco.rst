@@ -57,7 +57,7 @@ router had four tries:
      - 67e99ac and the register's four nets routed afresh
      - that pin passed; DRT-1231 on
        ``u_ingress0.g_hold[3].u_second.data[19]$_DFF_P_/D`` at 70% of the
-       third pass; the retry in the same session stood at 441 violations
+       third pass; the retry in the same OpenROAD run stood at 441 violations
        from its fifth pass to its twelfth and was stopped. 368 of them were
        on clock nets, 403 were metal spacing, 256 on M2 and 147 on M1.
    * - 3
