@@ -772,9 +772,9 @@ timing of the reset. If the ``clk`` side performed it before its own reset,
 the access ends normally and the reset then undoes a write. Otherwise it ends
 with ``apb_pslverr``, read data 0 and no effect.
 
-An access whose setup phase ends at one
-of the first four rising ``pclk`` edges after ``rst_n`` rises ends with
-``apb_pslverr``. One whose setup phase ends at the seventh edge or later is
+If the bridge has seen the core in reset
+before ``rst_n`` rises, an access whose setup phase ends at one of the first
+four rising ``pclk`` edges after ``rst_n`` rises ends with ``apb_pslverr``. One whose setup phase ends at the seventh edge or later is
 performed. At the fifth and sixth edges either can occur. A request left over
 from before the reset is never performed after it.
 
@@ -826,7 +826,8 @@ and a checker must accept either and follow the order that the outputs show.
        port 0, port 1 and the context port. A port whose overflow register
        also waits for that slice may go ahead of the other port, but never
        ahead of the context port. The order between the ports is free. A
-       waiting request is taken after at most two others.
+       port's oldest waiting descriptor for the slice is taken after at most
+       two other requests.
    * - Both descriptor ports, one flow
      - As above. The slice processes the segments one after the other in the
        order that it took them, and the second sees the interval list as left

@@ -840,9 +840,11 @@ stage, and its path into ``u_ctx_port.word_index_q`` took 688 ps of data
 sequence below.
 
 A ``ddp_reset_sync`` lowers its output two clock edges after its input falls
-and raises it four edges after its input rises. The top therefore enters reset
-two ``clk`` cycles after ``rst_n`` falls and the partitions two cycles after
-that, and they leave it four and eight cycles after ``rst_n`` rises. A
+and raises it four edges after its input rises. The top's own synchronizer
+holds its output low for three edges at least and so raises it five edges
+after ``rst_n`` rises. The top therefore enters reset two ``clk`` cycles after
+``rst_n`` falls and the partitions two cycles after that, and they leave it
+five and nine cycles after ``rst_n`` rises. A
 partition keeps its ports active for three cycles after its own ``rst_n``
 falls, and ``u_cmpl`` raises ``cmd_ready`` four cycles after its ``rst_n``
 rises.
