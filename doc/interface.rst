@@ -772,11 +772,12 @@ timing of the reset. If the ``clk`` side performed it before its own reset,
 the access ends normally and the reset then undoes a write. Otherwise it ends
 with ``apb_pslverr``, read data 0 and no effect.
 
-If the bridge has seen the core in reset
-before ``rst_n`` rises, an access whose setup phase ends at one of the first
-four rising ``pclk`` edges after ``rst_n`` rises ends with ``apb_pslverr``. One whose setup phase ends at the seventh edge or later is
-performed. At the fifth and sixth edges either can occur. A request left over
-from before the reset is never performed after it.
+If the bridge has seen the core in reset before ``rst_n`` rises, an access
+whose setup phase ends at one of the first four rising ``pclk`` edges after
+``rst_n`` rises ends with ``apb_pslverr``. One whose setup phase ends at the
+seventh edge or later is performed. At the fifth and sixth edges either can
+occur. A request left over from before the reset is never performed after
+it.
 
 APB reset
 ---------

@@ -841,10 +841,10 @@ sequence below.
 
 A ``ddp_reset_sync`` lowers its output two clock edges after its input falls
 and raises it four edges after its input rises. The top's own synchronizer
-holds its output low for three edges at least and so raises it five edges
-after ``rst_n`` rises. The top therefore enters reset two ``clk`` cycles after
-``rst_n`` falls and the partitions two cycles after that, and they leave it
-five and nine cycles after ``rst_n`` rises. A
+has one stage more, which holds its output low for three edges at least, and
+raises its output five edges after ``rst_n`` rises. The top therefore enters
+reset two ``clk`` cycles after ``rst_n`` falls and the partitions two cycles
+after that, and they leave it five and nine cycles after ``rst_n`` rises. A
 partition keeps its ports active for three cycles after its own ``rst_n``
 falls, and ``u_cmpl`` raises ``cmd_ready`` four cycles after its ``rst_n``
 rises.

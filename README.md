@@ -81,7 +81,10 @@ edge net's whole span along `u_slice0`'s edge then let the route end at 0
 violations in 34.8 minutes. Sign-off finds setup and hold met (+6.0 ps,
 +4.9 ps) and the routing rules held, but 17 repeater inputs over the slew
 limit: each ends a hop of about 180 um along the strip west of `u_slice0`,
-which the ECO's slew repair judged from placement estimates.
+which the ECO's slew repair judged from placement estimates. Run again from
+run 19's top with the scripts of commit d00e972 (`make -C flow/ddp_top fix`,
+its edge pass split out since run 20), the stage gives a final database
+byte for byte that of run 20's sign-off.
 
 | Target | Measured | Source |
 |---|---|---|
@@ -130,7 +133,11 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
   repeater at the end of a hop of about 180 um along the strip west of
   `u_slice0` (x 1 to 8 um, y 209 to 391 um), with no repeater between the
   strip's ends. The ECO's slew repair split these nets but judged them
-  from placement estimates, not from their routed wires. The same run
+  from placement estimates, not from their routed wires. No repair can put
+  a repeater between those ends as the floorplan stands: the sliver between
+  the core's west edge and `u_slice0` (2.6 um of rows) is blocked for cells
+  over its whole 170 um (flow/ddp_top/floorplan.tcl), unlike the channels,
+  which keep a 6 um pocket in their middle. The same run
   failed its slack and routing checks only on the pending rows of run 19's
   misses, under which nothing failed any more; the rows are removed, and
   `signoff run --only slack,routing` on the same database passes both (36
