@@ -704,3 +704,14 @@ beside this table.
      - 0
      - 3,250
      - r20_top_eco
+   * - 21
+     - d00e972
+     - flat (run 20's top, run 19's slice, run 18's ``ddp_cmpl``)
+     - flat timing, extracted, both modes (fails: hold at the fast corner, west-edge port skew)
+     - 3.7
+     - 0.0
+     - -10.5
+     - -
+     - -
+     - -
+     - r21_flat_timing

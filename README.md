@@ -22,10 +22,12 @@ left empty for the packet-buffer controller.
 
 ## State
 
-Figures below come from runs 18, 19 and 20 (runs/r18_signoff_on_mended_rtl.rst,
-runs/r19_top_on_mended_rtl.rst, runs/r20_top_eco.rst) on the RTL of commit
-103eeb2 and the testbench of commit 2bda5cc, with the top's flow of commit
-adadb53 and its ECO stage of commit 83e5687 (run 20), unless a row names
+Figures below come from runs 18, 19, 20 and 21 (runs/r18_signoff_on_mended_rtl.rst,
+runs/r19_top_on_mended_rtl.rst, runs/r20_top_eco.rst, runs/r21_flat_timing.rst)
+on the RTL of commit 103eeb2 and the testbench of commit 2bda5cc, with the
+top's flow of commit adadb53 and its ECO stage of commit 83e5687 (run 20;
+the same stage at commit d00e972 rebuilds it byte for byte, run 21), and
+flat timing by the scripts of commit d00e972 (run 21), unless a row names
 another run. Earlier runs are recorded in runs/table.rst and beside it.
 
 | Level | State |
@@ -90,14 +92,14 @@ byte for byte that of run 20's sign-off.
 |---|---|---|
 | Descriptor port rate, at least 595 Mpps | both ports at 595.2 Mpps with in-order minimum-size segments and random handles: the catching-up source at most 25 slots behind in 12,000 slots (seeds 1 to 8; bound 40); the bench's mixed workload at 600.2 Mpps (`port_mpps`); a dropping source 593.7 to 594.8 Mpps (pending) | bench workload, runs 17 and 18 |
 | Descriptor to placement command, at most 14 cycles | 14 cycles | bench latency, run 18 |
-| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top +6.0 ps at sign-off after its ECO (run 20; -7.5 ps at 3 endpoints in run 19); flat -429.6 ps in run 6, not run again | runs 17, 18, 20 and 6 |
-| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top +4.9 ps at the fast corner, functional and shift, at sign-off after its ECO (run 20; run 19 missed by 12.4 ps at 121 `ctx_` input endpoints, and by 0.06 ps at one scan input); flat -63.0 ps in run 6 | runs 17, 18, 20 and 6 |
+| Setup met at every level and flat | slice +19.0 ps (run 17) and completion partition +13.4 ps (run 18) at sign-off; top +6.0 ps at sign-off after its ECO (run 20; -7.5 ps at 3 endpoints in run 19); flat +3.7 ps on run 20's top (run 21) | runs 17, 18, 20 and 21 |
+| Hold met at every level and flat | slice +4.4 ps (run 17) and completion partition +4.9 ps (run 18) at sign-off; top +4.9 ps at the fast corner, functional and shift, at sign-off after its ECO (run 20; run 19 missed by 12.4 ps at 121 `ctx_` input endpoints, and by 0.06 ps at one scan input); flat -10.5 ps at the fast corner inside `u_cmpl` and -10.4 ps in shift mode at `ctx_rsp_ready`, both misses (run 21, on run 20's top) | runs 17, 18, 20 and 21 |
 | Partition utilization 53%, after detailed placement | slice 53.28%; completion partition 54.88%, a miss (own targets script) | run 18 |
 | SLVT at most 25% of cells per level | slice 16.1%, completion partition 11.9%; top 13.1% in run 6 | runs 18 and 6 |
 | Static IR drop within 3% per rail (1% in a partition, 2% at the top) | slice 0.65% (run 11; its IR check passes again in run 17) and completion partition 0.39% (run 15; its IR check passes again in run 18) at sign-off, with ideal supplies at the M6 pins; top 1.07% (VDD) and 1.05% (VSS) at sign-off in run 19, with ideal supplies at its M7 pins | runs 11, 15, 17, 18 and 19 |
 | Spare cells at 2% of cell area, 20 um to each type | slice 2.24% (run 11) and completion partition 2.21% (run 9), every cell within 20 um of each kind (spare report passes again on both in run 18); top 4.78% at placement in run 11, since covering every free row within 20 um takes 117 sets | runs 9, 11 and 18 |
 | Channels between partitions under 12 um | 10 um, and 11.5 um between `u_slice1` and `u_cmpl` | run 8 floorplan |
-| Port registers within the skew bound of their mean | slice 13.1 ps; completion partition 32.6 ps at the slow corner, a miss (own bound 30 ps; sign-off's clocks check passes); top 21.1 ps slow and 18.5 ps fast on run 19's routed top (own clock report, extracted; own bound 30 ps), and sign-off's clocks check passes | runs 18 and 19 |
+| Port registers within the skew bound of their mean | slice 13.1 ps; completion partition 32.6 ps at the slow corner, a miss (own bound 30 ps; sign-off's clocks check passes); top 21.1 ps slow and 18.5 ps fast on run 19's routed top (own clock report, extracted; own bound 30 ps), and sign-off's clocks check passes; flat, the top's west-edge port registers stand +34.6 ps (slow) and +42.3 ps (fast) from the mean of all registers, a miss (run 21) | runs 18, 19 and 21 |
 | About 117,000 cells and 36 SRAMs, as placed | 121,042 cells placed after detailed placement in runs 8 and 9, without taps and fillers, and 36 SRAMs; in run 18 the completion partition places 35,908 cells (32,918 in run 5) and the top has 688 more port registers in its ingress queues, and the total was not counted again | runs 9, 8 and 18 (scripts/measure_targets.tcl) |
 | Testbench, coverage, mutants | top: bench 15 of 15, coverage passes, mutants 29 of 30 (survivor 9), control 19 of 20 (survivor 95), in run 19's sign-off run of the top; slice: SIGNOFF PASS includes bench, coverage and mutants (mutants 29 of 30, control 19 of 20); completion partition 29 of 30 in run 18's sign-off | runs 17, 18 and 19 |
 
@@ -155,8 +157,15 @@ The table is run 5's placement. On the mended RTL (run 18) the completion partit
   the locked outline. Its south and west port registers stand up to 32.6 ps
   from the mean of its registers at the slow corner, against the own bound
   of 30 ps (sign-off's clocks check passes).
-- Flat timing was last run in run 6 (-429.6 ps setup, -63.0 ps hold); it was
-  not run on run 19's or run 20's top (run 20's top is not signed off).
+- Flat timing fails on run 20's top with run 19's slice and run 18's
+  completion partition (run 21, runs/r21_flat_timing.rst). Setup is met in
+  both modes (worst +3.7 ps; run 6 missed by 429.6 ps), but hold misses at
+  the fast corner: -10.5 ps in functional mode inside `u_cmpl`, at the
+  write data of its slice queues' SRAMs (+4.9 ps when `u_cmpl` is timed
+  alone), and -10.4 ps in shift mode from `ctx_rsp_ready` into
+  `u_ctx_port`. The top's west-edge port registers stand +34.6 ps (slow)
+  and +42.3 ps (fast) from the mean of all registers of the flat design,
+  against the own bound of 30 ps.
 - The top's spares take 4.78% of its cell area to keep every free row within
   20 um of each type (target 2%).
 - A descriptor source that drops a slot whenever ready is low gets 593.7 to
